@@ -1,0 +1,69 @@
+{
+  "top": "lsm_quad",
+  "files": [
+    "rtl/lsm_clock_gate.sv",
+    "rtl/lsm_sram.sv",
+    "rtl/lsm_comma_detect.sv",
+    "rtl/lsm_word_align.sv",
+    "rtl/lsm_dec8b10b.sv",
+    "rtl/lsm_capture.sv",
+    "rtl/lsm_lane.sv",
+    "rtl/lsm_quad_readout.sv",
+    "rtl/lsm_quad_bist.sv",
+    "rtl/lsm_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    }
+  ],
+  "reset": {
+    "port": "sp_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "lsm_tb",
+    "files": [
+      "rtl/lsm_sync.sv",
+      "rtl/lsm_reset_sync.sv",
+      "rtl/lsm_bx_counter.sv",
+      "rtl/lsm_trig_match.sv",
+      "rtl/lsm_freeze_coord.sv",
+      "rtl/lsm_drain_arb.sv",
+      "rtl/lsm_ahb_regs.sv",
+      "rtl/lsm_mbist_ctrl.sv",
+      "rtl/lsm_spine.sv",
+      "rtl/lsm_top.sv",
+      "tb/lsm_ref_pkg.sv",
+      "tb/lsm_tb.sv"
+    ],
+    "instance": "dut.u_quad0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/lsm_ref_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lsm_quad.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "utilisation_pct",
+    "claimed": 52
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, in
+three independent readings (ordinary operation; limits, errors and mode
+changes; budgets), and later in a second reading of the plan. Each finding
+below gives the failing case, its severity, the fix, and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the offset taken from the current word, a link locked at offset 0
+       shows 4 cycles of latency and one at offset 17 shows 5.
+     - serious
+     - The offset is the start position inside the previous raw word, so
+       every offset gives 5 cycles. No register may be added on the path.
+     - bench ``comma`` (all 40 offsets, every link); latencies in netlist
+       simulation
+   * - R2
+     - A trigger during a drain freezes only the links already re-armed, and
+       one just after re-arm or reset reads words of an older event.
+     - serious
+     - A trigger is accepted only when all 16 links capture and each has
+       written ``pre`` words since reset or re-arm; refusals are counted.
+     - bench ``refuse``
+   * - R3
+     - "Frozen" meant both the freeze point and the stop, nothing carried the
+       post-trigger count or the stop to the links, and the SRAM gate could
+       close during post-trigger writes.
+     - serious
+     - Three capture states; freeze and stop strobes on one pipeline; the
+       link header carries the freeze point; re-arm is a read command; the
+       gate and the arbiter key on ``stopped``.
+     - bench ``windows``; link header check in every event
+   * - R4
+     - BIST start and end collide with capture writes, breaking the SRAM's
+       rule of no access in the cycle before and after ``A_BIST_EN``
+       changes. A stopped link's gated clock would also stop March C-.
+     - serious
+     - The BIST controller stops capture first; ``lsm_sram`` sequences
+       ``A_BIST_EN`` with guard cycles and asserts the rule; the SRAM gate is
+       open during BIST.
+     - bench ``bist``; assertion in ``lsm_sram``
+   * - R5
+     - The AHB bridge's halves were cleared by different resets, so a core
+       reset alone replays the last write, and an AHB reset tears one.
+     - serious
+     - Each reset reaches the other domain through its own synchronizer and
+       clears both halves; held address and data stay until acknowledged;
+       accesses during or outstanding at a core reset get ERROR.
+     - bench ``ahb_reset``
+   * - R6
+     - The latency goals read only the workload's run, so a 6-cycle latency
+       elsewhere would pass.
+     - minor
+     - The goals bound the largest figure over all runs and the spread
+       between largest and smallest.
+     - sign-off goals on ``link_latency_cycles`` and
+       ``freeze_latency_cycles``
+   * - R7
+     - A core reset in mid-drain ends the packet without TLAST.
+     - minor
+     - Every event ends in a trailer beat with TLAST, and a reset marker with
+       TLAST is the first beat after every core reset.
+     - bench ``resets``
+   * - R8
+     - The drain target had no start point, and from the trigger the
+       post-trigger window alone passes 6,200 cycles.
+     - minor
+     - Counted from the event's first TVALID to its trailer handshake.
+     - bench ``workload``, figure ``drain_cycles``
+   * - R9
+     - A partition alone cannot pass the kit's density deck, which needs
+       TopMetal2 that only the top may use.
+     - serious
+     - Density is judged on the top's merged GDS; each partition fills its
+       own layers and the top fills TopMetal2 over everything.
+     - top sign-off ``drc`` with density (not run yet)
+   * - R10
+     - A corridor sized from synthesis area at 52% ends near 64% after scan,
+       the tree, repair, hold cells and spares.
+     - serious
+     - Utilization is measured on the routed partition with every cell but
+       fill and decap, and the corridor is sized at 1.25 times the synthesis
+       area.
+     - floorplan check in CI; own utilization script on the routed partition
+       (not run yet)
+   * - R11
+     - SRAM input hold is up to 0.85 ns at the slow corner, and the SRAM's own
+       gated branch clocks it early.
+     - minor
+     - Hold repaired at both corners; the SRAM branch balanced with its
+       launching registers.
+     - sign-off ``slack`` hold at both corners (not run yet)
+   * - R12
+     - The south strip would be 61 to 70% dense at 8 trigger units and full
+       at 16, with 200 um of the outline unexplained.
+     - minor
+     - South strip of about 380 um; the register bank may move into the
+       spine's south end; outline about 1,580 x 3,540 um.
+     - first placement of the top
+   * - R13
+     - TopMetal1 bars at the die ends would short to the other rail's straps,
+       and the spine and west margin had no trunks or grid.
+     - minor
+     - Dedicated power bands hold only the bars; trunks cover the spine,
+       strip and west margin, whose own grids stop at the bands.
+     - sign-off ``grid``, ``ir``, ``drc``; own TM2.bR script (not run yet)
+   * - R14
+     - The locked cell counts are twice the estimates, so a partition of
+       45,000 cells would pass the size check.
+     - minor
+     - None. The count is a ceiling. The floorplan at 52% holds the size, and
+       a count far off the estimate is corrected in the planned size.
+     - first synthesis count against the estimates (``runs/``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A second trigger a few cycles after an accepted one finds every link
+       still reporting ``capturing`` and filled. Its freeze overwrites the
+       first one's freeze point, and the first stop ends the window early.
+     - serious
+     - The coordinator holds an event-in-progress flag from acceptance to the
+       trailer handshake and refuses triggers meanwhile.
+     - bench ``refuse``
+   * - S2
+     - BIST started during a drain overwrites the waiting links' SRAMs, and
+       the arbiter sends March patterns as link data in a well-formed event.
+     - serious
+     - A BIST request refuses new triggers and waits until the accepted event
+       has drained; after BIST, the controller re-arms every link without an
+       event.
+     - bench ``bist``
+   * - S3
+     - One bit error turns D12.5 into K28.5. If the offset follows every
+       comma, the link slips by one symbol with no code error. If it never
+       moves, a real slip is never recovered.
+     - serious
+     - K28.5 marks symbol 0 only. A locked link moves its offset only after
+       three comma windows in a row at one new position and none at the old.
+     - bench ``codes``
+   * - S4
+     - After a core reset cuts an event, DAQ cannot tell the next event's
+       header from payload, which can hold any value.
+     - minor
+     - Every event ends in a trailer beat with TLAST, and every core reset is
+       followed by a single reset marker beat with TLAST.
+     - bench ``resets``
+   * - S5
+     - With ``post`` of 0 the stop strobe meets a link still in
+       ``capturing``, where it was undefined, so the link captures forever.
+     - serious
+     - Freeze and stop in one cycle record the freeze point and go straight
+       to ``stopped``.
+     - bench ``windows`` (``pre`` 256, ``post`` 0)

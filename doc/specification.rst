@@ -1,0 +1,290 @@
+Link spy-and-capture monitor
+============================
+
+The link spy-and-capture monitor sits inline on the board's 16 optical links
+of the trigger link-processing chip. Every link delivers one 40-bit raw word
+per core cycle from its deserializer. The monitor finds the K28.5 comma at any
+of the 40 bit offsets, realigns the word, decodes its four 8b/10b symbols into
+32 data bits and four K flags, and drives the result east to the trigger
+algorithm block. The same decoded word, stamped with the 12-bit bunch-crossing
+number, is written every cycle into a 256-word ring buffer of its link. On a
+trigger, all 16 buffers freeze on the same crossing, and the frozen windows are
+drained to DAQ over a 32-bit AXI4-Stream port.
+
+The design is built in IHP SG13G2 at 137.5 MHz as four identical hardened
+partitions (``lsm_quad``, four links each) under one top (``lsm_top``). What
+you see at the ports and registers is specified in *Interface*. This page gives
+the structure, the clocking, the modes and the budgets behind it. *Physical
+design* derives the floorplan, the power grid and the partition budgets.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Level
+     - Module
+     - Work
+   * - partition
+     - ``lsm_lane`` (x4)
+     - One link: input register, comma search and word shift, 8b/10b
+       decode, output register, capture logic and its SRAM
+   * - partition
+     - ``lsm_comma_detect``
+     - K28.5 of either disparity at all 40 positions, lock and relock rules
+   * - partition
+     - ``lsm_word_align``
+     - Shift of the 80-bit window by the registered offset
+   * - partition
+     - ``lsm_dec8b10b``
+     - Symbol validity, byte, K flag and disparity class
+   * - partition
+     - ``lsm_capture``
+     - Write pointer, stamp, capture states, freeze point, stop pointer
+   * - partition
+     - ``lsm_sram``
+     - Wrapper of ``RM_IHPSG13_1P_256x48_c2_bm_bist``, owns the BIST select
+       and its guard cycles
+   * - partition
+     - ``lsm_quad_readout``
+     - Reads the frozen window of one link at a time for the top
+   * - partition
+     - ``lsm_quad_bist``
+     - Applies the BIST commands to the four SRAMs and compares locally
+   * - top
+     - ``lsm_bx_counter``
+     - Bunch-crossing and orbit counters
+   * - top
+     - ``lsm_trig_match`` (x ``TRIG_UNITS``)
+     - Pattern and mask match, prescale, fire or arm
+   * - top
+     - ``lsm_freeze_coord``
+     - Trigger acceptance, the 32-stage trigger shift register for the
+       per-link offsets, freeze and stop strobes
+   * - top
+     - ``lsm_drain_arb``
+     - Event framing, reads and re-arms, packing into the stream
+   * - top
+     - ``lsm_ahb_regs``
+     - AHB-Lite slave, bridge to the ``clk_core`` register bank
+   * - top
+     - ``lsm_mbist_ctrl``
+     - March C- on all 16 SRAMs
+   * - top
+     - ``lsm_spine`` (x4)
+     - One register on every ``sp_`` bus in each direction, placed at its
+       partition's height
+
+SRAMs, clock gates and synchronizers are used only through their wrappers
+(``lsm_sram``, ``lsm_clock_gate``, ``lsm_sync`` and ``lsm_reset_sync``).
+
+Link pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Register
+     - Work before it
+   * - n
+     - input register (two copies)
+     - none: raw word straight from the port
+   * - n+1
+     - input register, previous word
+     - the word carrying the end of symbol 3 arrives
+   * - n+2
+     - aligned word
+     - shift of ``{current, previous}`` by the offset register; the comma
+       search runs in parallel and updates the offset register
+   * - n+3
+     - decoded symbols
+     - table lookup of the four symbols
+   * - n+4
+     - output register
+     - running disparity chain through four symbols
+   * - n+5
+     - receiver's register
+     - wire from the partition to the east edge of the top
+
+The offset is the start of the aligned word inside the previous raw word.
+Every offset therefore gives the same five cycles (finding R1). The shifter
+never waits for the search, because it uses the offset register, so the word
+whose window held a new comma is still aligned with the old offset. No register
+can be added on this path in the partition or in the spine.
+
+Every raw bit feeds twenty comma comparators and the shifter. The input
+register is therefore duplicated, one copy for the search and one for the
+shifter, so that no raw bit drives more than eight loads before a buffer.
+
+Trigger path
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Cycle
+     - Register
+     - Work before it
+   * - 0
+     - match register of the trigger unit
+     - pattern and mask compare, prescale
+   * - 1
+     - coordinator register
+     - OR of the unit requests, acceptance
+   * - 2
+     - spine register
+     - tap of the trigger shift register for the link's offset
+   * - 3
+     - partition input register
+     - wire along the spine
+   * - 4
+     - freeze point in ``lsm_capture``
+     - the trigger word is written
+
+The offset is added by the tap, so the freeze latency before the offset is
+four cycles on all 16 links. The stop strobe runs through a second shift
+register of the same length, ``post`` cycles behind the freeze strobe.
+
+The acceptance rule closes two holes of a plain "all links capturing" test.
+First, a link's status comes back to the top several cycles after its freeze,
+so a second trigger could find every link still reporting ``capturing``. The
+coordinator therefore holds an event-in-progress flag from acceptance to the
+handshake of the event's trailer beat, and refuses every trigger meanwhile.
+Second, a link re-armed during a drain, or just out of reset, holds words of
+an older event, so it counts as filled only after ``pre`` new words (finding
+R2).
+
+Readout
+-------
+
+A full window from all links is 16 x 256 words of 48 bits, which is 6,144
+beats of 32 bits. With four event header beats, 16 link headers and the
+trailer, an event is 6,165 beats. The target of 6,200 cycles from the event's
+first ``daq_tvalid`` to its trailer handshake leaves 35 cycles for link
+changes, so the arbiter issues the reads of the next link before the current
+one ends. Its return buffer covers the read round trip, which is eight cycles:
+arbiter register, spine register, partition input register, SRAM address
+register, SRAM read, read data register, partition output register and spine
+register.
+
+The trailer beat and the reset marker make the stream self-framing. Only those
+two beats carry ``daq_tlast``, so DAQ never has to search the payload for a
+header value (finding R7).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Drives
+   * - ``clk_core``
+     - 7.2727 ns
+     - port, south edge below the spine
+     - the partitions, the spine, the south strip except the AHB slave
+   * - ``clk_ahb``
+     - 20 ns
+     - port, south edge at the west end
+     - the AHB slave and its half of the bridge
+
+The two clocks are asynchronous. The only crossings are the AHB bridge (toggle
+request and acknowledge through two-stage synchronizers, address and data held
+stable), the reset synchronizers, and the status that the AHB side reads
+through the bridge. Each crossing is bounded by a maximum delay of 7.0 ns in
+the constraints.
+
+The top's tree runs a trunk north along the spine to the four partition clock
+pins and to the spine and south-strip registers, balanced against the
+insertion delay that the partition's timing view gives.
+
+Gated clocks, each behind ``lsm_clock_gate`` with its test enable on
+``scan_en``:
+
+* each SRAM, open while its link captures or is read, during BIST and during
+  the guard cycles;
+* each link's capture logic, closed while the link is stopped and idle;
+* each trigger unit, the drain arbiter and the BIST controller, closed while
+  idle.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. The core reset reaches the partitions through one spine
+register and one partition register, so all 16 links leave reset in the same
+cycle. Each reset is also brought into the other domain through a synchronizer
+of its own, and either reset clears both halves of the AHB bridge. A request
+toggle and its acknowledge can therefore never be left out of step, and a core
+reset alone can never replay the last write (finding R5). *Interface*
+gives what each reset does and its minimum length of 80 ns.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` 0, ``test_mode`` 0, ``mbist_en`` 0
+     - ``clk_core`` 7.2727 ns, ``clk_ahb`` 20 ns
+   * - ``shift``
+     - ``scan_en`` 1, ``test_mode`` 1
+     - both 40 ns
+   * - ``mbist``
+     - ``mbist_en`` 1, ``scan_en`` 0, ``test_mode`` 0
+     - as in ``func``
+
+Every flip-flop becomes a scan flip-flop with asynchronous reset
+(``sg13g2_sdfrbpq_1``). Chains never mix clock domains, so no lockup latches
+are needed, and no chain ends on a synchronizer's first stage. Each partition
+has four chains of its own.
+
+Memories
+--------
+
+Each link has one ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (596.48 x 118.78 um, all
+pins on one long edge, Metal1 to Metal4 blocked). ``A_DLY`` is tied high. The
+read path binds, with about 5.4 ns from clock to ``A_DOUT`` at the slow corner,
+so ``A_DOUT`` goes straight into a row of flip-flops. The inputs need up to
+0.85 ns of hold at the slow corner, so hold is repaired at both corners.
+
+The SRAM datasheet allows no access in the cycle before and the cycle after
+``A_BIST_EN`` changes, and neither the Liberty nor the kit's model checks it.
+``lsm_sram`` therefore holds ``A_MEN`` and ``A_BIST_MEN`` low for a clocked
+guard cycle on each side of every change, and an assertion in it catches any
+access in those cycles (finding R4).
+
+Sizing
+------
+
+The requirements estimate 15,000 cells per partition and 12,000 of the top's
+own. The locked cell counts (30,000 and 24,000) are ceilings at twice the
+estimates. ``TRIG_UNITS`` moves the top's size most and is set from the first
+synthesis, within 4 to 16 (see ``runs/``).
+
+Power
+-----
+
+The power workload runs random 8b/10b payload with commas on all 16 links,
+capture on every link, then a trigger and a full drain with ``daq_tready``
+held high, during which each drained link re-arms and captures again. The
+static drop limit is 2% per rail at 1.25 times this power, which is 1.6% at
+the workload's power, shared as 0.8% in the partition and 0.8% at the top.
+
+Verification
+------------
+
+The testbench of ``lsm_top`` is self-checking against a reference model of
+*Interface*, and tests every partition where it stands. *Verification* lists
+its runs.
