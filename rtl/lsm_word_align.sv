@@ -15,6 +15,7 @@ module lsm_word_align (
 );
 
   logic [5:0] offset;
+  logic [5:0] shift_offset;
   logic [5:0] candidate;
   logic [1:0] repeats;
   logic       realign;
@@ -26,7 +27,13 @@ module lsm_word_align (
   logic       realign_next;
   logic       at_offset;
 
-  assign at_offset = comma[offset];
+  // Pad to 64 positions so that no read passes the end
+  logic [63:0] comma_padded;
+  logic [102:0] window_padded;
+
+  assign comma_padded = {24'h0, comma};
+  assign window_padded = {24'h0, window};
+  assign at_offset = comma_padded[offset];
 
   // Apply the lock rules to this window
   always_comb begin
@@ -63,15 +70,18 @@ module lsm_word_align (
     end
   end
 
+  // The shifter takes its own copy of the offset, to keep the lock loop lightly loaded
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset <= '0;
+      shift_offset <= '0;
       candidate <= '0;
       repeats <= '0;
       locked <= 1'b0;
       realign <= 1'b0;
     end else begin
       offset <= offset_next;
+      shift_offset <= offset_next;
       candidate <= candidate_next;
       repeats <= repeats_next;
       locked <= locked_next;
@@ -86,7 +96,7 @@ module lsm_word_align (
       aligned_valid <= 1'b0;
       aligned_first <= 1'b0;
     end else begin
-      aligned <= window[{1'b0, offset} +: 40];
+      aligned <= window_padded[{1'b0, shift_offset} +: 40];
       aligned_valid <= locked;
       aligned_first <= realign;
     end
