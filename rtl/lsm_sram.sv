@@ -17,26 +17,25 @@ module lsm_sram (
 );
 
   logic        bist_mode;
-  logic        guard_before;
+  logic        switching;
   logic        guard_after;
   logic        guard;
   logic        memory_enable;
   logic        bist_memory_enable;
   logic [47:0] memory_out;
 
-  assign guard = guard_before || guard_after;
-  assign bist_busy = bist_mode || guard;
+  // Block access in the cycle that the select flips at its end and in the cycle after
+  assign switching = (bist_select != bist_mode) && !guard_after;
+  assign guard = switching || guard_after;
+  assign bist_busy = bist_mode || guard_after;
 
-  // Switch the BIST select between two idle cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_mode <= 1'b0;
-      guard_before <= 1'b0;
       guard_after <= 1'b0;
     end else begin
-      guard_before <= !guard && (bist_select != bist_mode);
-      guard_after <= guard_before;
-      if (guard_before) begin
+      guard_after <= switching;
+      if (switching) begin
         bist_mode <= !bist_mode;
       end
     end
@@ -74,7 +73,7 @@ module lsm_sram (
     end
   end
 
-  // Flag any access requested in a guard cycle (the guard flops are clear in reset)
+  // Flag any access requested in a guard cycle
   assert property (@(posedge clk) guard |-> !(write || read || bist_write || bist_read))
     else $error("lsm_sram: access requested in a BIST select guard cycle");
 
