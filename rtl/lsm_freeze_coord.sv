@@ -49,6 +49,8 @@ module lsm_freeze_coord #(
   logic [8:0]  post_count;
   logic        stop_start;
   logic        halt_q;
+  logic        refuse_q;
+  logic        event_done_q;
 
   // Keep the counters of the match cycle for the event header
   always_ff @(posedge clk or negedge rst_n) begin
@@ -114,11 +116,22 @@ module lsm_freeze_coord #(
     end
   end
 
+  // Count from registered decisions, a cycle late, to keep the adders off the handshake and acceptance paths
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refuse_q <= 1'b0;
+      event_done_q <= 1'b0;
+    end else begin
+      refuse_q <= refuse;
+      event_done_q <= event_done;
+    end
+  end
+
   // Number events by the ones already drained
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_number <= 24'h0;
-    end else if (event_done) begin
+    end else if (event_done_q) begin
       event_number <= event_number + 24'h1;
     end
   end
@@ -129,7 +142,7 @@ module lsm_freeze_coord #(
       refused_count <= 32'h0;
     end else if (refused_clear) begin
       refused_count <= 32'h0;
-    end else if (refuse) begin
+    end else if (refuse_q) begin
       refused_count <= refused_count + 32'h1;
     end
   end
@@ -139,7 +152,7 @@ module lsm_freeze_coord #(
       accepted_count <= 32'h0;
     end else if (accepted_clear) begin
       accepted_count <= 32'h0;
-    end else if (accept) begin
+    end else if (trig_shift[0]) begin
       accepted_count <= accepted_count + 32'h1;
     end
   end
