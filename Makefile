@@ -1,0 +1,134 @@
+# Link spy-and-capture monitor build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Kit views, from the flow platform's copy of the kit that the sign-off command reads too
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+
+# Threads are pinned, so that every run repeats exactly
+THREADS := 4
+
+BUILD := build
+QUAD := $(BUILD)/lsm_quad
+TOP := $(BUILD)/lsm_top
+
+# Sources, from the design descriptions
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+QUAD_RTL := $(call design_files,designs/lsm_quad.json)
+TOP_RTL := $(call design_files,design.json)
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
+FLOW_COMMON := flow/settings.tcl flow/kit.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+
+include tools/tools.mk
+
+# content_stamp(stamp, files, tool version): rewrites the stamp only when the inputs' content changes,
+# so that a stage is redone for a new content and not for a new date
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo "$(3)"; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+endef
+
+.PHONY: all synth-quad synth-top floorplan-quad place-quad equiv-quad early-quad early-top \
+        check-floorplan check-floorplan-bad image-quad ci-flow clean-quad FORCE
+FORCE:
+
+# Targets of make all; flow/top.mk adds the top's stages to ALL_TARGETS
+.DEFAULT_GOAL := all
+ALL_TARGETS := place-quad synth-top
+-include flow/top.mk
+all: $(ALL_TARGETS)
+
+# Partition synthesis
+$(QUAD)/stamps/synth: FORCE
+	$(call content_stamp,$@,$(QUAD_RTL) $(CONSTRAINTS) tools/synth.tcl designs/lsm_quad.json $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VERSION))
+$(QUAD)/1_synth.v: $(QUAD)/stamps/synth
+	$(call synthesize,lsm_quad,$(QUAD)/synth,constraints/lsm_quad.func.sdc,$(QUAD_RTL),)
+	cp $(QUAD)/synth/synth.v $@
+synth-quad: $(QUAD)/1_synth.v
+
+# Top synthesis, with the partition as a black box
+$(TOP)/stamps/synth: FORCE
+	$(call content_stamp,$@,$(TOP_RTL) $(CONSTRAINTS) tools/synth.tcl design.json $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VERSION))
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
+	$(call synthesize,lsm_top,$(TOP)/synth,constraints/lsm_top.func.sdc,$(TOP_RTL),lsm_quad)
+	cp $(TOP)/synth/synth.v $@
+synth-top: $(TOP)/1_synth.v
+
+# Partition floorplan, scan swap and power grid
+$(QUAD)/stamps/floorplan: $(QUAD)/1_synth.v FORCE
+	$(call content_stamp,$@,$(QUAD)/1_synth.v flow/quad_floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(PNR_VERSION))
+$(QUAD)/2_1_floorplan.odb: $(QUAD)/stamps/floorplan
+	$(call run_stage,flow/quad_floorplan.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/2_1_floorplan.log)
+
+$(QUAD)/stamps/scan: $(QUAD)/2_1_floorplan.odb FORCE
+	$(call content_stamp,$@,$(QUAD)/2_1_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON),$(PNR_VERSION))
+$(QUAD)/2_2_scan.odb: $(QUAD)/stamps/scan
+	$(call run_stage,flow/scan_replace.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/2_2_scan.log)
+
+$(QUAD)/stamps/pdn: $(QUAD)/2_2_scan.odb FORCE
+	$(call content_stamp,$@,$(QUAD)/2_2_scan.odb flow/quad_pdn.tcl $(FLOW_COMMON),$(PNR_VERSION))
+$(QUAD)/2_3_pdn.odb: $(QUAD)/stamps/pdn
+	$(call run_stage,flow/quad_pdn.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/2_3_pdn.log)
+floorplan-quad: $(QUAD)/2_3_pdn.odb
+
+# Partition placement
+$(QUAD)/stamps/place: $(QUAD)/2_3_pdn.odb FORCE
+	$(call content_stamp,$@,$(QUAD)/2_3_pdn.odb flow/quad_place.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(PNR_VERSION))
+$(QUAD)/3_place.odb: $(QUAD)/stamps/place
+	$(call run_stage,flow/quad_place.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/3_place.log)
+place-quad: $(QUAD)/3_place.odb
+
+# Layout picture of the placed partition
+$(QUAD)/reports/3_place.png: $(QUAD)/3_place.odb flow/quad_image.tcl
+	@mkdir -p $(dir $@)
+	RESULTS_DIR=$(QUAD) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/quad_image.tcl \
+	    > $(QUAD)/logs/3_place_image.log 2>&1 || { tail -20 $(QUAD)/logs/3_place_image.log; exit 1; }
+image-quad: $(QUAD)/reports/3_place.png
+
+# Equivalence of the placed netlist with the RTL, scan enable held low and scan outputs removed
+$(QUAD)/eq/reference.v: $(QUAD)/stamps/synth
+	$(call reference,lsm_quad,$@,$(QUAD_RTL),scan_out)
+equiv-quad: $(QUAD)/3_place.odb $(QUAD)/eq/reference.v
+	$(call prove_equal,$(QUAD)/eq/run,lsm_quad,$(QUAD)/eq/reference.v,$(QUAD)/3_place.eq.v,clk_core,scan_en: 0,$(QUAD)/synth/stages)
+
+# Floorplan targets of the placed partition
+check-floorplan: $(QUAD)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(QUAD)/3_place.def --settings flow/settings.tcl \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --netlist $(QUAD)/1_synth.v
+
+# Show that the floorplan check fails on a known bad layout
+check-floorplan-bad:
+	@echo "check-floorplan-bad: tests/cases/bad_quad_floorplan.def must be refused"
+	@python3 scripts/check_floorplan.py --def tests/cases/bad_quad_floorplan.def --settings flow/settings.tcl \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check-floorplan-bad: PASS, the bad layout was refused"; \
+	else echo "check-floorplan-bad: FAIL, the check ended with $$status instead of refusing the layout"; exit 1; fi
+
+# Early sign-off of both levels' constraints
+early-quad: $(QUAD)/3_place.odb
+	signoff run signoff/lsm_quad.toml --early $(QUAD)/3_place.def --out $(QUAD)/early
+early-top: $(TOP)/1_synth.v
+	signoff run signoff/lsm_top.toml --early $(TOP)/1_synth.v --out $(TOP)/early
+
+# Flow run by CI on every landing
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory place-quad synth-top && \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad && \
+	$(MAKE) --no-print-directory equiv-quad && \
+	$(MAKE) --no-print-directory early-quad early-top; status=$$?; \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+clean-quad:
+	rm -rf $(QUAD)
