@@ -15,7 +15,8 @@ space := $(empty) $(empty)
 commas = $(subst $(space),$(comma),$(strip $(1)))
 
 # synthesize(top, folder, sdc, rtl files, black boxes)
-# Reads the slow corner with the SRAM view last, and the LEF for wire loads.
+# Reads the slow corner with the SRAM view last, and the LEF for wire loads. The run fails on any warning
+# about a constraint, such as a name that matches nothing.
 define synthesize
 	@mkdir -p $(2)
 	@echo "synthesis: $(1) into $(2)"
@@ -25,15 +26,20 @@ define synthesize
 	    files=$(call commas,$(4)) blackbox=$(call commas,$(5)) > $(2)/synth.log 2>&1 \
 	    || { tail -30 $(2)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^cells|^registers|^area" $(2)/synth.log
+	@if grep -E "\[SDC-[0-9]+\]" $(2)/synth.log; then \
+	    echo "synthesis: the constraints above were not applied as written"; exit 1; fi
 endef
 
 # run_stage(script, results folder, design, sdc, log)
-# Runs one layout stage script from the project root; the script reads and writes RESULTS_DIR.
+# Runs one layout stage script from the project root; the script reads and writes RESULTS_DIR. A stage
+# fails where a constraint names an object that the design lacks.
 define run_stage
 	@mkdir -p $(2) $(dir $(5))
 	@echo "layout: $(1) for $(3)"
 	RESULTS_DIR=$(2) DESIGN_NAME=$(3) SDC_FILE=$(4) NUM_CORES=$(THREADS) \
 	    $(PNR) -exit -no_splash $(1) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
+	@if grep -E "\[WARNING STA-[0-9]+\] .* not found" $(5); then \
+	    echo "layout: a constraint above matches nothing"; exit 1; fi
 endef
 
 # reference(top, file, rtl files, removed outputs)
