@@ -94,7 +94,9 @@ $(QUAD)/reports/3_place.png: $(QUAD)/3_place.odb flow/quad_image.tcl
 	@mkdir -p $(dir $@)
 	RESULTS_DIR=$(QUAD) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/quad_image.tcl \
 	    > $(QUAD)/logs/3_place_image.log 2>&1 || { tail -20 $(QUAD)/logs/3_place_image.log; exit 1; }
-image-quad: $(QUAD)/reports/3_place.png
+runs/lsm_quad_place.png: $(QUAD)/reports/3_place.png
+	convert $< -colors 64 -strip PNG8:$@
+image-quad: runs/lsm_quad_place.png
 
 # Equivalence of the placed netlist with the RTL, scan enable held low and scan outputs removed
 $(QUAD)/eq/reference.v: $(QUAD)/stamps/synth

@@ -1,0 +1,35 @@
+Runs
+====
+
+``runs.csv`` has one row for each run of the layout flow that decided
+something. WNS and TNS are setup slacks at the slow corner (1.08 V, 125 C) in
+functional mode, with ideal clocks, 5% derates early and late and 220 ps of
+setup uncertainty, on wires estimated from the placement. Hold is not timed
+before the clock tree, so that column stays empty until the tree is built.
+Overflow is that of a global route and the DRC count that of the router's
+checker. Area is the area of all cells and SRAMs from ``report_design_area``.
+An empty field was not measured in that run.
+
+Each run that changed the flow has a record here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Subject
+   * - ``quad_scan_chains.rst``
+     - open scan inputs and the scan ports' timing in functional mode
+   * - ``quad_growth.rst``
+     - placed utilization over the target, and the growth factor
+   * - ``quad_grid.rst``
+     - Metal5 straps that blocked the rails' vias
+   * - ``quad_signoff_views.rst``
+     - the early sign-off and the kit views it reads
+   * - ``quad_equivalence.rst``
+     - the equivalence proof of the placed netlist
+   * - ``ci_checks.rst``
+     - the CI flow's checks, each seen to fail on a bad input
+
+``lsm_quad_place.png`` shows the placed partition of run quad-06, made by
+``make image-quad``: SRAMs in green, standard cells in the corridor, the
+TopMetal1 straps upright and the Metal5 straps across.

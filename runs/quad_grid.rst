@@ -1,0 +1,39 @@
+Partition grid
+==============
+
+The first grid had Metal5 straps 2.2 um wide at a pitch of 52.92 um between
+Metal1 rails and TopMetal1 straps. The grid generator stopped::
+
+    [WARNING PDN-0178] Remaining channel (4.8000, 154.7600) - (1237.9200, 170.3200) on Metal1 for nets: VSS
+    [ERROR PDN-0179] Unable to repair all channels.
+
+Every reported channel was centred on a Metal5 strap of the other net. A rail
+reaches TopMetal1 only through a via stack that lands on Metal5 beside that
+strap, and a wide strap left too little room for the stack. Trials with the
+strap centred between two rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal5 strap width (um)
+     - Clearance from strap edge to rail centre (um)
+     - Result
+   * - 2.2
+     - 0.79
+     - channels left, grid refused
+   * - 1.6
+     - 1.09
+     - channels left, grid refused
+   * - 1.2
+     - 1.29
+     - grid built, both nets in one piece
+   * - 1.0
+     - 1.39
+     - grid built
+
+The grid now uses 1.2 um straps, VDD and VSS seven rows apart, each centred
+between two rails. ``check_power_grid`` reports both nets connected, and every
+SRAM supply pin has a Via4 from a Metal5 strap. A second fault showed in the
+DEF: Metal5 straps drawn out to the die edge became supply pins on Metal5, which
+the floorplan check refused. They now end at the core, and the supply pins are
+on TopMetal1 alone. The static drop has not been measured.
