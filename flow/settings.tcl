@@ -8,9 +8,11 @@ set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set ::env(TECH_LEF) $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 set ::env(SC_LEF) $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 set ::env(ADDITIONAL_LEFS) $::env(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+# The SRAM's Liberty comes from the kit's own folder: the platform's copy limits A_DOUT to 6.4e-14 pF,
+# which no load meets, where the kit's gives 0.064 pF.
 set ::env(LIB_FILES) [list \
     $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $::env(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib]
 if {![info exists ::env(NUM_CORES)]} { set ::env(NUM_CORES) 4 }
 
 # Floorplan of lsm_quad
