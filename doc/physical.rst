@@ -250,15 +250,15 @@ registers, as the top's do. At 7.2727 ns with 0.22 ns of setup uncertainty,
      - The top's 3.6 ns output budget, plus 0.4 ns for the buffered wire across
        the 20 um channel and the 220 um spine to the top's east pins. The
        partition keeps 3.05 ns from its output register to its pin, and uses
-       2.05 ns of it when placed.
+       2.23 ns of it when placed.
    * - ``sp_*``
      - 3.5 ns
      - 3.5 ns
      - Every ``sp_`` signal runs from a register to a register with only wire
        and buffers between, and each side holds one register and up to about
        500 um of wire, so the 7.05 ns is split evenly. On the placed partition
-       the slowest input reaches its register 0.24 ns after the pin and the
-       slowest output (``sp_locked[0]``) takes 2.53 ns from its clock edge. The
+       the slowest input reaches its register 0.25 ns after the pin and the
+       slowest output (``sp_locked[0]``) takes 2.37 ns from its clock edge. The
        top's side, a spine register and its wire, is estimated at about 1.1 ns.
    * - ``scan_*``, ``test_mode``
      - 5.6 ns

@@ -30,6 +30,6 @@ Each run that changed the flow has a record here:
    * - ``ci_checks.rst``
      - the CI flow's checks, each seen to fail on a bad input
 
-``lsm_quad_place.png`` shows the placed partition of run quad-06, made by
+``lsm_quad_place.png`` shows the placed partition of run quad-07, made by
 ``make image-quad``: SRAMs in green, standard cells in the corridor, the
 TopMetal1 straps upright and the Metal5 straps across.

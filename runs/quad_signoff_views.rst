@@ -35,3 +35,16 @@ configuration now lists the three modes, the scan ports under
 
 The top's run notes that the partition has no Liberty yet, so paths into and
 out of it are not judged there.
+
+One difference between the two copies remains. The platform's Liberty of the
+SRAM limits each ``A_DOUT`` pin to ``6.4e-14`` pF, where the kit's own file
+gives 0.064 pF. With the platform's file, repair reported (run quad-06)::
+
+    [WARNING RSZ-9601] The capacitance limit, less the margin, is still not met at 192 driver(s),
+    such as g_lane\[0\].u_lane.u_sram.u_memory/A_DOUT[24].
+
+The flow now reads the SRAM's Liberty from the kit's folder, and run quad-07
+has no capacitance violation. The sign-off command takes the platform's file
+for the SRAM unless its configuration names another, so its electrical check
+will flag all 192 pins until the SRAM's ``[[macro]]`` entry points at the kit's
+Liberty files.
