@@ -223,6 +223,11 @@ Placement times the clock as ideal. The tree is built in a later stage, and
 its insertion delay goes into the partition's timing view, against which the
 top balances its own tree.
 
+Hold is reported at placement but not repaired. With ideal clocks the SRAMs'
+data inputs miss hold by up to 0.63 ns at the slow corner, because their hold
+requirement is large. Repair them after the tree, at both corners, with the
+SRAM's gated clock branch balanced against the registers that launch into it.
+
 Partition budgets
 -----------------
 

@@ -174,6 +174,13 @@ report_tns -max -digits 3
 report_worst_slack -max -digits 3 > $reports/3_place_timing.rpt
 report_tns -max -digits 3 >> $reports/3_place_timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $reports/3_place_timing.rpt
+
+# Report hold before repair, which waits for the clock tree
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_worst_slack -min -digits 3 > $reports/3_place_hold.rpt
+report_tns -min -digits 3 >> $reports/3_place_hold.rpt
+report_checks -path_delay min -group_path_count 10 -format end -digits 3 >> $reports/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
 report_design_area
 report_design_area > $reports/3_place_area.rpt

@@ -4,8 +4,9 @@ Runs
 ``runs.csv`` has one row for each run of the layout flow that decided
 something. WNS and TNS are setup slacks at the slow corner (1.08 V, 125 C) in
 functional mode, with ideal clocks, 5% derates early and late and 220 ps of
-setup uncertainty, on wires estimated from the placement. Hold is not timed
-before the clock tree, so that column stays empty until the tree is built.
+setup uncertainty, on wires estimated from the placement. Hold is the worst
+hold slack at the same corner before any hold repair, with ideal clocks and
+50 ps of uncertainty; it is repaired once the clock tree is built.
 Overflow is that of a global route and the DRC count that of the router's
 checker. Area is the area of all cells and SRAMs from ``report_design_area``.
 An empty field was not measured in that run.
