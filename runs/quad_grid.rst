@@ -1,13 +1,13 @@
 Partition grid
 ==============
 
-The first grid had Metal5 straps 2.2 um wide at a pitch of 52.92 um between
-Metal1 rails and TopMetal1 straps. The grid generator stopped::
-
-    [WARNING PDN-0178] Remaining channel (4.8000, 154.7600) - (1237.9200, 170.3200) on Metal1 for nets: VSS
-    [ERROR PDN-0179] Unable to repair all channels.
-
-Every reported channel was centred on a Metal5 strap of the other net. A rail
+The first grids had Metal5 straps 2.2 um wide between Metal1 rails and
+TopMetal1 straps, at a pitch of 50.4 um and then of 52.92 um with each strap
+centred between two rails. The grid generator stopped both times, because it
+found stretches of rail about four rows high and as wide as the core that it
+could not join to the grid, such as one from y = 154.76 to 170.32 um on VSS.
+The tool's lines are among the log excerpts in the tools folder. Every reported
+stretch was centred on a Metal5 strap of the other net. A rail
 reaches TopMetal1 only through a via stack that lands on Metal5 beside that
 strap, and a wide strap left too little room for the stack. Trials with the
 strap centred between two rails:

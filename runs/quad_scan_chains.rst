@@ -7,13 +7,10 @@ Runs quad-01 to quad-04 placed the partition with its flip-flops swapped for
 Open shift inputs
 -----------------
 
-Run quad-01 stopped at the check for unconstrained endpoints::
-
-    Warning: There are 11 unconstrained endpoints.
-      g_lane[0].u_lane.dec_data[23]$_DFF_PP0_/SCD
-      g_lane[0].u_lane.dec_data[24]$_DFF_PP0_/SCD
-
-The eleven flip-flops drive output ports. Buffering the outputs before the
+Run quad-01 stopped at the check for unconstrained endpoints
+(``check_setup``), which listed the SCD pins of eleven flip-flops, such as
+``g_lane[0].u_lane.dec_data[23]``. The tool's lines are among the log excerpts
+in the tools folder. The eleven flip-flops drive output ports. Buffering the outputs before the
 chains were stitched hid the fault in quad-02 to quad-04, and it came back
 when the die changed in quad-05. The cause was that timing-driven placement had
 resized those flip-flops to ``sg13g2_sdfrbpq_2``, and the stitching looked for

@@ -38,10 +38,9 @@ out of it are not judged there.
 
 One difference between the two copies remains. The platform's Liberty of the
 SRAM limits each ``A_DOUT`` pin to ``6.4e-14`` pF, where the kit's own file
-gives 0.064 pF. With the platform's file, repair reported (run quad-06)::
-
-    [WARNING RSZ-9601] The capacitance limit, less the margin, is still not met at 192 driver(s),
-    such as g_lane\[0\].u_lane.u_sram.u_memory/A_DOUT[24].
+gives 0.064 pF. With the platform's file, repair left all 192 ``A_DOUT``
+pins over their limit in run quad-06 (the log excerpts in the tools folder
+hold the warning).
 
 The flow now reads the SRAM's Liberty from the kit's folder, and run quad-07
 has no capacitance violation. The sign-off command takes the platform's file
