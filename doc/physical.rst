@@ -170,7 +170,9 @@ Partition power grid
 --------------------
 
 The grid has no ring. Its supply pins are the TopMetal1 straps, which the top
-joins from its TopMetal2 trunks.
+joins from its TopMetal2 trunks. In the partition's own coordinates the straps
+run the full height of the die, centred at x = 19.8 + 60k um for VDD (21 straps)
+and x = 49.8 + 60k um for VSS (20 straps).
 
 .. list-table::
    :header-rows: 1
