@@ -42,7 +42,7 @@ if {$::env(GPL_TIMING_DRIVEN)} { lappend placement_options -timing_driven }
 if {$::env(GPL_ROUTABILITY_DRIVEN)} { lappend placement_options -routability_driven }
 global_placement {*}$placement_options
 
-# Buffer the outputs before the chains take their nets
+# Buffer the outputs, so that each scan_out port has a buffer for its chain to drive
 buffer_ports -outputs
 
 # Stitch the scan chains by location
@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
     lappend flops [list [lindex [$inst getLocation] 1] $inst]
 }
 set flops [lmap entry [lsort -integer -decreasing -index 0 $flops] { lindex $entry 1 }]
-set chains [llength [lsearch -all -glob [lmap b [$block getBTerms] { $b getName }] {scan_in\[*\]}]]
+set chains [llength [lsearch -all -glob [lmap port [$block getBTerms] { $port getName }] {scan_in\[*\]}]]
 if {$chains == 0} { error "place: the design has no scan_in ports" }
 set length [expr {([llength $flops] + $chains - 1) / $chains}]
 set band_height [expr {40.0 * $dbu}]
@@ -98,34 +98,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Remove the tie-offs and buffers that drove the scan outputs
-proc sweep_dead {block} {
-    set removed 0
-    set again 1
-    while {$again} {
-        set again 0
-        foreach inst [$block getInsts] {
-            if {![regexp {^sg13g2_(buf|inv|tielo|tiehi)} [[$inst getMaster] getName]]} continue
-            set used 0
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set used 1 }
-            }
-            if {!$used} {
-                odb::dbInst_destroy $inst
-                incr removed
-                set again 1
-            }
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(buf|inv|tielo|tiehi)} [[$inst getMaster] getName]]} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set used 1 }
+        }
+        if {!$used} {
+            odb::dbInst_destroy $inst
+            incr removed
+            set again 1
         }
     }
-    set empty {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { lappend empty $net }
-    }
-    foreach net $empty { odb::dbNet_destroy $net }
-    return $removed
 }
-puts "place: removed [sweep_dead $block] unused tie-off and buffer cells"
+set empty {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { lappend empty $net }
+}
+foreach net $empty { odb::dbNet_destroy $net }
+puts "place: removed $removed unused tie-off and buffer cells"
 
 # Buffer the inputs, scan inputs included
 buffer_ports -inputs
@@ -181,6 +178,8 @@ report_tns -min -digits 3
 report_worst_slack -min -digits 3 > $reports/3_place_hold.rpt
 report_tns -min -digits 3 >> $reports/3_place_hold.rpt
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 >> $reports/3_place_hold.rpt
+
+# Report the electrical limits and the area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
 report_design_area
 report_design_area > $reports/3_place_area.rpt
