@@ -41,7 +41,7 @@
   "model": "tb/lsm_ref_pkg.sv",
   "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lsm_top.func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/lsm_top.func.sdc"]},
   "goal": {"figure": "drain_cycles", "claimed": 6200},
   "lineage": {"kind": "own", "documents": []}
 }
