@@ -1,0 +1,68 @@
+# Top stages: partition views, floorplan, power grid and placement of lsm_top
+
+QUAD_VIEWS := $(QUAD)/abstract
+TOP_FLOW := flow/top_settings.tcl $(FLOW_COMMON)
+TOP_SDC := constraints/lsm_top.func.sdc
+
+.PHONY: views-quad floorplan-top place-top image-top clean-top
+ALL_TARGETS += place-top
+
+# Partition views from the placed partition, one corner a session
+$(QUAD)/stamps/views: $(QUAD)/3_place.odb FORCE
+	$(call content_stamp,$@,$(QUAD)/3_place.odb flow/top_abstract.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(PNR_VERSION))
+
+$(QUAD_VIEWS)/lsm_quad.lef: export VIEW_CORNER := slow
+$(QUAD_VIEWS)/lsm_quad.slow.lib: export VIEW_CORNER := slow
+$(QUAD_VIEWS)/lsm_quad.lef $(QUAD_VIEWS)/lsm_quad.slow.lib &: $(QUAD)/stamps/views
+	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/views_slow.log)
+
+$(QUAD_VIEWS)/lsm_quad.typ.lib: export VIEW_CORNER := typ
+$(QUAD_VIEWS)/lsm_quad.typ.lib: $(QUAD)/stamps/views
+	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/views_typ.log)
+
+$(QUAD_VIEWS)/lsm_quad.fast.lib: export VIEW_CORNER := fast
+$(QUAD_VIEWS)/lsm_quad.fast.lib: $(QUAD)/stamps/views
+	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/views_fast.log)
+
+QUAD_VIEW_FILES := $(QUAD_VIEWS)/lsm_quad.lef $(QUAD_VIEWS)/lsm_quad.slow.lib $(QUAD_VIEWS)/lsm_quad.typ.lib $(QUAD_VIEWS)/lsm_quad.fast.lib
+views-quad: $(QUAD_VIEW_FILES)
+
+# Top floorplan: outline, partitions, pins and regions
+$(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(QUAD_VIEW_FILES) FORCE
+	$(call content_stamp,$@,$(TOP)/1_synth.v $(QUAD_VIEW_FILES) flow/top_floorplan.tcl $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+$(TOP)/2_1_floorplan.odb: $(TOP)/stamps/floorplan
+	$(call run_stage,flow/top_floorplan.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/2_1_floorplan.log)
+
+# Scan flip-flops, swapped as in the partition
+$(TOP)/stamps/scan: $(TOP)/2_1_floorplan.odb FORCE
+	$(call content_stamp,$@,$(TOP)/2_1_floorplan.odb flow/scan_replace.tcl $(TOP_FLOW),$(PNR_VERSION))
+$(TOP)/2_2_scan.odb: $(TOP)/stamps/scan
+	$(call run_stage,flow/scan_replace.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/2_2_scan.log)
+
+# Power grid: bands, bars, taps, trunks and the top's own rows
+$(TOP)/stamps/pdn: $(TOP)/2_2_scan.odb FORCE
+	$(call content_stamp,$@,$(TOP)/2_2_scan.odb flow/top_pdn.tcl $(TOP_FLOW),$(PNR_VERSION))
+$(TOP)/2_3_pdn.odb: $(TOP)/stamps/pdn
+	$(call run_stage,flow/top_pdn.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/2_3_pdn.log)
+floorplan-top: $(TOP)/2_3_pdn.odb
+
+# Placement of the top's own logic
+$(TOP)/stamps/place: $(TOP)/2_3_pdn.odb FORCE
+	$(call content_stamp,$@,$(TOP)/2_3_pdn.odb flow/top_place.tcl $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+$(TOP)/3_place.odb: $(TOP)/stamps/place
+	$(call run_stage,flow/top_place.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/3_place.log)
+	@grep -E "^place: WNS" $(TOP)/logs/3_place.log
+place-top: $(TOP)/3_place.odb
+
+# Picture of the placed top
+$(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top_image.tcl
+	@mkdir -p $(dir $@)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) QUAD_LEF=$(QUAD_VIEWS)/lsm_quad.lef LAYOUT_DEF=$(TOP)/3_place.def \
+	    IMAGE=$@ IMAGE_WIDTH=450 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/top_image.tcl \
+	    > $(TOP)/logs/3_place_image.log 2>&1 || { tail -20 $(TOP)/logs/3_place_image.log; exit 1; }
+	@test -s $@ || { echo "image: $@ was not written"; exit 1; }
+image-top: $(TOP)/reports/3_place.png
+
+clean-top:
+	rm -rf $(TOP)/2_* $(TOP)/3_* $(TOP)/stamps/floorplan $(TOP)/stamps/scan $(TOP)/stamps/pdn $(TOP)/stamps/place \
+	    $(TOP)/logs $(TOP)/reports $(QUAD_VIEWS) $(QUAD)/stamps/views
