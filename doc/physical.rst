@@ -309,3 +309,235 @@ dropped with ``set_false_path -hold``. No full false path or clock group is
 used, so every crossing keeps a bound. Chain 19 of the top's scan ports and
 ``rst_ahb_n`` are timed against ``clk_ahb``, and the other test and reset
 ports against ``clk_core``.
+
+Top floorplan and power grid
+----------------------------
+
+The top ``lsm_top`` stacks the four partitions north to south against its west
+edge, ``u_quad0`` at the north, all in R0. Raw links come in through a narrow
+west margin straight into each partition's west edge, decoded links leave each
+partition's east edge and cross the spine to the east pins, and the spine
+carries the ``sp_`` buses between each partition and the top's own logic in
+the south strip. Power comes in at the north and south edges only.
+
+Building the top
+~~~~~~~~~~~~~~~~
+
+The top's stages are in ``flow/top.mk`` and its settings in
+``flow/top_settings.tcl``. They read the top's synthesized netlist and the
+partition's views, which are written from the placed partition, one corner a
+session, from its constraints without the port driving cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make views-quad``
+     - ``build/lsm_quad/abstract/``: ``lsm_quad.lef`` and ``lsm_quad.slow.lib``,
+       ``.typ.lib`` and ``.fast.lib``
+   * - ``make floorplan-top``
+     - ``2_1_floorplan``, ``2_2_scan`` and ``2_3_pdn`` under ``build/lsm_top/``
+       (outline, partitions, pins, regions, scan cells, grid)
+   * - ``make place-top``
+     - ``3_place`` (global placement with timing, scan chains 16 to 19,
+       repair, detailed placement) and its reports
+   * - ``make image-top``
+     - ``reports/3_place.png``, a picture of the placed top
+
+Outline
+~~~~~~~
+
+The outline follows from the partition's abstract (1,242.72 x 570.78 um), so
+it moves with the partition. You change the margins in the settings file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size
+     - Derivation
+   * - West margin
+     - 30.24 um
+     - 30 um rounded up to whole sites. It holds the 640 raw-link input
+       buffers at their partitions' height and a supply pair of its own.
+   * - Channels between partitions
+     - 22.68 um
+     - 20 um, raised so that the partitions step by whole rows (593.46 um, 157
+       rows) and their pins land on the top's tracks. The specification allows
+       40 um. No rows are left in the channels.
+   * - Spine
+     - 220 um, after a 20 um gap east of the partitions
+     - At the strip's end the spine carries 4 x 129 ``sp_`` wires and the
+       partitions' scan and test wires, about 550 in all, on 916 vertical
+       tracks of Metal2 and Metal4 (60%). The decoded links cross it on the
+       horizontal layers at their partition's height.
+   * - South strip
+     - 394.46 um of rows under the stack
+     - 380 um planned, plus the rounding of the core to whole rows
+   * - Power bands
+     - 41.58 um at the north and south edges
+     - 40 um rounded to 11 rows, so that the core starts on the row grid
+   * - Die
+     - 1,512.96 x 2,838.78 um
+     - 30.24 + 1,242.72 + 20 + 220 wide; 2 x 41.58 of bands and a core of
+       2,755.62 um (729 rows) high
+
+The rows come within 4 um of the partitions' east and west edges, which puts
+the first TopMetal1 strap of the spine over them. Above and below each
+partition the rows stop 10 um away.
+
+Pins
+~~~~
+
+The link pins are placed by following each top port's net to the partition
+pin that it reaches and putting the port at that pin's height, so the links
+keep the partition's order (link 0 at the north) and run straight. South-edge
+pins sit on Metal2 at a pitch of 2.88 um, in groups placed under the logic they
+serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - west
+     - ``rx_data``, each at its partition pin's height
+     - Metal3
+   * - east
+     - ``dec_data``, ``dec_k``, ``dec_valid``, ``dec_err``, each at its
+       partition pin's height
+     - Metal3
+   * - south, west to east
+     - ``ahb_*``, ``clk_ahb`` and ``rst_ahb_n`` from x = 20 um; ``scan_*``,
+       ``test_mode`` and ``mbist_*`` from a quarter of the width; ``tmg_*``
+       near the middle; ``rst_core_n`` and ``clk_core`` under the spine;
+       ``daq_*`` ending 20 um from the east corner
+     - Metal2
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Synthesis names only registers, so the regions hold whole groups rather than
+single units. Each spine stage ``u_spineN`` is fenced in a column 60 um wide
+along its partition's pin edge, from 10 um below to 10 um above the
+partition, so that every ``sp_`` bus has its one register beside the partition
+it serves. The rest of the spine is left to the decoded-link buffers and the
+repeaters of the long buses. Every other cell of the netlist is fenced in the
+south strip. Port buffers, the placer's buffers and repair buffers join the
+region they are placed in or near (within 45 um, which reaches the south pins
+across the band). Inside the strip the placer follows the pins and the data
+flow: on the placed top the drain arbiter lies under the spine (x = 1,306 um
+on average), the coordinator near x = 1,020 um with the register bank's
+trigger settings beside it, the trigger units near x = 600 um and the AHB
+slave's registers between x = 310 and 450 um, nearest the AHB pins.
+
+Scan chains 0 to 15 pass the top as wires to the partitions. The top's own
+flip-flops are stitched after global placement: those on ``clk_core`` into
+chains 16 to 18, cut by height and walked in bands of 40 um, and those on
+``clk_ahb`` into chain 19. A chain that would end on the first stage of a
+synchronizer starts with it instead.
+
+Power grid
+~~~~~~~~~~
+
+Each rail enters through six TopMetal2 taps, three at each edge. In each
+band a TopMetal1 bar for each rail runs east to west and spreads the taps'
+current into the trunks. TopMetal2 trunks run north to south over the whole
+height, one above each TopMetal1 supply strap of the partitions, with TopVia2
+along the strap, and the same pattern continues over the spine. The spine, the
+strip and the west margin have their own rails, Metal5 straps and TopMetal1
+straps under the trunks, which end at the core edge. The trunks run against
+TopMetal2's preferred direction, so the grid script draws trunks, bars, taps
+and the top's TopMetal1 straps as special wires and lets the grid generator
+make the vias and the rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch or place
+   * - TopMetal1, bands
+     - bars, VSS outer (2 to 18.5 um from the edge), VDD inner (3 um from the
+       core), 3.58 um apart
+     - 16.5 um
+     - one a rail at each edge
+   * - TopMetal2
+     - trunks over the 41 partition straps and 8 more over the spine
+     - 18 um
+     - 30 um, VDD and VSS alternating (60 um a rail)
+   * - TopMetal2, margin
+     - one VDD and one VSS trunk at x = 5 and 17 um
+     - 6 um
+     - 6 um apart
+   * - TopMetal2, taps
+     - widened trunk ends from the die edge to their bar
+     - 32 um
+     - VDD at x = 170.04, 710.04 and 1,190.04 um, VSS at 320.04, 800.04
+       and 1,340.04 um, at both edges
+   * - TopMetal1, own rows
+     - straps under every trunk, in the strip and full height in the spine
+       and margin
+     - 6 um (4 um in the margin)
+     - as the trunks
+   * - Metal5, own rows
+     - horizontal straps between rails
+     - 2.0 um
+     - 37.8 um (10 rows)
+   * - Metal1, own rows
+     - rails
+     - 0.44 um
+     - 3.78 um
+
+Every trunk crosses both bars and has vias only to its own rail's bar. The
+taps stand near the middle of each third of the edge, VDD one rail pitch west
+of it and VSS one pitch east, so that no two taps are neighbours and each can
+widen to 5 um from the next trunk. The taps are the only supply pins of the
+top, and the partitions join the trunks through a macro grid that holds
+nothing but the TopMetal1 to TopMetal2 connection.
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+TopMetal2 lines wider than 5 um must keep 5 um from each other where they run
+side by side for more than 50 um (the kit's TM2.bR). The partition's strap
+pitch leaves 30 um between neighbouring trunks, so 18 um trunks keep 12 um,
+and the margin pair keeps 6 um. The trunks then cover 60% of TopMetal2 over the
+partitions, inside the kit's density window of 25 to 70%. The taps run beside
+the other rail's trunks for under 40 um. The grid script measures every pair
+of TopMetal2 shapes that it drew and fails on any pair closer than 5 um over
+more than 50 um. On the current grid the narrowest such gap is 6.00 um.
+
+IR drop
+~~~~~~~
+
+The top may lose 0.8% of the supply (9.6 mV at 1.2 V) on each rail at the
+workload power, since the partition takes the other 0.8% of the
+specification's 1.6%. The grid is sized for 330 mW (275 mA): four partitions
+at an estimated 75 mW each (52 mW on the placed partition before its clock
+tree, at an input activity of 0.5) and 30 mW of the top's own cells. Fed from
+both bands, 25 trunks a rail of 18 um (0.0145 ohm a square over 2,800 um)
+lose about 3.1 mV to the middle of the stack, and each tap feeds about 46 mA
+into 250 um of bar on either side, which loses about 3.7 mV. That leaves about
+2.8 mV for the vias and the top's own rows.
+
+An estimate of the drop on the placed top, with that partition power at one
+node of each partition and the top's cells at an input activity of 0.5, gave
+7.1 mV (0.59%) on VDD and 7.5 mV (0.63%) on VSS at the partitions. The worst
+VSS figure, 12.2 mV (1.01%), lies at the drain arbiter's clock gate, which
+drives 602 flip-flops until the clock tree is built. These are estimates
+before the tree and routing. The sign-off run measures the drop on the routed
+top with the workload's activity.
+
+Placed top
+~~~~~~~~~~
+
+With the placed partition's views the top reaches a WNS of -0.182 ns and a TNS
+of -0.205 ns at the slow corner, against -0.36 ns allowed at placement (5% of
+the period). The two failing endpoints are ``scan_out[0]`` and ``scan_out[1]``
+in functional mode, which run 2.8 mm from ``u_quad0`` to the south edge on
+2.6 ns of buffered wire against the partition's 2.0 ns budget for it. The
+worst path between registers has 1.01 ns of slack. The strip is 40.1% full.
