@@ -75,7 +75,7 @@ proc join_regions {} {
 }
 
 # Place with timing, the partitions timed by their views
-global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) -random_seed $::env(PNR_SEED)
+global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
 join_regions
 
 # Buffer the outputs before the chains take their nets
@@ -186,11 +186,15 @@ join_regions
 estimate_parasitics -placement
 puts "place: after global placement and port buffers, WNS [format %.3f [sta::worst_slack -max]] ns"
 
-# Repair slew, capacitance and fanout, scan enable included
+# Repair slew, capacitance and fanout
 # The library allows 2.5 ns of slew, which leaves the long spine nets on weak buffers, so the repair
-# works to a tighter slew of its own.
+# works to a tighter slew of its own. The ports that functional mode holds constant are freed for the
+# repair and held again after it, because scan_en reaches every scan flip-flop and needs its tree.
+set held_ports [get_ports {scan_en test_mode mbist_en}]
+unset_case_analysis $held_ports
 set_max_transition $::env(TOP_REPAIR_SLEW) [current_design]
-repair_design -case_ports
+repair_design
+set_case_analysis 0 $held_ports
 join_regions
 
 # Legalize
