@@ -535,8 +535,8 @@ top with the workload's activity.
 Placed top
 ~~~~~~~~~~
 
-With the placed partition's views the top reaches a WNS of -0.182 ns and a TNS
-of -0.205 ns at the slow corner, against -0.36 ns allowed at placement (5% of
+With the placed partition's views the top reaches a WNS of -0.180 ns and a TNS
+of -0.202 ns at the slow corner, against -0.36 ns allowed at placement (5% of
 the period). The two failing endpoints are ``scan_out[0]`` and ``scan_out[1]``
 in functional mode, which run 2.8 mm from ``u_quad0`` to the south edge on
 2.6 ns of buffered wire against the partition's 2.0 ns budget for it. The
