@@ -8,3 +8,11 @@ quad-06,lsm_quad,place,0.648,0.000,,0,,477078,"views of the flow platform; globa
 quad-07,lsm_quad,place,0.409,0.000,-0.628,,,476209,"SRAM Liberty from the kit's folder: 0 capacitance violations at A_DOUT (192 before); worst path scan_out[0], worst register to register +1.07 (SRAM read); hold before repair -0.628 at SRAM A_DIN"
 quad-synth,lsm_quad,synthesis,,,,,,435205,"9,378 cells, 1,664 registers, 8 clock gates; standard cells 151,847 um2; the area counts the four SRAMs"
 top-synth,lsm_top,synthesis,,,,,,219832,"the top's own logic with lsm_quad as a black box: 12,219 cells, 2,691 registers, five trigger units"
+top-01,lsm_top,place (failed),,,,,,,"views of the partition's floorplan; spine regions as wide as the spine and three strip regions by unit; placement refused, the logic outside the regions had a quarter of the room it needed"
+top-02,lsm_top,place,-0.315,-0.654,,,,,"one strip region and 60 um spine columns; port and repair buffers inside regions moved up to 996 um by the legalizer (+0.327 before legalizing)"
+top-03,lsm_top,place,0.302,0.000,,,,,"new cells join the region they stand in; largest move 633 um"
+top-04,lsm_top,place,-5.552,-1452.161,,,,,"repair with wires cut at 400 um: weakest buffers on the spine nets; setting dropped"
+top-05,lsm_top,place,0.148,0.000,,,,,"views of the placed partition; scan chains 16 to 19 stitched; eight trigger units; worst scan_out[1]"
+top-06,lsm_top,place,-0.181,-0.181,,,,,"five trigger units (12219 cells); worst scan_out[0] in func from u_quad0"
+top-07,lsm_top,place,-0.180,-0.206,,,,,"rows 4 um from the partitions; VSS drop estimate at the spine's west edge 12.6 to 2.8 mV"
+top-08,lsm_top,place,-0.180,-0.202,0.299,,,3126079,"trunks across both bars, margin pair 6 um apart, narrowest TM2 gap 6.00 um; repair without case-analysis ports; drop estimate 0.59% VDD, 0.63% VSS at the partitions"
