@@ -106,6 +106,23 @@ foreach port [$block getBTerms] {
 }
 puts "floorplan: $link_pins link pins on the west and east edges"
 
+# Refuse links out of order: on both edges link 0 must lie north of link 1, and so on
+foreach {bus width} {rx_data 40 dec_data 32} {
+    set previous 1e12
+    for {set link 0} {$link < 16} {incr link} {
+        set sum 0.0
+        for {set bit 0} {$bit < $width} {incr bit} {
+            set pin [lindex [[$block findBTerm "$bus\[[expr {$link * $width + $bit}]\]"] getBPins] 0]
+            set box [lindex [$pin getBoxes] 0]
+            set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set middle [expr {$sum / $width}]
+        if {$middle >= $previous} { error "floorplan: link $link of $bus does not lie south of link [expr {$link - 1}]" }
+        set previous $middle
+    }
+}
+puts "floorplan: raw and decoded links in order, link 0 at the north"
+
 # Order the south edge west to east: register port, test, timing word, core clock and reset, readout
 # Each group starts under the logic that it serves, and the readout group ends 20 um from the east corner.
 set south_pitch $::env(TOP_SOUTH_PIN_PITCH)
