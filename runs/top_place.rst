@@ -78,6 +78,12 @@ analysis, which are the router's own. The script frees ``scan_en``,
 the ``scan_en`` port now drives four buffers. The scan chains are stitched
 but not yet flushed in simulation, and no signoff run has read the placed top.
 
+The floorplan follows each link port to its partition pin and then refuses
+links out of order on either edge. A scratch copy that mirrored the raw-link
+pins stopped with::
+
+    floorplan: link 1 of rx_data does not lie south of link 0
+
 ``lsm_top_place.png`` shows run top-08, made by ``make image-top``: the four
 partitions, the strip's logic in the south, the spine registers in their
 columns and the port buffers on the west and east edges.
