@@ -41,19 +41,21 @@ foreach region {spine0 spine1 spine2 spine3 strip} {
     puts "place: $held($region) cells held in $region"
 }
 
-# Add each cell that has joined the netlist to a region it stands in or near
+# Add each cell that has joined the netlist to the region it stands in
 # Port buffers, the placer's own buffers and repair buffers belong to no group, and the legalizer would
 # push any of them that lands in a region out to the nearest free row. A buffer at a south-edge port
-# stands in the power band, so a region up to a band's height away still takes it.
+# stands in the power band, outside the core, so there a region up to a band's height away takes it.
 proc join_regions {} {
     set block [ord::get_db_block]
-    set reach [expr {round(45.0 * $::dbu)}]
+    set core [$block getCoreArea]
     set joined 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} { continue }
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set reach 0
+        if {$y < [$core yMin] || $y > [$core yMax]} { set reach [expr {round(45.0 * $::dbu)}] }
         set best ""
         set best_distance $reach
         foreach region [$block getRegions] {
@@ -71,7 +73,7 @@ proc join_regions {} {
             incr joined
         }
     }
-    puts "place: $joined new cells joined the regions that they stand in or near"
+    puts "place: $joined new cells joined the regions that they stand in"
 }
 
 # Place with timing, the partitions timed by their views
