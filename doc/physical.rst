@@ -426,8 +426,8 @@ partition, so that every ``sp_`` bus has its one register beside the partition
 it serves. The rest of the spine is left to the decoded-link buffers and the
 repeaters of the long buses. Every other cell of the netlist is fenced in the
 south strip. Port buffers, the placer's buffers and repair buffers join the
-region they are placed in or near (within 45 um, which reaches the south pins
-across the band). Inside the strip the placer follows the pins and the data
+region they are placed in, and those left in a power band by the south pins
+join the strip. Inside the strip the placer follows the pins and the data
 flow: on the placed top the drain arbiter lies under the spine (x = 1,306 um
 on average), the coordinator near x = 1,020 um with the register bank's
 trigger settings beside it, the trigger units near x = 600 um and the AHB
@@ -535,8 +535,8 @@ top with the workload's activity.
 Placed top
 ~~~~~~~~~~
 
-With the placed partition's views the top reaches a WNS of -0.180 ns and a TNS
-of -0.202 ns at the slow corner, against -0.36 ns allowed at placement (5% of
+With the placed partition's views the top reaches a WNS of -0.165 ns and a TNS
+of -0.179 ns at the slow corner, against -0.36 ns allowed at placement (5% of
 the period). The two failing endpoints are ``scan_out[0]`` and ``scan_out[1]``
 in functional mode, which run 2.8 mm from ``u_quad0`` to the south edge on
 2.6 ns of buffered wire against the partition's 2.0 ns budget for it. The
