@@ -16,3 +16,4 @@ top-05,lsm_top,place,0.148,0.000,,,,,"views of the placed partition; scan chains
 top-06,lsm_top,place,-0.181,-0.181,,,,,"five trigger units (12219 cells); worst scan_out[0] in func from u_quad0"
 top-07,lsm_top,place,-0.180,-0.206,,,,,"rows 4 um from the partitions; VSS drop estimate at the spine's west edge 12.6 to 2.8 mV"
 top-08,lsm_top,place,-0.180,-0.202,0.299,,,3126079,"trunks across both bars, margin pair 6 um apart, narrowest TM2 gap 6.00 um; repair without case-analysis ports; drop estimate 0.59% VDD, 0.63% VSS at the partitions"
+top-09,lsm_top,place,-0.165,-0.179,0.299,,,3126079,"new cells join a region only where they stand or from the bands; largest legalizing move 348 um; worst scan_out[0] and scan_out[1] in func; register to register +1.01"

@@ -41,7 +41,7 @@ The settings in use give::
     pdn: bars 16.5 um wide in 41.58 um bands
     pdn: TM2.bR met, narrowest gap between wide TopMetal2 lines 6.00 um
 
-Both nets are reported connected. The drop estimate on run top-08 gave 0.59%
+Both nets are reported connected. The drop estimate on run top-09 gave 0.59%
 on VDD and 0.63% on VSS at the partitions, and 1.01% on VSS at the drain
 arbiter's clock gate, which drives 602 flip-flops until the tree is built; the
 documents give the current it assumed. The drop, the grid's vias and spacing

@@ -1,13 +1,13 @@
 Top placement
 =============
 
-Run top-08 places the top with the views of the placed partition
+Run top-09 places the top with the views of the placed partition
 (``make views-quad``), the top's netlist at five trigger units (12,219 cells)
 and the grid of ``top_grid.rst``::
 
     place: 2606 scan flip-flops on clk_core, 85 on clk_ahb
     place: every endpoint is constrained
-    place: WNS -0.180 ns, TNS -0.202 ns
+    place: WNS -0.165 ns, TNS -0.179 ns
 
 The limit at placement is -0.36 ns, 5% of the 7.2727 ns period. The two
 failing endpoints are the scan outputs of ``u_quad0`` in functional mode,
@@ -21,20 +21,20 @@ which run 2.8 mm from the northern partition to the south edge:
      - Required (ns)
      - Slack (ns)
    * - ``scan_out[0]``
-     - 3.632
+     - 3.618
      - 3.453
-     - -0.180
+     - -0.165
    * - ``scan_out[1]``
-     - 3.475
+     - 3.466
      - 3.453
-     - -0.022
+     - -0.014
    * - ``scan_out[4]``
-     - 3.328
+     - 3.324
      - 3.453
-     - +0.125
+     - +0.129
 
 The partition launches ``scan_out[0]`` 1.02 ns after the clock, and the wire
-to the pin takes 2.6 ns on repeaters of one to four units of drive, against the
+to the pin takes 2.6 ns on repeaters of one to eight units of drive, against the
 2.0 ns that the partition's budget leaves it. The worst path between registers
 has +1.01 ns (into the drain arbiter's buffer), and the worst hold slack before
 repair is +0.299 ns. Timing repair, which this stage does not run, is left to
@@ -84,6 +84,6 @@ pins stopped with::
 
     floorplan: link 1 of rx_data does not lie south of link 0
 
-``lsm_top_place.png`` shows run top-08, made by ``make image-top``: the four
+``lsm_top_place.png`` shows run top-09, made by ``make image-top``: the four
 partitions, the strip's logic in the south, the spine registers in their
 columns and the port buffers on the west and east edges.

@@ -20,10 +20,12 @@ inside the regions, which they do not belong to, and the legalizer carried
 them out, up to 996 um away. The slack after repair was +0.327 ns and after
 legalizing -0.315 ns.
 
-The placement script now adds every new cell to the region it stands in, or
-to one within 45 um, which reaches the south pins across the power band.
-Some buffers that the placer adds over a partition still move by up to 633 um
-to the nearest row, which the timing absorbs.
+The placement script now adds every new cell to the region it stands in
+(run top-03). At first it also took cells within 45 um of a region, which drew
+the raw-link buffers of the lowest links into the strip; since run top-09 only
+cells left in a power band by the south pins join a region nearby. Some
+buffers that the placer adds over a partition still move by up to 348 um to
+the nearest row, which the timing absorbs.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +46,13 @@ to the nearest row, which the timing absorbs.
      - as top-02, new cells join their region
      - 633 um
      - +0.302
+   * - top-09
+     - as top-03, with the placed partition's views and five trigger units
+     - 348 um
+     - -0.165
 
 Placing the strip by its pins and data flow alone puts the units where the
-plan asks. In run top-08 the drain arbiter's registers average x = 1,306 um,
+plan asks. In run top-09 the drain arbiter's registers average x = 1,306 um,
 under the spine, the coordinator's 1,020 um, the trigger units' 600 um and
 the AHB slave's between 310 and 450 um, nearest the AHB pins. The register
 bank's trigger settings sit beside the coordinator that reads them.
