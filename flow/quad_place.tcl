@@ -37,7 +37,7 @@ foreach inst $macros {
 puts "place: [llength $macros] macros inside the core, fixed and apart"
 
 # Place globally with timing at the slow corner
-set placement_options [list -density $::env(PLACE_DENSITY) -random_seed $::env(PNR_SEED)]
+set placement_options [list -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_TIMING_DRIVEN)} { lappend placement_options -timing_driven }
 if {$::env(GPL_ROUTABILITY_DRIVEN)} { lappend placement_options -routability_driven }
 global_placement {*}$placement_options
@@ -128,8 +128,13 @@ puts "place: removed $removed unused tie-off and buffer cells"
 buffer_ports -inputs
 
 # Repair slew, load and fanout, scan enable included
+# The ports that functional mode holds constant are freed for the repair and held again after it,
+# because scan_en reaches every scan flip-flop and needs its own buffer tree.
 estimate_parasitics -placement
-repair_design -case_ports -max_wire_length $::env(MAX_WIRE_LENGTH)
+set held_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $held_ports
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+set_case_analysis 0 $held_ports
 
 # Legalize
 detailed_placement

@@ -42,5 +42,35 @@ set ::env(PDN_TM1_PITCH) 60.0
 set ::env(PLACE_DENSITY) 0.60
 set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 0
-set ::env(PNR_SEED) 1
 set ::env(MAX_WIRE_LENGTH) 400
+
+# Timing scenes of the stages from the clock tree on
+# Hold is repaired at both corners and in scan shift too, so these stages time four scenes.
+set ::env(SHIFT_SDC_FILE) constraints/lsm_quad.shift.sdc
+set ::env(FAST_LIB_FILES) [list \
+    $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib]
+set ::env(TYP_LIB_FILES) [list \
+    $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib]
+set ::env(DONT_USE_CELLS) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Clock tree of lsm_quad
+set ::env(CTS_CLUSTER_SIZE) 8
+set ::env(CTS_MAX_SKEW) 0.15
+set ::env(HOLD_SLACK_MARGIN) 0.1
+set ::env(SRAM_CLOCK_TOLERANCE) 0.03
+set ::env(SRAM_CLOCK_BUFFER) sg13g2_buf_2
+set ::env(SPARE_PITCH) 160
+set ::env(SPARE_ROWS) 2
+set ::env(SPARE_CELLS) {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1
+    sg13g2_buf_1 sg13g2_buf_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_and2_1 sg13g2_dfrbpq_1}
+
+# Routing of lsm_quad
+# Metal1 keeps most of its tracks for pin access, and crowding Metal2 slows detailed routing most.
+set ::env(GRT_LAYER_ADJUSTMENTS) {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::env(DIODE_CELL) sg13g2_antennanp
+set ::env(ANTENNA_RATIO_MARGIN) 30
+set ::env(DECAP_CELLS) {sg13g2_decap_8 sg13g2_decap_4}
+set ::env(FILL_CELLS) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set ::env(ROUTE_THREADS) 8
