@@ -35,7 +35,18 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=comma +seed=1",
+      "+test=code +seed=1",
+      "+test=windows +seed=1",
+      "+test=trigger +seed=1",
+      "+test=refused +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=ahb +seed=1",
+      "+test=bist +seed=1",
+      "+test=reset +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lsm_ref_pkg.sv",
