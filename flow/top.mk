@@ -7,9 +7,11 @@ TOP_SDC := constraints/lsm_top.func.sdc
 .PHONY: views-quad floorplan-top place-top image-top clean-top
 ALL_TARGETS += place-top
 
-# Partition views from the placed partition, one corner a session
-$(QUAD)/stamps/views: $(QUAD)/3_place.odb FORCE
-	$(call content_stamp,$@,$(QUAD)/3_place.odb flow/top_abstract.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(PNR_VERSION))
+# Partition views, one corner a session, from the partition's clock tree once it has one
+QUAD_VIEW_STAGE ?= $(if $(wildcard $(QUAD)/4_cts.odb),4_cts,3_place)
+$(QUAD)/stamps/views: $(QUAD)/$(QUAD_VIEW_STAGE).odb FORCE
+	$(call content_stamp,$@,$(QUAD)/$(QUAD_VIEW_STAGE).odb flow/top_abstract.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(PNR_VERSION))
+$(QUAD_VIEWS)/%: export VIEW_STAGE := $(QUAD_VIEW_STAGE)
 
 $(QUAD_VIEWS)/lsm_quad.lef: export VIEW_CORNER := slow
 $(QUAD_VIEWS)/lsm_quad.slow.lib: export VIEW_CORNER := slow

@@ -21,8 +21,11 @@ read_liberty $::env(PLATFORM_DIR)/lib/$cell_lib($corner).lib
 read_liberty $::env(PLATFORM_DIR)/lib/$sram_lib($corner).lib
 set_thread_count $::env(NUM_CORES)
 
+# Read the partition's stage, and time its clock through the tree once it has one
 set results $::env(RESULTS_DIR)
-read_db $results/3_place.odb
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "3_place"}]
+read_db $results/$stage.odb
+if {$stage ne "3_place"} { set ::clock_tree_built 1 }
 
 # Read the partition's constraints without its port drivers
 # The view must not fold the slow library's buffer into every arc, so set_driving_cell is skipped here.
@@ -31,16 +34,19 @@ proc set_driving_cell {args} {}
 read_sdc $::env(SDC_FILE)
 rename set_driving_cell ""
 rename set_driving_cell_skipped set_driving_cell
+if {$stage ne "3_place"} { set_propagated_clock [all_clocks] }
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set views $results/abstract
 file mkdir $views
 write_timing_model -library_name lsm_quad_$corner -cell_name lsm_quad $views/lsm_quad.$corner.lib
-puts "views: lsm_quad.$corner.lib written"
+puts "views: lsm_quad.$corner.lib written from $stage"
 
 # Write the abstract once, with the slow views
+# Every layer that the partition uses is blocked over its whole die, so that no wire of the top runs over
+# the partition's own routing, which an abstract of an unrouted stage does not show.
 if {$corner eq "slow"} {
-    write_abstract_lef $views/lsm_quad.lef
+    write_abstract_lef -bloat_occupied_layers $views/lsm_quad.lef
     puts "views: lsm_quad.lef written"
 }
