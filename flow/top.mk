@@ -3,9 +3,11 @@
 QUAD_VIEWS := $(QUAD)/abstract
 TOP_FLOW := flow/top_settings.tcl $(FLOW_COMMON)
 TOP_SDC := constraints/lsm_top.func.sdc
+TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
-.PHONY: views-quad floorplan-top place-top image-top clean-top
-ALL_TARGETS += place-top
+.PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top image-top clean-top
+ALL_TARGETS += eco-top
 
 # Partition views, one corner a session, from the partition's clock tree once it has one
 QUAD_VIEW_STAGE ?= $(if $(wildcard $(QUAD)/4_cts.odb),4_cts,3_place)
@@ -55,6 +57,45 @@ $(TOP)/3_place.odb: $(TOP)/stamps/place
 	$(call run_stage,flow/top_place.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/3_place.log)
 	@grep -E "^place: WNS" $(TOP)/logs/3_place.log
 place-top: $(TOP)/3_place.odb
+
+# Clock trees, spare cells and the repair of setup and hold
+TOP_SCENES := flow/top_scenes.tcl $(TOP_FAST_LIBS)
+$(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
+	$(call content_stamp,$@,$(TOP)/3_place.odb flow/top_cts.tcl $(TOP_SCENES) $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	$(call run_stage,flow/top_cts.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/4_cts.log)
+	@grep -E "^cts: " $(TOP)/logs/4_cts.log
+cts-top: $(TOP)/4_cts.odb
+
+# Antenna diodes at the partitions, global route, timing and antenna repair, decap
+$(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
+	$(call content_stamp,$@,$(TOP)/4_cts.odb flow/top_grt.tcl $(TOP_SCENES) $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
+	$(call run_stage,flow/top_grt.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/5_1_grt.log)
+	@grep -E "^grt: " $(TOP)/logs/5_1_grt.log
+grt-top: $(TOP)/5_1_grt.odb
+
+# Detailed route and fill cells
+$(TOP)/stamps/route: $(TOP)/5_1_grt.odb FORCE
+	$(call content_stamp,$@,$(TOP)/5_1_grt.odb flow/top_route.tcl $(TOP_SCENES) $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+$(TOP)/5_2_route.odb: $(TOP)/stamps/route
+	$(call run_stage,flow/top_route.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/5_2_route.log)
+	@grep -E "^route: " $(TOP)/logs/5_2_route.log
+route-top: $(TOP)/5_2_route.odb
+
+# Hold repair on the extracted routed top, as an ECO
+$(TOP)/stamps/eco: $(TOP)/5_2_route.odb FORCE
+	$(call content_stamp,$@,$(TOP)/5_2_route.odb flow/top_eco.tcl $(TOP_SCENES) $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+$(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
+	$(call run_stage,flow/top_eco.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/5_3_eco.log)
+	@grep -E "^eco: " $(TOP)/logs/5_3_eco.log
+eco-top: $(TOP)/reports/5_3_eco_timing.rpt
+
+# Timing of the routed top, in a session of its own
+$(TOP)/reports/%_timing.rpt: export REPORT_STAGE = $*
+$(TOP)/reports/%_timing.rpt: $(TOP)/%.odb flow/top_report.tcl
+	$(call run_stage,flow/top_report.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/$*_report.log)
+	@grep -E "^$*: " $(TOP)/logs/$*_report.log
 
 # Picture of the placed top
 $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top_image.tcl

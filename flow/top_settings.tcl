@@ -33,3 +33,18 @@ set ::env(TOP_M5_OFFSET) 9.45
 set ::env(TOP_PLACE_DENSITY) 0.60
 set ::env(TOP_REPAIR_SLEW) 0.75
 set ::env(TOP_SIGNAL_LAYERS) Metal2-Metal5
+
+# Timing scenes of the top's stages from the clock tree on
+set ::env(TOP_SHIFT_SDC) constraints/lsm_top.shift.sdc
+set ::env(TOP_MBIST_SDC) constraints/lsm_top.mbist.sdc
+if {![info exists ::env(QUAD_LIB_FAST)]} { set ::env(QUAD_LIB_FAST) $quad_views/lsm_quad.fast.lib }
+set ::env(TOP_DONT_USE) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*}
+
+# Clock tree of lsm_top
+set ::env(TOP_SPARE_REACH) 140.0
+set ::env(TOP_SPARE_CELLS) {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_dfrbpq_1}
+
+# Routing of lsm_top
+set ::env(TOP_ROUTE_THREADS) 6
+set ::env(TOP_ECO_HOLD_MARGIN) 0.05
+set ::env(TOP_HOLD_DELAY_CELL) sg13g2_dlygate4sd1_1
