@@ -50,7 +50,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/lsm_ref_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "lsm_quad"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/lsm_top.func.sdc"]},
   "goal": {"figure": "drain_cycles", "claimed": 6200},
