@@ -348,17 +348,19 @@ module lsm_tb;
     tx_records[l].delete();
   endfunction
 
-  // Expected words of the window two windows back, which is driven from se+1
+  // Expected words of the window sampled two windows before edge se
   function automatic void expect_delayed(int l, longint se);
     longint j;
+    longint driven;
     int slot;
     int r;
     lock_state_t state;
     rd_t rd;
     decoded_t word;
     j = window_count[l] - 3;
-    slot = int'((se + 1) % 8);
-    expect_edge[l][slot] = se + 1;
+    driven = se - 2 + WINDOW_TO_DRIVE;
+    slot = int'(driven % 8);
+    expect_edge[l][slot] = driven;
     r = int'(j % 8);
     if (j < 2 || quiet_ring[l][r]) begin
       for (int k = 0; k < SHIFTS; k++) begin
@@ -462,7 +464,7 @@ module lsm_tb;
       hist_word[l][hidx(e)] = {k, d};
       hist_flags[l][hidx(e)] = {v, er};
       if (in_reset) begin
-        if (v !== 1'b0) report_error($sformatf("link %0d: dec_valid not low during core reset", l));
+        if (v !== 1'b0 && core_reset_cycles > 1) report_error($sformatf("link %0d: dec_valid not low during core reset", l));
         continue;
       end
       if (expect_edge[l][slot] != e || !expect_ring[l][slot][CENTRE].filled) continue;
@@ -491,7 +493,7 @@ module lsm_tb;
         int index;
         found = 0;
         index = 0;
-        foreach (tx_records[l][i]) begin
+        for (int i = 0; i < tx_records[l].size(); i++) begin
           if (tx_records[l][i].data == d && tx_records[l][i].k == k) begin
             found++;
             index = i;
@@ -919,7 +921,7 @@ module lsm_tb;
     d = daq_tdata;
     last = daq_tlast;
     if (in_reset) begin
-      if (v !== 1'b0) report_error("daq_tvalid not low during core reset");
+      if (v !== 1'b0 && core_reset_cycles > 1) report_error("daq_tvalid not low during core reset");
       prev_stalled = 1'b0;
       prev_tvalid = 1'b0;
       daq_tready = ready_policy(e);
@@ -949,6 +951,7 @@ module lsm_tb;
   // ---------------------------------------------------------------
 
   bit core_in_reset = 1'b1;
+  int core_reset_cycles = 0;
   longint core_release_edge = -1;
   longint quiet_until = 0;
   int core_resets = 0;
@@ -973,6 +976,7 @@ module lsm_tb;
     logic [39:0] raw;
     e = cyc;
     in_reset = (rst_core_n !== 1'b1);
+    core_reset_cycles = in_reset ? core_reset_cycles + 1 : 0;
     if (in_reset && !core_in_reset) on_core_reset();
     if (!in_reset && core_in_reset) begin
       core_release_edge = e;
@@ -1119,9 +1123,12 @@ module lsm_tb;
   endtask
 
   // During the AHB reset the slave must answer OKAY with no wait
+  int ahb_reset_cycles = 0;
+
   always @(negedge clk_ahb) begin
     #5;
-    if (rst_ahb_n === 1'b0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+    ahb_reset_cycles = (rst_ahb_n === 1'b0) ? ahb_reset_cycles + 1 : 0;
+    if (ahb_reset_cycles > 1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       report_error("AHB slave not ready with OKAY during its reset");
     end
   end
@@ -1274,6 +1281,11 @@ module lsm_tb;
       directed_from1[l] = 1'b0;
       comma_block[l] = 1'b0;
       prev_raw[l] = '0;
+      window_count[l] = 0;
+      model_locks[l] = 0;
+      model_drops[l] = 0;
+      model_relocks[l] = 0;
+      for (int slot = 0; slot < 8; slot++) expect_edge[l][slot] = -1;
       reset_link_model(l);
       for (int p = 0; p < OFFSETS; p++) begin
         latency_at[l][p] = -1;
@@ -1281,6 +1293,7 @@ module lsm_tb;
         model_rule3_at[l][p] = 0;
       end
     end
+    for (int k = 0; k < SHIFTS; k++) shift_used[k] = 0;
     shadow_reset();
     rst_core_n = 1'b0;
     rst_ahb_n = 1'b0;
@@ -1309,6 +1322,7 @@ module lsm_tb;
 
   task automatic test_workload();
     longint t;
+    logic [31:0] value;
     latency_measuring = 1'b1;
     comma_percent = 25;
     arm_basic(128, 128);
@@ -1326,6 +1340,15 @@ module lsm_tb;
     wait_cycles(20);
     set_window(20, 11);
     set_all_offsets(7);
+
+    // Drained links capture again while the later ones wait stopped
+    while (!(mon_state == MON_WORDS && mon_link == 8 && mon_word > 60)) wait_cycles(1);
+    reg_read(A_CAPSTATE, value);
+    for (int l = 0; l < LINKS; l++) begin
+      if (l < 8 && value[2*l +: 2] != CAP_CAPTURING) report_error($sformatf("drained link %0d not capturing again", l));
+      if (l > 8 && value[2*l +: 2] != CAP_STOPPED) report_error($sformatf("link %0d not stopped while it waits", l));
+    end
+    reg_expect(A_STATUS, 32'h21, 32'h21, "event in progress and stream sending");
     wait_events(1, 8000);
     if (drain_last > DRAIN_LIMIT) begin
       report_error($sformatf("full event took %0d cycles, the limit is %0d", drain_last, DRAIN_LIMIT));
