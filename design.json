@@ -34,7 +34,7 @@
     "files": ["tb/lsm_ref_pkg.sv", "tb/lsm_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=comma +seed=1",

@@ -522,6 +522,7 @@ module lsm_tb;
   int bc0_phase = 0;
   bit trigger_pulse [longint];
   bit orbit_reset_pulse [longint];
+  bit bc0_pulse [longint];
 
   // Counters after the last edge the core cycle has seen; a test thread may
   // run between a rising edge and the falling edge where that edge is modelled.
@@ -558,6 +559,7 @@ module lsm_tb;
         bc0_phase = 0;
       end
     end
+    if (bc0_pulse.exists(se)) tmg_bc0 = 1'b1;
     if (orbit_reset_pulse.exists(se)) tmg_orbit_reset = 1'b1;
     if (trigger_pulse.exists(se)) tmg_trigger = 1'b1;
   endfunction
@@ -1120,6 +1122,18 @@ module lsm_tb;
     if ((value & mask) !== (expected & mask)) begin
       report_error($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, value, expected, mask));
     end
+  endtask
+
+  // The BX register must read a value the counter held during the access
+  task automatic bx_expect(string what);
+    logic [31:0] value;
+    longint from;
+    bit seen;
+    from = cyc - 1;
+    reg_read(A_BX, value);
+    seen = 1'b0;
+    for (longint e = from; e < cyc; e++) if (value == {20'h0, counters_after[hidx(e)].bx}) seen = 1'b1;
+    if (!seen) report_error($sformatf("%s: BX reads %h, not a value held from edge %0d to %0d", what, value, from, cyc - 1));
   endtask
 
   // During the AHB reset the slave must answer OKAY with no wait
@@ -1687,6 +1701,19 @@ module lsm_tb;
     reg_expect(A_ORBIT, 32'h0, 32'hFFFF_FFFF, "orbit counter after the orbit reset");
     unit_clear(3);
 
+    note("orbit reset and bunch zero in one cycle: the orbit reset wins");
+    bc0_period = 0;
+    bx_expect("counter running");
+    bc0_pulse[cyc + 3] = 1'b1;
+    wait_cycles(20);
+    reg_expect(A_ORBIT, 32'h1, 32'hFFFF_FFFF, "orbit counter after bunch zero");
+    bc0_pulse[cyc + 3] = 1'b1;
+    orbit_reset_pulse[cyc + 3] = 1'b1;
+    wait_cycles(20);
+    reg_expect(A_ORBIT, 32'h0, 32'hFFFF_FFFF, "orbit counter after orbit reset with bunch zero");
+    bx_expect("counter after bunch zero");
+    bc0_period = 700;
+
     note("link error term: errors on a masked-out link, then on link 5");
     reg_write(unit_addr(4, U_TLINK), 32'h0000_0020);
     reg_write(unit_addr(4, U_TCTRL), 32'h9);
@@ -2223,6 +2250,7 @@ module lsm_tb;
   endtask
 
   task automatic test_bist();
+    logic [31:0] value;
     longint t;
     longint start;
     longint stop;
@@ -2269,6 +2297,11 @@ module lsm_tb;
     expect_event(t, t, 16'h0001);
     while (!(mon_state == MON_WORDS && mon_link == 5)) wait_cycles(1);
     if (mbist_done !== 1'b1) report_error("mbist_done did not stay until the next run");
+    reg_read(A_CAPSTATE, value);
+    for (int l = 0; l < LINKS; l++) begin
+      if (l < 5 && value[2*l +: 2] != CAP_CAPTURING) report_error($sformatf("drained link %0d not capturing", l));
+      if (l > 5 && value[2*l +: 2] != CAP_STOPPED) report_error($sformatf("waiting link %0d not stopped", l));
+    end
     reg_write(A_CTRL, 32'h5);
     start = cyc;
     void'(pulse_trigger(2));
