@@ -1799,11 +1799,11 @@ module lsm_tb;
     reg_write(A_CTRL, 32'h1);
     unit_clear(3);
 
-    note("two units in one cycle");
-    unit_on_trigger(7);
+    note("two units in one cycle, the first and the last");
+    unit_on_trigger(TRIG_UNITS - 1);
     done = events_done;
     t = pulse_trigger(3);
-    expect_event(t, t, 16'h0081);
+    expect_event(t, t, 16'h0001 | (16'h1 << (TRIG_UNITS - 1)));
     wait_events(done + 1, 2000);
     check_counts("two units");
     reg_write(A_REFUSED, 32'h0);
