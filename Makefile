@@ -13,8 +13,14 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 # The SRAM's Liberty is the kit's own, whose A_DOUT load limit is 0.064 pF; the platform's copy has 6.4e-14.
 SRAM_LIB_SLOW := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LIB_FAST := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+SRAM_LIB_TYP := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
 
 # Threads are pinned, so that every run repeats exactly
 THREADS := 4
@@ -29,6 +35,7 @@ QUAD_RTL := $(call design_files,designs/lsm_quad.json)
 TOP_RTL := $(call design_files,design.json)
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+FLOW_SCENES := flow/kit_scenes.tcl $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 
 include tools/tools.mk
 
@@ -41,7 +48,8 @@ define content_stamp
 endef
 
 .PHONY: all synth-quad synth-top floorplan-quad place-quad equiv-quad early-quad early-top \
-        check-floorplan check-floorplan-bad image-quad ci-flow clean-quad FORCE
+        check-floorplan check-floorplan-bad image-quad ci-flow clean-quad FORCE \
+        cts-quad route-quad finish-quad handoff-quad image-route-quad signoff-quad checks-quad checks-quad-bad
 FORCE:
 
 # Targets of make all; flow/top.mk adds the top's stages to ALL_TARGETS
@@ -90,6 +98,64 @@ $(QUAD)/3_place.odb: $(QUAD)/stamps/place
 	$(call run_stage,flow/quad_place.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/3_place.log)
 place-quad: $(QUAD)/3_place.odb
 
+# Partition clock tree, spare cells and hold repair at both corners
+$(QUAD)/stamps/cts: $(QUAD)/3_place.odb FORCE
+	$(call content_stamp,$@,$(QUAD)/3_place.odb flow/quad_cts.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(CONSTRAINTS),$(PNR_VERSION))
+$(QUAD)/4_cts.odb: $(QUAD)/stamps/cts
+	$(call run_stage,flow/quad_cts.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/4_cts.log)
+	@grep -E "^cts: (func|shift)_" $(QUAD)/logs/4_cts.log
+cts-quad: $(QUAD)/4_cts.odb
+
+# Partition routing: diodes, global route, antenna and timing repair, decap, detailed route and fill
+$(QUAD)/stamps/route: $(QUAD)/4_cts.odb FORCE
+	$(call content_stamp,$@,$(QUAD)/4_cts.odb flow/quad_route.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(CONSTRAINTS),$(PNR_VERSION))
+$(QUAD)/5_2_route.odb: $(QUAD)/stamps/route
+	$(call run_stage,flow/quad_route.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/5_route.log)
+	@grep -E "^route: " $(QUAD)/logs/5_route.log
+route-quad: $(QUAD)/5_2_route.odb
+
+# Final database, netlist, constraints and parasitics
+$(QUAD)/stamps/finish: $(QUAD)/5_2_route.odb FORCE
+	$(call content_stamp,$@,$(QUAD)/5_2_route.odb flow/quad_finish.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(CONSTRAINTS),$(PNR_VERSION))
+$(QUAD)/6_final.odb $(QUAD)/6_final.def $(QUAD)/6_final.v $(QUAD)/6_final.spef &: export ROUTED_DB := 5_2_route.odb
+$(QUAD)/6_final.odb $(QUAD)/6_final.def $(QUAD)/6_final.v $(QUAD)/6_final.spef &: $(QUAD)/stamps/finish
+	$(call run_stage,flow/quad_finish.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/6_final.log)
+	@grep -E "^finish: " $(QUAD)/logs/6_final.log
+finish-quad: $(QUAD)/6_final.odb
+
+# GDS merged with the kit's cells and SRAMs, then filled
+$(QUAD)/6_final.gds: $(QUAD)/6_final.def flow/quad_gds.py flow/quad_fill.py flow/settings.tcl $(CELL_GDS) $(SRAM_GDS)
+	DESIGN_NAME=lsm_quad LAYOUT_DEF=$(QUAD)/6_final.def LAYOUT_GDS=$(QUAD)/6_final.nofill.gds \
+	    LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map LEF_FILES="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))" \
+	    GDS_FILES="$(CELL_GDS) $(SRAM_GDS)" klayout -b -r flow/quad_gds.py > $(QUAD)/logs/6_gds.log 2>&1 \
+	    || { tail -20 $(QUAD)/logs/6_gds.log; exit 1; }
+	DESIGN_NAME=lsm_quad LAYOUT_GDS=$(QUAD)/6_final.nofill.gds FILLED_GDS=$(QUAD)/6_final.tmp.gds \
+	    klayout -b -r flow/quad_fill.py > $(QUAD)/logs/6_fill.log 2>&1 || { tail -20 $(QUAD)/logs/6_fill.log; exit 1; }
+	@grep -E "^fill: " $(QUAD)/logs/6_fill.log
+	mv $(QUAD)/6_final.tmp.gds $@
+
+# Timing views and abstract for the top, one corner a session
+QUAD_FINAL_VIEWS := $(QUAD)/views
+$(QUAD_FINAL_VIEWS)/lsm_quad.slow.lib $(QUAD_FINAL_VIEWS)/lsm_quad.lef &: export VIEW_CORNER := slow
+$(QUAD_FINAL_VIEWS)/lsm_quad.slow.lib $(QUAD_FINAL_VIEWS)/lsm_quad.lef &: $(QUAD)/6_final.odb flow/quad_views.tcl
+	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/6_views_slow.log)
+$(QUAD_FINAL_VIEWS)/lsm_quad.%.lib: export VIEW_CORNER = $*
+$(QUAD_FINAL_VIEWS)/lsm_quad.typ.lib $(QUAD_FINAL_VIEWS)/lsm_quad.fast.lib: $(QUAD_FINAL_VIEWS)/lsm_quad.%.lib: $(QUAD)/6_final.odb flow/quad_views.tcl
+	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/6_views_$*.log)
+
+# Hand-off: GDS, netlist, parasitics and the views
+handoff-quad: $(QUAD)/6_final.gds $(QUAD)/6_final.v $(QUAD)/6_final.spef \
+              $(addprefix $(QUAD_FINAL_VIEWS)/lsm_quad.,lef slow.lib typ.lib fast.lib)
+
+# Picture of the routed partition
+$(QUAD)/reports/6_final.png: $(QUAD)/6_final.def flow/quad_route_image.tcl
+	@mkdir -p $(dir $@)
+	LAYOUT_DEF=$(QUAD)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/quad_route_image.tcl \
+	    > $(QUAD)/logs/6_final_image.log 2>&1 || { tail -20 $(QUAD)/logs/6_final_image.log; exit 1; }
+runs/lsm_quad_route.png: $(QUAD)/reports/6_final.png
+	convert $< -resize 900x -colors 64 -strip PNG8:$@
+image-route-quad: runs/lsm_quad_route.png
+
 # Layout picture of the placed partition
 $(QUAD)/reports/3_place.png: $(QUAD)/3_place.odb flow/quad_image.tcl
 	@mkdir -p $(dir $@)
@@ -117,6 +183,31 @@ check-floorplan-bad:
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF); status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check-floorplan-bad: PASS, the bad layout was refused"; \
 	else echo "check-floorplan-bad: FAIL, the check ended with $$status instead of refusing the layout"; exit 1; fi
+
+# Own checks of the routed partition: utilization, decap share and spare cells
+ROUTED_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+checks-quad: $(QUAD)/6_final.def
+	python3 scripts/check_utilization.py --def $< --settings flow/settings.tcl $(ROUTED_LEFS)
+	python3 scripts/check_decap.py --def $< $(ROUTED_LEFS)
+	python3 scripts/check_spares.py --def $< $(ROUTED_LEFS)
+
+# Show that each of those checks refuses its bad case with exit code 1
+# refuses(name, command): passes only when the command ends with exit code 1
+define refuses
+	@echo "checks-quad-bad: $(1) must be refused"
+	@$(2); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "checks-quad-bad: PASS, $(1) was refused"; \
+	else echo "checks-quad-bad: FAIL, the check ended with $$status instead of refusing $(1)"; exit 1; fi
+endef
+checks-quad-bad:
+	$(call refuses,tests/cases/bad_quad_utilization.def,python3 scripts/check_utilization.py \
+	    --def tests/cases/bad_quad_utilization.def --settings flow/settings.tcl $(ROUTED_LEFS))
+	$(call refuses,tests/cases/bad_quad_decap.def,python3 scripts/check_decap.py --def tests/cases/bad_quad_decap.def $(ROUTED_LEFS))
+	$(call refuses,tests/cases/bad_quad_spares.def,python3 scripts/check_spares.py --def tests/cases/bad_quad_spares.def $(ROUTED_LEFS))
+
+# Full sign-off of the routed partition and its own checks
+signoff-quad: handoff-quad checks-quad
+	signoff run signoff/lsm_quad.toml -j $(THREADS) --out $(QUAD)/signoff
 
 # Early sign-off of both levels' constraints
 early-quad: $(QUAD)/3_place.odb

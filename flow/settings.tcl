@@ -74,3 +74,10 @@ set ::env(ANTENNA_RATIO_MARGIN) 30
 set ::env(DECAP_CELLS) {sg13g2_decap_8 sg13g2_decap_4}
 set ::env(FILL_CELLS) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set ::env(ROUTE_THREADS) 8
+
+# Finishing of lsm_quad
+# Metal fill keeps more than the rules' 0.42 um from drawn metal, to hold the coupling to signal wires down,
+# and stays 2 um inside the die edge, where the top's wires meet the pins.
+set ::env(FILL_EDGE) 2.0
+set ::env(FILL_METAL_CLEARANCE) 0.6
+set ::env(FILL_METAL_SPACING) 0.6

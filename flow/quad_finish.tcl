@@ -1,0 +1,54 @@
+# Partition final database, netlist and parasitics
+
+source flow/settings.tcl
+source flow/kit_scenes.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+file mkdir $reports
+read_db $results/$::env(ROUTED_DB)
+set ::clock_tree_built 1
+read_scenes
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Refuse a layout that is not clean
+drt::check_drc -output_file $reports/6_final_drc.rpt
+set channel [open $reports/6_final_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file $reports/6_final_antenna.rpt]
+check_placement -verbose
+if {$violations || $antennas} { error "finish: $violations routing and $antennas antenna violations" }
+
+# Refuse a supply pin that is not on its net
+global_connect
+set open 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} { incr open }
+    }
+}
+if {$open} { error "finish: $open supply pins are not on their net" }
+
+# Write the final database before extraction, which drops the router's patches
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+write_sdc -no_timestamp $results/6_final.sdc
+
+# Extract and report the final timing
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+report_scenes finish $reports/6_final_timing.rpt
+report_clock_skew -digits 3 > $reports/6_final_skew.rpt
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $reports/6_final_paths.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $reports/6_final_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+report_design_area
+report_cell_usage > $reports/6_final_cells.rpt
