@@ -153,7 +153,7 @@ $(QUAD)/reports/6_final.png: $(QUAD)/6_final.def flow/quad_route_image.tcl
 	LAYOUT_DEF=$(QUAD)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/quad_route_image.tcl \
 	    > $(QUAD)/logs/6_final_image.log 2>&1 || { tail -20 $(QUAD)/logs/6_final_image.log; exit 1; }
 runs/lsm_quad_route.png: $(QUAD)/reports/6_final.png
-	convert $< -resize 900x -colors 64 -strip PNG8:$@
+	convert $< -resize 720x -colors 32 -strip PNG8:$@
 image-route-quad: runs/lsm_quad_route.png
 
 # Layout picture of the placed partition
@@ -161,9 +161,7 @@ $(QUAD)/reports/3_place.png: $(QUAD)/3_place.odb flow/quad_image.tcl
 	@mkdir -p $(dir $@)
 	RESULTS_DIR=$(QUAD) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/quad_image.tcl \
 	    > $(QUAD)/logs/3_place_image.log 2>&1 || { tail -20 $(QUAD)/logs/3_place_image.log; exit 1; }
-runs/lsm_quad_place.png: $(QUAD)/reports/3_place.png
-	convert $< -colors 64 -strip PNG8:$@
-image-quad: runs/lsm_quad_place.png
+image-quad: $(QUAD)/reports/3_place.png
 
 # Equivalence of the placed netlist with the RTL, scan enable held low and scan outputs removed
 $(QUAD)/eq/reference.v: $(QUAD)/stamps/synth

@@ -33,6 +33,19 @@ tool behind each step.
      - ``3_place`` (global placement with timing, scan chains, repair, detailed placement)
    * - ``make check-floorplan``
      - the placed partition held to the targets below
+   * - ``make cts-quad``
+     - ``4_cts`` (spare cells, clock tree, SRAM clock balance, setup and hold repair)
+   * - ``make route-quad``
+     - ``5_1_grt`` and ``5_2_route`` (diodes, global route, antenna and timing repair, decap,
+       detailed route, fill cells)
+   * - ``make finish-quad``
+     - ``6_final`` database, DEF, netlist, SDC and SPEF
+   * - ``make handoff-quad``
+     - ``6_final.gds`` (merged and filled) and the views under ``build/lsm_quad/views/``
+   * - ``make checks-quad``
+     - the routed partition held to its utilization, decap and spare-cell targets
+   * - ``make signoff-quad``
+     - the hand-off, the checks and the full sign-off run of ``lsm_quad``
    * - ``make ci-flow``
      - everything above, the equivalence check and the early sign-off of both levels
 
@@ -221,14 +234,153 @@ Clock
 ``clk_core`` enters at the middle of the east edge, next to the spine where
 the top's trunk runs north. The partition has one clock and eight clock gates
 (``sg13g2_slgcp_1``): one for each SRAM and one for each link's capture logic.
-Placement times the clock as ideal. The tree is built in a later stage, and
-its insertion delay goes into the partition's timing view, against which the
-top balances its own tree.
+Placement times the clock as ideal. The tree stage builds it from the clock
+pin with leaf clusters of at most eight sinks, because the Liberty fanout limit
+of 8 holds on clock nets too, and with its skew bounded to 0.15 ns. Its
+insertion delay goes into the partition's timing view, against which the top
+balances its own tree.
 
-Hold is reported at placement but not repaired. With ideal clocks the SRAMs'
-data inputs miss hold by up to 0.63 ns at the slow corner, because their hold
-requirement is large. Repair them after the tree, at both corners, with the
-SRAM's gated clock branch balanced against the registers that launch into it.
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Sinks
+     - 1,672 (flip-flops, spare flip-flops, clock gates)
+   * - Clock buffers and inverters
+     - 290
+   * - Latency at the slow corner
+     - 0.95 to 1.10 ns
+   * - Skew reported by the builder
+     - 0.149 ns
+
+The builder reaches each SRAM through its gate's branch about 0.05 to 0.1 ns
+before the registers that launch into the SRAM's data inputs, which takes that
+time from the writes' setup. The stage measures both arrivals and puts a
+buffer in front of the SRAM's two clock pins (``A_CLK``, ``A_BIST_CLK``) until
+the SRAM is no earlier than the mean of its launching registers less 0.03 ns.
+The report ``4_cts_balance_sram_clocks.rpt`` lists the arrivals.
+
+Once the tree is built, the stage reads the constraints again, so that the
+port budgets count from the tree's mean arrival, and repairs setup and then
+hold. Timing is read in four scenes: the functional and the shift mode, each
+at the slow and the fast corner. The shift mode is loaded because the scan
+paths from one flip-flop's output to the next one's ``SCD`` are short and are
+timed only there. Hold is repaired to a margin of 0.1 ns in every scene,
+because the SRAMs' data inputs have hold times of up to 0.85 ns and the
+margin covers the gap between the estimates and the extracted layout.
+
+Spare cells
+-----------
+
+Fourteen groups of spare cells stand on a grid over the corridor, seven
+columns 176 um apart in two rows, so that no cell is farther than 150 um from
+a group. Each group holds two each of ``nand2``, ``nor2``, ``inv`` and ``buf``,
+one each of ``mux2``, ``a21oi``, ``o21ai``, ``xor2`` and ``and2``, and one
+``dfrbpq`` flip-flop. Every input is tied low through a ``sg13g2_tielo`` of its
+own group, eight pins to a tie cell at most. The spares and their tie cells are
+``dont_touch``, except the flip-flops, which the tree builder would refuse.
+The instances are named ``spare_GROUP_INDEX``, and an ECO finds them by that
+name.
+
+Routing
+-------
+
+Before global routing, a ``sg13g2_antennanp`` diode is placed beside each
+input pin (223 of them). The partition's abstract carries no antenna values,
+so a long wire of the top that ends on one of these pins is protected only by
+this diode. Signals route on Metal1 to Metal5 on tracks of 0.48 um by 0.42 um.
+The global router's capacity is reduced by 0.9 on Metal1, which keeps its
+tracks for pin access, 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and
+Metal5. Antennas are repaired on the global routes with a ratio margin of 30%,
+and timing is repaired again on their parasitics.
+
+Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``) fill every gap of four
+sites and more before detailed routing, because decap placed after routing can
+break the Metal1 spacing rule. Plain fill cells take the narrower gaps after
+routing. The detailed route runs on eight threads and ends with no violation
+and no antenna fault.
+
+Fill, GDS and views
+-------------------
+
+The GDS is streamed from the final DEF with KLayout, with the kit's layer map
+and every LEF named by its full path, and the standard cells' and SRAMs' own
+layouts take the place of their LEF views. Pins land on datatype 2 and their
+labels on datatype 25, which the sign-off decks read. Fill is then added to
+the partition's own layers as shapes of its top cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Fill
+     - Kept clear of
+   * - Activ, GatPoly
+     - 3.4 um squares, 5.0 x 1.4 um bars
+     - every cell outline by 1.5 um
+   * - Metal1 to Metal5
+     - 3.5 um squares, then 1 um squares, 0.6 um apart
+     - drawn metal by 0.6 um, the SRAMs on Metal1 to Metal4
+   * - TopMetal1
+     - 5 x 10 um bars
+     - the supply straps by 3 um
+
+Fill stays 2 um inside the die edge, where the top's wires meet the pins.
+TopMetal2 is the top's. The kit's density deck run on the partition alone
+passes every rule of these layers but two, the global minimum of 35% on
+Metal2 (27.3%) and Metal3 (30.6%). The routing in the corridor leaves too
+little room on those layers, and their global density is judged on the top's
+merged GDS, where the spine, the south strip and the margins can be filled
+densely.
+
+The views for the top are written from ``6_final`` in one session for each
+corner, because with several corners loaded every view gets the slow
+clock-to-output. The constraints are read without their ``set_driving_cell``
+lines, so that no view folds the input buffer into its arcs, and the
+parasitics are those of ``6_final.spef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``build/lsm_quad/``
+   * - GDS, merged and filled
+     - ``6_final.gds``
+   * - Netlist, constraints, parasitics
+     - ``6_final.v``, ``6_final.sdc``, ``6_final.spef``
+   * - Abstract
+     - ``views/lsm_quad.lef``
+   * - Timing views
+     - ``views/lsm_quad.slow.lib``, ``views/lsm_quad.typ.lib``, ``views/lsm_quad.fast.lib``
+
+Checks of the routed partition
+------------------------------
+
+``make checks-quad`` holds the routed DEF to the targets that the sign-off
+command does not measure, and ``make checks-quad-bad`` shows that each check
+refuses a small bad case under ``tests/cases/``. A check that cannot read its
+input ends with exit code 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Routed partition
+   * - ``scripts/check_utilization.py``
+     - cells but fill and decap over the core less the SRAMs, 47% to 52%
+     - 49.9%
+   * - ``scripts/check_decap.py``
+     - decap at least 60% of the filler area
+     - 91.3%
+   * - ``scripts/check_spares.py``
+     - spares at least 1.5% of the instances, inputs tied off, no cell over
+       150 um from a group
+     - 1.55% (196 of 12,634), 124.9 um
+
+The constraints set no slew limit on the clock paths, so the clock slew is
+judged by the sign-off command's own limit alone.
 
 Partition budgets
 -----------------

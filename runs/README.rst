@@ -7,8 +7,12 @@ functional mode, with ideal clocks, 5% derates early and late and 220 ps of
 setup uncertainty, on wires estimated from the placement. Hold is the worst
 hold slack at the same corner before any hold repair, with ideal clocks and
 50 ps of uncertainty; it is repaired once the clock tree is built.
-Overflow is that of a global route and the DRC count that of the router's
-checker. Area is the area of all cells and SRAMs from ``report_design_area``.
+From run quad-08 on, the clock tree is built: WNS and TNS are then read with
+propagated clocks, after repair, and hold is the worst hold slack over the
+slow and the fast corner in the functional and shift modes, after repair. From
+run quad-10 on, the figures of a routed layout are read on its extracted
+parasitics. Overflow is that of a global route and the DRC count that of the
+router's checker. Area is the area of all cells and SRAMs from ``report_design_area``.
 An empty field was not measured in that run.
 
 Each run that changed the flow has a record here:
@@ -30,7 +34,14 @@ Each run that changed the flow has a record here:
      - the equivalence proof of the placed netlist
    * - ``ci_checks.rst``
      - the CI flow's checks, each seen to fail on a bad input
+   * - ``quad_clock_tree.rst``
+     - scan paths in the timing scenes, SRAM clocks behind the gates, estimates
+       against extraction
+   * - ``quad_routing.rst``
+     - decap before detailed routing, decap share, metal fill and density
+   * - ``quad_signoff.rst``
+     - the full sign-off run of the routed partition
 
-``lsm_quad_place.png`` shows the placed partition of run quad-07, made by
-``make image-quad``: SRAMs in green, standard cells in the corridor, the
-TopMetal1 straps upright and the Metal5 straps across.
+``lsm_quad_route.png`` shows the routed partition of run quad-12, made by
+``make image-route-quad``: the four SRAMs, the routing in the corridor between
+them and the TopMetal1 supply straps upright.

@@ -17,3 +17,8 @@ top-06,lsm_top,place,-0.181,-0.181,,,,,"five trigger units (12219 cells); worst 
 top-07,lsm_top,place,-0.180,-0.206,,,,,"rows 4 um from the partitions; VSS drop estimate at the spine's west edge 12.6 to 2.8 mV"
 top-08,lsm_top,place,-0.180,-0.202,0.299,,,3126079,"trunks across both bars, margin pair 6 um apart, narrowest TM2 gap 6.00 um; repair without case-analysis ports; drop estimate 0.59% VDD, 0.63% VSS at the partitions"
 top-09,lsm_top,place,-0.165,-0.179,0.299,,,3126079,"new cells join a region only where they stand or from the bands; largest legalizing move 348 um; worst scan_out[0] and scan_out[1] in func; register to register +1.01"
+quad-08,lsm_quad,cts,0.459,0.000,0.100,,,485181,"first tree: 352 buffers, skew 0.151 ns; SRAM clocks 0.08 to 0.11 ns ahead of their launching registers, one buffer each brings them in line; hold repaired in the functional and shift modes at both corners to 0.1 ns"
+quad-09,lsm_quad,route (failed),,,,0,,,"decap placed before detailed routing left gaps that no decap fits, and the filler placer stopped"
+quad-10,lsm_quad,route,0.591,0.000,0.049,0,0,487694,"extracted after routing: hold 0.049 ns at the fast corner (lane 3 A_ADDR[6]), under the 0.1 ns repaired on estimates; 0 antenna faults"
+quad-11,lsm_quad,route,0.539,0.000,0.087,0,0,,"estimates priced by the extraction rules; decap share 13.5%, because the eight-site fill cell won over the decap"
+quad-12,lsm_quad,route,0.566,0.000,0.095,0,0,488488,"decap with one-site fill before routing: decap share 91.3%; utilization 49.9%; 196 spare cells, 1.55% of the instances, farthest cell 124.9 um from a group; 223 input diodes"
