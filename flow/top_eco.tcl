@@ -82,7 +82,7 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 global_route -congestion_report_file $reports/5_3_eco_congestion.rpt
 
 # Fill the rows again, then route what changed in detail
-filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(TOP_GAP_FILL_CELLS)]
 global_connect
 check_placement -verbose
 set_thread_count $::env(TOP_ROUTE_THREADS)

@@ -59,6 +59,21 @@ detailed_placement
 check_placement -verbose
 puts "grt: $diodes diodes at the partitions' edges"
 
+# Keep the top's signal wires off the partitions, whose own routing fills Metal1 to Metal5
+# The partition's abstract leaves gaps between its shapes, and wires of the top there would run long over
+# the partition, gather antenna charge and couple into its nets. Only TopMetal2 is the top's over a
+# partition. The blockage stops short of the west and east edges, where the pins are.
+set inset [expr {round($::env(TOP_QUAD_ROUTE_INSET) * $dbu)}]
+set tech [ord::get_db_tech]
+foreach quad [$block getInsts] {
+    if {![[$quad getMaster] isBlock]} continue
+    set box [$quad getBBox]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [expr {[$box xMin] + $inset}] [$box yMin] [expr {[$box xMax] - $inset}] [$box yMax]
+    }
+}
+
 # Route globally on Metal1 to Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
@@ -86,9 +101,9 @@ set antennas [check_antennas -report_file $reports/5_1_antenna.rpt]
 puts "grt: $antennas antenna violations left on the global routes"
 
 # Fill the rows with decap and fill cells before detailed routing
-# Decap takes every gap of four sites and more. Placed after routing it can break Metal1 spacing, and
-# decap alone cannot close the narrow gaps, so both kinds go in now.
-filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+# Decap takes every gap of four sites and more, and the narrow fill cells the rest, which decap alone
+# cannot close. Placed after routing, decap can break Metal1 spacing.
+filler_placement -prefix FILL_ [concat $::env(DECAP_CELLS) $::env(TOP_GAP_FILL_CELLS)]
 global_connect
 check_placement -verbose
 

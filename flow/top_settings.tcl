@@ -46,5 +46,7 @@ set ::env(TOP_SPARE_CELLS) {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21
 
 # Routing of lsm_top
 set ::env(TOP_ROUTE_THREADS) 6
+set ::env(TOP_GAP_FILL_CELLS) {sg13g2_fill_2 sg13g2_fill_1}
+set ::env(TOP_QUAD_ROUTE_INSET) 2.0
 set ::env(TOP_ECO_HOLD_MARGIN) 0.05
 set ::env(TOP_HOLD_DELAY_CELL) sg13g2_dlygate4sd1_1
