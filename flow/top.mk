@@ -1,35 +1,40 @@
 # Top stages: partition views, floorplan, power grid and placement of lsm_top
 
-QUAD_VIEWS := $(QUAD)/abstract
 TOP_FLOW := flow/top_settings.tcl $(FLOW_COMMON)
 TOP_SDC := constraints/lsm_top.func.sdc
 TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
-.PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top image-top clean-top
-ALL_TARGETS += eco-top
+.PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top finish-top image-top clean-top
+ALL_TARGETS += finish-top
 
-# Partition views, one corner a session, from the partition's clock tree once it has one
+# Early partition views, one corner a session, from the partition's clock tree once it has one
+QUAD_EARLY_VIEWS := $(QUAD)/abstract
 QUAD_VIEW_STAGE ?= $(if $(wildcard $(QUAD)/4_cts.odb),4_cts,3_place)
 $(QUAD)/stamps/views: $(QUAD)/$(QUAD_VIEW_STAGE).odb FORCE
 	$(call content_stamp,$@,$(QUAD)/$(QUAD_VIEW_STAGE).odb flow/top_abstract.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(PNR_VERSION))
-$(QUAD_VIEWS)/%: export VIEW_STAGE := $(QUAD_VIEW_STAGE)
+$(QUAD_EARLY_VIEWS)/%: export VIEW_STAGE := $(QUAD_VIEW_STAGE)
 
-$(QUAD_VIEWS)/lsm_quad.lef: export VIEW_CORNER := slow
-$(QUAD_VIEWS)/lsm_quad.slow.lib: export VIEW_CORNER := slow
-$(QUAD_VIEWS)/lsm_quad.lef $(QUAD_VIEWS)/lsm_quad.slow.lib &: $(QUAD)/stamps/views
+$(QUAD_EARLY_VIEWS)/lsm_quad.lef: export VIEW_CORNER := slow
+$(QUAD_EARLY_VIEWS)/lsm_quad.slow.lib: export VIEW_CORNER := slow
+$(QUAD_EARLY_VIEWS)/lsm_quad.lef $(QUAD_EARLY_VIEWS)/lsm_quad.slow.lib &: $(QUAD)/stamps/views
 	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/views_slow.log)
 
-$(QUAD_VIEWS)/lsm_quad.typ.lib: export VIEW_CORNER := typ
-$(QUAD_VIEWS)/lsm_quad.typ.lib: $(QUAD)/stamps/views
+$(QUAD_EARLY_VIEWS)/lsm_quad.typ.lib: export VIEW_CORNER := typ
+$(QUAD_EARLY_VIEWS)/lsm_quad.typ.lib: $(QUAD)/stamps/views
 	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/views_typ.log)
 
-$(QUAD_VIEWS)/lsm_quad.fast.lib: export VIEW_CORNER := fast
-$(QUAD_VIEWS)/lsm_quad.fast.lib: $(QUAD)/stamps/views
+$(QUAD_EARLY_VIEWS)/lsm_quad.fast.lib: export VIEW_CORNER := fast
+$(QUAD_EARLY_VIEWS)/lsm_quad.fast.lib: $(QUAD)/stamps/views
 	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/views_fast.log)
+views-quad: $(addprefix $(QUAD_EARLY_VIEWS)/lsm_quad.,lef slow.lib typ.lib fast.lib)
 
-QUAD_VIEW_FILES := $(QUAD_VIEWS)/lsm_quad.lef $(QUAD_VIEWS)/lsm_quad.slow.lib $(QUAD_VIEWS)/lsm_quad.typ.lib $(QUAD_VIEWS)/lsm_quad.fast.lib
-views-quad: $(QUAD_VIEW_FILES)
+# Views that the top is built with: the routed partition's own, once they exist, else the early ones
+QUAD_VIEWS ?= $(if $(wildcard $(QUAD)/views/lsm_quad.lef),$(QUAD)/views,$(QUAD_EARLY_VIEWS))
+QUAD_VIEW_FILES := $(addprefix $(QUAD_VIEWS)/lsm_quad.,lef slow.lib typ.lib fast.lib)
+export QUAD_LEF := $(QUAD_VIEWS)/lsm_quad.lef
+export QUAD_LIB_SLOW := $(QUAD_VIEWS)/lsm_quad.slow.lib
+export QUAD_LIB_FAST := $(QUAD_VIEWS)/lsm_quad.fast.lib
 
 # Top floorplan: outline, partitions, pins and regions
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(QUAD_VIEW_FILES) FORCE
@@ -96,6 +101,31 @@ $(TOP)/reports/%_timing.rpt: export REPORT_STAGE = $*
 $(TOP)/reports/%_timing.rpt: $(TOP)/%.odb flow/top_report.tcl
 	$(call run_stage,flow/top_report.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/$*_report.log)
 	@grep -E "^$*: " $(TOP)/logs/$*_report.log
+
+# Final database, netlist and parasitics
+$(TOP)/stamps/finish: $(TOP)/5_3_eco.odb FORCE
+	$(call content_stamp,$@,$(TOP)/5_3_eco.odb flow/top_finish.tcl $(TOP_SCENES) $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+$(TOP)/6_final.odb: $(TOP)/stamps/finish
+	$(call run_stage,flow/top_finish.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/6_final.log)
+	@grep -E "^finish: " $(TOP)/logs/6_final.log
+
+# Merged GDS: the top streamed with the kit's cells, the SRAMs and the partition's own GDS
+QUAD_GDS ?= $(QUAD)/6_final.gds
+TOP_GDS_LIBS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+$(TOP)/6_1_merged.gds: $(TOP)/6_final.odb $(QUAD_GDS) flow/top_gds.py
+	DESIGN_NAME=lsm_top PARTITION_NAME=lsm_quad LAYOUT_DEF=$(TOP)/6_final.def LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	    LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(QUAD_VIEWS)/lsm_quad.lef" GDS_FILES="$(TOP_GDS_LIBS) $(QUAD_GDS)" \
+	    LAYOUT_GDS=$@ python3 flow/top_gds.py > $(TOP)/logs/6_1_merged.log 2>&1 || { tail -20 $(TOP)/logs/6_1_merged.log; exit 1; }
+	@grep -E "^gds: " $(TOP)/logs/6_1_merged.log
+
+# Metal fill of the top's own area on every layer the kit fills, and TopMetal2 over the whole die
+# Fill keeps 2 um off the die edge and 1 um off drawn metal, and TopMetal2 stays under 66% of the die.
+$(TOP)/6_final.gds: $(TOP)/6_1_merged.gds flow/top_fill.py
+	DESIGN_NAME=lsm_top PARTITION_NAME=lsm_quad LAYOUT_GDS=$< FILLED_GDS=$@ \
+	    FILL_EDGE=2.0 FILL_METAL_CLEARANCE=1.0 FILL_TM2_CAP=66 \
+	    python3 flow/top_fill.py > $(TOP)/logs/6_final_fill.log 2>&1 || { tail -20 $(TOP)/logs/6_final_fill.log; exit 1; }
+	@grep -E "^fill: " $(TOP)/logs/6_final_fill.log
+finish-top: $(TOP)/6_final.gds
 
 # Picture of the placed top
 $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top_image.tcl
