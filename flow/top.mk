@@ -5,7 +5,9 @@ TOP_SDC := constraints/lsm_top.func.sdc
 TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
-.PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top finish-top image-top clean-top
+.PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top finish-top image-top clean-top \
+        checks-top checks-top-bad check-tm2 check-tm2-bad check-antenna-top check-antenna-top-bad \
+        check-level-clocks check-level-clocks-bad check-flat check-flat-bad
 ALL_TARGETS += finish-top
 
 # Early partition views, one corner a session, from the partition's clock tree once it has one
@@ -126,6 +128,77 @@ $(TOP)/6_final.gds: $(TOP)/6_1_merged.gds flow/top_fill.py
 	    python3 flow/top_fill.py > $(TOP)/logs/6_final_fill.log 2>&1 || { tail -20 $(TOP)/logs/6_final_fill.log; exit 1; }
 	@grep -E "^fill: " $(TOP)/logs/6_final_fill.log
 finish-top: $(TOP)/6_final.gds
+
+# Own checks of the finished top
+# Flat runs read both levels' final netlists and parasitics, the partition's once for each instance.
+TOP_CHECKS := $(TOP)/checks
+FLAT_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+FLAT_LIBS_fast := $(TOP_FAST_LIBS)
+FLAT_INPUTS := TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.spef \
+    QUAD_NETLIST=$(QUAD)/6_final.v QUAD_SPEF=$(QUAD)/6_final.spef NUM_CORES=$(THREADS)
+FLAT_FILES := $(TOP)/6_final.v $(TOP)/6_final.spef $(QUAD)/6_final.v $(QUAD)/6_final.spef
+LEVEL_LIMITS := LEVEL_OFFSET_NS=0.15 LEVEL_WINDOW_NS=0.30
+
+# refuse(name, command): passes only where the command refuses its bad input with exit code 1
+define refuse
+	@echo "$(1): the check must refuse its bad input"
+	@( $(2) ); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "$(1): PASS, the bad input was refused"; \
+	else echo "$(1): FAIL, the check ended with $$status instead of refusing the input"; exit 1; fi
+endef
+
+# TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um (TM2.bR)
+check-tm2: $(TOP)/6_final.gds
+	python3 scripts/check_tm2_spacing.py --gds $< --top lsm_top
+check-tm2-bad:
+	$(call refuse,$@,python3 scripts/check_tm2_spacing.py --gds tests/cases/bad_tm2_spacing.txt --top lsm_top)
+
+# Stricter antenna deck on the merged GDS; it can take half an hour
+check-antenna-top: $(TOP)/6_final.gds
+	python3 scripts/check_antenna_strict.py --gds $< --top lsm_top --work $(TOP_CHECKS)/antenna --threads $(THREADS)
+check-antenna-top-bad:
+	$(call refuse,$@,python3 scripts/check_antenna_strict.py --gds tests/cases/bad_antenna.txt --top lsm_top \
+	    --work $(TOP_CHECKS)/antenna_bad --threads $(THREADS))
+
+# Skew and insertion delay of clk_core over both levels, at the slow and the fast corner
+check-level-clocks: $(FLAT_FILES)
+	@mkdir -p $(TOP_CHECKS)
+	@for corner in slow fast; do \
+	    $(FLAT_INPUTS) $(LEVEL_LIMITS) FLAT_CORNER=$$corner FLAT_SDC=$(TOP_SDC) \
+	    FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(FLAT_LIBS_slow)' || echo '$(FLAT_LIBS_fast)' )" \
+	    FLAT_REPORT=$(TOP_CHECKS)/level_clocks_$$corner.rpt \
+	    $(PNR) -exit -no_splash scripts/check_level_clocks.tcl > $(TOP_CHECKS)/level_clocks_$$corner.log 2>&1; \
+	    status=$$?; grep -E "^clocks: " $(TOP_CHECKS)/level_clocks_$$corner.log; \
+	    if [ $$status -ne 0 ]; then tail -3 $(TOP_CHECKS)/level_clocks_$$corner.log; exit 1; fi; \
+	done
+check-level-clocks-bad: $(FLAT_FILES)
+	@mkdir -p $(TOP_CHECKS)
+	$(call refuse,$@,$(FLAT_INPUTS) $(LEVEL_LIMITS) FLAT_CORNER=slow FLAT_SDC=$(TOP_SDC) FLAT_LIBS="$(FLAT_LIBS_slow)" \
+	    FLAT_EXTRA=tests/cases/bad_level_clocks.tcl FLAT_REPORT=$(TOP_CHECKS)/level_clocks_bad.rpt \
+	    $(PNR) -exit -no_splash scripts/check_level_clocks.tcl > $(TOP_CHECKS)/level_clocks_bad.log 2>&1 \
+	    || { grep -E "^clocks: " $(TOP_CHECKS)/level_clocks_bad.log; grep -q "^clocks: FAIL" $(TOP_CHECKS)/level_clocks_bad.log \
+	    && exit 1 || exit 2; })
+
+# Setup and hold over both levels in every mode, at the slow and the fast corner
+check-flat: $(FLAT_FILES)
+	@mkdir -p $(TOP_CHECKS)
+	@failed=0; for mode in func shift mbist; do for corner in slow fast; do \
+	    $(FLAT_INPUTS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/lsm_top.$$mode.sdc \
+	    FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(FLAT_LIBS_slow)' || echo '$(FLAT_LIBS_fast)' )" \
+	    FLAT_REPORT=$(TOP_CHECKS)/flat_$${mode}_$$corner.rpt \
+	    $(PNR) -exit -no_splash scripts/check_flat_timing.tcl > $(TOP_CHECKS)/flat_$${mode}_$$corner.log 2>&1; \
+	    status=$$?; grep -E "^flat: " $(TOP_CHECKS)/flat_$${mode}_$$corner.log; \
+	    if [ $$status -ne 0 ]; then tail -2 $(TOP_CHECKS)/flat_$${mode}_$$corner.log; failed=1; fi; \
+	done; done; exit $$failed
+check-flat-bad: $(FLAT_FILES)
+	@mkdir -p $(TOP_CHECKS)
+	$(call refuse,$@,$(FLAT_INPUTS) FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$(TOP_SDC) FLAT_LIBS="$(FLAT_LIBS_slow)" \
+	    FLAT_EXTRA=tests/cases/bad_flat_timing.tcl FLAT_REPORT=$(TOP_CHECKS)/flat_bad.rpt \
+	    $(PNR) -exit -no_splash scripts/check_flat_timing.tcl > $(TOP_CHECKS)/flat_bad.log 2>&1 \
+	    || { grep -E "^flat: " $(TOP_CHECKS)/flat_bad.log; grep -q "^flat: FAIL" $(TOP_CHECKS)/flat_bad.log && exit 1 || exit 2; })
+
+checks-top: check-tm2 check-level-clocks check-flat check-antenna-top
+checks-top-bad: check-tm2-bad check-antenna-top-bad check-level-clocks-bad check-flat-bad
 
 # Picture of the placed top
 $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top_image.tcl

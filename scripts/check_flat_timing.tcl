@@ -1,0 +1,58 @@
+# Flat timing across the hierarchy
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report $::env(FLAT_REPORT)
+puts "flat: $mode mode at the $corner corner"
+
+# Read the kit's views of the corner, and no view of the partition
+foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
+set_thread_count $::env(NUM_CORES)
+
+# Read both levels' netlists and join them under the top
+read_verilog $::env(QUAD_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design lsm_top
+set quads [get_cells -filter "ref_name == lsm_quad" *]
+if {[llength $quads] != 4} { error "flat: lsm_top holds [llength $quads] instances of lsm_quad, not 4" }
+
+# Read the top's parasitics and the partition's for each instance
+read_spef $::env(TOP_SPEF)
+foreach quad $quads { read_spef -path [get_full_name $quad] $::env(QUAD_SPEF) }
+
+# Read the mode's constraints on the propagated trees
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(FLAT_EXTRA)]} {
+    puts "flat: sourcing $::env(FLAT_EXTRA)"
+    source $::env(FLAT_EXTRA)
+}
+
+# Refuse a run where a net that is driven has no parasitics
+# The spare cells' outputs drive nothing, so they have no net to annotate.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $text]} { error "flat: the parasitics report was not understood" }
+set missing [lsearch -all -inline -not -regexp [lsearch -all -inline -regexp [split $text \n] {^\s+\S}] {^\s+(\S*/)?spare_}]
+puts "flat: [llength $missing] driven nets without parasitics, spare cells aside"
+if {[llength $missing]} {
+    puts [join [lrange $missing 0 9] \n]
+    error "flat: parasitics are missing on [llength $missing] nets"
+}
+
+# Report the worst setup and hold paths across the levels
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set setup_total [sta::total_negative_slack -max]
+set hold_total [sta::total_negative_slack -min]
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 3 > $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 >> $report
+report_checks -path_delay max -format end -group_path_count 30 -digits 3 >> $report
+report_checks -path_delay min -format end -group_path_count 30 -digits 3 >> $report
+set line [format "flat: %s %s setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" $mode $corner $setup $setup_total $hold $hold_total]
+puts $line
+if {$setup < 0 || $hold < 0} {
+    puts "flat: FAIL, $mode at the $corner corner misses timing (see $report)"
+    exit 1
+}
+puts "flat: PASS, $mode at the $corner corner"
