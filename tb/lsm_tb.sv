@@ -325,6 +325,7 @@ module lsm_tb;
   int model_rule1_at [LINKS][OFFSETS];
   int model_rule3_at [LINKS][OFFSETS];
   int latency_at [LINKS][OFFSETS];
+  bit symbol_seen [1024];
   int latency_min = 1000;
   int latency_max = -1;
   int link_words_checked = 0;
@@ -411,6 +412,7 @@ module lsm_tb;
       model_rd_offset[l] = lock_now[l].offset;
       rd = model_rd[l];
       word = decode_word(align_word(window, lock_now[l].offset), rd);
+      if (lock_now[l].locked) for (int i = 0; i < 4; i++) symbol_seen[align_word(window, lock_now[l].offset)[10*i +: 10]] = 1'b1;
       model_rd[l] = rd;
       decoded_ring[l][r] = word;
       commas = comma_positions(window);
@@ -1287,7 +1289,7 @@ module lsm_tb;
   task automatic start_up();
     for (int l = 0; l < LINKS; l++) begin
       int offset;
-      offset = (test_name == "comma") ? l : urand(OFFSETS);
+      offset = (test_name == "comma") ? l : ((l == 0) ? 0 : urand(OFFSETS));
       line_bits[l] = 256'($urandom);
       line_count[l] = offset;
       tx_rd_pos[l] = 1'($urandom);
@@ -1308,6 +1310,7 @@ module lsm_tb;
       end
     end
     for (int k = 0; k < SHIFTS; k++) shift_used[k] = 0;
+    for (int i = 0; i < 1024; i++) symbol_seen[i] = 1'b0;
     shadow_reset();
     rst_core_n = 1'b0;
     rst_ahb_n = 1'b0;
@@ -1421,15 +1424,19 @@ module lsm_tb;
     if (missing != 0) report_error($sformatf("link latency not measured at %0d link offsets", missing));
     if (differ != 0) report_error($sformatf("link latency differs at %0d link offsets", differ));
     for (int l = 0; l < LINKS; l++) begin
+      int reached;
       int rule1;
       int rule3;
+      reached = 0;
       rule1 = 0;
       rule3 = 0;
       for (int p = 0; p < OFFSETS; p++) begin
+        if (model_rule1_at[l][p] > 0 || model_rule3_at[l][p] > 0) reached++;
         if (model_rule1_at[l][p] > 0) rule1++;
         if (model_rule3_at[l][p] > 0) rule3++;
       end
-      if (rule1 + rule3 < OFFSETS) report_error($sformatf("link %0d locked at only %0d and relocked at %0d offsets", l, rule1, rule3));
+      if (reached < OFFSETS) report_error($sformatf("link %0d locked at only %0d offsets", l, reached));
+      if (l == 0) note($sformatf("link 0 locked from unlocked at %0d offsets and moved by the relock rule to %0d", rule1, rule3));
     end
     reg_expect(A_LOCKED, 32'h0000_FFFF, 32'hFFFF_FFFF, "every link locked");
   endtask
@@ -1503,6 +1510,13 @@ module lsm_tb;
     end
     while (directed[0].size() > 0) wait_cycles(16);
     wait_cycles(8);
+    begin
+      int valid_seen;
+      valid_seen = 0;
+      for (int i = 0; i < 1024; i++) if (symbol_seen[i] && decode_table[i].valid) valid_seen++;
+      if (valid_seen != 464) report_error($sformatf("only %0d of the 464 valid symbols sent while locked", valid_seen));
+      else note("all 464 valid symbols delivered while locked");
+    end
 
     note("invalid symbols and disparity errors, one errored word in three");
     for (int n = 0; n < 48; n++) begin
@@ -1570,8 +1584,14 @@ module lsm_tb;
       report_error("a false comma moved link 5 in the model");
     end
 
+    // At offset 0 the word that straddles the slip is whole, so only three
+    // words are errored and the relock rule moves the link without a drop.
     note("real bit slip on every link, commas in every word");
     comma_percent = 100;
+    wait_cycles(4);
+    drops_before = model_drops[0];
+    relocks_before = model_relocks[0];
+    if (lock_now[0].offset != 0) report_error("link 0 is not at offset 0 before the slip");
     for (int l = 0; l < LINKS; l++) begin
       offset_before[l] = lock_now[l].offset;
       pending_slip[l] = -1;
@@ -1581,6 +1601,9 @@ module lsm_tb;
       if (lock_now[l].offset != (offset_before[l] + OFFSETS - 1) % OFFSETS) begin
         report_error($sformatf("link %0d: model offset %0d after a slip from %0d", l, lock_now[l].offset, offset_before[l]));
       end
+    end
+    if (model_relocks[0] != relocks_before + 1 || model_drops[0] != drops_before) begin
+      report_error("link 0 did not move by the relock rule after its slip");
     end
     comma_percent = 25;
     wait_cycles(40);
