@@ -283,9 +283,9 @@ set at edge t+1. The terms are:
 * timing word: ``(tmg & TMG_MASK) == (TMG_VALUE & TMG_MASK)``, where ``tmg``
   is ``{tmg_trigger, tmg_orbit_reset, tmg_bc0, tmg_bx_strobe}``;
 * link error, if ``USE_LINK_ERR`` is set: a link named in ``LINK_MASK``
-  reported ``dec_err`` with ``dec_valid`` (the flag is seen 5 to 6 cycles after
-  the word left ``dec_*``, so a unit cannot be used to measure the link error
-  timing);
+  reported ``dec_err`` with ``dec_valid``. The flag of a word driven on
+  ``dec_*`` from edge e is compared with the values after edge e+1, so the match
+  register is set at edge e+2;
 * software, if ``USE_SW`` is set: a write to ``SWTRIG`` with the unit's bit
   set, seen in the cycle after the core side performs the write.
 
@@ -573,7 +573,16 @@ Resets
        and readout go on, and the registers keep their values.
 
 Each reset must be held low for at least 4 cycles of ``clk_ahb`` (80 ns),
-which covers both synchronizers, the spine pipeline and the bridge. No port
+which covers both synchronizers, the spine pipeline and the bridge.
+
+A reset ends when its synchronizer releases the logic, at the second rising
+edge of its clock after the reset pin rises. The first AHB address phase that
+the slave takes is therefore the one that ends at the third rising edge of
+``clk_ahb`` after ``rst_ahb_n`` rises. An address phase that ends earlier is
+ignored, as during the reset, with a zero-wait OKAY, so the AHB master must not
+start a transfer before then. The core side is likewise out of reset from the
+second rising edge of ``clk_core`` after ``rst_core_n`` rises, and all 16
+links leave reset two cycles later, after the spine and partition registers. No port
 accepts a transfer while the logic behind it is in reset: ``daq_tvalid`` and
 ``dec_valid`` are low during the core reset, and ``ahb_hreadyout`` is high with
 OKAY during the AHB reset.

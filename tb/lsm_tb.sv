@@ -141,6 +141,13 @@ module lsm_tb;
   always @(posedge clk_core) cyc <= cyc + 1;
   always @(posedge clk_ahb) ahb_cyc <= ahb_cyc + 1;
 
+  // Rising edges of clk_ahb since rst_ahb_n rose, up to 3
+  int ahb_edges_since_release = 0;
+  always @(posedge clk_ahb or negedge rst_ahb_n) begin
+    if (!rst_ahb_n) ahb_edges_since_release <= 0;
+    else if (ahb_edges_since_release < 3) ahb_edges_since_release <= ahb_edges_since_release + 1;
+  end
+
   // ---------------------------------------------------------------
   // Link stimulus
   // ---------------------------------------------------------------
@@ -1836,7 +1843,7 @@ module lsm_tb;
     check_counts("counters cleared by a write");
   endtask
 
-  // The errored word must have left dec_* 5 to 6 cycles before the compare edge t
+  // The errored word must have left dec_* from the edge before the compare edge t
   function automatic void check_link_error_delay(int l, longint from, longint t);
     longint driven;
     driven = -1;
@@ -1847,7 +1854,7 @@ module lsm_tb;
       end
     end
     if (driven < 0) report_error($sformatf("no errored word on link %0d before the link error match", l));
-    else if (t - driven < 5 || t - driven > 7) begin
+    else if (t - driven != 1) begin
       report_error($sformatf("link error matched at edge %0d, %0d cycles after the word driven from edge %0d (search from %0d)",
                              t, t - driven, driven, from));
     end
@@ -2064,6 +2071,11 @@ module lsm_tb;
     logic [31:0] old;
     int resp;
     old = shadow[addr >> 2];
+    // Start in the first address phase after the AHB reset has ended
+    if (ahb_edges_since_release < 2) begin
+      while (ahb_edges_since_release < 2) @(negedge clk_ahb);
+      #5;
+    end
     ahb_transfer(addr, 1'b1, value, 3'd2, 1'b1, unused, resp);
     if (resp == RESP_OKAY) begin
       shadow_write(addr, value);
