@@ -33,7 +33,7 @@ First review
      - serious
      - A trigger is accepted only when all 16 links capture and each has
        written ``pre`` words since reset or re-arm; refusals are counted.
-     - bench ``refuse``
+     - bench ``refused``
    * - R3
      - "Frozen" meant both the freeze point and the stop, nothing carried the
        post-trigger count or the stop to the links, and the SRAM gate could
@@ -59,7 +59,7 @@ First review
      - Each reset reaches the other domain through its own synchronizer and
        clears both halves; held address and data stay until acknowledged;
        accesses during or outstanding at a core reset get ERROR.
-     - bench ``ahb_reset``
+     - bench ``ahb``, ``reset``
    * - R6
      - The latency goals read only the workload's run, so a 6-cycle latency
        elsewhere would pass.
@@ -73,7 +73,7 @@ First review
      - minor
      - Every event ends in a trailer beat with TLAST, and a reset marker with
        TLAST is the first beat after every core reset.
-     - bench ``resets``
+     - bench ``reset``
    * - R8
      - The drain target had no start point, and from the trigger the
        post-trigger window alone passes 6,200 cycles.
@@ -144,7 +144,7 @@ Second review
      - serious
      - The coordinator holds an event-in-progress flag from acceptance to the
        trailer handshake and refuses triggers meanwhile.
-     - bench ``refuse``
+     - bench ``refused``
    * - S2
      - BIST started during a drain overwrites the waiting links' SRAMs, and
        the arbiter sends March patterns as link data in a well-formed event.
@@ -160,14 +160,14 @@ Second review
      - serious
      - K28.5 marks symbol 0 only. A locked link moves its offset only after
        three comma windows in a row at one new position and none at the old.
-     - bench ``codes``
+     - bench ``code``
    * - S4
      - After a core reset cuts an event, DAQ cannot tell the next event's
        header from payload, which can hold any value.
      - minor
      - Every event ends in a trailer beat with TLAST, and every core reset is
        followed by a single reset marker beat with TLAST.
-     - bench ``resets``
+     - bench ``reset``
    * - S5
      - With ``post`` of 0 the stop strobe meets a link still in
        ``capturing``, where it was undefined, so the link captures forever.
