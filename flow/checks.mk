@@ -1,0 +1,50 @@
+# Netlist checks: scan flush, reset X check, latencies and memory BIST
+
+.PHONY: scan-flush scan-flush-quad scan-flush-top scan-flush-bad
+
+# Whatever final netlists exist; give other paths on the command line
+QUAD_NETLIST ?= $(QUAD)/6_final.v
+TOP_NETLIST ?= $(TOP)/6_final.v
+VERIF := $(BUILD)/verif
+
+# The kit's cell and SRAM models, with zero delays
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := --define FUNCTIONAL \
+    --model $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    --model $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    --model $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+    --model $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SCAN_LIBERTY := --liberty $(CELL_LIB_TYP) --liberty $(SRAM_LIB_TYP)
+
+# expect_exit(name, code, command): passes only where the command ends with the given exit code
+# Code 1 is a fault that the check found, and 2 a check that could not run.
+define expect_exit
+	@echo "$(1): must end with exit code $(2)"
+	@( $(3) ); status=$$?; \
+	if [ $$status -eq $(2) ]; then echo "$(1): PASS, exit code $$status as expected"; \
+	else echo "$(1): FAIL, exit code $$status instead of $(2)"; exit 1; fi
+endef
+
+# Shift a random pattern through every chain of each level
+scan-flush-quad:
+	python3 scripts/scan_flush.py --netlist $(QUAD_NETLIST) --top lsm_quad $(SCAN_LIBERTY) $(SIM_MODELS) \
+	    --clock clk_core --reset sp_rst_n --work $(VERIF)/scan_flush_quad
+scan-flush-top:
+	python3 scripts/scan_flush.py --netlist $(TOP_NETLIST) --netlist $(QUAD_NETLIST) --top lsm_top $(SCAN_LIBERTY) \
+	    $(SIM_MODELS) --clock clk_core --clock clk_ahb --reset rst_core_n --reset rst_ahb_n --work $(VERIF)/scan_flush_top
+scan-flush: scan-flush-quad scan-flush-top
+
+# Bad copies of the partition netlist, a netlist without scan, a missing netlist and a model that does not compile
+SCAN_BAD := $(VERIF)/scan_flush_bad
+SCAN_BAD_RUN = python3 scripts/scan_flush.py --top lsm_quad $(SCAN_LIBERTY) $(SIM_MODELS) --clock clk_core \
+    --reset sp_rst_n --work $(SCAN_BAD)/$(1) --netlist $(2)
+scan-flush-bad:
+	python3 tests/cases/scan_flush_bad.py --netlist $(QUAD_NETLIST) --top lsm_quad $(SCAN_LIBERTY) --out $(SCAN_BAD)
+	$(call expect_exit,scan-flush-bad broken_chain,1,$(call SCAN_BAD_RUN,broken_chain,$(SCAN_BAD)/broken_chain.v))
+	$(call expect_exit,scan-flush-bad swapped_pair,1,$(call SCAN_BAD_RUN,swapped_pair,$(SCAN_BAD)/swapped_pair.v))
+	$(call expect_exit,scan-flush-bad scan_enable_low,1,$(call SCAN_BAD_RUN,scan_enable_low,$(SCAN_BAD)/scan_enable_low.v))
+	$(call expect_exit,scan-flush-bad gate_test_low,1,$(call SCAN_BAD_RUN,gate_test_low,$(SCAN_BAD)/gate_test_low.v))
+	$(call expect_exit,scan-flush-bad missing,2,$(call SCAN_BAD_RUN,missing,$(SCAN_BAD)/missing.v))
+	$(call expect_exit,scan-flush-bad no_scan,2,$(call SCAN_BAD_RUN,no_scan,$(QUAD)/1_synth.v))
+	$(call expect_exit,scan-flush-bad broken_model,2,$(call SCAN_BAD_RUN,broken_model,$(QUAD_NETLIST)) \
+	    --model $(SCAN_BAD)/broken_model.v)
