@@ -1,6 +1,7 @@
 # Netlist checks: scan flush, reset X check, latencies and memory BIST
 
-.PHONY: scan-flush scan-flush-quad scan-flush-top scan-flush-bad
+.PHONY: scan-flush scan-flush-quad scan-flush-top scan-flush-bad reset-xcheck reset-xcheck-rtl reset-xcheck-netlist \
+        reset-xcheck-bad
 
 # Whatever final netlists exist; give other paths on the command line
 QUAD_NETLIST ?= $(QUAD)/6_final.v
@@ -48,3 +49,21 @@ scan-flush-bad:
 	$(call expect_exit,scan-flush-bad no_scan,2,$(call SCAN_BAD_RUN,no_scan,$(QUAD)/1_synth.v))
 	$(call expect_exit,scan-flush-bad broken_model,2,$(call SCAN_BAD_RUN,broken_model,$(QUAD_NETLIST)) \
 	    --model $(SCAN_BAD)/broken_model.v)
+
+# Four-state reset check of both levels, on the RTL and on the final netlists
+reset-xcheck-rtl:
+	python3 scripts/reset_xcheck.py --level top $(SIM_MODELS) --work $(VERIF)/reset_xcheck_rtl_top
+	python3 scripts/reset_xcheck.py --level quad $(SIM_MODELS) --work $(VERIF)/reset_xcheck_rtl_quad
+reset-xcheck-netlist:
+	python3 scripts/reset_xcheck.py --level top --netlist $(TOP_NETLIST) --netlist $(QUAD_NETLIST) $(SIM_MODELS) \
+	    --work $(VERIF)/reset_xcheck_netlist_top
+	python3 scripts/reset_xcheck.py --level quad --netlist $(QUAD_NETLIST) $(SIM_MODELS) \
+	    --work $(VERIF)/reset_xcheck_netlist_quad
+reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
+reset-xcheck-bad:
+	$(call expect_exit,reset-xcheck-bad mbist_done,1,python3 scripts/reset_xcheck.py --level top $(SIM_MODELS) \
+	    --patch tests/cases/reset_xcheck_mbist_done.patch --work $(VERIF)/reset_xcheck_bad_top)
+	$(call expect_exit,reset-xcheck-bad bist_fail,1,python3 scripts/reset_xcheck.py --level quad $(SIM_MODELS) \
+	    --patch tests/cases/reset_xcheck_bist_fail.patch --work $(VERIF)/reset_xcheck_bad_quad)
+	$(call expect_exit,reset-xcheck-bad missing,2,python3 scripts/reset_xcheck.py --level quad $(SIM_MODELS) \
+	    --netlist $(VERIF)/missing.v --work $(VERIF)/reset_xcheck_missing)
