@@ -10,11 +10,12 @@ VERIF := $(BUILD)/verif
 
 # The kit's cell and SRAM models, with zero delays
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SIM_MODELS := --define FUNCTIONAL \
+SRAM_MODEL := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+SIM_CELLS := --define FUNCTIONAL \
     --model $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     --model $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-    --model $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
     --model $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_MODELS := $(SIM_CELLS) --model $(SRAM_MODEL)
 SCAN_LIBERTY := --liberty $(CELL_LIB_TYP) --liberty $(SRAM_LIB_TYP)
 
 # expect_exit(name, code, command, text): passes only where the command ends with the given exit code
@@ -77,7 +78,8 @@ netlist-latency:
 	python3 scripts/netlist_latency.py --rtl-too --netlist $(TOP_NETLIST) --netlist $(QUAD_NETLIST) $(SIM_MODELS) \
 	    --work $(VERIF)/netlist_latency
 
-# The partition netlist behind a wrapper that makes one link late, by its raw word or by its freeze
+# The partition netlist behind a wrapper that makes one link late, by its raw word or by its freeze,
+# and an SRAM model with one read bit stuck low
 LATENCY_BAD := $(VERIF)/netlist_latency_bad
 netlist-latency-bad:
 	@mkdir -p $(LATENCY_BAD)
@@ -88,6 +90,11 @@ netlist-latency-bad:
 	$(call expect_exit,netlist-latency-bad late_freeze,1,python3 scripts/netlist_latency.py --run windows \
 	    --netlist $(TOP_NETLIST) --netlist $(LATENCY_BAD)/lsm_quad_netlist.v --netlist tests/cases/late_freeze_quad.sv \
 	    $(SIM_MODELS) --work $(LATENCY_BAD)/late_freeze,freeze_latency_cycles 5)
+	sed 's/^module RM_IHPSG13_1P_256x48_c2_bm_bist (/module RM_IHPSG13_1P_256x48_c2_bm_bist_kit (/' $(SRAM_MODEL) \
+	    > $(LATENCY_BAD)/sram_kit.v
+	$(call expect_exit,netlist-latency-bad sram_stuck_bit,1,python3 scripts/netlist_latency.py --run bist \
+	    --netlist $(TOP_NETLIST) --netlist $(QUAD_NETLIST) $(SIM_CELLS) --model $(LATENCY_BAD)/sram_kit.v \
+	    --model tests/cases/sram_stuck_bit.sv --work $(LATENCY_BAD)/sram_stuck_bit,mbist_fail set)
 	$(call expect_exit,netlist-latency-bad missing,2,python3 scripts/netlist_latency.py --netlist $(VERIF)/missing.v \
 	    $(SIM_MODELS) --work $(LATENCY_BAD)/missing,does not exist)
 

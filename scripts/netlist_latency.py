@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
+    parser.add_argument("--seed", type=int, help="seed in place of the one that the bench lists")
     parser.add_argument("--rtl-too", action="store_true",
                         help="also run the RTL of --design, to tell a bench fault from a netlist fault")
     options = parser.parse_args()
@@ -52,6 +53,8 @@ def main():
     plusargs = {}
     for entry in bench["plusargs"]:
         words = entry.split()
+        if options.seed is not None:
+            words = [word for word in words if not word.startswith("+seed=")] + [f"+seed={options.seed}"]
         for word in words:
             if word.startswith("+test="):
                 plusargs[word[6:]] = words
@@ -123,10 +126,13 @@ def main():
             if match:
                 figures[match.group(1)] = int(match.group(2))
                 say(f"run {run}: {line.strip()}")
+        messages = []
         for line in text:
             if line.startswith("ERROR"):
-                say(f"run {run}: {line.strip()}")
-                break
+                message = re.sub(r"^ERROR cycle \d+: ", "", line.strip())
+                if message not in messages and len(messages) < 4:
+                    messages.append(message)
+                    say(f"run {run}: {line.strip()}")
         seconds = time.time() - began
         if not verdicts:
             for line in text[-8:]:
