@@ -47,7 +47,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
-.PHONY: all synth-quad synth-top floorplan-quad place-quad equiv-quad early-quad early-top \
+.PHONY: ci all synth-quad synth-top floorplan-quad place-quad equiv-quad early-quad early-top \
         check-floorplan check-floorplan-bad image-quad ci-flow clean-quad FORCE \
         cts-quad route-quad finish-quad handoff-quad image-route-quad signoff-quad checks-quad checks-quad-bad
 FORCE:
@@ -224,3 +224,13 @@ ci-flow:
 
 clean-quad:
 	rm -rf $(QUAD)
+
+# Checks of every landing: the flow through placement, then the sign-off command on the sources
+CI_OUT := $(BUILD)/ci
+ci:
+	@echo "ci: flow of the partition through placement, equivalence and early sign-off"
+	$(MAKE) --no-print-directory ci-flow
+	@echo "ci: bench of the partition where it stands"
+	signoff run signoff/lsm_quad.toml --only lock,design,bench --out $(CI_OUT)/lsm_quad
+	@echo "ci: bench, coverage and mutants of the top"
+	signoff run signoff/lsm_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lsm_top
