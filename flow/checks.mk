@@ -1,4 +1,4 @@
-# Netlist checks: scan flush, reset X check, latencies and memory BIST
+# Netlist checks of both levels
 
 .PHONY: scan-flush scan-flush-quad scan-flush-top scan-flush-bad reset-xcheck reset-xcheck-rtl reset-xcheck-netlist \
         reset-xcheck-bad netlist-latency netlist-latency-bad netlist-checks netlist-checks-bad

@@ -1,7 +1,6 @@
 """Structural netlist and Liberty reading for the scan chain trace."""
 
 import re
-from collections import defaultdict
 
 TOKEN = re.compile(
     r"//[^\n]*|/\*.*?\*/"
