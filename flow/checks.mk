@@ -66,9 +66,9 @@ reset-xcheck-netlist:
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 reset-xcheck-bad:
 	$(call expect_exit,reset-xcheck-bad mbist_done,1,python3 scripts/reset_xcheck.py --level top $(SIM_MODELS) \
-	    --patch tests/cases/reset_xcheck_mbist_done.patch --work $(VERIF)/reset_xcheck_bad_top,mbist_done unknown after)
+	    --patch tests/cases/reset_xcheck_mbist_done.patch --work $(VERIF)/reset_xcheck_bad_top,mbist_done unknown at)
 	$(call expect_exit,reset-xcheck-bad bist_fail,1,python3 scripts/reset_xcheck.py --level quad $(SIM_MODELS) \
-	    --patch tests/cases/reset_xcheck_bist_fail.patch --work $(VERIF)/reset_xcheck_bad_quad,sp_bist_fail unknown after)
+	    --patch tests/cases/reset_xcheck_bist_fail.patch --work $(VERIF)/reset_xcheck_bad_quad,sp_bist_fail unknown at)
 	$(call expect_exit,reset-xcheck-bad missing,2,python3 scripts/reset_xcheck.py --level quad $(SIM_MODELS) \
 	    --netlist $(VERIF)/missing.v --work $(VERIF)/reset_xcheck_missing,does not exist)
 

@@ -40,7 +40,7 @@ Results
      - FAIL: chains 16 to 19 (869, 869, 868 and 85 flip-flops) pass, chains 0 to 15 fail
    * - ``reset-xcheck-rtl``
      - RTL of both levels
-     - PASS: 7 control outputs of the top and 7 status outputs of the partition known
+     - PASS: 7 control outputs of the top and 7 status outputs of the partition known from the first release on
    * - ``reset-xcheck-netlist``
      - ``lsm_top`` with the partitions, and ``lsm_quad`` alone
      - PASS, the same outputs
@@ -86,6 +86,28 @@ diagnostic run forced the four ``sp_rst_n`` nets to the reset pin:
 The fix belongs in the RTL: in test mode the top must drive each partition's
 ``sp_rst_n`` from ``rst_core_n``, for example through a multiplexer on
 ``test_mode`` after the spine register. Until then ``scan-flush-top`` fails.
+
+One reset alone from X
+----------------------
+
+The reset check starts with both resets asserted on a design whose registers
+are all unknown, as at power-up, and pulses each reset alone and both together
+after that. A trial with ``--start core`` pulsed ``rst_core_n`` alone first,
+with ``rst_ahb_n`` never asserted. The RTL then passes, but in the netlist
+``daq_tvalid``, ``daq_tlast``, ``mbist_done`` and ``mbist_fail`` become
+unknown 87 to 167 ns after the release (in 1,160 of 1,527 samples for
+``daq_tvalid``):
+
+::
+
+   reset_xcheck: mbist_done unknown at 167.3 ns, after rst_core_n alone from X
+   reset_xcheck: daq_tvalid unknown at 225.4 ns, after rst_core_n alone from X
+
+The unknown state of the AHB slave reaches the core registers through the
+bridge. The netlist shows it, while an unknown condition in the RTL takes the
+``else`` branch and hides it. The specification does not say what a power-up
+with one reset alone must do, so this start is not part of
+``reset-xcheck``. With ``--start ahb`` both the RTL and the netlist pass.
 
 Windows and BIST runs
 ---------------------

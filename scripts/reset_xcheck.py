@@ -43,6 +43,8 @@ def main():
                         help="final netlist; repeat for the partition. Without it the RTL of --design is simulated")
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design description naming the RTL")
     parser.add_argument("--patch", help="patch applied to a copy of the RTL before the run")
+    parser.add_argument("--start", action="append", choices=["both", "core", "ahb"],
+                        help="resets of the first pulse from X, top level only (default: both)")
     parser.add_argument("--model", action="append", default=[], help="simulation model of the cells and macros")
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--work", required=True, help="scratch folder")
@@ -50,6 +52,9 @@ def main():
     options = parser.parse_args()
     started = time.time()
     bench_top, expected = LEVELS[options.level]
+    starts = options.start or ["both"]
+    if options.level == "quad" and starts != ["both"]:
+        return broken("the partition has one reset, so it takes no --start")
 
     # Gather the sources
     if options.patch and options.netlist:
@@ -99,43 +104,47 @@ def main():
         for path in options.model + sources + [BENCH]:
             handle.write(f"{os.path.abspath(path)}\n")
 
-    # Simulate from X
-    log = os.path.join(options.work, "simulation.log")
-    say(f"simulating {bench_top} in four states, log in {log}")
-    try:
-        with open(log, "w") as handle:
-            status = subprocess.run([SIMULATE, "four-state", "--files", file_list, "--top", bench_top],
-                                    stdout=handle, stderr=subprocess.STDOUT, timeout=options.timeout).returncode
-    except subprocess.TimeoutExpired:
-        return broken(f"the simulation ran past {options.timeout} s")
-    except OSError as error:
-        return broken(f"the simulator could not start: {error}")
-    with open(log) as handle:
-        text = handle.read().splitlines()
-    results = {}
-    for line in text:
-        if line.startswith("XCHECK phase:") or " unknown at " in line:
-            say(line[7:])
-        match = RESULT.match(line)
-        if match:
-            results[match.group(1)] = match.group(2)
-            say(line[7:])
-    if status != 0:
-        for line in text[-10:]:
-            print(f"  {line}")
-        return broken(f"the simulator ended with exit code {status}")
-    if "XCHECK DONE" not in text:
-        return broken("the simulation did not finish its report")
-    missing = [name for name in expected if name not in results]
-    if missing:
-        return broken(f"no result for {', '.join(missing)}")
-    unknown = [name for name in expected if results[name] != "PASS"]
+    # Simulate from X, once for each reset that starts the run
+    unknown = []
+    for start in starts:
+        log = os.path.join(options.work, f"start_{start}.log")
+        say(f"simulating {bench_top} in four states from X, first reset {start}, log in {log}")
+        try:
+            with open(log, "w") as handle:
+                status = subprocess.run([SIMULATE, "four-state", "--files", file_list, "--top", bench_top,
+                                         f"+start={start}"], stdout=handle, stderr=subprocess.STDOUT,
+                                        timeout=options.timeout).returncode
+        except subprocess.TimeoutExpired:
+            return broken(f"the simulation ran past {options.timeout} s")
+        except OSError as error:
+            return broken(f"the simulator could not start: {error}")
+        with open(log) as handle:
+            text = handle.read().splitlines()
+        results = {}
+        for line in text:
+            if line.startswith("XCHECK phase:") or " unknown at " in line:
+                say(line[7:])
+            match = RESULT.match(line)
+            if match:
+                results[match.group(1)] = match.group(2)
+                say(line[7:])
+        if status != 0:
+            for line in text[-10:]:
+                print(f"  {line}")
+            return broken(f"the simulator ended with exit code {status}")
+        if "XCHECK DONE" not in text:
+            return broken("the simulation did not finish its report")
+        missing = [name for name in expected if name not in results]
+        if missing:
+            return broken(f"no result for {', '.join(missing)}")
+        unknown += [f"{name} (first reset {start})" for name in expected if results[name] != "PASS"]
+
     elapsed = time.time() - started
     if unknown:
         return fail(f"{', '.join(unknown)} unknown after a reset of the minimum length ({elapsed:.0f} s)")
-    say(f"PASS, {len(expected)} control outputs of the {options.level} level known after every reset ({elapsed:.0f} s)")
+    say(f"PASS, {len(expected)} control outputs of the {options.level} level known after every reset, "
+        f"{len(starts)} {'starts' if len(starts) > 1 else 'start'} from X ({elapsed:.0f} s)")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -11,8 +11,8 @@ module reset_xcheck_top_tb;
 
   logic clk_core = 1'b0;
   logic clk_ahb = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_ahb_n = 1'b0;
+  logic rst_core_n;
+  logic rst_ahb_n;
   logic [639:0] rx_data = '0;
   wire [511:0] dec_data;
   wire [63:0] dec_k;
@@ -93,33 +93,34 @@ module reset_xcheck_top_tb;
     daq_tready <= $urandom_range(3) != 0;
   end
 
-  // Watch every control output once the first reset has ended
+  // Watch each control output once the reset of its own domain has ended
   string names [OUTPUTS] = '{"dec_valid", "daq_tvalid", "daq_tlast", "ahb_hreadyout", "ahb_hresp", "mbist_done", "mbist_fail"};
+  bit from_ahb [OUTPUTS] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0};
   int unknown [OUTPUTS];
+  int samples [OUTPUTS];
   realtime first_unknown [OUTPUTS];
-  string phase = "both resets from X";
-  bit watching = 1'b0;
-  int samples = 0;
+  string phase;
+  bit core_known = 1'b0;
+  bit ahb_known = 1'b0;
 
   always @(negedge clk_core) begin
-    if (watching) begin
-      logic unknown_now [OUTPUTS];
-      unknown_now[0] = $isunknown(dec_valid);
-      unknown_now[1] = $isunknown(daq_tvalid);
-      unknown_now[2] = $isunknown(daq_tlast);
-      unknown_now[3] = $isunknown(ahb_hreadyout);
-      unknown_now[4] = $isunknown(ahb_hresp);
-      unknown_now[5] = $isunknown(mbist_done);
-      unknown_now[6] = $isunknown(mbist_fail);
-      samples++;
-      for (int index = 0; index < OUTPUTS; index++) begin
-        if (unknown_now[index]) begin
-          if (unknown[index] == 0) begin
-            first_unknown[index] = $realtime;
-            $display("XCHECK %s unknown at %0.1f ns, after %s", names[index], $realtime, phase);
-          end
-          unknown[index]++;
+    logic unknown_now [OUTPUTS];
+    unknown_now[0] = $isunknown(dec_valid);
+    unknown_now[1] = $isunknown(daq_tvalid);
+    unknown_now[2] = $isunknown(daq_tlast);
+    unknown_now[3] = $isunknown(ahb_hreadyout);
+    unknown_now[4] = $isunknown(ahb_hresp);
+    unknown_now[5] = $isunknown(mbist_done);
+    unknown_now[6] = $isunknown(mbist_fail);
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (from_ahb[index] ? !ahb_known : !core_known) continue;
+      samples[index]++;
+      if (unknown_now[index]) begin
+        if (unknown[index] == 0) begin
+          first_unknown[index] = $realtime;
+          $display("XCHECK %s unknown at %0.1f ns, after %s", names[index], $realtime, phase);
         end
+        unknown[index]++;
       end
     end
   end
@@ -146,23 +147,32 @@ module reset_xcheck_top_tb;
     #(RESET_NS);
     rst_core_n = 1'b1;
     rst_ahb_n = 1'b1;
-    watching = 1'b1;
+    core_known |= core;
+    ahb_known |= ahb;
     ahb_read(12'h000);
     repeat (WATCH_CYCLES) @(posedge clk_core);
   endtask
 
   initial begin
-    for (int index = 0; index < OUTPUTS; index++) unknown[index] = 0;
+    string start = "both";
+    void'($value$plusargs("start=%s", start));
+    for (int index = 0; index < OUTPUTS; index++) begin
+      unknown[index] = 0;
+      samples[index] = 0;
+    end
 
-    // Both resets from the first instant, with every register unknown
-    phase = "both resets from X";
-    $display("XCHECK phase: %s", phase);
-    #(RESET_NS);
-    rst_core_n = 1'b1;
-    rst_ahb_n = 1'b1;
-    watching = 1'b1;
-    ahb_read(12'h000);
-    repeat (WATCH_CYCLES) @(posedge clk_core);
+    // Start with every register unknown, and the other reset never asserted where one starts alone
+    case (start)
+      "core": begin
+        rst_ahb_n = 1'b1;
+        pulse(1'b1, 1'b0, "rst_core_n alone from X");
+      end
+      "ahb": begin
+        rst_core_n = 1'b1;
+        pulse(1'b0, 1'b1, "rst_ahb_n alone from X");
+      end
+      default: pulse(1'b1, 1'b1, "both resets from X");
+    endcase
 
     // Each reset alone, then both, off the clock edges
     #3.1;
@@ -175,10 +185,10 @@ module reset_xcheck_top_tb;
     // Report each output
     for (int index = 0; index < OUTPUTS; index++) begin
       if (unknown[index] == 0) begin
-        $display("XCHECK %s PASS, known in all %0d samples", names[index], samples);
+        $display("XCHECK %s PASS, known in all %0d samples", names[index], samples[index]);
       end else begin
         $display("XCHECK %s FAIL, unknown in %0d of %0d samples, first at %0.1f ns", names[index], unknown[index],
-                 samples, first_unknown[index]);
+                 samples[index], first_unknown[index]);
       end
     end
     $display("XCHECK DONE");
