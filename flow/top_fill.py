@@ -14,9 +14,10 @@ um = layout.dbu
 
 
 def flat(iterator):
-    """Copy the shapes of an iterator, so that later edits of the layout leave the region alone."""
+    """Copy the shapes of an iterator without their net properties, which would keep them from merging."""
     region = pya.Region()
     region.insert(iterator)
+    region.remove_properties()
     return region
 
 
@@ -63,8 +64,9 @@ def fill(layer, size, space, area, keep_out):
     holder = layout.create_cell(f"fill_holder_{layer}")
     step_x = pya.Vector(width + dbu(space[0]), 0)
     step_y = pya.Vector(0, height + dbu(space[1]))
-    holder.fill_region(area - keep_out, pattern.cell_index(), pattern.bbox(), step_x, step_y,
-                       die.bbox().p1, None, pya.Vector(), None)
+    # The pattern's origin moves from pass to pass, so narrow channels between wires are filled too
+    margin = pya.Vector(step_x.x - width, step_y.y - height)
+    holder.fill_region_multi(area - keep_out, pattern.cell_index(), pattern.bbox(), step_x, step_y, margin, None, pya.Box())
     added = flat(holder.begin_shapes_rec(layout.layer(layer, 22)))
     top.shapes(layout.layer(layer, 22)).insert(added)
     layout.delete_cell(holder.cell_index())
@@ -82,13 +84,14 @@ cell_keep_out = grown(cells, 1.5)
 activ = fill(1, (3.4, 3.4), (1.6, 1.6), own_inside, cell_keep_out + drawn(1, 23, False))
 fill(5, (5.0, 1.4), (5.0, 1.1), own_inside, cell_keep_out + grown(activ, 1.1) + drawn(5, 23, False))
 
-# Fill Metal1 to Metal5 in the top's own area, large squares first and small ones in what is left
+# Fill Metal1 to Metal5 in the top's own area, large squares first and smaller ones in what is left
 # The fill keeps more than the rule's 0.42 um from drawn metal, to keep the coupling onto signal wires low.
+# Metal2 needs the densest fill: the partitions reach only about 27% on it, against the kit's global 35%.
 clearance = float(os.environ["FILL_METAL_CLEARANCE"])
 for layer in (8, 10, 30, 50, 67):
     keep_out = grown(drawn(layer, 0, False) + drawn(layer, 2, False), clearance) + drawn(layer, 23, False)
-    large = fill(layer, (4.0, 4.0), (2.0, 2.0), own_inside, keep_out)
-    fill(layer, (1.0, 1.0), (2.0, 2.0), own_inside, keep_out + grown(large, 2.0))
+    for size in (5.0, 2.0, 1.0, 0.6):
+        keep_out += grown(fill(layer, (size, size), (0.5, 0.5), own_inside, keep_out), 0.5)
 
 # Fill TopMetal1 in the top's own area
 keep_out = grown(drawn(126, 0, False) + drawn(126, 2, False), 3.1) + drawn(126, 23, False)

@@ -36,6 +36,7 @@ for datatype in (0, 22):
     index = layout.find_layer(134, datatype)
     if index is not None:
         metal.insert(top.begin_shapes_rec(index))
+metal.remove_properties()
 metal.merge()
 if metal.is_empty():
     fail(f"{args.top} has no TopMetal2")
