@@ -5,7 +5,7 @@ TOP_SDC := constraints/lsm_top.func.sdc
 TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
-.PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top finish-top image-top clean-top \
+.PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top finish-top image-top image-route-top clean-top \
         checks-top checks-top-bad check-tm2 check-tm2-bad check-antenna-top check-antenna-top-bad \
         check-level-clocks check-level-clocks-bad check-flat check-flat-bad
 ALL_TARGETS += finish-top
@@ -121,10 +121,10 @@ $(TOP)/6_1_merged.gds: $(TOP)/6_final.odb $(QUAD_GDS) flow/top_gds.py
 	@grep -E "^gds: " $(TOP)/logs/6_1_merged.log
 
 # Metal fill of the top's own area on every layer the kit fills, and TopMetal2 over the whole die
-# Fill keeps 2 um off the die edge and 1 um off drawn metal, and TopMetal2 stays under 66% of the die.
+# Fill keeps 2 um off the die edge and 0.45 um off drawn metal, and TopMetal2 stays under 66% of the die.
 $(TOP)/6_final.gds: $(TOP)/6_1_merged.gds flow/top_fill.py
 	DESIGN_NAME=lsm_top PARTITION_NAME=lsm_quad LAYOUT_GDS=$< FILLED_GDS=$@ \
-	    FILL_EDGE=2.0 FILL_METAL_CLEARANCE=1.0 FILL_TM2_CAP=66 \
+	    FILL_EDGE=2.0 FILL_METAL_CLEARANCE=0.45 FILL_TM2_CAP=66 \
 	    python3 flow/top_fill.py > $(TOP)/logs/6_final_fill.log 2>&1 || { tail -20 $(TOP)/logs/6_final_fill.log; exit 1; }
 	@grep -E "^fill: " $(TOP)/logs/6_final_fill.log
 finish-top: $(TOP)/6_final.gds
@@ -208,6 +208,17 @@ $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top_image.tcl
 	    > $(TOP)/logs/3_place_image.log 2>&1 || { tail -20 $(TOP)/logs/3_place_image.log; exit 1; }
 	@test -s $@ || { echo "image: $@ was not written"; exit 1; }
 image-top: $(TOP)/reports/3_place.png
+
+# Picture of the routed top
+$(TOP)/reports/6_final.png: $(TOP)/6_final.odb flow/top_route_image.tcl
+	@mkdir -p $(dir $@)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) QUAD_LEF=$(QUAD_LEF) LAYOUT_DEF=$(TOP)/6_final.def \
+	    IMAGE=$@ IMAGE_WIDTH=450 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/top_route_image.tcl \
+	    > $(TOP)/logs/6_final_image.log 2>&1 || { tail -20 $(TOP)/logs/6_final_image.log; exit 1; }
+	@test -s $@ || { echo "image: $@ was not written"; exit 1; }
+runs/lsm_top_route.png: $(TOP)/reports/6_final.png
+	convert $< -colors 64 -strip PNG8:$@
+image-route-top: runs/lsm_top_route.png
 
 clean-top:
 	rm -rf $(TOP)/2_* $(TOP)/3_* $(TOP)/stamps/floorplan $(TOP)/stamps/scan $(TOP)/stamps/pdn $(TOP)/stamps/place \
