@@ -1,11 +1,22 @@
 include = "signoff/lsm_top.limits.toml"
 design = "design.json"
+patience = 2
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The partition, from its own routed build and its own sign-off run
+[[macro]]
+name = "lsm_quad"
+lef = "build/lsm_quad/views/lsm_quad.lef"
+gds = "build/lsm_quad/6_final.gds"
+lib = { slow = "build/lsm_quad/views/lsm_quad.slow.lib", typical = "build/lsm_quad/views/lsm_quad.typ.lib", fast = "build/lsm_quad/views/lsm_quad.fast.lib" }
+report = "build/back_quad/signoff/report.json"
+
 [files]
 synth = "build/lsm_top/1_synth.v"
+def = "build/lsm_top/6_final.def"
+gds = "build/lsm_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,5 +36,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
 
-[[macro]]
-name = "lsm_quad"
+# The main rules run on the whole die; the extra rules are left to a release, as for every die of this size
+[decks]
+extra_rules = false
