@@ -156,6 +156,8 @@ Lock
 Each link has a lock flag and an offset register. Both are cleared by the
 core reset. The search result of one window is used for the next window, so
 the word whose window held the comma is still aligned with the old offset.
+The first window after the core reset ends is not searched, because its
+previous word was not received.
 
 1. While unlocked, the first window with a comma sets the offset to the
    lowest position that holds one, and the link locks.

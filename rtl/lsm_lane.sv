@@ -50,9 +50,26 @@ module lsm_lane (
     end
   end
 
+  // Count the first two words after reset
+  // The search ignores the first window after reset, because its previous word is the register's
+  // reset value and can join the first received bits into a false comma.
+  logic [1:0] words_received;
+  logic       search_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_received <= '0;
+    end else if (!words_received[1]) begin
+      words_received <= words_received + 2'd1;
+    end
+  end
+
+  assign search_ready = words_received[1];
+
   // Comma search and alignment
   logic [39:0] comma;
   logic        found;
+  logic        found_ready;
   logic [5:0]  lowest;
   logic        drop;
   logic [39:0] aligned;
@@ -66,12 +83,14 @@ module lsm_lane (
     .lowest (lowest)
   );
 
+  assign found_ready = found && search_ready;
+
   lsm_word_align u_align (
     .clk           (clk),
     .rst_n         (rst_n),
     .window        ({current_shift[38:0], previous_shift}),
     .comma         (comma),
-    .found         (found),
+    .found         (found_ready),
     .lowest        (lowest),
     .drop          (drop),
     .aligned       (aligned),

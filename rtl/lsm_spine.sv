@@ -3,6 +3,7 @@
 module lsm_spine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [11:0] bx,
   input  logic [8:0]  pre,
@@ -52,14 +53,20 @@ module lsm_spine (
   output logic [3:0]  bist_fail
 );
 
+  logic reset_release;
+
   // Release the partition reset one edge after the top
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sp_rst_n <= 1'b0;
+      reset_release <= 1'b0;
     end else begin
-      sp_rst_n <= 1'b1;
+      reset_release <= 1'b1;
     end
   end
+
+  // Pass the top's reset straight through in scan test, because the release flop is itself on a
+  // scan chain and would reset the partition on every shift
+  assign sp_rst_n = test_mode ? rst_n : reset_release;
 
   // Register the buses down to the partition
   always_ff @(posedge clk or negedge rst_n) begin

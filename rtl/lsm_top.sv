@@ -365,6 +365,7 @@ module lsm_top #(
   lsm_spine u_spine0 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .bx(bx),
     .pre(pre),
     .freeze(freeze[3:0]),
@@ -413,6 +414,7 @@ module lsm_top #(
   lsm_spine u_spine1 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .bx(bx),
     .pre(pre),
     .freeze(freeze[7:4]),
@@ -461,6 +463,7 @@ module lsm_top #(
   lsm_spine u_spine2 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .bx(bx),
     .pre(pre),
     .freeze(freeze[11:8]),
@@ -509,6 +512,7 @@ module lsm_top #(
   lsm_spine u_spine3 (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .bx(bx),
     .pre(pre),
     .freeze(freeze[15:12]),
