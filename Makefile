@@ -56,6 +56,7 @@ FORCE:
 .DEFAULT_GOAL := all
 ALL_TARGETS := place-quad synth-top
 -include flow/top.mk
+-include flow/checks.mk
 all: $(ALL_TARGETS)
 
 # Partition synthesis

@@ -574,6 +574,10 @@ Resets
      - Clears the AHB slave and both halves of the bridge. Capture, triggers
        and readout go on, and the registers keep their values.
 
+At power-up both resets must be asserted together, since each domain's half
+of the bridge starts unknown until its own reset has acted. Later, either
+reset may be asserted alone.
+
 Each reset must be held low for at least 4 cycles of ``clk_ahb`` (80 ns),
 which covers both synchronizers, the spine pipeline and the bridge.
 
