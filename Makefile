@@ -231,6 +231,8 @@ CI_OUT := $(BUILD)/ci
 ci:
 	@echo "ci: flow of the partition through placement, equivalence and early sign-off"
 	$(MAKE) --no-print-directory ci-flow
+	@echo "ci: four-state reset check on the RTL, and its refusal of a bad copy"
+	$(MAKE) --no-print-directory reset-xcheck-rtl reset-xcheck-bad
 	@echo "ci: bench of the partition where it stands"
 	signoff run signoff/lsm_quad.toml --only lock,design,bench --out $(CI_OUT)/lsm_quad
 	@echo "ci: bench, coverage and mutants of the top"
