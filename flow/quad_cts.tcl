@@ -32,7 +32,7 @@ foreach row [$block getRows] {
 # Each input is tied low through a tie cell of its own group, at most eight pins to a tie cell so that
 # the fanout limit holds. Every spare but the flip-flop is dont_touch, because a dont_touch flip-flop
 # stops the tree builder.
-set columns [expr {int(ceil(($row_right - $row_left) / ($::env(SPARE_PITCH) * $dbu)))}]
+set columns [expr {int(ceil(double($row_right - $row_left) / ($::env(SPARE_PITCH) * $dbu)))}]
 set rows $::env(SPARE_ROWS)
 set tie_master [$db findMaster sg13g2_tielo]
 set spares {}

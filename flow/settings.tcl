@@ -61,7 +61,7 @@ set ::env(CTS_MAX_SKEW) 0.15
 set ::env(HOLD_SLACK_MARGIN) 0.1
 set ::env(SRAM_CLOCK_TOLERANCE) 0.03
 set ::env(SRAM_CLOCK_BUFFER) sg13g2_buf_2
-set ::env(SPARE_PITCH) 160
+set ::env(SPARE_PITCH) 180
 set ::env(SPARE_ROWS) 2
 set ::env(SPARE_CELLS) {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1
     sg13g2_buf_1 sg13g2_buf_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_and2_1 sg13g2_dfrbpq_1}
