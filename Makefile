@@ -49,7 +49,8 @@ endef
 
 .PHONY: ci all synth-quad synth-top floorplan-quad place-quad equiv-quad early-quad early-top \
         check-floorplan check-floorplan-bad image-quad ci-flow clean-quad FORCE \
-        cts-quad route-quad finish-quad handoff-quad image-route-quad signoff-quad checks-quad checks-quad-bad
+        cts-quad route-quad eco-quad finish-quad handoff-quad image-route-quad signoff-quad checks-quad checks-quad-bad \
+        equiv-final-quad
 FORCE:
 
 # Targets of make all; flow/top.mk adds the top's stages to ALL_TARGETS
@@ -115,11 +116,20 @@ $(QUAD)/5_2_route.odb: $(QUAD)/stamps/route
 	@grep -E "^route: " $(QUAD)/logs/5_route.log
 route-quad: $(QUAD)/5_2_route.odb
 
+# Routing ECO: the routing and antenna violations that the route left, on the routed database
+$(QUAD)/stamps/eco: $(QUAD)/5_2_route.odb FORCE
+	$(call content_stamp,$@,$(QUAD)/5_2_route.odb flow/quad_eco.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(CONSTRAINTS),$(PNR_VERSION))
+$(QUAD)/5_3_eco.odb: $(QUAD)/stamps/eco
+	$(call run_stage,flow/quad_eco.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/5_3_eco.log)
+	@grep -E "^eco: " $(QUAD)/logs/5_3_eco.log
+eco-quad: $(QUAD)/5_3_eco.odb
+
 # Final database, netlist, constraints and parasitics
-$(QUAD)/stamps/finish: $(QUAD)/5_2_route.odb FORCE
-	$(call content_stamp,$@,$(QUAD)/5_2_route.odb flow/quad_finish.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(CONSTRAINTS),$(PNR_VERSION))
-$(QUAD)/6_final.odb $(QUAD)/6_final.def $(QUAD)/6_final.v $(QUAD)/6_final.spef &: export ROUTED_DB := 5_2_route.odb
-$(QUAD)/6_final.odb $(QUAD)/6_final.def $(QUAD)/6_final.v $(QUAD)/6_final.spef &: $(QUAD)/stamps/finish
+$(QUAD)/stamps/finish: $(QUAD)/5_3_eco.odb FORCE
+	$(call content_stamp,$@,$(QUAD)/5_3_eco.odb flow/quad_finish.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(CONSTRAINTS),$(PNR_VERSION))
+FINAL_FILES := $(addprefix $(QUAD)/6_final.,odb def v eq.v spef)
+$(FINAL_FILES) &: export ROUTED_DB := 5_3_eco.odb
+$(FINAL_FILES) &: $(QUAD)/stamps/finish
 	$(call run_stage,flow/quad_finish.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/6_final.log)
 	@grep -E "^finish: " $(QUAD)/logs/6_final.log
 finish-quad: $(QUAD)/6_final.odb
@@ -170,6 +180,10 @@ $(QUAD)/eq/reference.v: $(QUAD)/stamps/synth
 equiv-quad: $(QUAD)/3_place.odb $(QUAD)/eq/reference.v
 	$(call prove_equal,$(QUAD)/eq/run,lsm_quad,$(QUAD)/eq/reference.v,$(QUAD)/3_place.eq.v,clk_core,scan_en: 0,$(QUAD)/synth/stages)
 
+# Equivalence of the routed netlist with the RTL, as for the placed one
+equiv-final-quad: $(QUAD)/6_final.eq.v $(QUAD)/eq/reference.v
+	$(call prove_equal,$(QUAD)/eq/final,lsm_quad,$(QUAD)/eq/reference.v,$(QUAD)/6_final.eq.v,clk_core,scan_en: 0,$(QUAD)/synth/stages)
+
 # Floorplan targets of the placed partition
 check-floorplan: $(QUAD)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(QUAD)/3_place.def --settings flow/settings.tcl \
@@ -205,7 +219,7 @@ checks-quad-bad:
 	$(call refuses,tests/cases/bad_quad_spares.def,python3 scripts/check_spares.py --def tests/cases/bad_quad_spares.def $(ROUTED_LEFS))
 
 # Full sign-off of the routed partition and its own checks
-signoff-quad: handoff-quad checks-quad
+signoff-quad: handoff-quad checks-quad equiv-final-quad
 	signoff run signoff/lsm_quad.toml -j $(THREADS) --out $(QUAD)/signoff
 
 # Early sign-off of both levels' constraints

@@ -52,3 +52,9 @@ report_checks -path_delay min -scenes func_fast -group_path_count 10 -fields {fa
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
 report_design_area
 report_cell_usage > $reports/6_final_cells.rpt
+
+# Write a copy of the netlist without the scan outputs for the equivalence check
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_out\[*\]} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog $results/6_final.eq.v
