@@ -39,3 +39,30 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by loc
 # The main rules run on the whole die; the extra rules are left to a release, as for every die of this size
 [decks]
 extra_rules = false
+
+# The slave tells transfers from IDLE and BUSY by ahb_htrans[1] alone
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "IDLE and BUSY both get a zero-wait OKAY, as the interface specification states, so only bit 1 is read"
+
+# Crossings between clk_core and clk_ahb, all in the AHB bridge and the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ahb_n"]
+reason = "each reset is asserted at once and released through a two-stage synchronizer in the other clock's domain too"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.req_toggle", "u_ahb_regs.ack_toggle"]
+reason = "the bridge's request and acknowledge toggles, each through a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.held_addr", "u_ahb_regs.held_write", "u_ahb_regs.held_wdata"]
+reason = "held from the request toggle until the acknowledge returns; the core side takes them when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.resp_rdata", "u_ahb_regs.resp_error"]
+reason = "held by the core side from its acknowledge toggle on; the AHB side takes them when the synchronized acknowledge meets its request toggle"
