@@ -12,7 +12,7 @@ design. It tests each partition where it stands.
 
 You select a run with ``+test=NAME`` and a seed with ``+seed=N``. Each run ends
 with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. All ten runs together
-take about 2.5 s of simulation on the RTL.
+take about 2.8 s of simulation on the RTL.
 
 Runs
 ----
@@ -33,12 +33,18 @@ Runs
    * - ``comma``
      - Every link slips one bit at a time through all 40 offsets, locking
        from unlocked or by the relock rule. The link latency is measured on
-       every link at every offset (finding R1).
+       every link at every offset (finding R1). Then every one-bit change of
+       both K28.5 forms is sent at all 40 window positions on every link,
+       once while the links are unlocked and in three windows in a row while
+       they are locked. No link may lock, move or drop on them.
    * - ``code``
      - All 268 codes in both disparities, invalid symbols, disparity errors,
        loss of lock after four errored words and relock. A bit error that
        makes D12.5 into K28.5, and legal K28.5 in symbols 1 to 3, must not
-       move the link. A real slip relocks after three commas (case S3).
+       move the link. Two words with K28.5 in symbol 2 name a new position
+       twice without moving the link, so the disparity errors in the two
+       words after them must still be flagged. A real slip relocks after
+       three commas (case S3).
    * - ``windows``
      - Windows 1 + 0, 0 + 1, 3 + 2, 2 + 2, 0 + 100 and 256 + 0 (case S5),
        offsets 0, 31 and mixed. The freeze latency is measured on every link
@@ -66,7 +72,10 @@ Runs
      - BIST by ``mbist_en`` in mid-capture with a second start ignored; BIST
        by register during a drain, with the event arriving intact and no event
        for the BIST stop (case S2); triggers refused during and after BIST,
-       and capture afterwards (finding R4).
+       and capture afterwards (finding R4). A third BIST run starts by
+       ``mbist_en`` two cycles after a trigger is accepted, before any link
+       has stopped, and that event must still arrive intact before the BIST
+       stops the links.
    * - ``reset``
      - A core reset in mid-drain, whose packet the reset marker closes (finding
        R7, case S4), an AHB reset in mid-drain that the event survives, and
@@ -101,10 +110,26 @@ The figures come from the bench check on the RTL at commit ``0443344``.
 Not covered
 -----------
 
-* A failing SRAM, since no port can make one. The BIST compare is exercised
-  only with passing memories.
+* A failing SRAM, since no port can make one. The BIST compare and its
+  sticky fail flags are exercised only with passing memories.
 * Scan and ``test_mode``, which the project's scan shift simulation covers on
   the netlists.
 * ``mbist_en`` falling during a run, and the wrap of the 16-bit and 32-bit
   counters.
 * The partition's ports in isolation.
+* Clock-gate enables that only save power. With the gate of an SRAM or of a
+  link's capture logic held open, every register behind it keeps its value.
+* The SRAM wrapper's guard cycles, since the BIST controller never places an
+  access in them. The wrapper's assertion is their only check.
+* The first two words that a link writes after a BIST re-arm. A link is
+  filled only ``pre`` words later, so no window reaches back to them before
+  they are overwritten.
+* Register values that are overwritten before anything reads them: the
+  reset values of the spine's BIST enable and of the BIST controller's wait
+  counter, and the relock count left by a loss of lock.
+* The reset of the first stage of the core half's request synchronizer, and
+  the exact edge at which the core half of the AHB bridge leaves reset. The
+  AHB half stays in reset for at least one more ``clk_ahb`` edge and holds
+  the request toggle low, so the core half sees the same idle request
+  either way.
+* Shifter offsets above 39, which the offset register never holds.

@@ -21,6 +21,7 @@ module lsm_tb;
   localparam logic [2:0] FORM_RAW = 3'd3;
   localparam logic [2:0] FORM_WAIT_NEG = 3'd4;
   localparam logic [2:0] FORM_WAIT_POS = 3'd5;
+  localparam logic [2:0] FORM_WRONG = 3'd6;
 
   // ---------------------------------------------------------------
   // Ports and the design
@@ -172,6 +173,7 @@ module lsm_tb;
   bit directed_from1 [LINKS];
   bit comma_block [LINKS];
   tx_symbol_t directed [LINKS][$];
+  logic [39:0] raw_queue [LINKS][$];
   tx_record_t tx_records [LINKS][$];
   int comma_percent = 25;
   int control_percent = 2;
@@ -220,6 +222,7 @@ module lsm_tb;
       FORM_NEG: s = encode_symbol(sym.k, sym.code, 1'b0);
       FORM_POS: s = encode_symbol(sym.k, sym.code, 1'b1);
       FORM_RAW: s = sym.flip;
+      FORM_WRONG: s = encode_symbol(sym.k, sym.code, !tx_rd_pos[l]);
       default: s = encode_symbol(sym.k, sym.code, tx_rd_pos[l]);
     endcase
     n = $countones(s);
@@ -247,7 +250,7 @@ module lsm_tb;
           sym = data_symbol(8'h20);
         end else begin
           void'(directed[l].pop_front());
-          if (sym.form >= FORM_WAIT_NEG) sym.form = FORM_NATURAL;
+          if (sym.form == FORM_WAIT_NEG || sym.form == FORM_WAIT_POS) sym.form = FORM_NATURAL;
         end
       end else begin
         sym = random_symbol(l, s, quiet);
@@ -273,6 +276,11 @@ module lsm_tb;
   function automatic logic [39:0] draw_raw(int l, longint e, bit quiet);
     logic [39:0] raw;
     int used;
+    // Queued raw words stand in for the line, which resumes at the same bit phase
+    if (raw_queue[l].size() > 0) begin
+      tx_records[l].delete();
+      return raw_queue[l].pop_front();
+    end
     while (line_count[l] < 81) append_word(l, e, quiet);
     if (pending_slip[l] > 0) begin
       raw = {line_bits[l][38:0], 1'($urandom)};
@@ -290,6 +298,51 @@ module lsm_tb;
     line_bits[l] = line_bits[l] >> used;
     line_count[l] -= used;
     return raw;
+  endfunction
+
+  // Alternating bits decode as D.21.5 or D.10.2 at every offset, so filler
+  // words are valid and balanced wherever a link is aligned
+  localparam logic [39:0] FILLER = 40'h55_5555_5555;
+
+  // Queue four raw words that show the pattern at one window position, in
+  // one window only; returns the real commas in the windows they make.
+  // Two filler words follow, so that the word errors of two patterns are
+  // always parted by a clean word and a locked link never drops.
+  function automatic int queue_pattern(int l, logic [9:0] pattern, int position);
+    logic [79:0] window;
+    logic [39:0] previous;
+    int commas;
+    window = {FILLER, FILLER};
+    window[position +: 10] = pattern;
+    previous = (raw_queue[l].size() > 0) ? raw_queue[l][$] : FILLER;
+    commas = $countones(comma_positions({window[39:0], previous}));
+    commas += $countones(comma_positions(window));
+    commas += $countones(comma_positions({FILLER, window[79:40]}));
+    raw_queue[l].push_back(window[39:0]);
+    raw_queue[l].push_back(window[79:40]);
+    raw_queue[l].push_back(FILLER);
+    raw_queue[l].push_back(FILLER);
+    return commas;
+  endfunction
+
+  // Every one-bit change of both K28.5 forms at all 40 positions on every
+  // link, each in that many windows in a row. The loop is flat because the
+  // simulator unrolls short nested loops, which here took gigabytes to build.
+  function automatic int queue_near_misses(int repeats);
+    logic [9:0] pattern;
+    int l;
+    int position;
+    int flipped;
+    int commas;
+    commas = 0;
+    for (int n = 0; n < 2 * 10 * OFFSETS * LINKS; n++) begin
+      l = n % LINKS;
+      position = (n / LINKS) % OFFSETS;
+      flipped = (n / (LINKS * OFFSETS)) % 10;
+      pattern = ((n < 10 * OFFSETS * LINKS) ? K28_5_NEG : K28_5_POS) ^ (10'h1 << flipped);
+      for (int r = 0; r < repeats; r++) commas += queue_pattern(l, pattern, position);
+    end
+    return commas;
   endfunction
 
   // ---------------------------------------------------------------
@@ -329,6 +382,7 @@ module lsm_tb;
   int model_locks [LINKS];
   int model_drops [LINKS];
   int model_relocks [LINKS];
+  int model_second_candidates [LINKS];
   int model_rule1_at [LINKS][OFFSETS];
   int model_rule3_at [LINKS][OFFSETS];
   int latency_at [LINKS][OFFSETS];
@@ -434,6 +488,7 @@ module lsm_tb;
         model_relocks[l]++;
         model_rule3_at[l][lock_now[l].offset]++;
       end
+      if (lock_now[l].locked && lock_now[l].candidate_count == 2 && previous.candidate_count == 1) model_second_candidates[l]++;
       if (lock_now[l] == previous && previous.locked && !word.err) stable_windows[l]++;
       else stable_windows[l] = 0;
       if (l == trace_link) begin
@@ -1308,6 +1363,7 @@ module lsm_tb;
       model_locks[l] = 0;
       model_drops[l] = 0;
       model_relocks[l] = 0;
+      model_second_candidates[l] = 0;
       for (int slot = 0; slot < 8; slot++) expect_edge[l][slot] = -1;
       reset_link_model(l);
       for (int p = 0; p < OFFSETS; p++) begin
@@ -1446,6 +1502,49 @@ module lsm_tb;
       if (l == 0) note($sformatf("link 0 locked from unlocked at %0d offsets and moved by the relock rule to %0d", rule1, rule3));
     end
     reg_expect(A_LOCKED, 32'h0000_FFFF, 32'hFFFF_FFFF, "every link locked");
+    test_near_misses();
+  endtask
+
+  task automatic test_near_misses();
+    int commas;
+    int drops_before [LINKS];
+    int relocks_before [LINKS];
+
+    note("near-miss commas while unlocked: every one-bit change of both K28.5 forms at all 40 positions");
+    comma_percent = 0;
+    wait_cycles(4);
+    // Zero symbols are invalid at every offset, so six zero words drop lock
+    for (int l = 0; l < LINKS; l++) repeat (6) raw_queue[l].push_back('0);
+    commas = queue_near_misses(1);
+    wait_cycles(20);
+    for (int l = 0; l < LINKS; l++) if (lock_now[l].locked) report_error($sformatf("link %0d still locked in the model after the zero words", l));
+    while (raw_queue[0].size() > 150) wait_cycles(1);
+    reg_expect(A_LOCKED, 32'h0, 32'hFFFF_FFFF, "no link locked by a near-miss comma");
+    while (raw_queue[0].size() > 0) wait_cycles(1);
+    wait_cycles(8);
+    for (int l = 0; l < LINKS; l++) if (lock_now[l].locked) report_error($sformatf("link %0d locked in the model on near-miss commas", l));
+
+    note("near-miss commas while locked, each in three windows in a row: no link may move or drop");
+    comma_percent = 30;
+    wait_locked(200);
+    comma_percent = 0;
+    wait_cycles(4);
+    for (int l = 0; l < LINKS; l++) begin
+      drops_before[l] = model_drops[l];
+      relocks_before[l] = model_relocks[l];
+    end
+    commas += queue_near_misses(3);
+    while (raw_queue[0].size() > 0) wait_cycles(1);
+    wait_cycles(8);
+    for (int l = 0; l < LINKS; l++) begin
+      if (model_drops[l] != drops_before[l] || model_relocks[l] != relocks_before[l]) begin
+        report_error($sformatf("link %0d dropped or moved in the model on near-miss commas", l));
+      end
+    end
+    if (commas != 0) report_error($sformatf("near-miss words hold %0d real commas", commas));
+    comma_percent = 30;
+    wait_locked(200);
+    reg_expect(A_LOCKED, 32'h0000_FFFF, 32'hFFFF_FFFF, "every link locked after the near-miss commas");
   endtask
 
   // ---------------------------------------------------------------
@@ -1504,6 +1603,8 @@ module lsm_tb;
 
   task automatic test_code();
     int offset_before [LINKS];
+    int second_windows_before [LINKS];
+    int relocks_each [LINKS];
     int drops_before;
     int relocks_before;
     tx_symbol_t sym;
@@ -1589,6 +1690,38 @@ module lsm_tb;
     wait_cycles(40);
     if (lock_now[5].offset != offset_before[5] || model_relocks[5] != relocks_before) begin
       report_error("a false comma moved link 5 in the model");
+    end
+
+    // Only an offset change makes the disparity unknown, so the words after a
+    // second window that names a new position must still show disparity errors.
+    note("two words with K28.5 in symbol 2, then two with a disparity error in symbol 0");
+    for (int l = 0; l < LINKS; l++) begin
+      offset_before[l] = lock_now[l].offset;
+      second_windows_before[l] = model_second_candidates[l];
+      relocks_each[l] = model_relocks[l];
+      comma_block[l] = 1'b1;
+    end
+    wait_cycles(4);
+    for (int l = 0; l < LINKS; l++) begin
+      for (int w = 0; w < 2; w++) begin
+        for (int j = 0; j < 4; j++) directed[l].push_back((j == 2) ? comma_symbol() : data_symbol(8'($urandom)));
+      end
+      // D.0.1 is unbalanced, so its wrong column leaves both ends at the same disparity
+      for (int w = 0; w < 2; w++) begin
+        sym = data_symbol(8'h20);
+        sym.form = FORM_WRONG;
+        directed[l].push_back(sym);
+        for (int j = 0; j < 3; j++) directed[l].push_back(data_symbol(8'($urandom)));
+      end
+      for (int j = 0; j < 8; j++) directed[l].push_back(data_symbol(8'($urandom)));
+    end
+    while (directed[0].size() > 0) wait_cycles(1);
+    wait_cycles(6);
+    for (int l = 0; l < LINKS; l++) comma_block[l] = 1'b0;
+    wait_cycles(20);
+    for (int l = 0; l < LINKS; l++) begin
+      if (model_second_candidates[l] != second_windows_before[l] + 1) report_error($sformatf("link %0d: no second window named the new position in the model", l));
+      if (lock_now[l].offset != offset_before[l] || model_relocks[l] != relocks_each[l]) report_error($sformatf("link %0d moved after two windows in the model", l));
     end
 
     // At offset 0 the word that straddles the slip is whole, so only three
@@ -2353,6 +2486,32 @@ module lsm_tb;
     expect_event(t, t, 16'h0001);
     wait_events(done + 2, 4000);
     check_counts("after the second BIST run");
+
+    // No drain is busy yet, so only the event in progress may hold the run back
+    note("BIST started by mbist_en two cycles after a trigger is accepted, before the links stop");
+    set_window(8, 100);
+    set_random_offsets();
+    wait_cycles(60);
+    t = pulse_trigger(2);
+    expect_event(t, t, 16'h0001);
+    // The match register is set at edge t+1 and the trigger accepted at edge t+2
+    wait_until(t + 3);
+    mbist_en = 1'b1;
+    void'(pulse_trigger(4));
+    exp_refused++;
+    reg_expect(A_STATUS, 32'h5, 32'h5, "event in progress and BIST requested");
+    wait_events(done + 3, 4000);
+    if (mbist_done !== 1'b0) report_error("mbist_done still set after the third run started");
+    wait_bist_done(MARCH_CYCLES + 4000);
+    if (cyc - last_trailer_edge < MARCH_CYCLES) report_error($sformatf("BIST ended %0d cycles after the trailer", cyc - last_trailer_edge));
+    @(negedge clk_core);
+    mbist_en = 1'b0;
+    check_bist_result("mbist_en after a trigger");
+    wait_cycles(60);
+    t = pulse_trigger(2);
+    expect_event(t, t, 16'h0001);
+    wait_events(done + 4, 4000);
+    check_counts("after the third BIST run");
   endtask
 
   // ---------------------------------------------------------------
