@@ -43,8 +43,18 @@
     ],
     "instance": "dut.u_quad0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=comma +seed=1",
+      "+test=code +seed=1",
+      "+test=windows +seed=1",
+      "+test=trigger +seed=1",
+      "+test=refused +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=ahb +seed=1",
+      "+test=bist +seed=1",
+      "+test=reset +seed=1"
+    ],
+    "seconds": 5
   },
   "spec": "doc/interface.rst",
   "model": "tb/lsm_ref_pkg.sv",
