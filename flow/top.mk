@@ -6,7 +6,7 @@ TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
 .PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top finish-top image-top image-route-top clean-top \
-        checks-top checks-top-bad check-tm2 check-tm2-bad check-antenna-top check-antenna-top-bad \
+        checks-top checks-top-bad check-tm2 check-tm2-bad check-spares-top check-antenna-top check-antenna-top-bad \
         check-level-clocks check-level-clocks-bad check-flat check-flat-bad
 ALL_TARGETS += finish-top
 
@@ -197,7 +197,13 @@ check-flat-bad: $(FLAT_FILES)
 	    $(PNR) -exit -no_splash scripts/check_flat_timing.tcl > $(TOP_CHECKS)/flat_bad.log 2>&1 \
 	    || { grep -E "^flat: " $(TOP_CHECKS)/flat_bad.log; grep -q "^flat: FAIL" $(TOP_CHECKS)/flat_bad.log && exit 1 || exit 2; })
 
-checks-top: check-tm2 check-level-clocks check-flat check-antenna-top
+# Spare cells and decap share of the top, by the partition's own checks
+TOP_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --lef $(QUAD_LEF)
+check-spares-top: $(TOP)/6_final.odb
+	python3 scripts/check_spares.py --def $(TOP)/6_final.def $(TOP_LEFS)
+	python3 scripts/check_decap.py --def $(TOP)/6_final.def $(TOP_LEFS)
+
+checks-top: check-tm2 check-spares-top check-level-clocks check-flat check-antenna-top
 checks-top-bad: check-tm2-bad check-antenna-top-bad check-level-clocks-bad check-flat-bad
 
 # Picture of the placed top

@@ -46,10 +46,10 @@ foreach inst [$block getInsts] {
         set fill_area [expr {$fill_area + $area}]
     } else {
         incr logic
-        if {[string match spare_* [$inst getName]]} { incr spares }
+        if {[regexp {^spare_\d+_\d+$} [$inst getName]]} { incr spares }
     }
 }
-puts [format "finish: %d spare cells in %d instances (%.2f%%), decap %.1f%% of the filler area" \
+puts [format "finish: %d spare cells, tie cells aside, in %d instances (%.2f%%), decap %.1f%% of the filler area" \
     $spares $logic [expr {100.0 * $spares / $logic}] [expr {100.0 * $decap_area / ($decap_area + $fill_area)}]]
 
 # Write the final database before extraction, which drops the router's patches

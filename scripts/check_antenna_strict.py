@@ -53,8 +53,8 @@ os.makedirs(args.work, exist_ok=True)
 strict = os.path.join(args.work, "antenna_strict.drc")
 with open(strict, "w") as handle:
     handle.write(deck)
-report = os.path.join(args.work, "antenna_strict.lyrdb")
-log = os.path.join(args.work, "antenna_strict.log")
+report = os.path.abspath(os.path.join(args.work, "antenna_strict.lyrdb"))
+log = os.path.abspath(os.path.join(args.work, "antenna_strict.log"))
 if os.path.exists(report):
     os.remove(report)
 print(f"antenna: running the stricter deck on {args.gds} ({args.top}), report in {report}")
