@@ -42,6 +42,19 @@ Each run that changed the flow has a record here:
    * - ``quad_signoff.rst``
      - the full sign-off run of the routed partition
 
+   * - ``top_route.rst``
+     - the top's tree and routing: scan-shift setup left out of the repair,
+       hold at the partitions' inputs, routing over the partitions, decap share
+   * - ``top_checks.rst``
+     - the top's own checks, each seen to fail on a bad input, and the
+       density of the merged GDS
+   * - ``top_signoff.rst``
+     - the full sign-off run of the routed top
+
+``lsm_top_route.png`` shows the routed top of run top-15, made by ``make
+image-route-top``: the four partitions, the spine's wires up the east side and
+the south strip's wires, on Metal2 to Metal5.
+
 ``lsm_quad_route.png`` shows the routed partition of run quad-12, made by
 ``make image-route-quad``: the four SRAMs, the routing in the corridor between
 them and the TopMetal1 supply straps upright.

@@ -84,6 +84,7 @@ pins stopped with::
 
     floorplan: link 1 of rx_data does not lie south of link 0
 
-``lsm_top_place.png`` shows run top-09, made by ``make image-top``: the four
+``make image-top`` drew run top-09 as ``lsm_top_place.png``, since replaced
+by the picture of the routed top. It showed the four
 partitions, the strip's logic in the south, the spine registers in their
 columns and the port buffers on the west and east edges.
