@@ -477,8 +477,13 @@ Building the top
 
 The top's stages are in ``flow/top.mk`` and its settings in
 ``flow/top_settings.tcl``. They read the top's synthesized netlist and the
-partition's views, which are written from the placed partition, one corner a
-session, from its constraints without the port driving cells.
+partition's views. Once the partition is routed, these are its own views under
+``build/lsm_quad/views/``, the same ones that the sign-off command reads.
+Before that, ``make views-quad`` writes early views under
+``build/lsm_quad/abstract/``, one corner a session, from the partition's clock
+tree stage (or its placement, if it has no tree yet), from its constraints
+without the port driving cells. The early abstract blocks every layer that the
+partition uses over its whole die.
 
 .. list-table::
    :header-rows: 1
@@ -496,6 +501,24 @@ session, from its constraints without the port driving cells.
        repair, detailed placement) and its reports
    * - ``make image-top``
      - ``reports/3_place.png``, a picture of the placed top
+   * - ``make cts-top``
+     - ``4_cts`` (spare cells, both clock trees, setup and hold repair)
+   * - ``make grt-top``
+     - ``5_1_grt`` (diodes at the partitions, global route, timing and antenna
+       repair, decap and fill cells)
+   * - ``make route-top``
+     - ``5_2_route`` (detailed route)
+   * - ``make eco-top``
+     - ``5_3_eco`` (hold repair on the extracted layout) and
+       ``reports/5_3_eco_timing.rpt``, timed in a session of its own
+   * - ``make finish-top``
+     - ``6_final.odb``, ``.def``, ``.v`` and ``.spef``, the merged GDS
+       ``6_1_merged.gds`` and the filled ``6_final.gds``
+   * - ``make image-route-top``
+     - ``runs/lsm_top_route.png``, a picture of the routed top
+   * - ``make checks-top``
+     - the top's own checks (see *Checks of the top*), and ``make
+       checks-top-bad`` shows each of them refusing a bad input
 
 Outline
 ~~~~~~~
@@ -693,3 +716,188 @@ the period). The two failing endpoints are ``scan_out[0]`` and ``scan_out[1]``
 in functional mode, which run 2.8 mm from ``u_quad0`` to the south edge on
 2.6 ns of buffered wire against the partition's 2.0 ns budget for it. The
 worst path between registers has 1.01 ns of slack. The strip is 40.1% full.
+
+With the routed partition's views the placed top now reads a WNS of -0.10 ns,
+on the same long scan outputs. The clock tree stage repairs them.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+``clk_core`` enters at the south edge under the spine. Its sinks are the
+top's 2,606 flip-flops, seven clock gates and the four partitions' clock pins,
+which stand on the partitions' east edges at mid-height. The partitions' timing
+views carry their own tree's insertion delay (about 1.0 ns at the slow corner)
+as clock-tree path arcs, and the tree builder balances the top's registers
+against it, so the trunk up the spine reaches each partition pin about 1 ns
+before it reaches the top's flip-flops. The builder works with leaf clusters
+of eight sinks at most, for the Liberty fanout limit, and a skew bound of
+0.15 ns. ``clk_ahb`` gets a tree of its own for the 85 flip-flops of the AHB
+slave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival at the slow corner
+     - Value
+   * - Top's flip-flops
+     - 1.95 to 2.01 ns, mean 1.99 ns
+   * - Partition clock pins
+     - 1.07 to 1.09 ns
+   * - ``clk_ahb`` flip-flops
+     - 0.43 ns
+
+The spare cells are placed at the start of the stage, before the tree. Every
+top cell stands in one of three row areas, the south strip, the west margin
+and the spine, and each area gets a grid of groups whose tiles have a
+half-diagonal of at most 140 um, so no cell is farther than 150 um from a
+group. That gives 8 x 2 groups in the strip, 9 in the margin and 16 in the
+spine. Each group holds ``nand2``, ``nor2``, ``inv``, ``buf``, ``a21oi``,
+``o21ai`` and a ``dfrbpq`` flip-flop, with every input tied low through two
+``sg13g2_tielo`` of its own. The 287 spare cells are 1.56% of the top's 18,362
+instances, tie cells, fill and decap left out, and the farthest cell stands
+144 um from a group. The spares are
+``dont_touch``, except the flip-flops. The placement regions are released at
+the start of the stage, because the tree's and the repairs' buffers would
+otherwise be pushed out of regions they do not belong to.
+
+Once the tree is built, the stage reads the constraints again, so that the port
+budgets count from the tree's mean arrival, and repairs setup in the
+functional and BIST modes and then hold in all three modes at both corners,
+to a margin of 0.1 ns. Setup in scan shift is left out of the repair. Its
+16 ns test-port budgets on ``rst_core_n`` and ``rst_ahb_n`` meet the 7 ns
+bound between the two clocks on the reset paths into the other domain, which
+no layout can meet, and the repair rebuilt good logic chasing them.
+
+Top routing
+~~~~~~~~~~~
+
+Before global routing, a ``sg13g2_antennanp`` diode is placed beside each
+partition input pin, just outside the partition's edge, and beside each top
+gate input that a partition output drives, 1,808 diodes in all. The
+partition's view carries no gate area for the top's checker to weigh these
+nets against, so the diodes stand there whatever the checker reports.
+
+The top routes signals on Metal1 to Metal5, and only outside the partitions.
+A routing obstruction on Metal1 to Metal5 covers each partition except 2 um
+along its west and east edges, where the pins are. The partition's own
+routing fills these layers, and its abstract shows only the shapes, with gaps
+between them. Without the obstruction the router ran the spine's long buses
+over the gaps, which left 164 antenna faults and two spacing faults at pins.
+Over a partition only TopMetal2, with the grid's trunks, is the top's.
+
+Global routing uses the partition's layer adjustments. The timing is repaired
+again on the global routes, and antennas are repaired with a ratio margin of
+30%. Then the rows are filled with decap and fill cells before detailed
+routing: ``sg13g2_decap_8`` and ``sg13g2_decap_4`` take every gap of four sites
+and more and the one- and two-site fill cells the rest. Decap then covers
+97.4% of the filler area. The detailed route runs on six threads and ends with
+no violation and no antenna fault.
+
+The routed top is extracted and timed again by the ECO stage. Hold at the
+partitions' ``rx_data`` pins comes out a few picoseconds short at the fast
+corner on the extracted parasitics, while the resizer, which judges hold on its
+own wire estimates, finds nothing to repair. The stage therefore finds every
+pin within 0.05 ns of hold on the extracted parasitics and puts a
+``sg13g2_dlygate4sd1_1`` in front of it, then takes up the wires of every net
+whose pins changed or moved and routes them again. On the current run that was
+one pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top (``5_3_eco``, extracted)
+     - Slow corner
+     - Fast corner
+   * - Setup, functional and BIST modes
+     - +1.292 ns
+     - +2.564 ns
+   * - Hold, every mode
+     - +0.239 ns
+     - +0.065 ns
+   * - Setup, scan shift
+     - -13.11 ns
+     - -10.75 ns
+   * - Router violations, antenna faults
+     - 0, 0
+     -
+
+The scan-shift setup misses are all on the reset ports into the other clock's
+registers, as described above.
+
+Top fill and GDS
+~~~~~~~~~~~~~~~~
+
+``flow/top_gds.py`` streams the final DEF with KLayout, with the kit's layer
+map and every LEF named by its full path, and puts the standard cells', the
+SRAMs' and the partition's own layouts in place of their LEF views. It refuses
+a partition that is still its abstract. ``flow/top_fill.py`` then fills the
+top's own area, the die less the four partitions, on every layer that the kit
+fills, and TopMetal2 over the whole die. It also draws the die outline on the
+boundary layer (189/0), over which the kit's density rules are judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Fill
+     - Kept clear of
+   * - Activ, GatPoly
+     - 3.4 um squares, 5.0 x 1.4 um bars
+     - every cell outline by 1.5 um
+   * - Metal1 to Metal5
+     - 5, 2, 1 and 0.6 um squares, 0.5 um apart
+     - drawn metal by 0.45 um
+   * - TopMetal1
+     - 5 x 10 um bars
+     - drawn TopMetal1 by 3.1 um
+   * - TopMetal2
+     - 5 x 10 um bars, thinned to 66% of the die
+     - the trunks and taps by 3.1 um
+
+Each fill pass moves the pattern's origin until no more squares fit, so the
+narrow channels between wires take fill too. Metal2 is the layer that sets the
+fill: the partitions reach about 27% on it, and the kit asks for 35% over the
+die, so the top's own area needs about 51%.
+
+Checks of the top
+~~~~~~~~~~~~~~~~~
+
+``make checks-top`` runs the top's own checks on the finished layout, and
+``make checks-top-bad`` shows each of them refusing a bad input under
+``tests/cases/``. A check that cannot run (a missing file, tool or report, a
+report it cannot read) fails too. The flat checks read both levels' final
+netlists and the flow's parasitics (``6_final.v`` and ``6_final.spef`` of each
+level), the partition's once for each instance with ``read_spef -path``, and
+time them with the kit's views alone, one corner a session. The same
+extraction serves both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Routed top
+   * - ``scripts/check_tm2_spacing.py``
+     - TopMetal2 lines wider than 5 um keep 5 um from other TopMetal2 where
+       they run side by side for over 50 um (TM2.bR), on the filled GDS
+     - narrowest gap 6.00 um
+   * - ``scripts/check_antenna_strict.py``
+     - the kit's antenna deck, with a diode counted only from the layer on
+       which it joins the net, on the filled GDS; a marker of the limit of
+       200 may stand up to a ratio of 220
+     - see the run record
+   * - ``scripts/check_level_clocks.tcl``
+     - each partition's mean clock arrival within 0.15 ns of the top's, and
+       every flip-flop of both levels within 0.30 ns of their common mean
+     - skew 0.133 ns at the slow corner, 0.067 ns at the fast corner
+   * - ``scripts/check_flat_timing.tcl``
+     - no negative setup or hold slack in any mode at the slow and the fast
+       corner
+     - met in the functional and BIST modes, missed in scan shift
+
+The limit of 0.15 ns between the levels' mean arrivals is the skew bound of
+each level's own tree. Every partition budget across the boundary leaves that
+much for the offset between the levels, and the window of 0.30 ns is the one
+that the sign-off command allows a register on a port path around its mean.
+The antenna deck takes about 15 minutes on the top, so you start it in the
+background.
