@@ -23,7 +23,7 @@ only the decap cells and the one-site fill cell, run quad-12 reached 91.3%.
 Metal fill was first drawn with 1 um squares 1.5 um apart and 1 um from
 drawn metal. Metal2 to Metal5 then stood at 22 to 27% over the die. With
 3.5 um squares ahead of the small ones, both 0.6 um apart and 0.6 um from
-drawn metal, the kit's density deck gives on the final GDS of run quad-12:
+drawn metal, the kit's density deck gives on the final GDS of run quad-14:
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +32,10 @@ drawn metal, the kit's density deck gives on the final GDS of run quad-12:
      - Density
      - Rule
    * - Activ
-     - 37.2%
+     - 37.3%
      - 35 to 55%
    * - GatPoly
-     - 20.3%
+     - 20.2%
      - 15% at least
    * - Metal1
      - 40.2%
@@ -44,19 +44,19 @@ drawn metal, the kit's density deck gives on the final GDS of run quad-12:
      - 27.3%
      - 35 to 60%, missed
    * - Metal3
-     - 30.6%
+     - 30.8%
      - 35 to 60%, missed
    * - Metal4
-     - 40.4%
+     - 40.8%
      - 35 to 60%
    * - Metal5
-     - 43.6%
+     - 43.8%
      - 35 to 60%
    * - TopMetal1
      - 36.3%
      - 25 to 70%
 
-The decap cells raised Activ from 35.1% in run quad-11 to 37.2%. Inside the
+The decap cells raised Activ from 35.1% in run quad-11 to 37.3%. Inside the
 corridor
 Metal2 stands at 16% and Metal3 at 21%, fill included, because the routing
 leaves few gaps wide enough for a 1 um square. TopMetal2, at 0%, is the top's.

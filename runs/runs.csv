@@ -22,6 +22,8 @@ quad-09,lsm_quad,route (failed),,,,0,,,"decap placed before detailed routing lef
 quad-10,lsm_quad,route,0.591,0.000,0.049,0,0,487694,"extracted after routing: hold 0.049 ns at the fast corner (lane 3 A_ADDR[6]), under the 0.1 ns repaired on estimates; 0 antenna faults"
 quad-11,lsm_quad,route,0.539,0.000,0.087,0,0,,"estimates priced by the extraction rules; decap share 13.5%, because the eight-site fill cell won over the decap"
 quad-12,lsm_quad,route,0.566,0.000,0.095,0,0,488488,"decap with one-site fill before routing: decap share 91.3%; utilization 49.9%; 196 spare cells, 1.55% of the instances, farthest cell 124.9 um from a group; 223 input diodes"
+quad-13,lsm_quad,route,0.657,0.000,0.083,0,1,488998,"new netlist after the RTL change of the comma window and the scan-test reset: the route left 1 Metal1 spacing fault and 41 antenna faults after its last round"
+quad-14,lsm_quad,finish,0.654,0.000,0.045,0,0,488998,"routing ECO: the faulty net rerouted and 86 bridges on 84 nets, 0 faults left; sign-off OPEN (coverage, mutants, rtl), static drop 0.078%; the hold figure is sign-off's, at the fast corner with minimum RC"
 top-10,lsm_top,cts,0.954,0.000,0.101,,,,"early views from the partition's clock tree; 287 spare cells in 41 groups; partition pins clocked 0.8 ns before the top's flip-flops; scan-shift setup -12.9 ns on the reset ports into the other clock, which the repair chased; setup now repaired in the functional and BIST modes only"
 top-11,lsm_top,route,0.941,0.000,0.050,0,0,,"1808 diodes at the partitions' edges; extracted hold -0.016 ns at 48 rx_data pins that the resizer did not see; ECO with 324 delay cells on the extracted parasitics"
 top-12,lsm_top,route,1.157,0.000,0.030,0,2,,"the routed partition's own views: Metal4 buses over the gaps of the partition's abstract gave 164 antenna faults, and two Metal3 spacing faults at rx_data pins"
