@@ -38,14 +38,18 @@ tool behind each step.
    * - ``make route-quad``
      - ``5_1_grt`` and ``5_2_route`` (diodes, global route, antenna and timing repair, decap,
        detailed route, fill cells)
+   * - ``make eco-quad``
+     - ``5_3_eco``, the routed database with the router's last violations mended
    * - ``make finish-quad``
      - ``6_final`` database, DEF, netlist, SDC and SPEF
    * - ``make handoff-quad``
      - ``6_final.gds`` (merged and filled) and the views under ``build/lsm_quad/views/``
    * - ``make checks-quad``
      - the routed partition held to its utilization, decap and spare-cell targets
+   * - ``make equiv-final-quad``
+     - the routed netlist proved equal to the RTL, as ``make equiv-quad`` does for the placed one
    * - ``make signoff-quad``
-     - the hand-off, the checks and the full sign-off run of ``lsm_quad``
+     - the hand-off, the checks, the equivalence proof and the full sign-off run of ``lsm_quad``
    * - ``make ci-flow``
      - everything above, the equivalence check and the early sign-off of both levels
 
@@ -100,7 +104,7 @@ alone adds 16% to the synthesis area (1,664 flip-flops grow from 49.0 to
 63.5 um2), and port buffers and repair add another 10% at placement, which
 leaves about 10% for the tree, hold cells, spares and diodes. The run record
 *Partition growth* gives the figures. Measured on the placed partition,
-utilization is 46.9%.
+utilization is 46.9%, and on the routed partition 50.0%.
 
 The floorplan script reads the area from ``QUAD_SYNTH_CELL_AREA``, so the die
 stays put while the RTL changes. If synthesis moves far from that area, update
@@ -225,8 +229,9 @@ two or three straps over each SRAM. The grid script fails if any supply pin of
 a cell or SRAM is off its net or an SRAM pin has no via.
 
 The static drop allowed at each level is 0.8% at the workload power, half of
-the specification's 1.6%. It is measured by the sign-off run on the routed
-partition and has not been measured yet.
+the specification's 1.6%. The sign-off run on the routed partition feeds each
+TopMetal1 strap at five heights, where the top's TopMetal2 trunks drop onto it,
+and measures 0.078% (0.93 mV) at the workload power of 42.5 mW.
 
 Clock
 -----
@@ -248,13 +253,13 @@ balances its own tree.
    * - Sinks
      - 1,672 (flip-flops, spare flip-flops, clock gates)
    * - Clock buffers and inverters
-     - 290
+     - 270
    * - Latency at the slow corner
-     - 0.95 to 1.10 ns
+     - 0.86 to 1.01 ns
    * - Skew reported by the builder
-     - 0.149 ns
+     - 0.156 ns
 
-The builder reaches each SRAM through its gate's branch about 0.05 to 0.1 ns
+The builder reaches each SRAM through its gate's branch 0.08 to 0.11 ns
 before the registers that launch into the SRAM's data inputs, which takes that
 time from the writes' setup. The stage measures both arrivals and puts a
 buffer in front of the SRAM's two clock pins (``A_CLK``, ``A_BIST_CLK``) until
@@ -298,8 +303,15 @@ and timing is repaired again on their parasitics.
 Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``) fill every gap of four
 sites and more before detailed routing, because decap placed after routing can
 break the Metal1 spacing rule. Plain fill cells take the narrower gaps after
-routing. The detailed route runs on eight threads and ends with no violation
-and no antenna fault.
+routing. The detailed route runs on eight threads.
+
+The router can leave a few violations, and its cure of antennas does not
+always run to the end. The ECO stage (``flow/quad_eco.tcl``) works on the
+routed database: it takes the plain fill cells out, reroutes the nets named
+in the router's checker, repairs the antennas on the detailed routes with
+bridges and diodes, routes again for up to three rounds and fills the rows
+again. On the current netlist the route left one Metal1 spacing fault and 41
+antenna faults, and the ECO cleared them with 86 bridges in one round.
 
 Fill, GDS and views
 -------------------
@@ -329,7 +341,7 @@ the partition's own layers as shapes of its top cell:
 Fill stays 2 um inside the die edge, where the top's wires meet the pins.
 TopMetal2 is the top's. The kit's density deck run on the partition alone
 passes every rule of these layers but two, the global minimum of 35% on
-Metal2 (27.3%) and Metal3 (30.6%). The routing in the corridor leaves too
+Metal2 (27.3%) and Metal3 (30.8%). The routing in the corridor leaves too
 little room on those layers, and their global density is judged on the top's
 merged GDS, where the spine, the south strip and the margins can be filled
 densely.
@@ -370,14 +382,14 @@ input ends with exit code 2.
      - Routed partition
    * - ``scripts/check_utilization.py``
      - cells but fill and decap over the core less the SRAMs, 47% to 52%
-     - 49.9%
+     - 50.0%
    * - ``scripts/check_decap.py``
      - decap at least 60% of the filler area
-     - 91.3%
+     - 91.0%
    * - ``scripts/check_spares.py``
      - spares at least 1.5% of the instances, inputs tied off, no cell over
        150 um from a group
-     - 1.55% (196 of 12,634), 124.9 um
+     - 1.56% (196 of 12,569), 125.1 um
 
 The constraints set no slew limit on the clock paths, so the clock slew is
 judged by the sign-off command's own limit alone.
