@@ -897,7 +897,7 @@ extraction serves both corners.
      - the kit's antenna deck, with a diode counted only from the layer on
        which it joins the net, on the filled GDS; a marker of the limit of
        200 may stand up to a ratio of 220
-     - see the run record
+     - no marker
    * - ``scripts/check_level_clocks.tcl``
      - each partition's mean clock arrival within 0.15 ns of the top's, and
        every flip-flop of both levels within 0.30 ns of their common mean
@@ -911,5 +911,5 @@ The limit of 0.15 ns between the levels' mean arrivals is the skew bound of
 each level's own tree. Every partition budget across the boundary leaves that
 much for the offset between the levels, and the window of 0.30 ns is the one
 that the sign-off command allows a register on a port path around its mean.
-The antenna deck takes about 15 minutes on the top, so you start it in the
-background.
+The antenna deck takes about 17 minutes on the top with three threads, so
+you start it in the background.

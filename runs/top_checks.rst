@@ -36,6 +36,7 @@ On the routed top the checks gave:
 .. code-block:: text
 
     tm2: PASS, narrowest gap beside wide TopMetal2 6.00 um, margin 1.00 um
+    antenna: PASS, no marker
     check_spares: pass  287 spare cells in 41 groups, 1.56% of 18362 instances (least 1.5%)
     check_spares: pass  farthest cell from a group: edge_diode_1242 at 144.0 um (most 150.0 um)
     check_decap: PASS  decap share 97.4% of the filler area (least 60.0)
