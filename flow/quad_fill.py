@@ -88,5 +88,8 @@ for name, layer in (("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10),
     drawn = (shapes(layer, 0) + shapes(layer, 22)).merged()
     print(f"fill: {name} density {100.0 * drawn.area() / area:.1f}%")
 
-layout.write(os.environ["FILLED_GDS"])
+# Write no time stamps, so that the same layout always gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["FILLED_GDS"], options)
 print(f"fill: wrote {os.environ['FILLED_GDS']}")

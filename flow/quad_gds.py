@@ -43,5 +43,7 @@ empty = [cell.name for cell in (layout.cell(index) for index in top.called_cells
 if empty:
     sys.exit(f"gds: cells without a layout: {', '.join(sorted(empty)[:10])}")
 
-layout.write(output)
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print(f"gds: wrote {output}, {len(list(top.called_cells()))} cells below {design}")

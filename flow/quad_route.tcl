@@ -15,7 +15,6 @@ router_estimates
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Put an antenna diode beside each input pin
 # The top sees the partition through an abstract without antenna values, so a long wire of the top
