@@ -85,17 +85,19 @@ activ = fill(1, (3.4, 3.4), (1.6, 1.6), own_inside, cell_keep_out + drawn(1, 23,
 fill(5, (5.0, 1.4), (5.0, 1.1), own_inside, cell_keep_out + grown(activ, 1.1) + drawn(5, 23, False))
 
 # Fill Metal1 to Metal5 in the top's own area, large squares first and smaller ones in what is left
+# The partitions' own shapes are left out of the keep-out, to keep the regions small, so the metal fill
+# stays 1 um clear of their edges, where their pins and edge wires stand.
 # The fill keeps more than the rule's 0.42 um from drawn metal, to keep the coupling onto signal wires low.
 # Metal2 needs the densest fill: the partitions reach only about 27% on it, against the kit's global 35%.
 clearance = float(os.environ["FILL_METAL_CLEARANCE"])
 for layer in (8, 10, 30, 50, 67):
     keep_out = grown(drawn(layer, 0, False) + drawn(layer, 2, False), clearance) + drawn(layer, 23, False)
-    for size in (5.0, 2.0, 1.0, 0.6):
-        keep_out += grown(fill(layer, (size, size), (0.5, 0.5), own_inside, keep_out), 0.5)
+    for size in (5.0, 2.0, 1.0, 0.6, 0.45):
+        keep_out += grown(fill(layer, (size, size), (0.45, 0.45), own_inside - grown(quads, 1.0), keep_out), 0.45)
 
 # Fill TopMetal1 in the top's own area
 keep_out = grown(drawn(126, 0, False) + drawn(126, 2, False), 3.1) + drawn(126, 23, False)
-fill(126, (5.0, 10.0), (3.1, 3.1), own_inside, keep_out)
+fill(126, (5.0, 10.0), (3.1, 3.1), own_inside - grown(quads, 3.1), keep_out)
 
 # Fill TopMetal2 over the whole die, the partitions included, up to the density cap
 # The trunks already cover about 60% of the die, so the fill is thinned to stay under the kit's 70%.
