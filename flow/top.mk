@@ -5,7 +5,7 @@ TOP_SDC := constraints/lsm_top.func.sdc
 TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
-.PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top finish-top image-top image-route-top clean-top \
+.PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top finish-top signoff-top image-top image-route-top clean-top \
         checks-top checks-top-bad check-tm2 check-tm2-bad check-spares-top check-antenna-top check-antenna-top-bad \
         check-level-clocks check-level-clocks-bad check-flat check-flat-bad
 ALL_TARGETS += finish-top
@@ -205,6 +205,20 @@ check-spares-top: $(TOP)/6_final.odb
 
 checks-top: check-tm2 check-spares-top check-level-clocks check-flat check-antenna-top
 checks-top-bad: check-tm2-bad check-antenna-top-bad check-level-clocks-bad check-flat-bad
+
+# The partition's sign-off report, copied for the top's run only if it judged the GDS that the top merged
+QUAD_SIGNOFF ?= $(QUAD)/signoff
+$(TOP)/quad_signoff/report.json: FORCE
+	@mkdir -p $(dir $@)
+	@python3 -c 'import hashlib, json, sys; report = json.load(open(sys.argv[1])); \
+	    gds = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	    sys.exit(0 if report["inputs"].get(sys.argv[2]) == gds else "the partition report is of another GDS than " + sys.argv[2])' \
+	    $(QUAD_SIGNOFF)/report.json $(QUAD)/6_final.gds
+	cp $(QUAD_SIGNOFF)/report.json $@
+
+# Full sign-off of the top, after the partition's own
+signoff-top: finish-top $(TOP)/quad_signoff/report.json
+	signoff run signoff/lsm_top.toml -j $(THREADS) --out $(TOP)/signoff
 
 # Picture of the placed top
 $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top_image.tcl

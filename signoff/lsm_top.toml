@@ -5,13 +5,13 @@ patience = 2
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# The partition, from its own routed build and its own sign-off run
+# The partition, from its own routed build, with a copy of the report of its sign-off run on that GDS
 [[macro]]
 name = "lsm_quad"
 lef = "build/lsm_quad/views/lsm_quad.lef"
 gds = "build/lsm_quad/6_final.gds"
 lib = { slow = "build/lsm_quad/views/lsm_quad.slow.lib", typical = "build/lsm_quad/views/lsm_quad.typ.lib", fast = "build/lsm_quad/views/lsm_quad.fast.lib" }
-report = "build/back_quad/signoff/report.json"
+report = "build/lsm_top/quad_signoff/report.json"
 
 [files]
 synth = "build/lsm_top/1_synth.v"
