@@ -114,7 +114,7 @@ module lsm_drain_arb #(
   assign window_size = event_pre + event_post;
 
   // Open the clock whenever any state is live or a start is pending
-  assign clock_enable = (fmt_state != FmtIdle) | gen_active | rearm_sweep | cmd_valid | (|line_valid) | daq_tvalid | skid_valid | ~marker_sent | start | rearm_all;
+  assign clock_enable = (fmt_state != FmtIdle) | gen_active | rearm_sweep | cmd_valid | (|line_valid) | daq_tvalid | skid_valid | ~marker_sent | start | rearm_all | ~rst_n;
 
   lsm_clock_gate u_clock_gate (
     .clk(clk),

@@ -73,7 +73,7 @@ module lsm_mbist_ctrl (
 
   lsm_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(start | (state != BistIdle)),
+    .enable(start | (state != BistIdle) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );

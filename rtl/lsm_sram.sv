@@ -74,7 +74,7 @@ module lsm_sram (
   end
 
   // Flag any access requested in a guard cycle
-  assert property (@(posedge clk) guard |-> !(write || read || bist_write || bist_read))
+  assert property (@(posedge clk) disable iff (!rst_n) guard |-> !(write || read || bist_write || bist_read))
     else $error("lsm_sram: access requested in a BIST select guard cycle");
 
 endmodule

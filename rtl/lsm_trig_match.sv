@@ -51,9 +51,11 @@ module lsm_trig_match (
   logic        pass;
 
   // Run the unit only while it is enabled, written or finishing a match
+  // The gate is also open during reset, so that a simulation from any start state clears the
+  // registers behind it even where the reset starts low and never falls.
   lsm_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(enable | cfg_write | match_q),
+    .enable(enable | cfg_write | match_q | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
