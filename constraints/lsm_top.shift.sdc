@@ -13,6 +13,12 @@ source constraints/top/boundary.sdc
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold both resets inactive while the chains shift
+# In test mode the reset synchronizers pass the reset pins straight to the flip-flops, so a reset
+# edge in shift would clear the chains. The tester holds both pins high, and their paths into the
+# other clock's registers, bounded for the functional crossings, do not exist in this mode.
+set_case_analysis 1 [get_ports {rst_core_n rst_ahb_n}]
+
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set ahb_edge [at_mean_arrival clk_ahb]
