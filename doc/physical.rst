@@ -857,19 +857,22 @@ boundary layer (189/0), over which the kit's density rules are judged.
      - 3.4 um squares, 5.0 x 1.4 um bars
      - every cell outline by 1.5 um
    * - Metal1 to Metal5
-     - 5, 2, 1 and 0.6 um squares, 0.5 um apart
-     - drawn metal by 0.45 um
+     - 5, 2, 1, 0.6 and 0.45 um squares, 0.45 um apart
+     - drawn metal by 0.45 um, the partitions by 1 um
    * - TopMetal1
      - 5 x 10 um bars
-     - drawn TopMetal1 by 3.1 um
+     - drawn TopMetal1 and the partitions by 3.1 um
    * - TopMetal2
      - 5 x 10 um bars, thinned to 66% of the die
      - the trunks and taps by 3.1 um
 
 Each fill pass moves the pattern's origin until no more squares fit, so the
-narrow channels between wires take fill too. Metal2 is the layer that sets the
-fill: the partitions reach about 27% on it, and the kit asks for 35% over the
-die, so the top's own area needs about 51%.
+narrow channels between wires take fill too. The fill's keep-out holds only the
+top's own shapes, which keeps it quick, so the fill stays clear of the
+partitions' edges, where their pins and edge wires stand. Metal2 is the layer
+that sets the fill: the partitions reach about 27% on it, and the kit asks for
+35% over the die, so the top's own area needs about 51%. The merged GDS reads
+35.5% on Metal2 and 37.3% on Metal3.
 
 Checks of the top
 ~~~~~~~~~~~~~~~~~
