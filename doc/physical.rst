@@ -531,6 +531,10 @@ partition uses over its whole die.
    * - ``make checks-top``
      - the top's own checks (see *Checks of the top*), and ``make
        checks-top-bad`` shows each of them refusing a bad input
+   * - ``make signoff-top``
+     - the top's full sign-off under ``build/lsm_top/signoff/``, after the
+       partition's own run, whose report is copied only if it judged the GDS
+       that the top merged (``QUAD_SIGNOFF`` names the folder of that run)
 
 Outline
 ~~~~~~~
