@@ -47,7 +47,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
-.PHONY: ci all synth-quad synth-top floorplan-quad place-quad equiv-quad early-quad early-top \
+.PHONY: ci signoff all synth-quad synth-top floorplan-quad place-quad equiv-quad early-quad early-top \
         check-floorplan check-floorplan-bad image-quad ci-flow clean-quad FORCE \
         cts-quad route-quad eco-quad finish-quad handoff-quad image-route-quad signoff-quad checks-quad checks-quad-bad \
         equiv-final-quad
@@ -251,3 +251,9 @@ ci:
 	signoff run signoff/lsm_quad.toml --only lock,design,bench --out $(CI_OUT)/lsm_quad
 	@echo "ci: bench, coverage and mutants of the top"
 	signoff run signoff/lsm_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lsm_top
+
+# Every level from the sources to its sign-off, then the project's own checks on the final layouts
+signoff:
+	$(MAKE) --no-print-directory signoff-quad
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory checks-top netlist-checks
