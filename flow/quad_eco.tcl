@@ -18,8 +18,10 @@ set block [ord::get_db_block]
 proc count_violations {report} {
     drt::check_drc -output_file $report
     set channel [open $report]
-    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    set markers [read $channel]
     close $channel
+    set count [regexp -all -line {^\s*violation type} $markers]
+    if {!$count && [string trim $markers] ne ""} { error "eco: $report holds lines that are no violations" }
     return $count
 }
 set violations [count_violations $reports/5_3_eco_drc_before.rpt]

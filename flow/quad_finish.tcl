@@ -16,8 +16,10 @@ set block [ord::get_db_block]
 # Refuse a layout that is not clean
 drt::check_drc -output_file $reports/6_final_drc.rpt
 set channel [open $reports/6_final_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
+set markers [read $channel]
 close $channel
+set violations [regexp -all -line {^\s*violation type} $markers]
+if {!$violations && [string trim $markers] ne ""} { error "finish: the checker's report holds lines that are no violations" }
 set antennas [check_antennas -report_file $reports/6_final_antenna.rpt]
 check_placement -verbose
 if {$violations || $antennas} { error "finish: $violations routing and $antennas antenna violations" }
