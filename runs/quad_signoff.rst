@@ -1,12 +1,13 @@
 Partition sign-off
 ==================
 
-The full sign-off run of the routed partition (run quad-14) read
-``build/lsm_quad/6_final.def`` and the filled ``6_final.gds``, and took 25
-minutes on four threads. Its verdict::
+The sign-off command was run in full five times on the routed partition, each
+time on ``build/lsm_quad/6_final.def`` and the filled ``6_final.gds``, in 25
+to 28 minutes on four threads. The last run judged the layout of run quad-14.
+Its verdict::
 
-    SIGNOFF OPEN lsm_quad (not signed off): 25 passed; open: coverage, mutants, rtl;
-    not applicable: frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN lsm_quad (not signed off): 27 passed; open: mutants, rtl;
+    not applicable: frozen, rebuilt, levels, goals, faults
 
 Every layout, timing and deck check passed:
 
@@ -39,26 +40,52 @@ flow, because sign-off times the fast corner with the minimum RC (0.88 times
 the extraction rules' capacitance) and the flow with the nominal RC. The
 0.1 ns margin of the flow's hold repair covers that gap.
 
-Three checks stay open, each listed in the pending file:
+Two checks stay open, each listed in the pending file:
 
-- coverage: 86.3% of branches (69 of 80) against 90%. The runs never drop or
-  re-lock a link's alignment, never show a lane's error run, a BIST
-  miscompare or an SRAM's switch into BIST, and never select the test-mode
-  reset.
-- mutants: 19 of 30 caught (85% needed) and 11 of 20 in control logic (70%
-  needed). The proof that would set aside the survivors did not finish in
-  15 minutes.
+- mutants: 25 of 30 caught and 2 proved equivalent, against 85%. In the run
+  before, the proof that sets survivors aside did not finish and 23 were
+  caught. The control mutants pass.
 - rtl: the command's own reader of the RTL grew to 28 GB and was stopped by
-  the kernel for want of memory, and its second reader refuses the assertion
-  at line 77 of ``rtl/lsm_sram.sv``. The same happened in the first full run
-  and in a run of this check alone. The equivalence checker proves the routed
-  netlist equal to the RTL in its place (``make equiv-final-quad``, with
-  ``scan_en`` held low and the scan outputs removed).
+  the kernel for want of memory, or ran past its 15 minutes while other runs
+  held the memory, and its second reader refuses the assertion at line 77 of
+  ``rtl/lsm_sram.sv``. This happened in every full run and in a run of the
+  check alone. The equivalence checker proves the routed netlist equal to the
+  RTL in its place (``make equiv-final-quad``, with ``scan_en`` held low and
+  the scan outputs removed).
 
-The first full run, on the layout of run quad-12 before the RTL changed, gave
-the same picture (setup +0.607 ns, hold +0.078 ns, drop 0.06%) and failed on
-``record`` as well, since no figures were recorded yet. This run wrote them to
-``runs/signoff.csv``.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Failed or open
+   * - 1
+     - quad-12
+     - FAIL
+     - coverage, mutants, rtl, record (no figures recorded yet)
+   * - 2
+     - quad-14
+     - OPEN
+     - coverage, mutants, rtl; figures written to ``runs/signoff.csv``
+   * - 3
+     - quad-14, GDS without time stamps
+     - FAIL
+     - coverage passed under its pending row; two gate-level runs failed from a
+       random start on both netlists, in the top's logic around the partition
+   * - 4
+     - quad-14
+     - FAIL
+     - the gate-level runs passed under their pending rows once the top opened
+       its clock gates during reset
+   * - 5
+     - quad-14
+     - OPEN
+     - mutants, rtl
+
+The coverage and gate-level figures moved with the bench and the top's RTL
+between runs, and the pending file followed each run. The layout, its DEF and
+its GDS stayed the same from run 3 on.
 
 Not checked by sign-off: the kit's density rules, which the partition alone
 cannot meet on TopMetal2 and which are judged on the top's merged GDS (the
