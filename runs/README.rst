@@ -55,6 +55,6 @@ Each run that changed the flow has a record here:
 image-route-top``: the four partitions, the spine's wires up the east side and
 the south strip's wires, on Metal2 to Metal5.
 
-``lsm_quad_route.png`` shows the routed partition of run quad-12, made by
+``lsm_quad_route.png`` shows the routed partition of run quad-14, made by
 ``make image-route-quad``: the four SRAMs, the routing in the corridor between
 them and the TopMetal1 supply straps upright.
