@@ -48,7 +48,7 @@ inputs (slow corner, functional mode):
      - 1.038
      - 1.093
 
-An early SRAM clock takes its lead from the writes' setup and hides part of
+An early SRAM clock takes that time from the writes' setup and hides part of
 the hold that the SRAM inputs need. The stage now puts a buffer in front of
 both clock pins of an SRAM that is more than 0.03 ns ahead of the mean of its
 launching registers, and measures again. One buffer brought every SRAM in line
