@@ -8,7 +8,7 @@ set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
 read_db $results/3_place.odb
-read_scenes {func mbist}
+read_scenes
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS)
 
@@ -123,7 +123,7 @@ report_cts -out_file $reports/4_cts_tree.rpt
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
-read_scenes {func mbist}
+read_scenes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -155,16 +155,9 @@ proc report_partition_clocks {stage report} {
 report_partition_clocks cts-tree $reports/4_cts_tree_partition_clocks.rpt
 report_scenes cts-tree $reports/4_cts_tree_timing.rpt
 
-# Repair slew and capacitance, then setup in the functional and BIST modes
-# Scan shift joins for hold only. Its 16 ns test-port budgets meet the 7 ns bound between the clocks on
-# the reset paths into the AHB side, which no repair can meet, and chasing them rebuilds good logic.
+# Repair slew and capacitance, then setup and hold at both corners in every mode
 repair_design
 repair_timing -setup
-
-# Repair hold at both corners in every mode
-read_scenes {func mbist shift}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalize and join the new cells' supply pins

@@ -9,7 +9,7 @@ set reports $results/reports
 file mkdir $reports
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
-read_scenes {func mbist}
+read_scenes
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -87,9 +87,6 @@ report_scenes grt-before $reports/5_1_grt_before_timing.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup
-read_scenes {func mbist shift}
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt

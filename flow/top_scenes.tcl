@@ -29,10 +29,10 @@ foreach file [concat $::env(FAST_LIB_FILES) [list $::env(QUAD_LIB_FAST)]] {
 }
 set_dont_use $::env(TOP_DONT_USE)
 
-# Read the constraints of the given modes and time each at the slow and the fast corner
-proc read_scenes {{modes {func shift mbist}}} {
+# Read the three modes' constraints and time each at the slow and the fast corner
+proc read_scenes {} {
     array set sdc [list func $::env(SDC_FILE) shift $::env(TOP_SHIFT_SDC) mbist $::env(TOP_MBIST_SDC)]
-    foreach mode $modes {
+    foreach mode {func shift mbist} {
         read_sdc -mode $mode $sdc($mode)
         if {$mode ni $::scene_modes} {
             lappend ::scene_modes $mode
