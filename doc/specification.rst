@@ -288,3 +288,31 @@ Verification
 The testbench of ``lsm_top`` is self-checking against a reference model of
 *Interface*, and tests every partition where it stands. *Verification* lists
 its runs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1e35479``. From there on, an RTL change needs a
+reason from a report, a review or a failing test, and is recorded in
+``runs/``. The freeze follows the first full pass of both levels to routed
+GDS, whose measured outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Die (um)
+     - Utilization
+   * - ``lsm_quad``
+     - 1,233.12 x 563.22
+     - 1,242.72 x 570.78
+     - 50.0% of the core less the SRAMs, routed (run quad-14)
+   * - ``lsm_top``
+     - four partitions, spine and south strip
+     - 1,512.96 x 2,838.78
+     - partitions in 22.68 um channels
+
+The partition is shorter than the planned 750 um because its first synthesis
+came to 9,378 cells against the estimate of 15,000, and the corridor was
+sized from the real area (see *Physical design*).
