@@ -733,8 +733,8 @@ in functional mode, which run 2.8 mm from ``u_quad0`` to the south edge on
 2.6 ns of buffered wire against the partition's 2.0 ns budget for it. The
 worst path between registers has 1.01 ns of slack. The strip is 40.1% full.
 
-With the routed partition's views the placed top now reads a WNS of -0.10 ns,
-on the same long scan outputs. The clock tree stage repairs them.
+With the routed partition's views the placed top now meets setup, with a WNS
+of +0.010 ns at the slow corner.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -756,11 +756,11 @@ slave.
    * - Arrival at the slow corner
      - Value
    * - Top's flip-flops
-     - 1.95 to 2.01 ns, mean 1.99 ns
+     - 1.81 to 1.89 ns, mean 1.85 ns
    * - Partition clock pins
-     - 1.07 to 1.09 ns
+     - 0.94 to 1.00 ns
    * - ``clk_ahb`` flip-flops
-     - 0.43 ns
+     - 0.44 ns
 
 The spare cells are placed at the start of the stage, before the tree. Every
 top cell stands in one of three row areas, the south strip, the west margin
@@ -768,21 +768,17 @@ and the spine, and each area gets a grid of groups whose tiles have a
 half-diagonal of at most 140 um, so no cell is farther than 150 um from a
 group. That gives 8 x 2 groups in the strip, 9 in the margin and 16 in the
 spine. Each group holds ``nand2``, ``nor2``, ``inv``, ``buf``, ``a21oi``,
-``o21ai`` and a ``dfrbpq`` flip-flop, with every input tied low through two
-``sg13g2_tielo`` of its own. The 287 spare cells are 1.56% of the top's 18,362
-instances, tie cells, fill and decap left out, and the farthest cell stands
-144 um from a group. The spares are
+``o21ai``, ``mux2`` and a ``dfrbpq`` flip-flop, with every input tied low
+through three ``sg13g2_tielo`` of its own. The 328 spare cells are 1.78% of
+the top's 18,468 instances, tie cells, fill and decap left out, and the
+farthest cell stands 145 um from a group. The spares are
 ``dont_touch``, except the flip-flops. The placement regions are released at
 the start of the stage, because the tree's and the repairs' buffers would
 otherwise be pushed out of regions they do not belong to.
 
 Once the tree is built, the stage reads the constraints again, so that the port
-budgets count from the tree's mean arrival, and repairs setup in the
-functional and BIST modes and then hold in all three modes at both corners,
-to a margin of 0.1 ns. Setup in scan shift is left out of the repair. Its
-16 ns test-port budgets on ``rst_core_n`` and ``rst_ahb_n`` meet the 7 ns
-bound between the two clocks on the reset paths into the other domain, which
-no layout can meet, and the repair rebuilt good logic chasing them.
+budgets count from the tree's mean arrival, and repairs setup and then hold
+in all three modes at both corners, hold to a margin of 0.1 ns.
 
 Top routing
 ~~~~~~~~~~~
@@ -816,7 +812,7 @@ own wire estimates, finds nothing to repair. The stage therefore finds every
 pin within 0.05 ns of hold on the extracted parasitics and puts a
 ``sg13g2_dlygate4sd1_1`` in front of it, then takes up the wires of every net
 whose pins changed or moved and routes them again. On the current run that was
-one pin.
+twelve pins.
 
 .. list-table::
    :header-rows: 1
@@ -825,20 +821,17 @@ one pin.
      - Slow corner
      - Fast corner
    * - Setup, functional and BIST modes
-     - +1.292 ns
-     - +2.564 ns
-   * - Hold, every mode
-     - +0.239 ns
-     - +0.065 ns
+     - +1.219 ns
+     - +2.549 ns
    * - Setup, scan shift
-     - -13.11 ns
-     - -10.75 ns
+     - +5.923 ns
+     - +6.563 ns
+   * - Hold, every mode
+     - +0.210 ns
+     - +0.052 ns
    * - Router violations, antenna faults
      - 0, 0
      -
-
-The scan-shift setup misses are all on the reset ports into the other clock's
-registers, as described above.
 
 Top fill and GDS
 ~~~~~~~~~~~~~~~~
@@ -908,11 +901,12 @@ extraction serves both corners.
    * - ``scripts/check_level_clocks.tcl``
      - each partition's mean clock arrival within 0.15 ns of the top's, and
        every flip-flop of both levels within 0.30 ns of their common mean
-     - skew 0.133 ns at the slow corner, 0.067 ns at the fast corner
+     - skew 0.118 ns at the slow corner, 0.060 ns at the fast corner
    * - ``scripts/check_flat_timing.tcl``
      - no negative setup or hold slack in any mode at the slow and the fast
        corner
-     - met in the functional and BIST modes, missed in scan shift
+     - met in every mode, worst setup +0.922 ns (slow) and hold +0.083 ns
+       (fast)
 
 The limit of 0.15 ns between the levels' mean arrivals is the skew bound of
 each level's own tree. Every partition budget across the boundary leaves that

@@ -30,3 +30,4 @@ top-12,lsm_top,route,1.157,0.000,0.030,0,2,,"the routed partition's own views: M
 top-13,lsm_top,route,1.157,0.000,0.050,0,0,,"routing obstruction on Metal1 to Metal5 over each partition, 2 um short of the pin edges: no violation, no antenna fault; decap 97.4% of the filler area"
 top-14,lsm_top,finish,1.079,0.000,0.050,0,0,3148677,"views of the partition's later run; merged and filled GDS; top's own Metal2 fill from 23% to 51%; spares 1.57% of 18329 instances"
 top-15,lsm_top,finish,1.292,0.000,0.065,0,0,3145858,"seven spare cells a group: 287 spares, 1.56% of 18362 instances without tie cells, farthest cell 144.0 um from a group; cross-level skew 0.133 ns slow, 0.067 ns fast; flat timing met in func and mbist"
+top-16,lsm_top,finish,1.219,0.000,0.052,0,0,3147267,"shift mode with static resets: every mode met, shift setup +5.92 ns; setup and hold repaired in all modes; eight spare cells a group, 328 spares, 1.78% of 18468 instances, farthest cell 145.3 um; 12 ECO delay cells"

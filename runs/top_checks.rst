@@ -1,7 +1,7 @@
 Top checks and density
 ======================
 
-The top's own checks ran on run top-15 (``make checks-top``), and each was seen
+The top's own checks ran on run top-16 (``make checks-top``), and each was seen
 to refuse its bad input under ``tests/cases/`` (``make checks-top-bad``).
 
 .. list-table::
@@ -37,23 +37,25 @@ On the routed top the checks gave:
 
     tm2: PASS, narrowest gap beside wide TopMetal2 6.00 um, margin 1.00 um
     antenna: PASS, no marker
-    check_spares: pass  287 spare cells in 41 groups, 1.56% of 18362 instances (least 1.5%)
-    check_spares: pass  farthest cell from a group: edge_diode_1242 at 144.0 um (most 150.0 um)
-    check_decap: PASS  decap share 97.4% of the filler area (least 60.0)
-    clocks: slow 9294 flip-flops, skew 0.133 ns (1.760 to 1.893), mean 1.830 ns, 0 outside 0.300 ns of the mean
-    clocks: fast 9294 flip-flops, skew 0.067 ns (0.776 to 0.844), mean 0.813 ns, 0 outside 0.300 ns of the mean
-    flat: func slow setup 1.093 ns (TNS 0.000), hold 0.182 ns (TNS 0.000)
-    flat: func fast setup 2.413 ns (TNS 0.000), hold 0.083 ns (TNS 0.000)
-    flat: shift slow setup -14.939 ns (TNS -2099.166), hold 0.182 ns (TNS 0.000)
+    check_spares: pass  328 spare cells in 41 groups, 1.78% of 18468 instances (least 1.5%)
+    check_spares: pass  farthest cell from a group: edge_diode_877 at 145.3 um (most 150.0 um)
+    check_decap: PASS  decap share 97.5% of the filler area (least 60.0)
+    clocks: slow 9294 flip-flops, skew 0.118 ns (1.652 to 1.770), mean 1.704 ns, 0 outside 0.300 ns of the mean
+    clocks: fast 9294 flip-flops, skew 0.060 ns (0.720 to 0.780), mean 0.746 ns, 0 outside 0.300 ns of the mean
+    flat: func slow setup 0.922 ns (TNS 0.000), hold 0.182 ns (TNS 0.000)
+    flat: func fast setup 2.466 ns (TNS 0.000), hold 0.083 ns (TNS 0.000)
+    flat: shift slow setup 5.697 ns (TNS 0.000), hold 0.182 ns (TNS 0.000)
 
-Flat timing fails in scan shift only, on the reset ports' paths into the other
-clock's registers, as the top's own timing does. Each partition's mean clock
-arrival lies within 0.056 ns of the top's at the slow corner.
+On run top-15, with the resets still timed across the clocks in scan shift,
+flat timing missed setup there by 14.94 ns on the reset ports' paths into the
+other clock's registers, as the top's own timing did. The shift mode now holds
+both resets static, and every mode meets timing over both levels.
 
 The spare and decap checks are the partition's own (``scripts/check_spares.py``,
 ``scripts/check_decap.py``), run on the top's DEF. They count spare cells
 without their tie cells, which at first left the top at 1.10% with five cells
-a group. Seven cells a group give 1.56%.
+a group. Seven cells a group gave 1.56%, and eight give 1.78% with room for
+the instance count to grow.
 
 Density of the merged GDS
 -------------------------

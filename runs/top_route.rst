@@ -1,8 +1,8 @@
 Top clock tree and routing
 ==========================
 
-Runs top-10 to top-14 take the top from placement to the routed, filled GDS
-(``make finish-top``). Each of the five changed the flow.
+Runs top-10 to top-16 take the top from placement to the routed, filled GDS
+(``make finish-top``). Each of them changed the flow.
 
 Scan-shift setup in the repair
 ------------------------------
@@ -17,10 +17,12 @@ Every failing path starts at ``rst_core_n`` or ``rst_ahb_n`` and ends on a
 register of the other clock. In scan shift these ports have 16 ns of input
 delay, and the crossings between the clocks are bounded to 7 ns with
 ``set_max_delay``, so no layout can meet them. The repair still spent its
-rounds on them and rebuilt 19 cones of logic. Setup is now repaired in the
-functional and BIST modes only, and scan shift is added for hold, which it
-needs for the short paths between chain neighbours. The misses stay in the
-sign-off run as a fault of the constraints.
+rounds on them and rebuilt 19 cones of logic. Setup was then repaired in the
+functional and BIST modes only, and scan shift was added for hold, which it
+needs for the short paths between chain neighbours. Once the shift mode's
+constraints held both resets static (the test-mode bypass of the synchronizers
+makes them so), scan shift met setup by more than 5 ns, and run top-16 repairs
+setup and hold in all three modes again.
 
 Hold at the partition inputs
 ----------------------------
@@ -99,6 +101,19 @@ Figures
      - views of the partition's later run, fill
      - +1.079
      - +0.050
+     - 0
+     - 0
+   * - top-15
+     - seven spare cells a group
+     - +1.292
+     - +0.065
+     - 0
+     - 0
+   * - top-16
+     - static resets in scan shift, every mode repaired, eight spare cells
+       a group
+     - +1.219
+     - +0.052
      - 0
      - 0
 
