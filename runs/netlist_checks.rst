@@ -211,3 +211,26 @@ netlists exist. No run started from a random state instead of X, and none
 used cell models built from the Liberty files. Every run is at zero delay, so
 none of them checks timing. The capture cycle of scan (scan enable low with
 test mode high) is not exercised by the flush.
+
+Rerun on the frozen RTL
+-----------------------
+
+After the RTL changes of commits ``3d86a87`` (the first comma window after
+reset, and the partitions' reset in scan test) and ``1e35479`` (the top's
+clock gates open during reset), ``make netlist-checks`` ran again on the final
+netlists of runs quad-14 and top-16 (sha256 ``8dd66cf1e747012b`` for the
+partition and ``2062bcc470bf459d`` for the top), with main at ``0848e0e``.
+Every check passed:
+
+.. code-block:: text
+
+    scan_flush: PASS, 20 chains of lsm_top shift exactly their traced length (3 s)
+    reset_xcheck: PASS, 7 control outputs of the top level known after every reset, 1 start from X (2 s)
+    reset_xcheck: PASS, 7 control outputs of the quad level known after every reset, 1 start from X (0 s)
+    netlist_latency: run comma: FIGURE link_latency_cycles 5
+    netlist_latency: run windows: FIGURE freeze_latency_cycles 4
+    netlist_latency: run bist: FIGURE freeze_latency_cycles 4
+    netlist_latency: PASS, runs comma, windows, bist pass on the netlists with the specification's latencies (17 s)
+
+So both latencies hold and memory BIST passes on the final netlists, and the
+partitions' chains now shift through the top. The bad cases were not rerun.
