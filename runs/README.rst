@@ -50,6 +50,11 @@ Each run that changed the flow has a record here:
        density of the merged GDS
    * - ``top_signoff.rst``
      - the full sign-off run of the routed top
+   * - ``synthesis.rst``
+     - the first synthesis counts and the number of trigger units
+   * - ``netlist_checks.rst``
+     - the scan flush, the four-state reset check, the latencies and BIST on
+       the final netlists
 
 ``lsm_top_route.png`` shows the routed top of run top-15, made by ``make
 image-route-top``: the four partitions, the spine's wires up the east side and
