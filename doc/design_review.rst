@@ -86,7 +86,8 @@ First review
      - serious
      - Density is judged on the top's merged GDS; each partition fills its
        own layers and the top fills TopMetal2 over everything.
-     - top sign-off ``drc`` with density (not run yet)
+     - kit density deck on the merged top GDS (runs/top_checks.rst); top
+       sign-off ``drc`` with density
    * - R10
      - A corridor sized from synthesis area at 52% ends near 64% after scan,
        the tree, repair, hold cells and spares.
@@ -95,14 +96,14 @@ First review
        fill and decap, and the corridor is sized at 1.25 times the synthesis
        area.
      - floorplan check in CI; own utilization script on the routed partition
-       (not run yet)
+       (50.0%, run quad-14)
    * - R11
      - SRAM input hold is up to 0.85 ns at the slow corner, and the SRAM's own
        gated branch clocks it early.
      - minor
      - Hold repaired at both corners; the SRAM branch balanced with its
        launching registers.
-     - sign-off ``slack`` hold at both corners (not run yet)
+     - sign-off ``slack`` hold at both corners (+0.045 ns, run quad-14)
    * - R12
      - The south strip would be 61 to 70% dense at 8 trigger units and full
        at 16, with 200 um of the outline unexplained.
@@ -116,7 +117,8 @@ First review
      - minor
      - Dedicated power bands hold only the bars; trunks cover the spine,
        strip and west margin, whose own grids stop at the bands.
-     - sign-off ``grid``, ``ir``, ``drc``; own TM2.bR script (not run yet)
+     - sign-off ``grid``, ``ir``, ``drc``; own TM2.bR script (6.00 um, run
+       top-16)
    * - R14
      - The locked cell counts are twice the estimates, so a partition of
        45,000 cells would pass the size check.
