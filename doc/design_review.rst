@@ -86,7 +86,7 @@ First review
      - serious
      - Density is judged on the top's merged GDS; each partition fills its
        own layers and the top fills TopMetal2 over everything.
-     - kit density deck on the merged top GDS (runs/top_checks.rst); top
+     - kit density deck on the merged top GDS (top checks record); top
        sign-off ``drc`` with density
    * - R10
      - A corridor sized from synthesis area at 52% ends near 64% after scan,
