@@ -47,3 +47,37 @@ constraints, exceptions and the bench's goals passed. The bench measured
 6,165 drain cycles, a link latency of 5 cycles and a freeze latency of 4, with
 no spread over the links. The worst hold slack over every mode and corner was
 +0.084 ns.
+
+Last run
+--------
+
+After the fill was kept off the partitions' edges, the top read a copy of the
+partition's report taken on the GDS it merged, and the shift mode held both
+resets static, the run on run top-16 (``--record``, 47 minutes) ended::
+
+    SIGNOFF OPEN lsm_top (not signed off): 27 passed; open: mutants, gatesim, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, every mode and corner
+     - +0.632 ns
+   * - Hold slack, every mode and corner
+     - +0.091 ns
+   * - Router violations, DRC markers (main rules and density), LVS
+     - 0, 0, clean
+   * - Static drop at the workload's power (limit 0.8%)
+     - VDD 0.391% (4.69 mV), VSS 0.472% (5.67 mV)
+   * - Power of the workload, typical corner
+     - 187.9 mW, of which 170.1 mW in the four partitions
+   * - Clock skew, latency and slew of the top's registers
+     - 0.106 ns, 1.84 ns, 66 ps
+
+The open items stand in the pending list: the mutants that the bench does not
+catch (24 of 30), twelve netlist runs from random starts that fail on the
+synthesized netlist as on the final one, and ``levels``, which stays open
+while the partition's own run is open (its coverage, mutants and RTL check).
+Every layout, timing and deck check passed. The kit's extra DRC rules were
+not run, as the configuration leaves them to a release on a die of this size.
