@@ -135,13 +135,18 @@ $(FINAL_FILES) &: $(QUAD)/stamps/finish
 finish-quad: $(QUAD)/6_final.odb
 
 # GDS merged with the kit's cells and SRAMs, then filled
+# KLayout's batch mode ends with 0 even where a script stops on an error, so each step removes its
+# output first and must have written it again.
 $(QUAD)/6_final.gds: $(QUAD)/6_final.def flow/quad_gds.py flow/quad_fill.py flow/settings.tcl $(CELL_GDS) $(SRAM_GDS)
+	rm -f $(QUAD)/6_final.nofill.gds $(QUAD)/6_final.tmp.gds
 	DESIGN_NAME=lsm_quad LAYOUT_DEF=$(QUAD)/6_final.def LAYOUT_GDS=$(QUAD)/6_final.nofill.gds \
 	    LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map LEF_FILES="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))" \
 	    GDS_FILES="$(CELL_GDS) $(SRAM_GDS)" klayout -b -r flow/quad_gds.py > $(QUAD)/logs/6_gds.log 2>&1 \
 	    || { tail -20 $(QUAD)/logs/6_gds.log; exit 1; }
+	@test -s $(QUAD)/6_final.nofill.gds || { tail -20 $(QUAD)/logs/6_gds.log; echo "gds: no layout written"; exit 1; }
 	DESIGN_NAME=lsm_quad LAYOUT_GDS=$(QUAD)/6_final.nofill.gds FILLED_GDS=$(QUAD)/6_final.tmp.gds \
 	    klayout -b -r flow/quad_fill.py > $(QUAD)/logs/6_fill.log 2>&1 || { tail -20 $(QUAD)/logs/6_fill.log; exit 1; }
+	@test -s $(QUAD)/6_final.tmp.gds || { tail -20 $(QUAD)/logs/6_fill.log; echo "fill: no layout written"; exit 1; }
 	@grep -E "^fill: " $(QUAD)/logs/6_fill.log
 	mv $(QUAD)/6_final.tmp.gds $@
 
