@@ -28,20 +28,20 @@ on the kit's Liberty views of the SRAM.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner (1.08 V, 125 C), 220 ps setup uncertainty, 5% OCV | 137.5 MHz, setup slack >= 0 | partition +0.654 ns; top +1.219 ns; flat over both levels met in every mode | quad-14 sign-off; top-16; flat check |
-| Hold at slow and fast corners | >= 0 | partition +0.045 ns; top +0.052 ns | quad-14 sign-off; top-16 |
+| Core clock, slow corner (1.08 V, 125 C), 220 ps setup uncertainty, 5% OCV | 137.5 MHz, setup slack >= 0 | partition +0.654 ns; top +0.632 ns over every mode; flat over both levels +0.922 ns | quad-14, top-16 sign-off; flat check |
+| Hold at slow and fast corners | >= 0 | partition +0.045 ns; top +0.091 ns | quad-14, top-16 sign-off |
 | Raw word in to decoded word out | <= 5 cycles, equal on all links | 5, spread 0 (RTL and final netlists) | bench; netlist checks |
 | Trigger match to freeze | <= 4 cycles, equal on all links | 4, spread 0 (RTL and final netlists) | bench; netlist checks |
 | Full drain of 16 windows | about 6,200 cycles | 6,165 cycles | bench `workload` |
 | Partition utilization | 52% | 50.0% (routed) | quad-14 |
 | Channels between partitions | <= 40 um | 22.68 um | top floorplan |
-| Static IR drop per rail, per level | 0.8% at workload power | partition 0.078%; top: see status | quad-14 sign-off |
+| Static IR drop per rail, per level | 0.8% at workload power | partition 0.078%; top 0.391% VDD, 0.472% VSS (187.9 mW) | quad-14, top-16 sign-off |
 | Antenna violations | 0 | 0 at both levels; the stricter deck on the merged GDS finds no marker | quad-14, top-16 |
 | Decap share of filler area | >= 60% | partition 91.0%; top 97.4% | quad-14, top-15 |
 | Spare cells | 1.5% of instances, <= 150 um | partition 1.56%, 125.1 um; top 1.78%, 145.3 um | quad-14, top-16 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | narrowest gap 6.00 um | top checks |
 | Metal density, merged GDS | the kit's density rules | met with the top's fill (Metal2 and Metal3 above 35%, TopMetal2 66%) | top checks |
-| DRC and LVS | clean | partition clean; top: see status | quad-14 sign-off |
+| DRC and LVS, final filled GDS | clean, no waiver | clean at both levels, density rules included at the top | quad-14, top-16 sign-off |
 | Memory BIST on the final netlist | passes | passes | netlist checks |
 | Cells | about 15,000 per partition, 12,000 own top | 9,378 per partition; 12,309 own top with five trigger units | synthesis |
 
@@ -49,12 +49,14 @@ on the kit's Liberty views of the SRAM.
 
 The design is not signed off.
 
+Both levels' full sign-off runs end SIGNOFF OPEN: every layout, timing, DRC
+and LVS check passes, and what fails stands in the pending list below.
+
 Closed: the specification, the review table, the RTL and its self-checking
 bench (ten runs, all passing, coverage at 90% in CI), constraints for the
 `func`, `shift` and `mbist` modes, and the flow of both levels from synthesis
 to routed, filled GDS with the partition's views, the merged top GDS, final
-netlists and SPEF. The partition's full sign-off run is OPEN, with every
-layout, timing, DRC and LVS check passing. The project's own checks
+netlists and SPEF. The project's own checks
 (utilization, decap, spares, TM2.bR, the stricter antenna deck, clocks across
 the levels, flat timing, the scan flush of all 20 chains, the four-state reset
 check, the latencies and BIST on the final netlists) pass, and each refuses
@@ -74,8 +76,7 @@ Open, each listed in `signoff/pending` with its figure:
   start, which an edge-triggered simulation model never clears. The top's own
   gates were opened during reset for the same reason; the partition needs the
   same change, and then a new layout of both levels.
-* The top's full sign-off verdict on the final layout of run top-16 (see
-  `runs/top_signoff.rst`).
+* The top's `levels` check stays open while the partition's run is OPEN.
 
 ## Building and testing
 
