@@ -1212,7 +1212,7 @@ module lsm_tb;
   end
 
   // ---------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus tasks
   // ---------------------------------------------------------------
 
   logic [11:0] dump_addresses [7] = '{A_CTRL, A_WINDOW, A_STATUS, A_CAPSTATE, A_FILLED, A_REFUSED, A_ACCEPTED};
