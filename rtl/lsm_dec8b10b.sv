@@ -161,9 +161,23 @@ module lsm_dec8b10b (
 
   localparam logic [1024*ENTRY-1:0] TABLE = build_table();
 
+  // Take the table by output bit, so that each bit is one 1,024-entry lookup by the symbol:
+  // a lookup of 14 bits at the symbol times 14 elaborates into a shifter across the whole table
+  function automatic logic [1023:0] column_bits(input int column);
+    logic [1023:0] bits;
+    for (int pattern = 0; pattern < 1024; pattern++) begin
+      bits[pattern] = TABLE[pattern*ENTRY+column];
+    end
+    column_bits = bits;
+  endfunction
+
   logic [ENTRY-1:0] entry;
 
-  assign entry = TABLE[int'(symbol)*ENTRY +: ENTRY];
+  for (genvar column = 0; column < ENTRY; column++) begin : g_column
+    localparam logic [1023:0] BITS = column_bits(column);
+    assign entry[column] = BITS[symbol];
+  end
+
   assign data = entry[7:0];
   assign control = entry[8];
   assign valid = entry[9];

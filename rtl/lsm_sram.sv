@@ -73,8 +73,14 @@ module lsm_sram (
     end
   end
 
-  // Flag any access requested in a guard cycle
-  assert property (@(posedge clk) disable iff (!rst_n) guard |-> !(write || read || bist_write || bist_read))
-    else $error("lsm_sram: access requested in a BIST select guard cycle");
+  // Flag any access requested in a guard cycle: an immediate assertion on the clock, which every
+  // reader of the RTL takes, where a concurrent one with a disable clause is refused by some
+  logic guard_violation;
+
+  assign guard_violation = rst_n && guard && (write || read || bist_write || bist_read);
+
+  always @(posedge clk) begin
+    assert (!guard_violation);
+  end
 
 endmodule
