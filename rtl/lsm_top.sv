@@ -1,7 +1,7 @@
 // Link spy-and-capture monitor top
 
 module lsm_top #(
-  parameter int TRIG_UNITS = 5
+  parameter int TRIG_UNITS = 8
 ) (
   input  logic         clk_core,
   input  logic         clk_ahb,

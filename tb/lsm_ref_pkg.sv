@@ -6,7 +6,7 @@ package lsm_ref_pkg;
   localparam int LINKS = 16;
   localparam int OFFSETS = 40;
   localparam int DEPTH = 256;
-  localparam int TRIG_UNITS = 5;
+  localparam int TRIG_UNITS = 8;
 
   // Fixed latencies in core cycles
   localparam int LINK_LATENCY = 5;
