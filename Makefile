@@ -33,7 +33,9 @@ TOP := $(BUILD)/lsm_top
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 QUAD_RTL := $(call design_files,designs/lsm_quad.json)
 TOP_RTL := $(call design_files,design.json)
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
+# Each level's stages name only that level's constraints, so a change to one level leaves the other's stages
+QUAD_CONSTRAINTS := $(sort $(wildcard constraints/lsm_quad.*.sdc constraints/quad/*.sdc constraints/clocks/*.sdc))
+TOP_CONSTRAINTS := $(sort $(wildcard constraints/lsm_top.*.sdc constraints/top/*.sdc constraints/clocks/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 FLOW_SCENES := flow/kit_scenes.tcl $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 
@@ -62,7 +64,7 @@ all: $(ALL_TARGETS)
 
 # Partition synthesis
 $(QUAD)/stamps/synth: FORCE
-	$(call content_stamp,$@,$(QUAD_RTL) $(CONSTRAINTS) tools/synth.tcl designs/lsm_quad.json $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VERSION))
+	$(call content_stamp,$@,$(QUAD_RTL) $(QUAD_CONSTRAINTS) tools/synth.tcl designs/lsm_quad.json $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VERSION))
 $(QUAD)/1_synth.v: $(QUAD)/stamps/synth
 	$(call synthesize,lsm_quad,$(QUAD)/synth,constraints/lsm_quad.func.sdc,$(QUAD_RTL),)
 	cp $(QUAD)/synth/synth.v $@
@@ -70,7 +72,7 @@ synth-quad: $(QUAD)/1_synth.v
 
 # Top synthesis, with the partition as a black box
 $(TOP)/stamps/synth: FORCE
-	$(call content_stamp,$@,$(TOP_RTL) $(CONSTRAINTS) tools/synth.tcl design.json $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VERSION))
+	$(call content_stamp,$@,$(TOP_RTL) $(TOP_CONSTRAINTS) tools/synth.tcl design.json $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VERSION))
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	$(call synthesize,lsm_top,$(TOP)/synth,constraints/lsm_top.func.sdc,$(TOP_RTL),lsm_quad)
 	cp $(TOP)/synth/synth.v $@
@@ -78,7 +80,7 @@ synth-top: $(TOP)/1_synth.v
 
 # Partition floorplan, scan swap and power grid
 $(QUAD)/stamps/floorplan: $(QUAD)/1_synth.v FORCE
-	$(call content_stamp,$@,$(QUAD)/1_synth.v flow/quad_floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(QUAD)/1_synth.v flow/quad_floorplan.tcl $(FLOW_COMMON) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/2_1_floorplan.odb: $(QUAD)/stamps/floorplan
 	$(call run_stage,flow/quad_floorplan.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/2_1_floorplan.log)
 
@@ -95,14 +97,14 @@ floorplan-quad: $(QUAD)/2_3_pdn.odb
 
 # Partition placement
 $(QUAD)/stamps/place: $(QUAD)/2_3_pdn.odb FORCE
-	$(call content_stamp,$@,$(QUAD)/2_3_pdn.odb flow/quad_place.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(QUAD)/2_3_pdn.odb flow/quad_place.tcl $(FLOW_COMMON) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/3_place.odb: $(QUAD)/stamps/place
 	$(call run_stage,flow/quad_place.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/3_place.log)
 place-quad: $(QUAD)/3_place.odb
 
 # Partition clock tree, spare cells and hold repair at both corners
 $(QUAD)/stamps/cts: $(QUAD)/3_place.odb FORCE
-	$(call content_stamp,$@,$(QUAD)/3_place.odb flow/quad_cts.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(QUAD)/3_place.odb flow/quad_cts.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/4_cts.odb: $(QUAD)/stamps/cts
 	$(call run_stage,flow/quad_cts.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/4_cts.log)
 	@grep -E "^cts: (func|shift)_" $(QUAD)/logs/4_cts.log
@@ -110,7 +112,7 @@ cts-quad: $(QUAD)/4_cts.odb
 
 # Partition routing: diodes, global route, antenna and timing repair, decap, detailed route and fill
 $(QUAD)/stamps/route: $(QUAD)/4_cts.odb FORCE
-	$(call content_stamp,$@,$(QUAD)/4_cts.odb flow/quad_route.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(QUAD)/4_cts.odb flow/quad_route.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/5_2_route.odb: $(QUAD)/stamps/route
 	$(call run_stage,flow/quad_route.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/5_route.log)
 	@grep -E "^route: " $(QUAD)/logs/5_route.log
@@ -118,7 +120,7 @@ route-quad: $(QUAD)/5_2_route.odb
 
 # Routing ECO: the routing and antenna violations that the route left, on the routed database
 $(QUAD)/stamps/eco: $(QUAD)/5_2_route.odb FORCE
-	$(call content_stamp,$@,$(QUAD)/5_2_route.odb flow/quad_eco.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(QUAD)/5_2_route.odb flow/quad_eco.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/5_3_eco.odb: $(QUAD)/stamps/eco
 	$(call run_stage,flow/quad_eco.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/5_3_eco.log)
 	@grep -E "^eco: " $(QUAD)/logs/5_3_eco.log
@@ -126,7 +128,7 @@ eco-quad: $(QUAD)/5_3_eco.odb
 
 # Final database, netlist, constraints and parasitics
 $(QUAD)/stamps/finish: $(QUAD)/5_3_eco.odb FORCE
-	$(call content_stamp,$@,$(QUAD)/5_3_eco.odb flow/quad_finish.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(QUAD)/5_3_eco.odb flow/quad_finish.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 FINAL_FILES := $(addprefix $(QUAD)/6_final.,odb def v eq.v spef)
 $(FINAL_FILES) &: export ROUTED_DB := 5_3_eco.odb
 $(FINAL_FILES) &: $(QUAD)/stamps/finish

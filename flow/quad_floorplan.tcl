@@ -32,9 +32,8 @@ set sram_width [to_um [$sram_master getWidth]]
 set sram_height [to_um [$sram_master getHeight]]
 puts "floorplan: [llength $srams] SRAMs of $sram_width x $sram_height um, standard cells [format %.0f $cell_area] um2"
 
-# Size the core: two SRAMs and their gap across, the grown cell area at the target utilization below
-set sizing_area $::env(QUAD_SYNTH_CELL_AREA)
-if {$sizing_area <= 0} { set sizing_area $cell_area }
+# Size the core: two SRAMs and their gap across, the routed cell area at the target utilization below
+set sizing_area $::env(QUAD_ROUTED_CELL_AREA)
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $::env(PLACE_SITE)]
     if {$found ne "NULL"} { set site $found }
@@ -42,7 +41,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [to_um [$site getWidth]]
 set row_height [to_um [$site getHeight]]
 set core_width [snap_up [expr {2 * $sram_width + $::env(SRAM_ROW_GAP)}] $site_width]
-set placeable [expr {$sizing_area * $::env(LAYOUT_GROWTH) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set placeable [expr {$sizing_area / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_height [snap_up [expr {(4 * $sram_width * $sram_height + $placeable) / $core_width}] $row_height]
 lassign $::env(QUAD_CORE_MARGIN) margin_bottom margin_top margin_left margin_right
 set core_lx $margin_left
@@ -51,7 +50,7 @@ set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
 set die_ux [expr {$core_ux + $margin_right}]
 set die_uy [expr {$core_uy + $margin_top}]
-puts "floorplan: sized from [format %.0f $sizing_area] um2 x $::env(LAYOUT_GROWTH) at $::env(CORE_UTILIZATION)%"
+puts "floorplan: sized from [format %.0f $sizing_area] um2 of routed cells at $::env(CORE_UTILIZATION)%"
 puts "floorplan: die [format %.2f $die_ux] x [format %.2f $die_uy] um, core [format %.2f $core_width] x [format %.2f $core_height] um"
 
 initialize_floorplan -site $::env(PLACE_SITE) \
@@ -150,7 +149,7 @@ foreach bterm [$block getBTerms] {
 
 set core_area [expr {$core_width * $core_height}]
 set sram_area [expr {4 * $sram_width * $sram_height}]
-puts "floorplan: utilization at synthesis [format %.1f [expr {100 * $cell_area / ($core_area - $sram_area)}]]%, expected after growth [format %.1f [expr {100 * $cell_area * $::env(LAYOUT_GROWTH) / ($core_area - $sram_area)}]]%"
+puts "floorplan: utilization at synthesis [format %.1f [expr {100 * $cell_area / ($core_area - $sram_area)}]]%, after routing at the sizing area [format %.1f [expr {100 * $sizing_area / ($core_area - $sram_area)}]]%"
 
 write_db $results/2_1_floorplan.odb
 write_def $results/2_1_floorplan.def

@@ -23,9 +23,9 @@ set ::env(MIN_ROUTING_LAYER) Metal1
 set ::env(MAX_ROUTING_LAYER) Metal5
 set ::env(IO_PLACER_H) Metal3
 set ::env(SRAM_ROW_GAP) 40
-set ::env(LAYOUT_GROWTH) 1.40
 set ::env(QUAD_CORE_MARGIN) {3.78 3.78 4.8 4.8}
-set ::env(QUAD_SYNTH_CELL_AREA) 151818
+# Routed cell area of run quad-14, fill and decap left out
+set ::env(QUAD_ROUTED_CELL_AREA) 205600
 set ::env(SCAN_CELL) sg13g2_sdfrbpq_1
 set ::env(CLOCK_GATE_CELL) sg13g2_slgcp_1
 

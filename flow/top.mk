@@ -14,7 +14,7 @@ ALL_TARGETS += finish-top
 QUAD_EARLY_VIEWS := $(QUAD)/abstract
 QUAD_VIEW_STAGE ?= $(if $(wildcard $(QUAD)/4_cts.odb),4_cts,3_place)
 $(QUAD)/stamps/views: $(QUAD)/$(QUAD_VIEW_STAGE).odb FORCE
-	$(call content_stamp,$@,$(QUAD)/$(QUAD_VIEW_STAGE).odb flow/top_abstract.tcl $(FLOW_COMMON) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(QUAD)/$(QUAD_VIEW_STAGE).odb flow/top_abstract.tcl $(FLOW_COMMON) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD_EARLY_VIEWS)/%: export VIEW_STAGE := $(QUAD_VIEW_STAGE)
 
 $(QUAD_EARLY_VIEWS)/lsm_quad.lef: export VIEW_CORNER := slow
@@ -40,7 +40,7 @@ export QUAD_LIB_FAST := $(QUAD_VIEWS)/lsm_quad.fast.lib
 
 # Top floorplan: outline, partitions, pins and regions
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(QUAD_VIEW_FILES) FORCE
-	$(call content_stamp,$@,$(TOP)/1_synth.v $(QUAD_VIEW_FILES) flow/top_floorplan.tcl $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(TOP)/1_synth.v $(QUAD_VIEW_FILES) flow/top_floorplan.tcl $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/2_1_floorplan.odb: $(TOP)/stamps/floorplan
 	$(call run_stage,flow/top_floorplan.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/2_1_floorplan.log)
 
@@ -59,7 +59,7 @@ floorplan-top: $(TOP)/2_3_pdn.odb
 
 # Placement of the top's own logic
 $(TOP)/stamps/place: $(TOP)/2_3_pdn.odb FORCE
-	$(call content_stamp,$@,$(TOP)/2_3_pdn.odb flow/top_place.tcl $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(TOP)/2_3_pdn.odb flow/top_place.tcl $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	$(call run_stage,flow/top_place.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/3_place.log)
 	@grep -E "^place: WNS" $(TOP)/logs/3_place.log
@@ -68,7 +68,7 @@ place-top: $(TOP)/3_place.odb
 # Clock trees, spare cells and the repair of setup and hold
 TOP_SCENES := flow/top_scenes.tcl $(TOP_FAST_LIBS)
 $(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
-	$(call content_stamp,$@,$(TOP)/3_place.odb flow/top_cts.tcl $(TOP_SCENES) $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(TOP)/3_place.odb flow/top_cts.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	$(call run_stage,flow/top_cts.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/4_cts.log)
 	@grep -E "^cts: " $(TOP)/logs/4_cts.log
@@ -76,7 +76,7 @@ cts-top: $(TOP)/4_cts.odb
 
 # Antenna diodes at the partitions, global route, timing and antenna repair, decap
 $(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
-	$(call content_stamp,$@,$(TOP)/4_cts.odb flow/top_grt.tcl $(TOP_SCENES) $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(TOP)/4_cts.odb flow/top_grt.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(call run_stage,flow/top_grt.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/5_1_grt.log)
 	@grep -E "^grt: " $(TOP)/logs/5_1_grt.log
@@ -84,7 +84,7 @@ grt-top: $(TOP)/5_1_grt.odb
 
 # Detailed route and fill cells
 $(TOP)/stamps/route: $(TOP)/5_1_grt.odb FORCE
-	$(call content_stamp,$@,$(TOP)/5_1_grt.odb flow/top_route.tcl $(TOP_SCENES) $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(TOP)/5_1_grt.odb flow/top_route.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	$(call run_stage,flow/top_route.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/5_2_route.log)
 	@grep -E "^route: " $(TOP)/logs/5_2_route.log
@@ -92,7 +92,7 @@ route-top: $(TOP)/5_2_route.odb
 
 # Hold repair on the extracted routed top, as an ECO
 $(TOP)/stamps/eco: $(TOP)/5_2_route.odb FORCE
-	$(call content_stamp,$@,$(TOP)/5_2_route.odb flow/top_eco.tcl $(TOP_SCENES) $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(TOP)/5_2_route.odb flow/top_eco.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 	$(call run_stage,flow/top_eco.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/5_3_eco.log)
 	@grep -E "^eco: " $(TOP)/logs/5_3_eco.log
@@ -106,7 +106,7 @@ $(TOP)/reports/%_timing.rpt: $(TOP)/%.odb flow/top_report.tcl
 
 # Final database, netlist and parasitics
 $(TOP)/stamps/finish: $(TOP)/5_3_eco.odb FORCE
-	$(call content_stamp,$@,$(TOP)/5_3_eco.odb flow/top_finish.tcl $(TOP_SCENES) $(TOP_FLOW) $(CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(TOP)/5_3_eco.odb flow/top_finish.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/6_final.odb: $(TOP)/stamps/finish
 	$(call run_stage,flow/top_finish.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/6_final.log)
 	@grep -E "^finish: " $(TOP)/logs/6_final.log

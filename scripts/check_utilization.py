@@ -12,7 +12,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--band", type=float, nargs=2, default=(47.0, 52.0),
+    parser.add_argument("--band", type=float, nargs=2, default=(51.0, 53.0),
                         help="allowed utilization in percent, low and high")
     options = parser.parse_args()
 
