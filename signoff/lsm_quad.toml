@@ -14,6 +14,10 @@ gds = "build/lsm_quad/6_final.gds"
 # The top feeds each TopMetal1 supply strap from a TopMetal2 trunk above it, through TopVia2 along its
 # length, so the sources stand on every strap at five heights
 [power]
+# Power and drop at the specified condition: full capture with random payload while readout streams,
+# here the drain of link 3, the partition's last, while links 0 to 2 have re-armed and capture
+from_ns = "quad_power_from_ns"
+to_ns = "quad_power_to_ns"
 sources.VDD = [
     ["TopMetal1", 19.8, 57.0], ["TopMetal1", 19.8, 171.0], ["TopMetal1", 19.8, 285.0], ["TopMetal1", 19.8, 399.0], ["TopMetal1", 19.8, 513.0],
     ["TopMetal1", 79.8, 57.0], ["TopMetal1", 79.8, 171.0], ["TopMetal1", 79.8, 285.0], ["TopMetal1", 79.8, 399.0], ["TopMetal1", 79.8, 513.0],

@@ -13,6 +13,12 @@ gds = "build/lsm_quad/6_final.gds"
 lib = { slow = "build/lsm_quad/views/lsm_quad.slow.lib", typical = "build/lsm_quad/views/lsm_quad.typ.lib", fast = "build/lsm_quad/views/lsm_quad.fast.lib" }
 report = "build/lsm_top/quad_signoff/report.json"
 
+# Power and drop at the specified condition: full capture with random payload while readout streams,
+# here the drain of link 15, the last, while links 0 to 14 have re-armed and capture
+[power]
+from_ns = "top_power_from_ns"
+to_ns = "top_power_to_ns"
+
 [files]
 synth = "build/lsm_top/1_synth.v"
 def = "build/lsm_top/6_final.def"

@@ -1400,6 +1400,18 @@ module lsm_tb;
   // Run: sustained workload
   // ---------------------------------------------------------------
 
+  // Print the time span of one link's words in the first event
+  // While the last link of a level streams, that level's other links have re-armed and capture, which is
+  // the specified condition for power and IR drop.
+  task automatic power_window(int link, string level);
+    realtime from_ns;
+    while (!(mon_state == MON_WORDS && mon_link == link)) @(posedge clk_core);
+    from_ns = $realtime;
+    while (mon_state == MON_WORDS && mon_link == link) @(posedge clk_core);
+    $display("FIGURE %s_power_from_ns %0d", level, $rtoi(from_ns));
+    $display("FIGURE %s_power_to_ns %0d", level, $rtoi($realtime));
+  endtask
+
   task automatic test_workload();
     longint t;
     logic [31:0] value;
@@ -1411,6 +1423,12 @@ module lsm_tb;
     check_counts("before the trigger");
     reg_expect(A_LOCKED, 32'h0000_FFFF, 32'hFFFF_FFFF, "every link locked");
     reg_expect(A_FILLED, 32'h0000_FFFF, 32'hFFFF_FFFF, "every link filled");
+
+    // Mark the power windows: the last link of partition 0 (links 0 to 3) and of the top
+    fork
+      power_window(3, "quad");
+      power_window(LINKS - 1, "top");
+    join_none
 
     t = pulse_trigger(2);
     expect_event(t, t, 16'h0001);
