@@ -52,7 +52,7 @@ endef
 .PHONY: ci signoff all synth-quad synth-top floorplan-quad place-quad equiv-quad early-quad early-top \
         check-floorplan check-floorplan-bad image-quad ci-flow clean-quad FORCE \
         cts-quad route-quad eco-quad finish-quad handoff-quad image-route-quad signoff-quad checks-quad checks-quad-bad \
-        equiv-final-quad
+        equiv-final-quad cell-counts
 FORCE:
 
 # Targets of make all; flow/top.mk adds the top's stages to ALL_TARGETS
@@ -254,13 +254,17 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	@echo "ci: four-state reset check on the RTL, and its refusal of a bad copy"
 	$(MAKE) --no-print-directory reset-xcheck-rtl reset-xcheck-bad
-	@echo "ci: bench of the partition where it stands"
-	signoff run signoff/lsm_quad.toml --only lock,design,bench --out $(CI_OUT)/lsm_quad
+	@echo "ci: bench, coverage and mutants of the partition where it stands"
+	signoff run signoff/lsm_quad.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lsm_quad
 	@echo "ci: bench, coverage and mutants of the top"
 	signoff run signoff/lsm_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lsm_top
+
+# Placed cells of both levels and in total, fill, decap and ties left out
+cell-counts: $(QUAD)/6_final.def $(TOP)/6_final.def
+	python3 scripts/count_cells.py --quad $(QUAD)/6_final.def --top $(TOP)/6_final.def
 
 # Every level from the sources to its sign-off, then the project's own checks on the final layouts
 signoff:
 	$(MAKE) --no-print-directory signoff-quad
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory checks-top netlist-checks
+	$(MAKE) --no-print-directory checks-top netlist-checks cell-counts

@@ -274,7 +274,7 @@ Both counters are 0 after the core reset.
 Trigger units
 -------------
 
-``lsm_top`` has ``TRIG_UNITS`` trigger units (5 in this release). Each unit
+``lsm_top`` has ``TRIG_UNITS`` trigger units (8 in this release). Each unit
 compares, in every cycle, the values after edge t of the registered timing
 word, the bunch-crossing counter, the orbit counter and the link error flags
 with its own settings. When every enabled term holds, its match register is

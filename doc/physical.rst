@@ -76,39 +76,34 @@ Height
 
 Utilization is the standard-cell area over the core area less the SRAM
 footprints, counting every placed cell but fill and decap. The target is 52%
-on the routed partition. The corridor is sized from the first synthesis area
-times the growth that scan, the clock tree, repair, hold cells and spares add:
+on the routed partition. The corridor is sized from the cell area measured on
+the routed partition of run quad-14, since scan, the clock tree, repair, hold
+cells, spares and diodes are all in that figure:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Standard-cell area of the first synthesis
-     - 151,818 um2
-   * - Growth to the routed partition
-     - 1.40
+   * - Routed standard-cell area, fill and decap left out (run quad-14)
+     - 205,600 um2
    * - Placeable area at 52%
-     - 151,818 x 1.40 / 0.52 = 408,740 um2
+     - 205,600 / 0.52 = 395,385 um2
    * - SRAM footprints
      - 4 x 596.48 x 118.78 = 283,397 um2
    * - Core height
-     - (408,740 + 283,397) / 1,233.12 = 561.3 um, rounded up to 149 rows: 563.22 um
+     - (395,385 + 283,397) / 1,233.12 = 550.5 um, rounded up to 146 rows: 551.88 um
    * - Die
-     - 1,242.72 x 570.78 um
+     - 1,242.72 x 559.44 um (695,227 um2)
    * - Corridor between the halos
-     - 563.22 - 2 x 118.78 - 2 x 20 = 285.66 um
+     - 551.88 - 2 x 118.78 - 2 x 20 = 274.32 um
 
-The growth of 1.40 replaces the 1.25 first planned. The swap to scan cells
-alone adds 16% to the synthesis area (1,664 flip-flops grow from 49.0 to
-63.5 um2), and port buffers and repair add another 10% at placement, which
-leaves about 10% for the tree, hold cells, spares and diodes. The run record
-*Partition growth* gives the figures. Measured on the placed partition,
-utilization is 46.9%, and on the routed partition 50.0%.
-
-The floorplan script reads the area from ``QUAD_SYNTH_CELL_AREA``, so the die
-stays put while the RTL changes. If synthesis moves far from that area, update
-the setting and check the routed utilization.
+An earlier outline was sized from the first synthesis area times a growth
+of 1.40, and routed at 50.0%. The run record *Partition growth* gives that
+history. The floorplan script reads the area from ``QUAD_ROUTED_CELL_AREA``,
+so the die stays put while the RTL changes. ``make checks-quad`` holds the
+routed utilization to 51% to 53%, so a change that moves the cell area by
+more than about 2% shows there, and the setting is then measured again.
 
 SRAMs and halos
 ~~~~~~~~~~~~~~~
@@ -381,7 +376,7 @@ input ends with exit code 2.
      - Rule
      - Routed partition
    * - ``scripts/check_utilization.py``
-     - cells but fill and decap over the core less the SRAMs, 47% to 52%
+     - cells but fill and decap over the core less the SRAMs, 51% to 53%
      - 50.0%
    * - ``scripts/check_decap.py``
      - decap at least 60% of the filler area
@@ -539,7 +534,7 @@ partition uses over its whole die.
 Outline
 ~~~~~~~
 
-The outline follows from the partition's abstract (1,242.72 x 570.78 um), so
+The outline follows from the partition's abstract (1,242.72 x 559.44 um), so
 it moves with the partition. You change the margins in the settings file.
 
 .. list-table::
@@ -554,7 +549,7 @@ it moves with the partition. You change the margins in the settings file.
        buffers at their partitions' height and a supply pair of its own.
    * - Channels between partitions
      - 22.68 um
-     - 20 um, raised so that the partitions step by whole rows (593.46 um, 157
+     - 20 um, raised so that the partitions step by whole rows (582.12 um, 154
        rows) and their pins land on the top's tracks. The specification allows
        40 um. No rows are left in the channels.
    * - Spine
@@ -570,9 +565,9 @@ it moves with the partition. You change the margins in the settings file.
      - 41.58 um at the north and south edges
      - 40 um rounded to 11 rows, so that the core starts on the row grid
    * - Die
-     - 1,512.96 x 2,838.78 um
+     - 1,512.96 x 2,793.42 um (4,226,320 um2)
      - 30.24 + 1,242.72 + 20 + 220 wide; 2 x 41.58 of bands and a core of
-       2,755.62 um (729 rows) high
+       2,710.26 um (717 rows) high
 
 The rows come within 4 um of the partitions' east and west edges, which puts
 the first TopMetal1 strap of the spine over them. Above and below each

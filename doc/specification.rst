@@ -268,10 +268,34 @@ access in those cycles (finding R4).
 Sizing
 ------
 
-The requirements estimate 15,000 cells per partition and 12,000 of the top's
-own. The locked cell counts (30,000 and 24,000) are ceilings at twice the
-estimates. ``TRIG_UNITS`` moves the top's size most and is set from the first
-synthesis, within 4 to 16 (see ``runs/``).
+The requirements estimate about 72,000 placed cells in all, with 15,000 cells
+per partition and 12,000 of the top's own, and plan eight trigger units. The
+locked cell counts (30,000 and 24,000) are ceilings at twice the estimates.
+The partition came in well under its estimate and the top over it, so the
+planned sizes per level are corrected to the measured ones below, with the
+total kept at the plan. ``TRIG_UNITS`` is 8, the plan's count (within 4 to
+16). Placed cells count every standard cell of the final layout but fill,
+decap and tie cells, and ``scripts/count_cells.py`` gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Placed (runs quad-15, top-17)
+   * - ``lsm_quad``, each
+     - 12,300
+     - 9,427
+     - 12,285
+   * - ``lsm_top``, own cells
+     - 22,000
+     - 15,076
+     - 21,802
+   * - Total, four partitions and the top
+     - about 72,000
+     - 52,784
+     - 70,942
 
 Power
 -----
@@ -292,10 +316,21 @@ its runs.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``1e35479``. From there on, an RTL change needs a
-reason from a report, a review or a failing test, and is recorded in
-``runs/``. The freeze follows the first full pass of both levels to routed
-GDS, whose measured outlines are:
+The RTL was frozen at commit ``1e35479``, after the first full pass of both
+levels to routed GDS. From there on, an RTL change needs a reason from a
+report, a review or a failing test, and is recorded in ``runs/``. Three
+changes followed, recorded in the run record *Closure*:
+
+* ``TRIG_UNITS`` went from 5 to 8, the planned count, since five units left
+  the whole block at 68,744 placed cells against about 72,000.
+* The 8b/10b decoder looks its table up one output bit at a time. The
+  14-bit lookup elaborated into a shifter across the whole table, which the
+  sign-off command's RTL reader could not hold in memory. The two forms are
+  proved equal over all 1,024 symbols.
+* The SRAM wrapper's guard check is an immediate assertion, which every RTL
+  reader takes.
+
+The measured outlines are:
 
 .. list-table::
    :header-rows: 1
@@ -305,14 +340,14 @@ GDS, whose measured outlines are:
      - Die (um)
      - Utilization
    * - ``lsm_quad``
-     - 1,233.12 x 563.22
-     - 1,242.72 x 570.78
-     - 50.0% of the core less the SRAMs, routed (run quad-14)
+     - 1,233.12 x 551.88
+     - 1,242.72 x 559.44
+     - 52.0% of the core less the SRAMs, routed (run quad-15)
    * - ``lsm_top``
      - four partitions, spine and south strip
-     - 1,512.96 x 2,838.78
-     - partitions in 22.68 um channels
+     - 1,512.96 x 2,793.42
+     - partitions in 22.68 um channels (run top-17)
 
-The partition is shorter than the planned 750 um because its first synthesis
-came to 9,378 cells against the estimate of 15,000, and the corridor was
-sized from the real area (see *Physical design*).
+The partition is shorter than the planned 750 um because its synthesis came
+to about 9,400 cells against the estimate of 15,000, and the corridor is
+sized from the measured routed area (see *Physical design*).
