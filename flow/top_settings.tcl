@@ -42,7 +42,7 @@ set ::env(TOP_DONT_USE) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 
 # Clock tree of lsm_top
 set ::env(TOP_SPARE_REACH) 140.0
-set ::env(TOP_SPARE_CELLS) {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_dfrbpq_1}
+set ::env(TOP_SPARE_CELLS) {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_dfrbpq_1}
 
 # Routing of lsm_top
 set ::env(TOP_ROUTE_THREADS) 6
