@@ -9,6 +9,8 @@ module lsm_tb;
   localparam int HISTORY = 32768;
   // Cycles after a core reset release in which no comma and no timing word is sent
   localparam int SETTLE = 16;
+  // Time from zero to the power-on reset, long enough for every reset synchronizer to fill
+  localparam int POWER_ON_NS = 100;
 
   localparam int RESP_OKAY = 0;
   localparam int RESP_ERROR = 1;
@@ -29,8 +31,8 @@ module lsm_tb;
 
   logic clk_core = 1'b0;
   logic clk_ahb = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_ahb_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_ahb_n = 1'b1;
   logic [639:0] rx_data = '0;
   wire [511:0] dec_data;
   wire [63:0] dec_k;
@@ -1017,6 +1019,7 @@ module lsm_tb;
   // ---------------------------------------------------------------
 
   bit core_in_reset = 1'b1;
+  bit powered_up = 1'b0;
   int core_reset_cycles = 0;
   longint core_release_edge = -1;
   longint quiet_until = 0;
@@ -1041,8 +1044,8 @@ module lsm_tb;
     bit quiet;
     logic [39:0] raw;
     e = cyc;
-    in_reset = (rst_core_n !== 1'b1);
-    core_reset_cycles = in_reset ? core_reset_cycles + 1 : 0;
+    in_reset = !powered_up || rst_core_n !== 1'b1;
+    core_reset_cycles = (in_reset && powered_up) ? core_reset_cycles + 1 : 0;
     if (in_reset && !core_in_reset) on_core_reset();
     if (!in_reset && core_in_reset) begin
       core_release_edge = e;
@@ -1375,9 +1378,16 @@ module lsm_tb;
     for (int k = 0; k < SHIFTS; k++) shift_used[k] = 0;
     for (int i = 0; i < 1024; i++) symbol_seen[i] = 1'b0;
     shadow_reset();
+
+    // Assert both resets only once every synchronizer holds a 1, so that every reset net falls. A flip-flop
+    // model clears on a reset edge or on a clock edge in reset, so a register behind a clock gate that
+    // starts closed keeps its start value under a reset that is low from time zero.
+    #(POWER_ON_NS);
     rst_core_n = 1'b0;
     rst_ahb_n = 1'b0;
-    #200;
+    powered_up = 1'b1;
+    $asserton;
+    #(200 - POWER_ON_NS);
     @(negedge clk_ahb);
     #1;
     rst_ahb_n = 1'b1;
@@ -2633,6 +2643,8 @@ module lsm_tb;
     void'($value$plusargs("trace_link=%d", trace_link));
     void'($value$plusargs("max_prints=%d", max_prints));
     void'($urandom(seed));
+    // Hold the design's assertions off until the power-on reset, since no reset has left the start state
+    $assertoff;
     build_tables();
     faults = check_tables();
     if (faults != 0) report_error($sformatf("8b/10b table has %0d faults", faults));
