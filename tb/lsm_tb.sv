@@ -2543,6 +2543,56 @@ module lsm_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Run: memory BIST against one faulty SRAM
+  // ---------------------------------------------------------------
+
+  // The SRAM model of the run must carry its fault through the first BIST run only, so that the
+  // second run shows every flag cleared. +bist_fail_link=N names the link whose flag must rise.
+  task automatic test_bist_fault();
+    int fail_link;
+    logic [31:0] flags;
+    logic [31:0] value;
+    bit failed;
+    localparam int MARCH_CYCLES = 2 * 10 * DEPTH;
+
+    fail_link = -1;
+    void'($value$plusargs("bist_fail_link=%d", fail_link));
+    failed = fail_link >= 0;
+    flags = failed ? 32'h1 << fail_link : 32'h0;
+    note(failed ? $sformatf("BIST run must flag the SRAM of link %0d alone", fail_link) : "BIST run must flag no SRAM");
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) report_error("mbist_done or mbist_fail set before any run");
+    reg_expect(A_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL before any run");
+
+    // Start the first run by mbist_en
+    @(negedge clk_core);
+    mbist_en = 1'b1;
+    wait_bist_done(MARCH_CYCLES + 4000);
+    if (mbist_fail !== failed) report_error($sformatf("first run: mbist_fail %b with mbist_done", mbist_fail));
+    @(negedge clk_core);
+    mbist_en = 1'b0;
+    reg_expect(A_STATUS, failed ? 32'h18 : 32'h08, 32'h1C, "first run: STATUS");
+    reg_expect(A_BIST_FAIL, flags, 32'hFFFF_FFFF, "first run: BIST_FAIL");
+    reg_expect(A_CAPSTATE, 32'h0, 32'hFFFF_FFFF, "first run: every link capturing again");
+    reg_read(A_BIST_FAIL, value);
+    note($sformatf("first run: mbist_fail %b, BIST_FAIL %h", mbist_fail, value));
+
+    // Check that both pins and the flags hold until the next start
+    wait_cycles(300);
+    if (mbist_done !== 1'b1 || mbist_fail !== failed) report_error("first run: mbist_done or mbist_fail did not stay");
+    reg_expect(A_BIST_FAIL, flags, 32'hFFFF_FFFF, "first run: BIST_FAIL held");
+
+    // Start the second run by register; done, fail and the flags clear at the start
+    reg_write(A_CTRL, 32'h4);
+    wait_cycles(4);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) report_error("second run: mbist_done or mbist_fail still set after the start");
+    reg_expect(A_STATUS, 32'h04, 32'h1C, "second run: running with BIST_DONE and BIST_FAIL clear");
+    reg_expect(A_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "second run: BIST_FAIL cleared at the start");
+    wait_bist_done(MARCH_CYCLES + 4000);
+    check_bist_result("second run");
+    note("second run: no SRAM failed");
+  endtask
+
+  // ---------------------------------------------------------------
   // Run: resets
   // ---------------------------------------------------------------
 
@@ -2661,6 +2711,7 @@ module lsm_tb;
       "backpressure": test_backpressure();
       "ahb": test_ahb();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "reset": test_reset();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
