@@ -1,5 +1,7 @@
 # Memory BIST runs with a faulty SRAM
 
+# The models, netlists and expect_exit come from flow/checks.mk, which must be included first
+
 .PHONY: bist-fault-rtl bist-fault-netlist bist-fault-bad bist-fault
 
 BIST_FAULT := $(VERIF)/bist_fault
