@@ -14,6 +14,15 @@ You select a run with ``+test=NAME`` and a seed with ``+seed=N``. Each run ends
 with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. All ten runs together
 take about 2.8 s of simulation on the RTL.
 
+Every run begins with a power-on reset. Both resets are high at time zero,
+fall together at 100 ns, once every reset synchronizer holds a 1, and rise
+again at about 200 ns, well over the 80 ns that *Interface* (Resets) asks.
+A reset that is already low at time zero gives the reset nets no falling
+edge, and a simulation model of an asynchronous-reset flip-flop clears only on
+that edge or on a clock edge during reset. A register behind a clock gate that
+starts closed would then keep its start value. The bench judges no output
+before the resets fall, and the design's assertions are off until then.
+
 Runs
 ----
 
@@ -76,6 +85,13 @@ Runs
        ``mbist_en`` two cycles after a trigger is accepted, before any link
        has stopped, and that event must still arrive intact before the BIST
        stops the links.
+   * - ``bist_fault``
+     - Not in the sign-off list. Two BIST runs with a faulty SRAM model (see
+       `Memory BIST with a faulty SRAM`_): the first, started by
+       ``mbist_en``, must raise ``mbist_fail`` and set exactly the flag that
+       ``+bist_fail_link=N`` names, and both pins and the flags must hold.
+       The second, started by register, must clear them at its start and end
+       with no flag, because the model drops its fault by then.
    * - ``reset``
      - A core reset in mid-drain, whose packet the reset marker closes (finding
        R7, case S4), an AHB reset in mid-drain that the event survives, and
@@ -107,11 +123,162 @@ and the spread over all runs (finding R6).
 
 The figures come from the bench check on the RTL at commit ``0443344``.
 
+Gate-level runs
+---------------
+
+The sign-off command's ``gatesim`` check runs the ten sign-off runs on each
+level's synthesized and final netlist in Verilator, with cell models from
+Liberty, from three random start states (``+verilator+rand+reset+2`` with
+``+verilator+seed+`` 1 to 3) and from all ones (``+verilator+rand+reset+1``).
+It offers no other start. At the top the partitions run as RTL, and for the
+partition the four copies of its netlist run inside the top's RTL. You run it
+with ``signoff run signoff/lsm_top.toml --only gatesim --out DIR`` (and
+``lsm_quad.toml``).
+
+With both resets low from time zero, 16 of the top's 20 items failed:
+``workload``, ``windows``, ``trigger``, ``backpressure``, ``ahb`` and
+``reset`` on both netlists from every random start, and the other four on the
+synthesized netlist from seed 3. A waveform of the ``ahb`` run on the
+synthesized top of the previous sign-off run, from a random start, showed the
+cause: ``u_quad0.sp_rst_n`` and ``u_quad0.reset_release`` started at 0, so
+the partition's reset never fell, and link 0's capture state started at 2
+(stopped), which held its clock gate ``u_capture.u_gate`` closed. The state
+was still 2 after the release, and ``CAPSTATE`` read ``00000002``. The
+failures from seed 3 stopped at the first clock edge on the SRAM guard
+assertion of a partition, before any reset had acted.
+
+The table gives the runs that passed, of ten, on the current layouts of both
+levels. Since ``build/`` keeps no commit, the netlists are named by their
+sha256 prefixes: top ``1_synth.v`` ``2b7f01d3``, ``6_final.v`` ``9729ac1d``;
+partition ``1_synth.v`` ``b47719fe``, ``6_final.v`` ``74ab883d``. The rows
+with the reset low from zero ran the bench of commit ``3bf5e00`` on the same
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Bench
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - All ones
+   * - ``lsm_top`` synthesized
+     - reset low from zero
+     - 4
+     - 4
+     - 0 (guard assertion)
+     - 10
+   * - ``lsm_top`` final
+     - reset low from zero
+     - 4
+     - 4
+     - 4
+     - 10
+   * - ``lsm_top`` synthesized
+     - power-on reset
+     - 10
+     - 10
+     - 10
+     - 10
+   * - ``lsm_top`` final
+     - power-on reset
+     - 10
+     - 10
+     - 10
+     - 10
+   * - ``lsm_quad`` synthesized
+     - power-on reset
+     - 10
+     - 10
+     - 10
+     - 10
+   * - ``lsm_quad`` final
+     - power-on reset
+     - 10
+     - 10
+     - 10
+     - 10
+
+The bench with the power-on reset also passes all ten runs on the RTL in
+Verilator (the command's ``bench`` check, ``drain_cycles`` 6,165) and in the
+simulator in four states from X.
+
+Memory BIST with a faulty SRAM
+------------------------------
+
+The ``bist_fault`` run is made to fail the BIST. The model
+``tests/cases/sram_fault.sv`` stands in for the SRAM macro: it wraps the kit's
+SRAM model, renamed in a copy made at run time, and puts one fault into the
+SRAM of one link, found from the instance path (``u_quadQ``, ``g_lane[L]``).
+The fault lasts until the SRAM's BIST select rises a second time. Plusargs
+place it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Plusarg
+     - Meaning
+   * - ``+sram_fault=KIND``
+     - ``stuck0`` or ``stuck1``: the bit reads 0 or 1. ``coupling``: a write
+       that takes the bit of the aggressor word from 0 to 1 sets the same bit
+       of the victim word. ``decoder``: the aggressor address selects the
+       victim word instead of its own.
+   * - ``+sram_fault_link=N``
+     - Link of the faulty SRAM (0 to 15)
+   * - ``+sram_fault_address=A``, ``+sram_fault_aggressor=B``
+     - Victim word and aggressor word
+   * - ``+sram_fault_bit=I``
+     - Bit of the word (0 to 47)
+
+March C- finds each of these faults. ``tests/cases/bist_faults.csv`` places
+one fault in each of the 16 SRAMs (eight stuck-at, four coupling and four
+decoder faults, spread over all four partitions and lanes) and adds one run
+with no fault. ``scripts/bist_fault.py`` runs the table in the simulator, four
+states from X, and fails a case where the run does not end with ``BENCH
+PASS`` or the model placed no fault. The targets are in ``flow/bist.mk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Runs
+   * - ``bist-fault-rtl``
+     - The table on the RTL
+   * - ``bist-fault-netlist``
+     - The table on the final netlists of both levels
+   * - ``bist-fault-bad``
+     - Passes only when the run refuses a fault in link 6 with the flag of
+       link 7 expected, and a flag of link 3 expected from the model without
+       a fault, and when the script stops on a missing netlist
+
+``make -f Makefile -f flow/bist.mk bist-fault-rtl bist-fault-netlist
+bist-fault-bad`` ran on the netlists named in `Gate-level runs`_:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``bist-fault-rtl``
+     - PASS, 17 cases in 10 s. Each faulty case flags its own link alone
+       (``BIST_FAIL`` ``00000001`` to ``00008000``), the case with no fault
+       flags none, and every second run ends with no flag.
+   * - ``bist-fault-netlist``
+     - PASS, the same 17 results in 30 s
+   * - ``bist-fault-bad``
+     - PASS. The wrong flag is refused (``BIST_FAIL`` reads ``00000040``,
+       ``00000080`` expected), the missing fault is refused (``mbist_fail`` 0
+       with ``mbist_done``), and the missing netlist ends the script with
+       exit code 2.
+
 Not covered
 -----------
 
-* A failing SRAM, since no port can make one. The BIST compare and its
-  sticky fail flags are exercised only with passing memories.
+* A failing SRAM in the ten sign-off runs, since no port can make one. Only
+  the ``bist_fault`` run with the faulty model fails the BIST.
 * Scan and ``test_mode``, which the project's scan shift simulation covers on
   the netlists.
 * ``mbist_en`` falling during a run, and the wrap of the 16-bit and 32-bit
