@@ -200,9 +200,12 @@ netlists.
      - 10
      - 10
 
-The bench with the power-on reset also passes all ten runs on the RTL in
-Verilator (the command's ``bench`` check, ``drain_cycles`` 6,165) and in the
-simulator in four states from X.
+The command's compiled benches, run again from ten more random starts
+(``+verilator+seed+`` 4 to 13), passed all 400 runs on the four netlists. The
+bench with the power-on reset also passes all ten runs on the RTL in
+Verilator (the command's ``bench`` check, ``drain_cycles`` 6,165, and its
+``coverage`` check, 99.6% of lines and 97.6% of branches) and in the simulator
+in four states from X, and the netlist checks' latency runs still pass.
 
 Memory BIST with a faulty SRAM
 ------------------------------
