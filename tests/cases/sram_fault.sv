@@ -78,7 +78,7 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   end
   assign active = chosen && bist_entries < 2;
 
-  // Port that the macro takes, as in the kit's model
+  // Select the port that the macro takes, as the kit's model does
   logic        clock;
   logic        enable;
   logic        write;
