@@ -60,6 +60,7 @@ FORCE:
 ALL_TARGETS := place-quad synth-top
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/bist.mk
 all: $(ALL_TARGETS)
 
 # Partition synthesis
@@ -267,4 +268,4 @@ cell-counts: $(QUAD)/6_final.def $(TOP)/6_final.def
 signoff:
 	$(MAKE) --no-print-directory signoff-quad
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory checks-top netlist-checks cell-counts
+	$(MAKE) --no-print-directory checks-top netlist-checks bist-fault bist-fault-bad cell-counts
