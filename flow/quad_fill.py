@@ -67,8 +67,10 @@ def fill(layer, size, space, keep_out):
 activ = fill(1, (3.4, 3.4), (1.6, 1.6), grown(cells, 1.5) + shapes(1, 23))
 gatpoly = fill(5, (5.0, 1.4), (5.0, 1.1), grown(cells, 1.5) + grown(activ, 1.1) + shapes(5, 23))
 
-# Fill the metals with large squares, then small ones in what is left
-# Fill keeps a wider distance from drawn metal than the rules ask, to keep coupling low.
+# Fill the metals with large squares, then smaller ones in what is left
+# Fill keeps a wider distance from drawn metal than the rules ask, to keep coupling low. The squares stay at
+# the filler rules' least width of 1 um, and the partition's Metal2 must reach about 29% for the die's
+# global 35%, since the top's own area holds only a third of the die.
 clearance = float(settings["FILL_METAL_CLEARANCE"])
 spacing = float(settings["FILL_METAL_SPACING"])
 for layer, lower in ((8, True), (10, True), (30, True), (50, True), (67, False)):
@@ -77,8 +79,8 @@ for layer, lower in ((8, True), (10, True), (30, True), (50, True), (67, False))
         keep_out += grown(cells, clearance)
     elif lower:
         keep_out += grown(srams, clearance)
-    large = fill(layer, (3.5, 3.5), (spacing, spacing), keep_out)
-    fill(layer, (1.0, 1.0), (spacing, spacing), keep_out + grown(large, spacing))
+    for size in (3.5, 2.0, 1.0):
+        keep_out += grown(fill(layer, (size, size), (spacing, spacing), keep_out), spacing)
 fill(126, (5.0, 10.0), (3.05, 3.05), grown(shapes(126, 0) + shapes(126, 2), 3.0) + shapes(126, 23) + grown(shapes(26, 0), 4.9))
 
 # Report the density of each filled layer over the die

@@ -79,5 +79,5 @@ set ::env(ROUTE_THREADS) 8
 # Metal fill keeps more than the rules' 0.42 um from drawn metal, to hold the coupling to signal wires down,
 # and stays 2 um inside the die edge, where the top's wires meet the pins.
 set ::env(FILL_EDGE) 2.0
-set ::env(FILL_METAL_CLEARANCE) 0.6
-set ::env(FILL_METAL_SPACING) 0.6
+set ::env(FILL_METAL_CLEARANCE) 0.5
+set ::env(FILL_METAL_SPACING) 0.45
