@@ -93,24 +93,25 @@ First review
        the tree, repair, hold cells and spares.
      - serious
      - Utilization is measured on the routed partition with every cell but
-       fill and decap, and the corridor is sized at 1.25 times the synthesis
-       area.
-     - floorplan check in CI; own utilization script on the routed partition
-       (50.0%, run quad-14)
+       fill and decap, and the corridor is sized from the routed cell area of
+       an earlier layout at 52%.
+     - floorplan check in CI; own utilization script on the routed partition,
+       51% to 53% (52.0%, run quad-15)
    * - R11
      - SRAM input hold is up to 0.85 ns at the slow corner, and the SRAM's own
        gated branch clocks it early.
      - minor
      - Hold repaired at both corners; the SRAM branch balanced with its
        launching registers.
-     - sign-off ``slack`` hold at both corners (+0.045 ns, run quad-14)
+     - sign-off ``slack`` hold at both corners (+0.038 ns, run quad-15)
    * - R12
      - The south strip would be 61 to 70% dense at 8 trigger units and full
        at 16, with 200 um of the outline unexplained.
      - minor
      - South strip of about 380 um; the register bank may move into the
        spine's south end; outline about 1,580 x 3,540 um.
-     - first placement of the top
+     - placement of the top with eight trigger units: the strip is 45.2%
+       full at global placement (run top-17)
    * - R13
      - TopMetal1 bars at the die ends would short to the other rail's straps,
        and the spine and west margin had no trunks or grid.
