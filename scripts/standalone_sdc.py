@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Standalone constraints of lsm_top: sources flattened and the sign-off helper replaced."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
+HELPER = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
+HELPER_FILE = "/opt/signoff/sdc.tcl"
+
+
+def read_arrivals(path):
+    means, pins = {}, {}
+    with open(path) as table:
+        for line in table:
+            fields = line.split(None, 3)
+            if fields[0] == "mean" and len(fields) == 3:
+                means[fields[1]] = float(fields[2])
+            elif fields[0] == "pin" and len(fields) == 4:
+                pins[(fields[1], fields[3].strip())] = float(fields[2])
+            else:
+                raise ValueError(f"{path}: unparsed line {line.strip()!r}")
+    return means, pins
+
+
+def pick_references(paths):
+    """Pick for each clock the register clock pin nearest the mean arrival at every corner."""
+    corners = [read_arrivals(path) for path in paths]
+    references = {}
+    for clock in corners[0][0]:
+        candidates = set.intersection(*[{pin for (name, pin) in pins if name == clock} for _, pins in corners])
+        if not candidates:
+            raise ValueError(f"no register clock pin of {clock} is timed at every corner")
+        pin = min(sorted(candidates), key=lambda pin: max(abs(pins[(clock, pin)] - means[clock]) for means, pins in corners))
+        error = max(abs(pins[(clock, pin)] - means[clock]) for means, pins in corners)
+        print(f"standalone_sdc: {clock} counts from {pin}, within {1000 * error:.2f} ps of the mean at every corner")
+        references[clock] = pin
+    return references
+
+
+def flatten(path, references, lines, depth=0):
+    if depth > 8:
+        raise ValueError(f"{path} sources files more than eight deep")
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        source = SOURCE.match(line)
+        helper = HELPER.match(line)
+        if source and source.group(1) == HELPER_FILE:
+            continue
+        if source:
+            included = source.group(1)
+            if not Path(included).is_file():
+                raise ValueError(f"{path}:{number} sources {included}, which does not exist")
+            lines.append(f"# {included}")
+            flatten(included, references, lines, depth + 1)
+            lines.append("")
+        elif helper:
+            name, clock = helper.groups()
+            if clock not in references:
+                raise ValueError(f"{path}:{number} asks for the mean arrival of {clock}, and no reference pin was read for it")
+            pin = references[clock]
+            lines.append(f"# Count the port budgets of {clock} from its mean arrival at the registers. This register's")
+            lines.append("# clock pin is the one nearest that mean at the slow and the fast corner of the final layout.")
+            lines.append(f"set {name} [list -clock {clock} -reference_pin [get_pins {{{pin}}}]]")
+        else:
+            lines.append(line)
+
+
+def check(path):
+    faults = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        code = line.split("#", 1)[0]
+        if re.search(r"(^|[\s;\[])source\s", code):
+            faults.append(f"{path}:{number} sources a file: {line.strip()}")
+        if "at_mean_arrival" in code or "/opt/signoff" in code:
+            faults.append(f"{path}:{number} calls the sign-off helper: {line.strip()}")
+    for fault in faults:
+        print(f"standalone_sdc: {fault}")
+    print(f"standalone_sdc: {'FAIL' if faults else 'PASS'}, {path} {'is not' if faults else 'is'} standalone")
+    return 1 if faults else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    expand = commands.add_parser("expand")
+    expand.add_argument("--sdc", required=True)
+    expand.add_argument("--arrivals", required=True, action="append", help="register arrivals at one corner")
+    expand.add_argument("--out", required=True)
+    checked = commands.add_parser("check")
+    checked.add_argument("sdc")
+    slack = commands.add_parser("compare")
+    slack.add_argument("--original", required=True, help="log of the timing run on the original constraints")
+    slack.add_argument("--standalone", required=True)
+    options = parser.parse_args()
+
+    if options.command == "check":
+        return check(options.sdc)
+    if options.command == "compare":
+        return compare(options.original, options.standalone)
+
+    lines = [f"# lsm_top, {Path(options.sdc).stem.split('.')[-1]} mode, standalone",
+             f"# Written by scripts/standalone_sdc.py from {options.sdc} and the files it sources, with the",
+             "# reference pins of the final layout in place of the sign-off helper.", ""]
+    flatten(options.sdc, pick_references(options.arrivals), lines)
+    Path(options.out).write_text("\n".join(lines).rstrip() + "\n")
+    print(f"standalone_sdc: wrote {options.out}")
+    return check(options.out)
+
+
+def slacks(path):
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^sdc: \S+ (\w+) (\w+) setup (\S+) hold (\S+)$", line)
+        if match:
+            found[(match.group(1), match.group(2))] = (float(match.group(3)), float(match.group(4)))
+    if not found:
+        raise ValueError(f"{path} reports no slack")
+    return found
+
+
+def compare(original_log, standalone_log):
+    original = slacks(original_log)
+    standalone = slacks(standalone_log)
+    failures = 0
+    for key in sorted(original):
+        if key not in standalone:
+            print(f"standalone_sdc: FAIL, no slack of {key[0]} at the {key[1]} corner from the standalone constraints")
+            failures += 1
+            continue
+        same = all(abs(a - b) < 0.0005 for a, b in zip(original[key], standalone[key]))
+        failures += not same
+        print(f"standalone_sdc: {'same' if same else 'DIFFERENT'}  {key[0]} {key[1]}  setup {original[key][0]:.4f} / "
+              f"{standalone[key][0]:.4f}  hold {original[key][1]:.4f} / {standalone[key][1]:.4f} ns (original / standalone)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError) as error:
+        print(f"standalone_sdc: FAIL, could not run: {error}")
+        sys.exit(2)
