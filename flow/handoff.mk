@@ -4,7 +4,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 export QUAD_LIB_TYP := $(QUAD_VIEWS)/lsm_quad.typ.lib
 
-.PHONY: handoff handoff-views handoff-parasitics handoff-sdc handoff-reports handoff-checks-bad
+.PHONY: handoff handoff-views handoff-parasitics handoff-arcs handoff-sdc handoff-reports handoff-checks-bad
 
 # Extraction rules of each corner
 # The slow corner takes maximum RC and the fast one minimum, as sign-off times them. The kit scales its
@@ -64,3 +64,118 @@ $(HANDOFF)/lsm_top.typ.lib $(HANDOFF)/lsm_top.fast.lib: $(HANDOFF)/lsm_top.%.lib
 	@grep -E "^views: " $(HANDOFF)/logs/views_$*.log
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/lsm_top.,lef gds $(addsuffix .lib,$(HANDOFF_CORNERS)))
 handoff-views: $(HANDOFF_VIEWS)
+
+# Port timing of the view against flat timing over both levels, and the clocks' arrivals, at each corner
+# The view's run applies the functional mode's derates as an integrator's constraints would.
+ARC_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+ARC_LIBS_typ := $(CELL_LIB_TYP) $(SRAM_LIB_TYP)
+ARC_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
+ARCS := $(HANDOFF)/arcs
+$(ARCS)/lsm_top_model.v: $(TOP)/6_final.odb scripts/port_arcs.py
+	@mkdir -p $(dir $@)
+	python3 scripts/port_arcs.py wrapper --netlist $(TOP)/6_final.v --out $@
+$(ARCS)/model_%.tsv: $(HANDOFF)/lsm_top.%.lib $(ARCS)/lsm_top_model.v flow/handoff_arcs.tcl
+	ARC_SOURCE=model ARC_CORNER=$* ARC_DERATES=1 ARC_LIBS="$(ARC_LIBS_$*) $<" ARC_WRAPPER=$(ARCS)/lsm_top_model.v \
+	    ARC_TABLE=$@ NUM_CORES=$(THREADS) $(PNR) -exit -no_splash flow/handoff_arcs.tcl > $(ARCS)/model_$*.log 2>&1 \
+	    || { tail -5 $(ARCS)/model_$*.log; exit 1; }
+$(ARCS)/flat_%.tsv $(ARCS)/clocks_%.txt &: $(HANDOFF)/lsm_top.%.spef $(HANDOFF)/lsm_quad.%.spef flow/handoff_arcs.tcl
+	@mkdir -p $(ARCS)
+	ARC_SOURCE=flat ARC_CORNER=$* ARC_DERATES=1 ARC_LIBS="$(ARC_LIBS_$*)" TOP_NETLIST=$(TOP)/6_final.v QUAD_NETLIST=$(QUAD)/6_final.v \
+	    TOP_SPEF=$(HANDOFF)/lsm_top.$*.spef QUAD_SPEF=$(HANDOFF)/lsm_quad.$*.spef ARC_TABLE=$(ARCS)/flat_$*.tsv \
+	    ARC_CLOCKS=$(ARCS)/clocks_$*.txt NUM_CORES=$(THREADS) $(PNR) -exit -no_splash flow/handoff_arcs.tcl \
+	    > $(ARCS)/flat_$*.log 2>&1 || { tail -5 $(ARCS)/flat_$*.log; exit 1; }
+$(ARCS)/compare_%.tsv: $(ARCS)/model_%.tsv $(ARCS)/flat_%.tsv scripts/port_arcs.py
+	python3 scripts/port_arcs.py compare --model $(ARCS)/model_$*.tsv --flat $(ARCS)/flat_$*.tsv --corner $* --out $@
+
+# The view's output arcs carry no derate of their own: show what they give where none is applied
+$(ARCS)/bare_%.tsv: $(HANDOFF)/lsm_top.%.lib $(ARCS)/lsm_top_model.v flow/handoff_arcs.tcl
+	ARC_SOURCE=model ARC_CORNER=$* ARC_DERATES=0 ARC_LIBS="$(ARC_LIBS_$*) $<" ARC_WRAPPER=$(ARCS)/lsm_top_model.v \
+	    ARC_TABLE=$@ NUM_CORES=$(THREADS) $(PNR) -exit -no_splash flow/handoff_arcs.tcl > $(ARCS)/bare_$*.log 2>&1 \
+	    || { tail -5 $(ARCS)/bare_$*.log; exit 1; }
+$(ARCS)/compare_bare_%.tsv: $(ARCS)/bare_%.tsv $(ARCS)/flat_%.tsv scripts/port_arcs.py
+	python3 scripts/port_arcs.py compare --model $(ARCS)/bare_$*.tsv --flat $(ARCS)/flat_$*.tsv --corner $* --out $@
+ARC_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(ARCS)/,model_$(corner).tsv bare_$(corner).tsv flat_$(corner).tsv \
+    clocks_$(corner).txt compare_$(corner).tsv compare_bare_$(corner).tsv))
+.SECONDARY: $(ARC_FILES)
+handoff-arcs: $(ARC_FILES)
+
+# Standalone constraints of each mode, timed against the originals at the slow and the fast corner
+# sdc_timing(mode, corner, constraints, log, more variables)
+define sdc_timing
+	SDC_MODE=$(1) SDC_CORNER=$(2) SDC_FILE=$(3) SDC_SPEF=$(HANDOFF)/lsm_top.$(2).spef $(5) RESULTS_DIR=$(TOP) \
+	    DESIGN_NAME=lsm_top NUM_CORES=$(THREADS) $(PNR) -exit -no_splash flow/handoff_sdc.tcl > $(4) 2>&1 \
+	    || { tail -5 $(4); exit 1; }
+	@grep -E "^sdc: " $(4)
+endef
+SDC_WORK := $(HANDOFF)/sdc
+$(HANDOFF)/lsm_top.%.sdc: constraints/lsm_top.%.sdc $(TOP_CONSTRAINTS) $(HANDOFF)/lsm_top.slow.spef $(HANDOFF)/lsm_top.fast.spef \
+        $(QUAD_VIEW_FILES) flow/handoff_sdc.tcl scripts/standalone_sdc.py
+	@mkdir -p $(SDC_WORK)
+	$(call sdc_timing,$*,slow,$<,$(SDC_WORK)/$*_slow.original.log,SDC_ARRIVALS=$(SDC_WORK)/$*_slow.arrivals)
+	$(call sdc_timing,$*,fast,$<,$(SDC_WORK)/$*_fast.original.log,SDC_ARRIVALS=$(SDC_WORK)/$*_fast.arrivals)
+	python3 scripts/standalone_sdc.py expand --sdc $< --arrivals $(SDC_WORK)/$*_slow.arrivals \
+	    --arrivals $(SDC_WORK)/$*_fast.arrivals --out $(SDC_WORK)/lsm_top.$*.sdc
+	$(call sdc_timing,$*,slow,$(SDC_WORK)/lsm_top.$*.sdc,$(SDC_WORK)/$*_slow.standalone.log)
+	$(call sdc_timing,$*,fast,$(SDC_WORK)/lsm_top.$*.sdc,$(SDC_WORK)/$*_fast.standalone.log)
+	python3 scripts/standalone_sdc.py compare --original $(SDC_WORK)/$*_slow.original.log --original $(SDC_WORK)/$*_fast.original.log \
+	    --standalone $(SDC_WORK)/$*_slow.standalone.log --standalone $(SDC_WORK)/$*_fast.standalone.log
+	cp $(SDC_WORK)/lsm_top.$*.sdc $@
+HANDOFF_SDC := $(foreach mode,func shift mbist,$(HANDOFF)/lsm_top.$(mode).sdc)
+handoff-sdc: $(HANDOFF_SDC)
+
+# Abstract of the top against its layout: outline, pins as placed on the edge, taps, obstructions
+REPORTS := $(HANDOFF)/reports
+$(REPORTS)/abstract.txt: $(HANDOFF)/lsm_top.lef $(TOP)/6_final.odb scripts/check_abstract.py
+	@mkdir -p $(dir $@)
+	python3 scripts/check_abstract.py --lef $< --def $(TOP)/6_final.def > $@.log; status=$$?; cat $@.log; \
+	    [ $$status -eq 0 ] && mv $@.log $@
+
+# Supply taps, read from the layout, with the current of each at the closing run's power
+$(REPORTS)/taps.txt: $(TOP)/6_final.odb scripts/power_taps.py
+	@mkdir -p $(dir $@)
+	python3 scripts/power_taps.py --def $(TOP)/6_final.def --out $@
+
+# Fill and density of the merged top GDS by the kit's density deck
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+DENSITY := $(REPORTS)/density
+$(REPORTS)/density.txt: $(TOP)/6_final.gds scripts/density_report.py
+	@rm -rf $(DENSITY) && mkdir -p $(DENSITY)
+	python3 $(KIT_DRC)/run_drc.py --path=$(abspath $<) --topcell=lsm_top --density_only --density_thr=$(THREADS) \
+	    --run_dir=$(abspath $(DENSITY)) > $(DENSITY)/run.log 2>&1; echo "density: the deck ended with $$?"
+	python3 scripts/density_report.py --log $$(ls $(DENSITY)/*_density.log) --report $$(ls $(DENSITY)/*_density.lyrdb) --out $@.new
+	mv $@.new $@
+
+# Spare cells of both levels
+SPARE_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+$(REPORTS)/spares_top.txt: $(TOP)/6_final.odb $(QUAD_VIEW_FILES) scripts/spare_report.py scripts/check_spares.py
+	@mkdir -p $(dir $@)
+	python3 scripts/spare_report.py --def $(TOP)/6_final.def $(SPARE_LEFS) --lef $(QUAD_LEF) --level lsm_top \
+	    --table $(REPORTS)/spares_top.tsv --summary $@
+$(REPORTS)/spares_quad.txt: $(QUAD)/6_final.odb scripts/spare_report.py scripts/check_spares.py
+	@mkdir -p $(dir $@)
+	python3 scripts/spare_report.py --def $(QUAD)/6_final.def $(SPARE_LEFS) --level lsm_quad \
+	    --table $(REPORTS)/spares_quad.tsv --summary $@
+
+# Static IR drop of each rail and level, from the sign-off runs
+IR_QUAD ?= $(QUAD)/signoff/ir
+IR_TOP ?= $(TOP)/signoff/ir
+$(REPORTS)/ir.txt: scripts/ir_table.py FORCE
+	@mkdir -p $(dir $@)
+	python3 scripts/ir_table.py --level lsm_quad=$(IR_QUAD) --level lsm_top=$(IR_TOP) --out $@
+
+handoff-reports: $(addprefix $(REPORTS)/,abstract.txt taps.txt spares_top.txt spares_quad.txt ir.txt density.txt)
+
+# Everything an integrator takes, then the reports; the density run takes about five minutes
+handoff: handoff-quad handoff-views handoff-parasitics handoff-sdc handoff-arcs handoff-reports
+
+# Show that each check refuses its bad input
+handoff-checks-bad:
+	$(call refuse,$@ abstract,python3 scripts/check_abstract.py --lef tests/cases/bad_abstract.lef \
+	    --def tests/cases/bad_abstract.def --taps 1)
+	$(call refuse,$@ standalone constraints,python3 scripts/standalone_sdc.py check tests/cases/bad_standalone.sdc)
+	$(call refuse,$@ density,python3 scripts/density_report.py --log tests/cases/bad_density.log \
+	    --report tests/cases/bad_density.lyrdb --out $(HANDOFF)/bad_density.txt)
+	$(call refuse,$@ missing rail,python3 scripts/ir_table.py --level lsm_top=tests/cases/ir_one_rail \
+	    --out $(HANDOFF)/bad_ir.txt)
+	$(call refuse,$@ missing ir folder,python3 scripts/ir_table.py --level lsm_top=$(HANDOFF)/no_such_run/ir \
+	    --out $(HANDOFF)/bad_ir.txt)

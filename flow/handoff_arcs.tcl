@@ -26,6 +26,27 @@ if {$source eq "model"} {
 create_clock -name clk_core -period 7.2727 [get_ports clk_core]
 create_clock -name clk_ahb -period 20.0 [get_ports clk_ahb]
 set_propagated_clock [all_clocks]
+
+# Write the insertion delay and spread of each clock at the registers' clock pins, before the derates
+# The flat run reaches every register of both levels and the SRAMs' clock pins.
+if {$source eq "flat" && [info exists ::env(ARC_CLOCKS)]} {
+    set channel [open $::env(ARC_CLOCKS) w]
+    puts $channel "clock registers earliest_ns mean_ns latest_ns spread_ns"
+    foreach clock {clk_core clk_ahb} {
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne ""} { lappend arrivals $arrival }
+        }
+        if {![llength $arrivals]} { error "arcs: no register of $clock is timed" }
+        set arrivals [lsort -real $arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts $channel [format "%s %d %.3f %.3f %.3f %.3f" $clock [llength $arrivals] [lindex $arrivals 0] $mean \
+            [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    }
+    close $channel
+    puts "arcs: clock arrivals in $::env(ARC_CLOCKS)"
+}
 if {$source eq "flat" || $::env(ARC_DERATES)} { source constraints/clocks/derates.sdc }
 set_case_analysis 0 [get_ports {scan_en test_mode mbist_en}]
 set_load 0.010 [all_outputs]

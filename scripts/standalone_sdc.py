@@ -91,8 +91,8 @@ def main():
     checked = commands.add_parser("check")
     checked.add_argument("sdc")
     slack = commands.add_parser("compare")
-    slack.add_argument("--original", required=True, help="log of the timing run on the original constraints")
-    slack.add_argument("--standalone", required=True)
+    slack.add_argument("--original", required=True, action="append", help="log of a timing run on the original constraints")
+    slack.add_argument("--standalone", required=True, action="append")
     options = parser.parse_args()
 
     if options.command == "check":
@@ -109,14 +109,14 @@ def main():
     return check(options.out)
 
 
-def slacks(path):
+def slacks(paths):
     found = {}
-    for line in Path(path).read_text().splitlines():
+    for line in "\n".join(Path(path).read_text() for path in paths).splitlines():
         match = re.match(r"^sdc: \S+ (\w+) (\w+) setup (\S+) hold (\S+)$", line)
         if match:
             found[(match.group(1), match.group(2))] = (float(match.group(3)), float(match.group(4)))
     if not found:
-        raise ValueError(f"{path} reports no slack")
+        raise ValueError(f"{' '.join(paths)} report no slack")
     return found
 
 
