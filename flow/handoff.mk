@@ -48,18 +48,29 @@ $(HANDOFF)/lsm_top.gds: $(TOP)/6_final.gds
 	cp $< $@
 handoff-parasitics: $(HANDOFF_SPEF) $(HANDOFF)/lsm_top.v $(HANDOFF)/lsm_quad.v
 
+# Partition views of each RC corner, which the top's views of that corner are built on
+# The partition's own hand-off views read the flow's nominal parasitics at every corner.
+$(HANDOFF)/quad/lsm_quad.%.lib: export VIEW_CORNER = $*
+$(HANDOFF)/quad/lsm_quad.%.lib: export VIEW_SPEF = $(HANDOFF)/lsm_quad.$*.spef
+$(HANDOFF)/quad/lsm_quad.%.lib: export VIEW_DIR = $(HANDOFF)/quad
+$(HANDOFF)/quad/lsm_quad.%.lib: $(HANDOFF)/lsm_quad.%.spef $(QUAD)/6_final.odb flow/quad_views.tcl
+	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(HANDOFF)/logs/quad_views_$*.log)
+
 # Timing views of the top at each corner, one corner a session, and its abstract with the slow one
 $(HANDOFF)/lsm_top.%.lib: export VIEW_CORNER = $*
 $(HANDOFF)/lsm_top.%.lib: export VIEW_SPEF = $(HANDOFF)/lsm_top.$*.spef
+$(HANDOFF)/lsm_top.%.lib: export VIEW_QUAD_LIB = $(HANDOFF)/quad/lsm_quad.$*.lib
 $(HANDOFF)/lsm_top.%.lib: export VIEW_DIR = $(HANDOFF)
 $(HANDOFF)/lsm_top.lef: export VIEW_CORNER = slow
 $(HANDOFF)/lsm_top.lef: export VIEW_SPEF = $(HANDOFF)/lsm_top.slow.spef
+$(HANDOFF)/lsm_top.lef: export VIEW_QUAD_LIB = $(HANDOFF)/quad/lsm_quad.slow.lib
 $(HANDOFF)/lsm_top.lef: export VIEW_DIR = $(HANDOFF)
-$(HANDOFF)/lsm_top.slow.lib $(HANDOFF)/lsm_top.lef &: $(HANDOFF)/lsm_top.slow.spef $(QUAD_VIEW_FILES) flow/top_views.tcl
+$(HANDOFF)/lsm_top.slow.lib $(HANDOFF)/lsm_top.lef &: $(HANDOFF)/lsm_top.slow.spef $(HANDOFF)/quad/lsm_quad.slow.lib \
+        $(QUAD_VIEW_FILES) flow/top_views.tcl
 	$(call run_stage,flow/top_views.tcl,$(TOP),lsm_top,$(TOP_SDC),$(HANDOFF)/logs/views_slow.log)
 	@grep -E "^views: " $(HANDOFF)/logs/views_slow.log
 $(HANDOFF)/lsm_top.typ.lib $(HANDOFF)/lsm_top.fast.lib: $(HANDOFF)/lsm_top.%.lib: $(HANDOFF)/lsm_top.%.spef \
-        $(QUAD_VIEW_FILES) flow/top_views.tcl
+        $(HANDOFF)/quad/lsm_quad.%.lib $(QUAD_VIEW_FILES) flow/top_views.tcl
 	$(call run_stage,flow/top_views.tcl,$(TOP),lsm_top,$(TOP_SDC),$(HANDOFF)/logs/views_$*.log)
 	@grep -E "^views: " $(HANDOFF)/logs/views_$*.log
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/lsm_top.,lef gds $(addsuffix .lib,$(HANDOFF_CORNERS)))
@@ -130,6 +141,11 @@ $(REPORTS)/abstract.txt: $(HANDOFF)/lsm_top.lef $(TOP)/6_final.odb scripts/check
 	python3 scripts/check_abstract.py --lef $< --def $(TOP)/6_final.def > $@.log; status=$$?; cat $@.log; \
 	    [ $$status -eq 0 ] && mv $@.log $@
 
+# Pin edges by link and interface, read from the layout
+$(REPORTS)/pins.txt: $(TOP)/6_final.odb scripts/pin_edges.py
+	@mkdir -p $(dir $@)
+	python3 scripts/pin_edges.py --def $(TOP)/6_final.def --out $@
+
 # Supply taps, read from the layout, with the current of each at the closing run's power
 $(REPORTS)/taps.txt: $(TOP)/6_final.odb scripts/power_taps.py
 	@mkdir -p $(dir $@)
@@ -163,7 +179,7 @@ $(REPORTS)/ir.txt: scripts/ir_table.py FORCE
 	@mkdir -p $(dir $@)
 	python3 scripts/ir_table.py --level lsm_quad=$(IR_QUAD) --level lsm_top=$(IR_TOP) --out $@
 
-handoff-reports: $(addprefix $(REPORTS)/,abstract.txt taps.txt spares_top.txt spares_quad.txt ir.txt density.txt)
+handoff-reports: $(addprefix $(REPORTS)/,abstract.txt pins.txt taps.txt spares_top.txt spares_quad.txt ir.txt density.txt)
 
 # Everything an integrator takes, then the reports; the density run takes about five minutes
 handoff: handoff-quad handoff-views handoff-parasitics handoff-sdc handoff-arcs handoff-reports

@@ -13,8 +13,10 @@ foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
 foreach lib $libraries($corner) { read_liberty $lib }
 set_thread_count $::env(NUM_CORES)
 
+# The hand-off writes the views of each RC corner elsewhere, from that corner's parasitics
 set results $::env(RESULTS_DIR)
-set views $results/views
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$results/views"}]
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$results/6_final.spef"}]
 file mkdir $views
 read_db $results/6_final.odb
 
@@ -28,7 +30,7 @@ rename set_driving_cell ""
 rename view_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $results/6_final.spef
+read_spef $spef
 
 write_timing_model -library_name lsm_quad_$corner -cell_name lsm_quad $views/lsm_quad.$corner.lib
 puts "views: lsm_quad.$corner.lib written"

@@ -3,13 +3,13 @@
 source flow/settings.tcl
 source flow/top_settings.tcl
 
-# Read one corner's views only
+# Read one corner's views only, the partition's of the same RC corner
 # With several corners loaded every view gets the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 array set libraries [list \
-    slow [concat $::env(LIB_FILES) [list $::env(QUAD_LIB_SLOW)]] \
-    typ [concat $::env(TYP_LIB_FILES) [list $::env(QUAD_LIB_TYP)]] \
-    fast [concat $::env(FAST_LIB_FILES) [list $::env(QUAD_LIB_FAST)]]]
+    slow [concat $::env(LIB_FILES) [list $::env(VIEW_QUAD_LIB)]] \
+    typ [concat $::env(TYP_LIB_FILES) [list $::env(VIEW_QUAD_LIB)]] \
+    fast [concat $::env(FAST_LIB_FILES) [list $::env(VIEW_QUAD_LIB)]]]
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
@@ -34,7 +34,7 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name lsm_top_$corner -cell_name lsm_top $views/lsm_top.$corner.lib
-puts "views: lsm_top.$corner.lib written with [file tail $::env(VIEW_SPEF)]"
+puts "views: lsm_top.$corner.lib written with [file tail $::env(VIEW_SPEF)] and [file tail $::env(VIEW_QUAD_LIB)]"
 
 # Write the abstract once, beside the slow view
 # Each layer that the top routes or fills is blocked over the whole die, since fill covers the

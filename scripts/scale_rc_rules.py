@@ -8,6 +8,9 @@ import sys
 HEADER = re.compile(r"^Metal (\d+) (\w+)")
 
 
+COLUMNS = {1: "coupling", 2: "ground", 3: "resistance"}
+
+
 def read_values(path):
     sections = {}
     key = None
@@ -18,8 +21,16 @@ def read_values(path):
                 key = (match.group(1), match.group(2))
                 continue
             if key and numeric(line):
-                sections.setdefault(key, []).append(float(line.split()[3]))
+                sections.setdefault(key, []).append([float(field) for field in line.split()])
     return sections
+
+
+def factor_of(factors, layer, kind, column):
+    """Return the ratio of a table's column, or the layer's OVER table's where the kit has no such table."""
+    for key in ((layer, kind, column), (layer, "OVER", column)):
+        if key in factors:
+            return factors[key]
+    raise ValueError(f"the kit's rules give no {COLUMNS[column]} of Metal {layer}")
 
 
 def numeric(line):
@@ -38,43 +49,45 @@ def main():
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
-    # Take each layer's ratio of the kit's corner to its nominal rules
-    # The kit scales every table of a layer, resistance and capacitance alike, by one factor.
+    # Take the ratio of the kit's corner to its nominal rules for each layer, table and column
+    # The kit scales a layer's resistance by one factor and its capacitance by factors that vary a little
+    # with spacing, so each column takes the ratio of its sums over the table. A RESOVER table holds
+    # resistance in its last column only.
     nominal = read_values(options.kit_nominal)
     corner = read_values(options.kit_corner)
-    ratios = {}
-    for key, values in nominal.items():
-        ratios.setdefault(key[0], set()).update(round(b / a, 4) for a, b in zip(values, corner.get(key, [])) if a > 0)
     factors = {}
-    for layer, values in ratios.items():
-        if len(values) != 1:
-            print(f"scale_rc_rules: FAIL, Metal {layer} has no single ratio in the kit's rules: {sorted(values)[:4]}")
+    for (layer, kind), rows in nominal.items():
+        others = corner.get((layer, kind), [])
+        if len(others) != len(rows):
+            print(f"scale_rc_rules: FAIL, the kit's rules differ in shape at Metal {layer} {kind}")
             return 2
-        factors[layer] = values.pop()
+        for column in ([3] if kind == "RESOVER" else COLUMNS):
+            total = sum(row[column] for row in rows)
+            if total > 0:
+                factors[(layer, kind, column)] = sum(row[column] for row in others) / total
 
-    # Scale every table value of the flow's rules by its section's ratio
+    # Scale every table value of the flow's rules by its layer's and column's ratio
     key = None
     scaled = 0
     with open(options.rules) as rules, open(options.out, "w") as out:
         for line in rules:
             match = HEADER.match(line)
             if match:
-                key = match.group(1)
-                if key not in factors:
-                    print(f"scale_rc_rules: FAIL, the kit's rules have no Metal {key}")
-                    return 2
+                key = (match.group(1), match.group(2))
             if key and numeric(line):
                 fields = line.split()
-                fields[3] = f"{float(fields[3]) * factors[key]:.6g}"
+                for column in ([3] if key[1] == "RESOVER" else COLUMNS):
+                    fields[column] = f"{float(fields[column]) * factor_of(factors, key[0], key[1], column):.6g}"
                 line = " ".join(fields) + "\n"
                 scaled += 1
             out.write(line)
     if not scaled:
         print(f"scale_rc_rules: FAIL, no table value found in {options.rules}")
         return 2
-    layers = sorted(factors.items())
-    print(f"scale_rc_rules: {scaled} values scaled into {options.out}; "
-          + ", ".join(f"Metal {layer} x{factor}" for layer, factor in layers))
+    print(f"scale_rc_rules: {scaled} rows scaled into {options.out}")
+    for layer in sorted({key[0] for key in factors}):
+        print(f"scale_rc_rules: Metal {layer} resistance x{factor_of(factors, layer, 'RESOVER', 3):.3f}, "
+              f"coupling over x{factor_of(factors, layer, 'OVER', 1):.3f}, ground over x{factor_of(factors, layer, 'OVER', 2):.3f}")
     return 0
 
 
