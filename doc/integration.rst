@@ -1,0 +1,344 @@
+Integration
+===========
+
+``lsm_top`` is a hard block of 1,512.96 x 2,793.42 um in IHP SG13G2. It holds
+four partitions ``lsm_quad`` stacked north to south along its west side, the
+spine that serves them along its east side, and the top's own logic in a
+strip along its south edge. The raw links enter on the west edge, the decoded
+links leave on the east edge, and every other port stands on the south edge.
+The block uses every metal layer from Metal1 to TopMetal2, takes its supply
+through twelve TopMetal2 taps on its north and south edges, and is filled to
+the kit's density on its own.
+
+Unless stated otherwise, the figures on this page come from the final layouts
+built at commit ``3bf5e00`` (``build/lsm_top/6_final`` and
+``build/lsm_quad/6_final``), through ``make handoff``. The scripts that read
+them are named with each table, and their outputs lie under
+``build/handoff/reports/``.
+
+Views
+-----
+
+``make handoff`` writes everything that you take from the block into
+``build/handoff/``, and ``make handoff-quad`` the partition's own views into
+``build/lsm_quad/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``lsm_top.gds``
+     - the merged and filled layout, with the kit's cells, the SRAMs and the
+       partition's own layout in place
+   * - ``lsm_top.lef``
+     - the abstract: outline, every signal pin as placed, the supply taps as
+       ``VDD`` and ``VSS`` pins, and an obstruction over the whole die on
+       Metal1 to TopMetal2
+   * - ``lsm_top.slow.lib``, ``.typ.lib``, ``.fast.lib``
+     - the port timing of the functional mode at 1.08 V and 125 C, 1.20 V and
+       25 C, and 1.32 V and -40 C
+   * - ``lsm_top.v``, ``lsm_quad.v``
+     - the final netlists of both levels
+   * - ``lsm_top.CORNER.spef``, ``lsm_quad.CORNER.spef``
+     - the parasitics of both levels at the slow (maximum RC), typical and
+       fast (minimum RC) corners
+   * - ``lsm_top.func.sdc``, ``.shift.sdc``, ``.mbist.sdc``
+     - the block's constraints in each mode, as plain files that source
+       nothing
+
+Each Liberty view was written in a session of its own, with only that
+corner's libraries loaded, from the functional constraints without their
+``set_driving_cell`` line, on the corner's own parasitics and the partition's
+views of the same corner. Its setup, hold and clock-to-output times agree with
+flat timing over both levels within 5 ps at every corner, provided your
+constraints apply the usual 5% derate to the view. The view's output arcs
+carry no derate of their own, so without one they read up to 0.19 ns short at
+the slow corner. The comparison is recorded
+in the run records (Hand-off views of the top).
+
+The standalone constraints give the same worst slacks as the block's own
+constraints on the final layout, in every mode at the slow and the fast
+corner. They name one register clock pin for each clock, the one nearest the
+clock's mean arrival at the registers at both corners, because the port
+budgets below count from that arrival.
+
+Outline and pins
+----------------
+
+The partitions stand at x = 30.24 um, each 1,242.72 x 559.44 um, with their
+south edges at y = 2,192.40, 1,610.28, 1,028.16 and 446.04 um for ``u_quad0``
+to ``u_quad3``, and links 4q to 4q+3 belong to ``u_quadq``. The 40 ``rx_data``
+pins of each link lie on the west edge and its 38 ``dec_*`` pins (32 data, four
+K flags, valid and error) on the east edge, level with the partition's own
+pins, all on Metal3. The west pins stand 1.68 um apart and the east pins
+0.84 um. The south edge carries the remaining ports on Metal2, 2.88 um apart.
+
+.. list-table:: Link pins, from ``scripts/pin_edges.py``
+   :header-rows: 1
+
+   * - Links
+     - ``rx_data`` on the west edge, y (um)
+     - ``dec_*`` on the east edge, y (um)
+   * - 0, 1, 2, 3
+     - 2,541.42 to 2,608.62; 2,472.96 to 2,539.74; 2,404.50 to 2,471.28;
+       2,335.62 to 2,402.82
+     - 2,575.44 to 2,608.62; 2,541.00 to 2,574.18; 2,371.74 to 2,407.02;
+       2,335.62 to 2,370.48
+   * - 4, 5, 6, 7
+     - 1,959.30 to 2,026.50; 1,890.84 to 1,957.62; 1,822.38 to 1,889.16;
+       1,753.50 to 1,820.70
+     - 1,993.32 to 2,026.50; 1,958.88 to 1,992.06; 1,789.62 to 1,824.90;
+       1,753.50 to 1,788.36
+   * - 8, 9, 10, 11
+     - 1,377.18 to 1,444.38; 1,308.72 to 1,375.50; 1,240.26 to 1,307.04;
+       1,171.38 to 1,238.58
+     - 1,411.20 to 1,444.38; 1,376.76 to 1,409.94; 1,207.50 to 1,242.78;
+       1,171.38 to 1,206.24
+   * - 12, 13, 14, 15
+     - 795.06 to 862.26; 726.60 to 793.38; 658.14 to 724.92; 589.26 to 656.46
+     - 829.08 to 862.26; 794.64 to 827.82; 625.38 to 660.66; 589.26 to 624.12
+
+.. list-table:: South edge, west to east, from ``scripts/pin_edges.py``
+   :header-rows: 1
+
+   * - Ports
+     - x (um)
+   * - ``ahb_haddr``, ``ahb_hrdata``, ``ahb_hready``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``,
+       ``ahb_hwdata``, ``ahb_hwrite``
+     - 20.16 to 264.96
+   * - ``clk_ahb``, ``rst_ahb_n``
+     - 267.84, 270.72
+   * - ``mbist_done``, ``mbist_en``, ``mbist_fail``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``test_mode``
+     - 378.24 to 504.96
+   * - ``tmg_bc0``, ``tmg_bx_strobe``, ``tmg_orbit_reset``, ``tmg_trigger``
+     - 681.12 to 689.76
+   * - ``clk_core``, ``rst_core_n``
+     - 1,303.20, 1,306.08
+   * - ``daq_tdata``, ``daq_tlast``, ``daq_tready``, ``daq_tvalid``
+     - 1,392.48 to 1,490.40
+
+Power
+-----
+
+Each rail enters through six TopMetal2 taps, three on the north edge and three
+on the south edge, at the same x on both. A tap is a widened end of a TopMetal2
+trunk and runs from the die edge to the rail's TopMetal1 bar. Join your grid
+to every tap on TopMetal2. The block has no other supply pin, and its TopMetal1
+bars and trunks must not be touched from outside.
+
+.. list-table:: Taps, from ``scripts/power_taps.py``
+   :header-rows: 1
+
+   * - Rail
+     - Centres, x (um)
+     - Width
+     - Depth from the edge
+     - Current of each tap
+   * - ``VDD``
+     - 170.04, 710.04, 1,190.04
+     - 32.00 um
+     - 38.58 um
+     - ``POWER_MW`` / (1.2 V x 6)
+   * - ``VSS``
+     - 320.04, 800.04, 1,340.04
+     - 32.00 um
+     - 18.50 um
+     - ``POWER_MW`` / (1.2 V x 6)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``POWER_MW``, power at the specification's workload
+     - to be filled from the closing sign-off run
+
+The current column assumes that the six taps of a rail share the current
+equally. The closing run's drop analysis gives each tap's own current.
+
+Routing over the block
+----------------------
+
+Nothing may be routed over the block, on any layer. The top routes its own
+signals on Metal1 to Metal5 outside the partitions, the partitions fill those
+layers inside, the grid takes TopMetal1 and TopMetal2, and the merged GDS
+already carries metal fill on every layer: the top's own area on Activ to
+TopMetal1, and TopMetal2 over the whole die up to 66%. The abstract therefore
+blocks Metal1 to TopMetal2 over the whole outline. Its pins lie inside that
+obstruction, which is not cut around them, so your router must be allowed to
+reach a pin through its own block's obstruction at the die edge. Keep your
+own fill out of the outline.
+
+Clocks
+------
+
+``clk_core`` (137.5 MHz) enters on the south edge under the spine and reaches
+every register of both levels and the SRAMs. ``clk_ahb`` (50 MHz) reaches the
+85 registers of the AHB slave. The two clocks are asynchronous to each other.
+
+.. list-table:: Arrival at the registers' clock pins, flat over both levels,
+   without derates, from ``flow/handoff_arcs.tcl``
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core``, earliest to latest (mean)
+     - ``clk_core`` skew
+     - ``clk_ahb``, earliest to latest (mean)
+     - ``clk_ahb`` skew
+   * - slow
+     - 1.395 to 1.622 ns (1.515)
+     - 0.227 ns
+     - 0.307 to 0.320 ns (0.315)
+     - 0.013 ns
+   * - typical
+     - 0.863 to 1.010 ns (0.941)
+     - 0.146 ns
+     - 0.187 to 0.196 ns (0.193)
+     - 0.009 ns
+   * - fast
+     - 0.563 to 0.667 ns (0.618)
+     - 0.104 ns
+     - 0.124 to 0.129 ns (0.127)
+     - 0.005 ns
+
+The ``clk_core`` figures count 9,808 register clock pins of both levels, the
+SRAMs' among them. Skew here is the spread of arrivals
+between any two of them, not only between registers that talk to each other.
+
+Port budgets
+------------
+
+The budgets are the time that your logic outside the block may take, from the
+clock's mean arrival at the block's registers, on the given clock. The block's
+constraints take the input drive of a ``sg13g2_buf_4`` and a load of 10 fF on
+every output. Every budget has a minimum of 0 ns.
+
+.. list-table:: From ``constraints/top/``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional and BIST modes
+     - Scan shift
+   * - ``rx_data`` (in)
+     - ``clk_core``
+     - 3.3 ns
+     - 16.0 ns
+   * - ``tmg_*`` (in)
+     - ``clk_core``
+     - 4.0 ns
+     - 16.0 ns
+   * - ``dec_*`` (out)
+     - ``clk_core``
+     - 3.6 ns
+     - 16.0 ns
+   * - ``daq_tready`` (in), ``daq_tdata``, ``daq_tvalid``, ``daq_tlast`` (out)
+     - ``clk_core``
+     - 2.9 ns
+     - 16.0 ns
+   * - ``ahb_*`` (in and out)
+     - ``clk_ahb``
+     - 10.0 ns
+     - 16.0 ns
+   * - ``scan_en``, ``test_mode``, ``mbist_en``, ``rst_core_n``,
+       ``scan_in[18:0]`` (in), ``mbist_done``, ``mbist_fail``,
+       ``scan_out[18:0]`` (out)
+     - ``clk_core``
+     - 3.6 ns
+     - 16.0 ns
+   * - ``rst_ahb_n``, ``scan_in[19]`` (in), ``scan_out[19]`` (out)
+     - ``clk_ahb``
+     - 3.6 ns
+     - 16.0 ns
+
+Paths between the two clocks stay inside the block and are bounded there to
+7.0 ns. In scan shift both clocks run at 25 MHz (40 ns).
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. At power-up you must
+assert them together, since each domain's half of the AHB bridge starts
+unknown until its own reset has acted. Later either can be asserted alone.
+Hold each low for at least 4 cycles of ``clk_ahb`` (80 ns). After
+``rst_core_n`` rises the core logic leaves reset at the second rising edge of
+``clk_core`` and all 16 links two cycles later. After ``rst_ahb_n`` rises the
+first AHB address phase that the slave takes is the one that ends at the third
+rising edge of ``clk_ahb``, so your AHB master must not start a transfer before
+then.
+
+Scan
+----
+
+The block has 20 scan chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to
+15 run through the partitions, four to each (``u_quad`` n/4), and chains 16 to
+19 through the top's own registers.
+
+.. list-table:: Chains of the final netlists, traced by ``make scan-flush-top``
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops each
+     - Clock
+   * - 0 to 15
+     - 418
+     - ``clk_core``
+   * - 16, 17
+     - 1,035
+     - ``clk_core``
+   * - 18
+     - 1,034
+     - ``clk_core``
+   * - 19
+     - 85
+     - ``clk_ahb``
+
+To shift, hold ``scan_en`` and ``test_mode`` high and both resets high, and
+clock both clocks at 25 MHz or slower. ``scan_en`` also opens every clock gate.
+In test mode the reset synchronizers pass the reset pins straight to the
+flip-flops, so a reset edge during shift clears the chains. In functional use
+hold ``scan_en`` and ``test_mode`` low.
+
+Memory BIST
+-----------
+
+A BIST run starts at a rising level of ``mbist_en``, sampled on ``clk_core``,
+or at a write of 1 to ``CTRL.BIST_START`` over AHB. The run refuses new
+triggers, drains any event in progress, stops every link and runs March C- on
+all 16 SRAMs, first with a solid and then with a checkerboard background.
+When it ends, ``mbist_done`` rises and stays high until the next run starts.
+Read ``mbist_fail`` while ``mbist_done`` is high: it is high if any SRAM
+failed. The ``BIST_FAIL`` register gives one sticky flag for each SRAM (bit n
+for link n). The run re-arms every link without sending an event. Hold
+``scan_en`` and ``test_mode`` low during a run, since the BIST mode's timing
+assumes them low.
+
+SRAM model
+----------
+
+Each link has one ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (256 words of 48 bits,
+with BIST ports). Timing and power rest on the kit's own Liberty views of this
+SRAM (``libs.ref/sg13g2_sram/lib`` of the kit), at 1.08 V and 125 C, 1.20 V
+and 25 C, and 1.32 V and -55 C. The flow platform's copy of these views limits
+the load on ``A_DOUT`` to a value that no wire meets, so it is not used.
+Simulation of the netlists uses the kit's Verilog model of the SRAM.
+
+Sign-off
+--------
+
+The last full sign-off runs are quad-14 for the partition and top-16 for the
+top, on earlier layouts than the ones above (the top's die was then
+1,512.96 x 2,838.78 um). Both ended OPEN, with every layout, timing, DRC and
+LVS check passed and the open items listed in the project's pending list. The
+layouts of this page have not been through a sign-off run yet.
+
+Open on these layouts:
+
+* The merged GDS misses the kit's global Metal2 density: the density deck reads
+  34.07% against a minimum of 35% (M2.j).
+* The static drop of each rail and ``POWER_MW``, which the closing runs give.
+  The last figures, from quad-14 and top-16, are 0.078% (partition) and 0.391%
+  on ``VDD`` and 0.472% on ``VSS`` (top) at 188.0 mW.
