@@ -61,6 +61,7 @@ ALL_TARGETS := place-quad synth-top
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/bist.mk
+-include flow/handoff.mk
 all: $(ALL_TARGETS)
 
 # Partition synthesis
