@@ -55,6 +55,11 @@ Each run that changed the flow has a record here:
    * - ``netlist_checks.rst``
      - the scan flush, the four-state reset check, the latencies and BIST on
        the final netlists
+   * - ``top_views.rst``
+     - the top's Liberty views and standalone constraints against flat timing
+       and the original constraints
+   * - ``handoff_reports.rst``
+     - the abstract, density, spare-cell and drop reports of the hand-off
 
 ``lsm_top_route.png`` shows the routed top of run top-15, made by ``make
 image-route-top``: the four partitions, the spine's wires up the east side and

@@ -105,4 +105,5 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `doc/physical.rst` | Floorplans, power grids, partition budgets, flow |
 | `doc/verification.rst` | Testbench runs, figures, what is not covered |
 | `doc/design_review.rst` | Review findings and what covers each |
+| `doc/integration.rst` | Placing the block: views, pins, power, clocks, budgets, resets, scan, BIST |
 | `runs/README.rst` | Run table and the records of the runs that decided something |
