@@ -80,24 +80,54 @@ pins, all on Metal3. The west pins stand 1.68 um apart and the east pins
    * - Links
      - ``rx_data`` on the west edge, y (um)
      - ``dec_*`` on the east edge, y (um)
-   * - 0, 1, 2, 3
-     - 2,541.42 to 2,608.62; 2,472.96 to 2,539.74; 2,404.50 to 2,471.28;
-       2,335.62 to 2,402.82
-     - 2,575.44 to 2,608.62; 2,541.00 to 2,574.18; 2,371.74 to 2,407.02;
-       2,335.62 to 2,370.48
-   * - 4, 5, 6, 7
-     - 1,959.30 to 2,026.50; 1,890.84 to 1,957.62; 1,822.38 to 1,889.16;
-       1,753.50 to 1,820.70
-     - 1,993.32 to 2,026.50; 1,958.88 to 1,992.06; 1,789.62 to 1,824.90;
-       1,753.50 to 1,788.36
-   * - 8, 9, 10, 11
-     - 1,377.18 to 1,444.38; 1,308.72 to 1,375.50; 1,240.26 to 1,307.04;
-       1,171.38 to 1,238.58
-     - 1,411.20 to 1,444.38; 1,376.76 to 1,409.94; 1,207.50 to 1,242.78;
-       1,171.38 to 1,206.24
-   * - 12, 13, 14, 15
-     - 795.06 to 862.26; 726.60 to 793.38; 658.14 to 724.92; 589.26 to 656.46
-     - 829.08 to 862.26; 794.64 to 827.82; 625.38 to 660.66; 589.26 to 624.12
+   * - 0
+     - 2,541.42 to 2,608.62
+     - 2,575.44 to 2,608.62
+   * - 1
+     - 2,472.96 to 2,539.74
+     - 2,541.00 to 2,574.18
+   * - 2
+     - 2,404.50 to 2,471.28
+     - 2,371.74 to 2,407.02
+   * - 3
+     - 2,335.62 to 2,402.82
+     - 2,335.62 to 2,370.48
+   * - 4
+     - 1,959.30 to 2,026.50
+     - 1,993.32 to 2,026.50
+   * - 5
+     - 1,890.84 to 1,957.62
+     - 1,958.88 to 1,992.06
+   * - 6
+     - 1,822.38 to 1,889.16
+     - 1,789.62 to 1,824.90
+   * - 7
+     - 1,753.50 to 1,820.70
+     - 1,753.50 to 1,788.36
+   * - 8
+     - 1,377.18 to 1,444.38
+     - 1,411.20 to 1,444.38
+   * - 9
+     - 1,308.72 to 1,375.50
+     - 1,376.76 to 1,409.94
+   * - 10
+     - 1,240.26 to 1,307.04
+     - 1,207.50 to 1,242.78
+   * - 11
+     - 1,171.38 to 1,238.58
+     - 1,171.38 to 1,206.24
+   * - 12
+     - 795.06 to 862.26
+     - 829.08 to 862.26
+   * - 13
+     - 726.60 to 793.38
+     - 794.64 to 827.82
+   * - 14
+     - 658.14 to 724.92
+     - 625.38 to 660.66
+   * - 15
+     - 589.26 to 656.46
+     - 589.26 to 624.12
 
 .. list-table:: South edge, west to east, from ``scripts/pin_edges.py``
    :header-rows: 1
