@@ -110,7 +110,7 @@ ARC_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(ARCS)/,model_$(co
 .SECONDARY: $(ARC_FILES)
 handoff-arcs: $(ARC_FILES)
 
-# Standalone constraints of each mode, timed against the originals at the slow and the fast corner
+# Standalone constraints of each mode, timed against the originals at every corner
 # sdc_timing(mode, corner, constraints, log, more variables)
 define sdc_timing
 	SDC_MODE=$(1) SDC_CORNER=$(2) SDC_FILE=$(3) SDC_SPEF=$(HANDOFF)/lsm_top.$(2).spef $(5) RESULTS_DIR=$(TOP) \
@@ -119,17 +119,19 @@ define sdc_timing
 	@grep -E "^sdc: " $(4)
 endef
 SDC_WORK := $(HANDOFF)/sdc
-$(HANDOFF)/lsm_top.%.sdc: constraints/lsm_top.%.sdc $(TOP_CONSTRAINTS) $(HANDOFF)/lsm_top.slow.spef $(HANDOFF)/lsm_top.fast.spef \
+$(HANDOFF)/lsm_top.%.sdc: constraints/lsm_top.%.sdc $(TOP_CONSTRAINTS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lsm_top.$(corner).spef) \
         $(QUAD_VIEW_FILES) flow/handoff_sdc.tcl scripts/standalone_sdc.py
 	@mkdir -p $(SDC_WORK)
 	$(call sdc_timing,$*,slow,$<,$(SDC_WORK)/$*_slow.original.log,SDC_ARRIVALS=$(SDC_WORK)/$*_slow.arrivals)
+	$(call sdc_timing,$*,typ,$<,$(SDC_WORK)/$*_typ.original.log,SDC_ARRIVALS=$(SDC_WORK)/$*_typ.arrivals)
 	$(call sdc_timing,$*,fast,$<,$(SDC_WORK)/$*_fast.original.log,SDC_ARRIVALS=$(SDC_WORK)/$*_fast.arrivals)
-	python3 scripts/standalone_sdc.py expand --sdc $< --arrivals $(SDC_WORK)/$*_slow.arrivals \
-	    --arrivals $(SDC_WORK)/$*_fast.arrivals --out $(SDC_WORK)/lsm_top.$*.sdc
+	python3 scripts/standalone_sdc.py expand --sdc $< --arrivals slow=$(SDC_WORK)/$*_slow.arrivals \
+	    --arrivals typ=$(SDC_WORK)/$*_typ.arrivals --arrivals fast=$(SDC_WORK)/$*_fast.arrivals --out $(SDC_WORK)/lsm_top.$*.sdc
 	$(call sdc_timing,$*,slow,$(SDC_WORK)/lsm_top.$*.sdc,$(SDC_WORK)/$*_slow.standalone.log)
+	$(call sdc_timing,$*,typ,$(SDC_WORK)/lsm_top.$*.sdc,$(SDC_WORK)/$*_typ.standalone.log)
 	$(call sdc_timing,$*,fast,$(SDC_WORK)/lsm_top.$*.sdc,$(SDC_WORK)/$*_fast.standalone.log)
-	python3 scripts/standalone_sdc.py compare --original $(SDC_WORK)/$*_slow.original.log --original $(SDC_WORK)/$*_fast.original.log \
-	    --standalone $(SDC_WORK)/$*_slow.standalone.log --standalone $(SDC_WORK)/$*_fast.standalone.log
+	python3 scripts/standalone_sdc.py compare $(foreach corner,$(HANDOFF_CORNERS),--original $(SDC_WORK)/$*_$(corner).original.log \
+	    --standalone $(SDC_WORK)/$*_$(corner).standalone.log)
 	cp $(SDC_WORK)/lsm_top.$*.sdc $@
 HANDOFF_SDC := $(foreach mode,func shift mbist,$(HANDOFF)/lsm_top.$(mode).sdc)
 handoff-sdc: $(HANDOFF_SDC)

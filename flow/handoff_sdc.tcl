@@ -7,6 +7,7 @@ source flow/top_settings.tcl
 set corner $::env(SDC_CORNER)
 array set libraries [list \
     slow [concat $::env(LIB_FILES) [list $::env(QUAD_LIB_SLOW)]] \
+    typ [concat $::env(TYP_LIB_FILES) [list $::env(QUAD_LIB_TYP)]] \
     fast [concat $::env(FAST_LIB_FILES) [list $::env(QUAD_LIB_FAST)]]]
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -17,8 +18,9 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(SDC_SPEF)
 
-# Read the constraints on the built trees
+# Read the constraints on the built trees, telling the standalone ones the corner
 set ::clock_tree_built 1
+set ::lsm_corner $corner
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 

@@ -26,17 +26,18 @@ def read_arrivals(path):
 
 
 def pick_references(paths):
-    """Pick for each clock the register clock pin nearest the mean arrival at every corner."""
-    corners = [read_arrivals(path) for path in paths]
+    """Pick for each clock and corner the register clock pin nearest the clock's mean arrival."""
     references = {}
-    for clock in corners[0][0]:
-        candidates = set.intersection(*[{pin for (name, pin) in pins if name == clock} for _, pins in corners])
-        if not candidates:
-            raise ValueError(f"no register clock pin of {clock} is timed at every corner")
-        pin = min(sorted(candidates), key=lambda pin: max(abs(pins[(clock, pin)] - means[clock]) for means, pins in corners))
-        error = max(abs(pins[(clock, pin)] - means[clock]) for means, pins in corners)
-        print(f"standalone_sdc: {clock} counts from {pin}, within {1000 * error:.2f} ps of the mean at every corner")
-        references[clock] = pin
+    for path in paths:
+        corner, _, path = path.partition("=")
+        means, pins = read_arrivals(path)
+        for clock, mean in means.items():
+            candidates = [(abs(arrival - mean), pin) for (name, pin), arrival in pins.items() if name == clock]
+            if not candidates:
+                raise ValueError(f"{path} times no register clock pin of {clock}")
+            error, pin = min(candidates)
+            print(f"standalone_sdc: {clock} at the {corner} corner counts from {pin}, {1000 * error:.2f} ps from the mean")
+            references.setdefault(clock, {})[corner] = pin
     return references
 
 
@@ -59,10 +60,13 @@ def flatten(path, references, lines, depth=0):
             name, clock = helper.groups()
             if clock not in references:
                 raise ValueError(f"{path}:{number} asks for the mean arrival of {clock}, and no reference pin was read for it")
-            pin = references[clock]
-            lines.append(f"# Count the port budgets of {clock} from its mean arrival at the registers. This register's")
-            lines.append("# clock pin is the one nearest that mean at the slow and the fast corner of the final layout.")
-            lines.append(f"set {name} [list -clock {clock} -reference_pin [get_pins {{{pin}}}]]")
+            pins = " ".join(f"{corner} {{{pin}}}" for corner, pin in references[clock].items())
+            if not any(entry.startswith("if {![info exists lsm_corner]}") for entry in lines):
+                lines.append("# Count the port budgets from each clock's mean arrival at the registers. The register")
+                lines.append("# nearest that mean differs between corners, so set lsm_corner to the corner that you")
+                lines.append(f"# time ({', '.join(references[clock])}) before reading this file. The slow corner is the default.")
+                lines.append("if {![info exists lsm_corner]} { set lsm_corner slow }")
+            lines.append(f"set {name} [list -clock {clock} -reference_pin [get_pins [dict get {{{pins}}} $lsm_corner]]]")
         else:
             lines.append(line)
 
@@ -86,7 +90,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     expand = commands.add_parser("expand")
     expand.add_argument("--sdc", required=True)
-    expand.add_argument("--arrivals", required=True, action="append", help="register arrivals at one corner")
+    expand.add_argument("--arrivals", required=True, action="append", help="CORNER=FILE, the register arrivals at one corner")
     expand.add_argument("--out", required=True)
     checked = commands.add_parser("check")
     checked.add_argument("sdc")
