@@ -7,13 +7,14 @@ spine that serves them along its east side, and the top's own logic in a
 strip along its south edge. The raw links enter on the west edge, the decoded
 links leave on the east edge, and every other port stands on the south edge.
 The block uses every metal layer from Metal1 to TopMetal2, takes its supply
-through twelve TopMetal2 taps on its north and south edges, and is filled to
-the kit's density on its own.
+through twelve TopMetal2 taps on its north and south edges, and carries its
+own metal fill.
 
 Unless stated otherwise, the figures on this page come from the final layouts
-built at commit ``3bf5e00`` (``build/lsm_top/6_final`` and
-``build/lsm_quad/6_final``), through ``make handoff``. The scripts that read
-them are named with each table, and their outputs lie under
+through ``make handoff``: the partition that passed its sign-off run on the 52%
+outline (GDS ``eff23a06``, by the first digits of its SHA-256) and the top
+built on it with nine spare cells a group (GDS ``e1fcf6f8``). The scripts that
+read them are named with each table, and their outputs lie under
 ``build/handoff/reports/``.
 
 Views
@@ -51,17 +52,18 @@ Each Liberty view was written in a session of its own, with only that
 corner's libraries loaded, from the functional constraints without their
 ``set_driving_cell`` line, on the corner's own parasitics and the partition's
 views of the same corner. Its setup, hold and clock-to-output times agree with
-flat timing over both levels within 5 ps at every corner, provided your
+flat timing over both levels within 7 ps at every corner, provided your
 constraints apply the usual 5% derate to the view. The view's output arcs
-carry no derate of their own, so without one they read up to 0.19 ns short at
-the slow corner. The comparison is recorded
-in the run records (Hand-off views of the top).
+carry no derate of their own, so without one they read up to 0.22 ns short at
+the slow corner. The run records (Hand-off views of the top) hold the
+comparison.
 
 The standalone constraints give the same worst slacks as the block's own
-constraints on the final layout, in every mode at the slow and the fast
-corner. They name one register clock pin for each clock, the one nearest the
-clock's mean arrival at the registers at both corners, because the port
-budgets below count from that arrival.
+constraints on the final layout, in every mode at all three corners. The port
+budgets below count from each clock's mean arrival at the block's registers,
+so the files name, for each clock and corner, the register clock pin nearest
+that mean. Set the Tcl variable ``lsm_corner`` to ``slow``, ``typ`` or
+``fast`` before you read a file. Without it the slow corner's pins apply.
 
 Outline and pins
 ----------------
@@ -219,19 +221,19 @@ every register of both levels and the SRAMs. ``clk_ahb`` (50 MHz) reaches the
      - ``clk_ahb``, earliest to latest (mean)
      - ``clk_ahb`` skew
    * - slow
-     - 1.395 to 1.622 ns (1.515)
-     - 0.227 ns
-     - 0.307 to 0.320 ns (0.315)
-     - 0.013 ns
+     - 1.611 to 1.830 ns (1.689)
+     - 0.219 ns
+     - 0.408 to 0.425 ns (0.415)
+     - 0.016 ns
    * - typical
-     - 0.863 to 1.010 ns (0.941)
-     - 0.146 ns
-     - 0.187 to 0.196 ns (0.193)
-     - 0.009 ns
+     - 0.985 to 1.105 ns (1.033)
+     - 0.120 ns
+     - 0.254 to 0.262 ns (0.258)
+     - 0.008 ns
    * - fast
-     - 0.563 to 0.667 ns (0.618)
-     - 0.104 ns
-     - 0.124 to 0.129 ns (0.127)
+     - 0.624 to 0.707 ns (0.662)
+     - 0.083 ns
+     - 0.170 to 0.175 ns (0.173)
      - 0.005 ns
 
 The ``clk_core`` figures count 9,808 register clock pins of both levels, the
@@ -359,16 +361,16 @@ Simulation of the netlists uses the kit's Verilog model of the SRAM.
 Sign-off
 --------
 
-The last full sign-off runs are quad-14 for the partition and top-16 for the
-top, on earlier layouts than the ones above (the top's die was then
-1,512.96 x 2,838.78 um). Both ended OPEN, with every layout, timing, DRC and
-LVS check passed and the open items listed in the project's pending list. The
-layouts of this page have not been through a sign-off run yet.
+The partition's sign-off run on the 52% outline passed every check on the
+partition GDS of this page, with a static drop of 0.225% on ``VDD`` at
+46.5 mW. The top on this page has not been through a sign-off run yet. The last
+full run of the top, top-16, judged an earlier layout (the die was then
+1,512.96 x 2,838.78 um) and ended OPEN, with every layout, timing, DRC and LVS
+check passed and its open items on the project's pending list.
 
-Open on these layouts:
+Open on the top:
 
 * The merged GDS misses the kit's global Metal2 density: the density deck reads
-  34.07% against a minimum of 35% (M2.j).
-* The static drop of each rail and ``POWER_MW``, which the closing runs give.
-  The last figures, from quad-14 and top-16, are 0.078% (partition) and 0.391%
-  on ``VDD`` and 0.472% on ``VSS`` (top) at 188.0 mW.
+  33.81% against a minimum of 35% (M2.j).
+* The static drop of each rail and ``POWER_MW``, which the closing run gives.
+  Run top-16 read 0.391% on ``VDD`` and 0.472% on ``VSS`` at 188.0 mW.

@@ -2,8 +2,7 @@ Hand-off views of the top
 =========================
 
 ``make handoff-views`` writes the Liberty view of ``lsm_top`` at the slow,
-typical and fast corners from the final layouts of commit ``3bf5e00``, one
-corner a session, with the functional constraints read without their
+typical and fast corners from the final layouts, one corner a session, with the functional constraints read without their
 ``set_driving_cell`` line. The typical corner reads the flow's extraction
 rules. The slow corner reads the same rules scaled to maximum RC, and the fast
 corner to minimum RC, each layer and column by the ratio of the kit's own
@@ -14,8 +13,11 @@ maximum or minimum rules to its nominal ones (``scripts/scale_rc_rules.py``):
     scale_rc_rules: Metal 2 resistance x1.170, coupling over x1.106, ground over x1.150
     scale_rc_rules: Metal 2 resistance x0.830, coupling over x0.894, ground over x0.856
 
-The top's total capacitance is then 358.7 pF at the slow corner, 314.5 pF at
-the typical one and 271.1 pF at the fast one.
+The figures below come from the partition that passed its sign-off run on the
+52% outline (GDS ``eff23a06``, by the first digits of its SHA-256) and the top
+built on it with nine spare cells a group (GDS ``e1fcf6f8``), unless they name
+the first top of this work, the one of commit ``3bf5e00`` with eight spare
+cells a group.
 
 ``make handoff-arcs`` times every port of the view and of the flat design in
 two sessions with the same clocks and no port budget. A port's setup is then
@@ -28,10 +30,10 @@ functional mode's 5% derates.
 Partition views of one RC corner
 --------------------------------
 
-The first views were built on the partition's own hand-off views, which
-``make handoff-quad`` writes from the flow's nominal parasitics at every
-corner. Against flat timing on the corner's parasitics they were optimistic
-at both ends:
+The first views, of the first top, were built on the partition's own hand-off
+views, which ``make handoff-quad`` writes from the flow's nominal parasitics
+at every corner. Against flat timing on the corner's parasitics they were
+optimistic at both ends:
 
 ::
 
@@ -47,13 +49,13 @@ unchanged, and the top's flow still reads them.
 Output arcs without derate
 --------------------------
 
-Timed as written, without derates, the view gave every output early on its
-latest time and late on its earliest, while the inputs agreed:
+Timed as written, without derates, the view gives every output early on its
+latest time and late on its earliest, while the inputs agree:
 
 ::
 
-    port_arcs: slow  dec_*  clock to output, latest  608  3.838  4.025  -0.189  dec_data[74]
-    port_arcs: slow  dec_*  clock to output, earliest  608  2.435  2.312  +0.184  dec_data[454]
+    port_arcs: slow  dec_*  clock to output, latest  608  4.073  4.273  -0.200  dec_data[322]
+    port_arcs: slow  dec_*  clock to output, earliest  608  2.528  2.400  +0.196  dec_data[322]
 
 The view's clock-to-output arcs are written without the session's derates,
 while its setup and hold checks include them. A 5% derate on the view, as an
@@ -70,22 +72,22 @@ guide tells the integrator to derate the view.
      - Setup and hold at inputs
      - Clock to output, view derated
      - Clock to output, view as written
-     - Clock to output, nominal partition views, derated
    * - slow
-     - 0.003 ns (``rx_data[314]``)
-     - 0.005 ns (``dec_data[181]``)
-     - 0.189 ns (``dec_data[74]``)
-     - 0.192 ns (``dec_data[193]``)
+     - 0.003 ns (``rx_data[636]``)
+     - 0.007 ns (``scan_out[15]``)
+     - 0.215 ns (``scan_out[15]``)
    * - typical
-     - 0.002 ns (``rx_data[315]``)
-     - 0.003 ns (``dec_data[198]``)
-     - 0.112 ns (``dec_data[74]``)
-     - 0.003 ns
+     - 0.002 ns (``rx_data[455]``)
+     - 0.004 ns (``dec_data[472]``)
+     - 0.128 ns (``scan_out[15]``)
    * - fast
-     - 0.002 ns (``rx_data[261]``)
-     - 0.003 ns (``dec_data[198]``)
-     - 0.069 ns (``dec_data[74]``)
-     - 0.083 ns (``dec_data[193]``)
+     - 0.002 ns (``rx_data[477]``)
+     - 0.003 ns (``dec_data[454]``)
+     - 0.077 ns (``scan_out[15]``)
+
+On the first top, with the partition's nominal views, the derated view was off
+by up to 0.192 ns at the slow corner and 0.083 ns at the fast one, and by
+0.005 ns once the partition's views of the same corner were used.
 
 .. list-table:: Binding figure of each port group at the slow corner, derated view against flat
    :header-rows: 1
@@ -96,64 +98,72 @@ guide tells the integrator to derate the view.
      - Flat
    * - ``rx_data``
      - setup, hold
-     - 0.105, 0.984 ns
-     - 0.106, 0.981 ns
+     - -0.101, 1.122 ns
+     - -0.099, 1.119 ns
    * - ``tmg_*``
      - setup, hold
-     - -0.522, 1.108 ns
-     - -0.522, 1.108 ns
+     - -0.664, 1.087 ns
+     - -0.664, 1.087 ns
    * - AHB inputs
      - setup, hold
-     - 2.163, -0.128 ns
-     - 2.162, -0.128 ns
+     - 2.012, -0.020 ns
+     - 2.010, -0.020 ns
    * - ``daq_tready``
      - setup, hold
-     - 1.270, 1.065 ns
-     - 1.270, 1.065 ns
+     - 1.197, 1.271 ns
+     - 1.197, 1.271 ns
    * - ``dec_*``
      - clock to output, latest and earliest
-     - 4.029, 2.313 ns
-     - 4.025, 2.312 ns
+     - 4.276, 2.402 ns
+     - 4.273, 2.400 ns
    * - ``daq_*`` outputs
      - clock to output, latest and earliest
-     - 2.486, 2.004 ns
-     - 2.485, 2.004 ns
+     - 2.663, 2.180 ns
+     - 2.661, 2.180 ns
    * - AHB outputs
      - clock to output, latest and earliest
-     - 1.577, 0.820 ns
-     - 1.577, 0.820 ns
+     - 1.676, 0.935 ns
+     - 1.675, 0.935 ns
    * - ``scan_out``
      - clock to output, latest and earliest
-     - 3.738, 1.082 ns
-     - 3.736, 1.082 ns
+     - 4.678, 1.177 ns
+     - 4.670, 1.177 ns
 
 The figures count from the ideal clock edge at the clock port, so they hold
-the clock's insertion delay (1.515 ns on average at the slow corner).
+the clock's insertion delay (1.689 ns on average at the slow corner).
 
 Standalone constraints
 ----------------------
 
 ``make handoff-sdc`` times each mode's constraints and the standalone copy of
-them on the top with the partition's views, at the slow and the fast corner.
-The worst slacks agree within 0.1 ps:
+them on the top with the partition's views, at all three corners. The worst
+slacks are the same:
 
 ::
 
-    standalone_sdc: same  func slow  setup 0.4951 / 0.4951  hold 0.3651 / 0.3650 ns (original / standalone)
-    standalone_sdc: same  func fast  setup 2.5309 / 2.5309  hold 0.1009 / 0.1009 ns (original / standalone)
-    standalone_sdc: same  shift slow  setup 5.4238 / 5.4238  hold 0.3651 / 0.3650 ns (original / standalone)
-    standalone_sdc: same  mbist slow  setup 0.4951 / 0.4951  hold 0.3651 / 0.3650 ns (original / standalone)
+    standalone_sdc: same  func slow  setup 0.3321 / 0.3321  hold 0.3651 / 0.3651 ns (original / standalone)
+    standalone_sdc: same  func typ  setup 1.7584 / 1.7584  hold 0.2019 / 0.2019 ns (original / standalone)
+    standalone_sdc: same  func fast  setup 2.4330 / 2.4330  hold 0.1069 / 0.1069 ns (original / standalone)
+    standalone_sdc: same  shift slow  setup 5.3668 / 5.3668  hold 0.3651 / 0.3651 ns (original / standalone)
+    standalone_sdc: same  mbist fast  setup 2.4330 / 2.4330  hold 0.1069 / 0.1069 ns (original / standalone)
 
-The sign-off helper picks the register nearest the mean clock arrival at each
-corner. The pin that it picked at the slow corner alone left the fast corner's
-setup 1.1 ps apart.
-The standalone files now name the register nearest the mean at both corners
-(``u_drain_arb.fifo[6][9]`` for ``clk_core``, within 0.09 ps).
+The sign-off helper counts port budgets from the register clock pin nearest
+each clock's mean arrival, picked again at each corner. On the first top one
+register stayed within 0.1 ps of the mean at both corners, but on this top the
+best single register was 3.7 ps off, which left hold 3.4 ps apart:
 
-With maximum RC the functional setup slack at the slow corner reads
-0.495 ns, against 0.946 ns on the flow's nominal parasitics in the same
-session. Both are positive, and sign-off times the closing layouts on its own
-extraction.
+::
+
+    standalone_sdc: DIFFERENT  func slow  setup 0.3321 / 0.3321  hold 0.3651 / 0.3617 ns (original / standalone)
+
+The standalone files therefore name the nearest register of each corner, and
+the Tcl variable ``lsm_corner`` picks one (slow when unset). The check sets it
+to the corner that it times.
+
+With maximum RC the functional setup slack at the slow corner reads 0.332 ns.
+On the first top it read 0.495 ns with maximum RC and 0.946 ns on the flow's
+nominal parasitics in the same session. Both levels' sign-off times the
+layouts on its own extraction.
 
 Not compared
 ------------
@@ -162,5 +172,4 @@ The views hold the functional mode only, as the partition's do, so the shift
 and BIST modes were not compared. Minimum period, pulse width and the clock
 pins' tree arcs were not compared. The ports that the functional mode holds by
 case analysis (``scan_en``, ``test_mode``, ``mbist_en``) have no arcs in
-either session. The standalone constraints were not timed at the typical
-corner.
+either session.
