@@ -7,9 +7,9 @@ export QUAD_LIB_TYP := $(QUAD_VIEWS)/lsm_quad.typ.lib
 .PHONY: handoff handoff-views handoff-parasitics handoff-arcs handoff-sdc handoff-reports handoff-checks-bad
 
 # Extraction rules of each corner
-# The slow corner takes maximum RC and the fast one minimum, as sign-off times them. The kit scales its
-# own minimum and maximum rules from its nominal ones by one factor a layer, and the same factors are
-# applied to the flow's rules, which the layouts were built and timed with.
+# The slow corner takes maximum RC and the fast one minimum, as sign-off times them. The flow's rules, which
+# the layouts were built and timed with, are scaled by the ratios of the kit's own minimum and maximum
+# rules to its nominal ones, for each layer, table and column.
 KIT_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
 FLOW_RCX := $(PLATFORM_DIR)/rcx_patterns.rules
 RC_CORNER_slow := max
@@ -45,6 +45,7 @@ $(HANDOFF)/lsm_quad.v: $(QUAD)/6_final.odb
 	@mkdir -p $(dir $@)
 	cp $(QUAD)/6_final.v $@
 $(HANDOFF)/lsm_top.gds: $(TOP)/6_final.gds
+	@mkdir -p $(dir $@)
 	cp $< $@
 handoff-parasitics: $(HANDOFF_SPEF) $(HANDOFF)/lsm_top.v $(HANDOFF)/lsm_quad.v
 

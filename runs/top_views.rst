@@ -147,7 +147,7 @@ slacks are the same:
     standalone_sdc: same  shift slow  setup 5.3668 / 5.3668  hold 0.3651 / 0.3651 ns (original / standalone)
     standalone_sdc: same  mbist fast  setup 2.4330 / 2.4330  hold 0.1069 / 0.1069 ns (original / standalone)
 
-The sign-off helper counts port budgets from the register clock pin nearest
+The sign-off procedure counts port budgets from the register clock pin nearest
 each clock's mean arrival, picked again at each corner. On the first top one
 register stayed within 0.1 ps of the mean at both corners, but on this top the
 best single register was 3.7 ps off, which left hold 3.4 ps apart:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Standalone constraints of lsm_top: sources flattened and the sign-off helper replaced."""
+"""Standalone constraints of lsm_top: sources flattened and the sign-off procedures replaced."""
 
 import argparse
 import re
@@ -7,8 +7,8 @@ import sys
 from pathlib import Path
 
 SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
-HELPER = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
-HELPER_FILE = "/opt/signoff/sdc.tcl"
+MEAN_ARRIVAL = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
+SIGNOFF_PROCEDURES = "/opt/signoff/sdc.tcl"
 
 
 def read_arrivals(path):
@@ -46,8 +46,8 @@ def flatten(path, references, lines, depth=0):
         raise ValueError(f"{path} sources files more than eight deep")
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         source = SOURCE.match(line)
-        helper = HELPER.match(line)
-        if source and source.group(1) == HELPER_FILE:
+        mean_arrival = MEAN_ARRIVAL.match(line)
+        if source and source.group(1) == SIGNOFF_PROCEDURES:
             continue
         if source:
             included = source.group(1)
@@ -56,8 +56,8 @@ def flatten(path, references, lines, depth=0):
             lines.append(f"# {included}")
             flatten(included, references, lines, depth + 1)
             lines.append("")
-        elif helper:
-            name, clock = helper.groups()
+        elif mean_arrival:
+            name, clock = mean_arrival.groups()
             if clock not in references:
                 raise ValueError(f"{path}:{number} asks for the mean arrival of {clock}, and no reference pin was read for it")
             pins = " ".join(f"{corner} {{{pin}}}" for corner, pin in references[clock].items())
@@ -78,7 +78,7 @@ def check(path):
         if re.search(r"(^|[\s;\[])source\s", code):
             faults.append(f"{path}:{number} sources a file: {line.strip()}")
         if "at_mean_arrival" in code or "/opt/signoff" in code:
-            faults.append(f"{path}:{number} calls the sign-off helper: {line.strip()}")
+            faults.append(f"{path}:{number} calls a sign-off procedure: {line.strip()}")
     for fault in faults:
         print(f"standalone_sdc: {fault}")
     print(f"standalone_sdc: {'FAIL' if faults else 'PASS'}, {path} {'is not' if faults else 'is'} standalone")
@@ -106,7 +106,7 @@ def main():
 
     lines = [f"# lsm_top, {Path(options.sdc).stem.split('.')[-1]} mode, standalone",
              f"# Written by scripts/standalone_sdc.py from {options.sdc} and the files it sources, with the",
-             "# reference pins of the final layout in place of the sign-off helper.", ""]
+             "# reference pins of the final layout in place of the sign-off procedures.", ""]
     flatten(options.sdc, pick_references(options.arrivals), lines)
     Path(options.out).write_text("\n".join(lines).rstrip() + "\n")
     print(f"standalone_sdc: wrote {options.out}")
