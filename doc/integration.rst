@@ -363,14 +363,15 @@ Sign-off
 
 The partition's sign-off run on the 52% outline passed every check on the
 partition GDS of this page, with a static drop of 0.225% on ``VDD`` at
-46.5 mW. The top on this page has not been through a sign-off run yet. The last
-full run of the top, top-16, judged an earlier layout (the die was then
-1,512.96 x 2,838.78 um) and ended OPEN, with every layout, timing, DRC and LVS
-check passed and its open items on the project's pending list.
+46.5 mW. The top's closing sign-off run on this layout was still running when
+this page was written. The last complete run of the top, top-16, judged an
+earlier layout (the die was then 1,512.96 x 2,838.78 um) and ended OPEN, with
+every layout, timing, DRC and LVS check passed and its open items on the
+project's pending list.
 
 Open on the top:
 
 * The merged GDS misses the kit's global Metal2 density: the density deck reads
-  33.81% against a minimum of 35% (M2.j).
-* The static drop of each rail and ``POWER_MW``, which the closing run gives.
-  Run top-16 read 0.391% on ``VDD`` and 0.472% on ``VSS`` at 188.0 mW.
+  33.81% against a minimum of 35% (M2.j). The closing run's DRC check fails on
+  the same rule.
+* The closing run's verdict and ``POWER_MW``.

@@ -82,28 +82,26 @@ Static drop
 -----------
 
 ``scripts/ir_table.py`` takes the worst node of each rail from each level's
-sign-off ``ir`` folder and fails where a folder or a rail is missing. The
-partition's folder is that of its sign-off run on the 52% outline. The top's
-closing run does not exist yet, so the top's rows come from run top-16, on an
-earlier layout:
+sign-off ``ir`` folder and fails where a folder or a rail is missing. It was
+written against the folder of run top-16. The excerpt reads the partition's
+sign-off run on the 52% outline and the ``ir`` check of the top's closing run
+on the layout of this page, which had passed that check and was still running
+its later checks:
 
 ::
 
     ir_table: lsm_quad   VDD       2.70 mV     0.225%   46.5 mW  27602   g_lane\[1\].u_lane.u_sram.u_memory/VDD! (939.7, 459.4)
     ir_table: lsm_quad   VSS       0.78 mV     0.065%   46.5 mW  27598   FILL_11_3/VSS (6.5, 185.2)
-    ir_table: lsm_top    VDD       4.69 mV     0.391%  188.0 mW  97847   clkbuf_leaf_68_clk_core/VDD (1020.0, 188.5)
-    ir_table: lsm_top    VSS       5.67 mV     0.472%  188.0 mW  97847   FILL_55_2128/VSS (1023.1, 252.8)
+    ir_table: lsm_top    VDD       5.18 mV     0.432%  205.0 mW  98046   clkbuf_2_3__f__00300_/VDD (378.7, 392.7)
+    ir_table: lsm_top    VSS       5.80 mV     0.484%  205.0 mW  98046   FILL_63_1814/VSS (872.4, 283.0)
 
-The figures equal the worst drops that the runs' own logs print (2.70 and
-0.78 mV in the partition, 4.69 and 5.66 mV at the top). ``make handoff`` reads
-``build/lsm_quad/signoff/ir`` and ``build/lsm_top/signoff/ir`` and fails until
-the top's closing run has written its folder. ``IR_QUAD`` and ``IR_TOP`` name
-other folders, as for the excerpt above (``IR_TOP=build/back_top/signoff/ir``,
-a copy of run top-16's).
+The figures equal the worst drops that the runs' own logs print. Both levels
+stay under the specification's 0.8% a level. On the folder of run top-16 the
+same script read 4.69 mV (0.391%) and 5.67 mV (0.472%) at 188.0 mW.
 
 Not run
 -------
 
-The top's closing sign-off run, and with it the top's drop on this layout, each
-tap's own current and ``POWER_MW``. The parasitics of each corner were not
+The end of the top's closing sign-off run, each tap's own current, and the
+``POWER_MW`` row of the integration guide, which that run fills. The parasitics of each corner were not
 compared with the sign-off command's own extraction.
