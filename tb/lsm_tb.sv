@@ -126,6 +126,10 @@ module lsm_tb;
     $display("[%0d] %s", cyc, text);
   endfunction
 
+  // Loop bounds that the compiler can't fold, so that it does not unroll long sequences of accesses
+  int unit_count = TRIG_UNITS;
+  int loop_zero = 0;
+
   function automatic int urand(int n);
     return (n <= 1) ? 0 : int'($urandom % n);
   endfunction
@@ -1345,6 +1349,38 @@ module lsm_tb;
     reg_write(unit_addr(unit, U_TPRES), 32'h0);
   endtask
 
+  // Register accesses queued by functions and performed in order from one place, which keeps the
+  // compiled bench small where a test makes hundreds of accesses
+  typedef struct packed {
+    bit check;
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [31:0] mask;
+  } reg_step_t;
+
+  reg_step_t reg_steps [$];
+
+  function automatic void step_write(logic [11:0] addr, logic [31:0] value);
+    reg_steps.push_back('{1'b0, addr, value, 32'h0});
+  endfunction
+
+  function automatic void step_expect(logic [11:0] addr, logic [31:0] value, logic [31:0] mask);
+    reg_steps.push_back('{1'b1, addr, value, mask});
+  endfunction
+
+  function automatic void step_clear_unit(int unit);
+    for (int r = U_TCTRL; r <= U_TPRES; r += 4) step_write(unit_addr(unit, r), 32'h0);
+  endfunction
+
+  task automatic run_steps(string what);
+    reg_step_t step;
+    while (reg_steps.size() > 0) begin
+      step = reg_steps.pop_front();
+      if (step.check) reg_expect(step.addr, step.value, step.mask, what);
+      else reg_write(step.addr, step.value);
+    end
+  endtask
+
   task automatic check_counts(string what);
     reg_expect(A_ACCEPTED, 32'(exp_accepted), 32'hFFFF_FFFF, {what, ": accepted triggers"});
     reg_expect(A_REFUSED, 32'(exp_refused), 32'hFFFF_FFFF, {what, ": refused triggers"});
@@ -1531,6 +1567,66 @@ module lsm_tb;
     end
     reg_expect(A_LOCKED, 32'h0000_FFFF, 32'hFFFF_FFFF, "every link locked");
     test_near_misses();
+    test_relock_candidates();
+  endtask
+
+  // One window with a comma at q1, then three at q2, where q1 and q2 differ in one bit, bit l % 6 on
+  // link l. Rule 3 restarts the count at q2 and moves the link there on the third window. Three
+  // windows with a comma at the line's own offset p then move it back, with filler words between, so
+  // that no word is errored twice in a row. Filler decodes differently at q2 than at p, since q2 - p
+  // is odd.
+  task automatic test_relock_candidates();
+    int first [LINKS];
+    int second [LINKS];
+    int home [LINKS];
+    int relocks_before [LINKS];
+    int drops_before [LINKS];
+    int commas;
+
+    note("relock candidates that differ from the previous candidate in one bit of the position");
+    comma_percent = 30;
+    wait_locked(200);
+    comma_percent = 0;
+    wait_cycles(6);
+    for (int l = loop_zero; l < LINKS; l++) begin
+      int bit_index;
+      bit_index = l % 6;
+      home[l] = lock_now[l].offset;
+      first[l] = -1;
+      for (int n = loop_zero; n < OFFSETS; n++) begin
+        int q1;
+        int q2;
+        q1 = (n + 3 * l) % OFFSETS;
+        q2 = q1 ^ (1 << bit_index);
+        if (q2 >= OFFSETS || q1 == home[l] || ((q2 ^ home[l]) & 1) == 0) continue;
+        first[l] = q1;
+        second[l] = q2;
+        break;
+      end
+      relocks_before[l] = model_relocks[l];
+      drops_before[l] = model_drops[l];
+      commas = queue_pattern(l, K28_5_NEG, first[l]);
+      for (int r = loop_zero; r < 3; r++) commas += queue_pattern(l, K28_5_POS, second[l]);
+      for (int r = loop_zero; r < 3; r++) commas += queue_pattern(l, K28_5_NEG, home[l]);
+      if (commas != 7) report_error($sformatf("link %0d: candidate windows hold %0d commas, not 7", l, commas));
+    end
+    while (raw_queue[0].size() > 12) wait_cycles(1);
+    for (int l = loop_zero; l < LINKS; l++) begin
+      if (model_relocks[l] != relocks_before[l] + 1 || lock_now[l].offset != second[l]) begin
+        report_error($sformatf("link %0d: the model is at %0d, not moved from %0d to %0d after %0d", l,
+                               lock_now[l].offset, home[l], second[l], first[l]));
+      end
+    end
+    while (raw_queue[0].size() > 0) wait_cycles(1);
+    wait_cycles(2);
+    for (int l = loop_zero; l < LINKS; l++) begin
+      if (model_relocks[l] != relocks_before[l] + 2 || lock_now[l].offset != home[l] || model_drops[l] != drops_before[l]) begin
+        report_error($sformatf("link %0d: the model did not move back to %0d", l, home[l]));
+      end
+    end
+    comma_percent = 30;
+    wait_cycles(20);
+    reg_expect(A_LOCKED, 32'h0000_FFFF, 32'hFFFF_FFFF, "every link locked after the candidate windows");
   endtask
 
   task automatic test_near_misses();
@@ -2002,6 +2098,73 @@ module lsm_tb;
     exp_refused = 0;
     exp_accepted = 0;
     check_counts("counters cleared by a write");
+    step_clear_unit(0);
+    step_clear_unit(TRIG_UNITS - 1);
+    run_steps("units cleared");
+
+    note("every unit fires alone, is refused during its own event, and counts both matches");
+    for (int u = 0; u < unit_count; u++) begin
+      step_write(unit_addr(u, U_TTMG), 32'h0000_0808);
+      step_write(unit_addr(u, U_TCTRL), 32'h1);
+      step_expect(unit_addr(u, U_TCTRL), 32'h1, 32'hFFFF_FFFF);
+      step_expect(unit_addr(u, U_TTMG), 32'h0808, 32'hFFFF_FFFF);
+      step_write(unit_addr(u, U_TCOUNT), 32'h0);
+      run_steps($sformatf("unit %0d set up", u));
+      done = events_done;
+      t = pulse_trigger(3);
+      expect_event(t, t, 16'h1 << u);
+      trigger_pulse[t + 3] = 1'b1;
+      exp_refused++;
+      wait_events(done + 1, 2000);
+      step_expect(unit_addr(u, U_TCOUNT), 32'h2, 32'hFFFF);
+      step_write(unit_addr(u, U_TCTRL), 32'hF);
+      step_expect(unit_addr(u, U_TCTRL), 32'hF, 32'hFFFF_FFFF);
+      step_clear_unit(u);
+      run_steps($sformatf("unit %0d passed matches and control", u));
+    end
+    check_counts("every unit");
+
+    // Each step changes one compared bit, so only a lost bit of a mask or a value can make a match
+    note("every unit: each bit of its bunch-crossing, orbit and timing-word compares, with the counters held");
+    reg_write(A_CTRL, 32'h0);
+    bx_strobe_on = 1'b0;
+    bc0_period = 0;
+    wait_cycles(8);
+    now = counters_now();
+    for (int u = 0; u < unit_count; u++) begin
+      step_write(unit_addr(u, U_TCOUNT), 32'h0);
+      step_write(unit_addr(u, U_TTMG), 32'h0000_0F00);
+      step_write(unit_addr(u, U_TORBM), 32'hFFFF_FFFF);
+      step_write(unit_addr(u, U_TORBV), now.orbit);
+      step_write(unit_addr(u, U_TBX), {4'h0, 12'hFFF, 4'h0, now.bx ^ 12'h001});
+      step_write(unit_addr(u, U_TCTRL), 32'h1);
+      for (int b = 1; b < 12; b++) step_write(unit_addr(u, U_TBX), {4'h0, 12'hFFF, 4'h0, now.bx ^ 12'(1 << b)});
+      step_write(unit_addr(u, U_TORBV), now.orbit ^ 32'h1);
+      step_write(unit_addr(u, U_TBX), {4'h0, 12'hFFF, 4'h0, now.bx});
+      for (int b = 1; b < 32; b++) step_write(unit_addr(u, U_TORBV), now.orbit ^ (32'h1 << b));
+      step_write(unit_addr(u, U_TTMG), 32'h0000_0F01);
+      step_write(unit_addr(u, U_TORBV), now.orbit);
+      for (int b = 1; b < 4; b++) step_write(unit_addr(u, U_TTMG), 32'h0000_0F00 | (32'h1 << b));
+      step_write(unit_addr(u, U_TCTRL), 32'h0);
+      step_expect(unit_addr(u, U_TCOUNT), 32'h0, 32'hFFFF);
+
+      // Then every term holds
+      step_write(unit_addr(u, U_TTMG), 32'h0000_0F00);
+      step_expect(unit_addr(u, U_TBX), {4'h0, 12'hFFF, 4'h0, now.bx}, 32'hFFFF_FFFF);
+      step_expect(unit_addr(u, U_TORBV), now.orbit, 32'hFFFF_FFFF);
+      step_expect(unit_addr(u, U_TORBM), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      step_write(unit_addr(u, U_TCTRL), 32'h1);
+      run_steps($sformatf("unit %0d with one compared bit off", u));
+      wait_cycles(20);
+      reg_write(unit_addr(u, U_TCTRL), 32'h0);
+      reg_read(unit_addr(u, U_TCOUNT), value);
+      if (value[15:0] < 20) report_error($sformatf("unit %0d matched only %0d times with every term holding", u, value[15:0]));
+      step_clear_unit(u);
+      run_steps($sformatf("unit %0d cleared", u));
+    end
+    if (counters_now() != now) report_error("the counters moved while they were held");
+    bx_strobe_on = 1'b1;
+    bc0_period = 700;
   endtask
 
   // The errored word must have left dec_* from the edge before the compare edge t
@@ -2333,32 +2496,45 @@ module lsm_tb;
     reg_expect(A_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL after a write");
     reg_expect(A_STATUS, 32'h0, 32'h1F, "STATUS after a write");
 
-    note("a unit with all masks zero matches in every cycle");
-    reg_write(unit_addr(2, U_TCTRL), 32'h1);
-    cycles = int'(cyc);
-    wait_cycles(100);
-    reg_write(unit_addr(2, U_TCTRL), 32'h0);
-    cycles = int'(cyc) - cycles;
-    reg_read(unit_addr(2, U_TCOUNT), value);
-    if (value < 90 || value > cycles + 5) report_error($sformatf("unit matched %0d times in about %0d cycles", value, cycles));
-    reg_write(unit_addr(2, U_TCOUNT), 32'h0);
-    reg_expect(unit_addr(2, U_TCOUNT), 32'h0, 32'hFFFF, "TCOUNT cleared by a write");
+    note("a unit with all masks zero matches in every cycle, on every unit");
+    for (int u = 0; u < unit_count; u++) begin
+      step_write(unit_addr(u, U_TCTRL), 32'h1);
+      run_steps($sformatf("unit %0d enabled", u));
+      cycles = int'(cyc);
+      step_expect(unit_addr(u, U_TCTRL), 32'h1, 32'hFFFF_FFFF);
+      run_steps($sformatf("unit %0d enabled", u));
+      wait_cycles(60);
+      step_write(unit_addr(u, U_TCTRL), 32'h0);
+      run_steps($sformatf("unit %0d disabled", u));
+      cycles = int'(cyc) - cycles;
+      reg_read(unit_addr(u, U_TCOUNT), value);
+      if (value < 60 || value > cycles + 5) report_error($sformatf("unit %0d matched %0d times in about %0d cycles", u, value, cycles));
+      step_write(unit_addr(u, U_TCOUNT), 32'h0);
+      step_expect(unit_addr(u, U_TCOUNT), 32'h0, 32'hFFFF);
+      run_steps($sformatf("unit %0d TCOUNT cleared by a write", u));
+    end
 
-    note("refused triggers are counted and cleared by a write");
+    note("refused triggers of every unit are counted and cleared by a write");
     reg_write(A_WINDOW, window_value(4, 4));
-    unit_on_trigger(0);
     reg_write(A_CTRL, 32'h3);
-    for (int n = 0; n < 3; n++) begin
-      void'(pulse_trigger(2));
-      exp_refused++;
-      wait_cycles(10);
+    for (int u = 0; u < unit_count; u++) begin
+      step_write(unit_addr(u, U_TTMG), 32'h0000_0808);
+      step_write(unit_addr(u, U_TCTRL), 32'h1);
+      run_steps($sformatf("unit %0d on the external trigger", u));
+      for (int n = loop_zero; n < 2; n++) begin
+        void'(pulse_trigger(2));
+        exp_refused++;
+        wait_cycles(10);
+      end
+      step_expect(unit_addr(u, U_TCOUNT), 32'h2, 32'hFFFF);
+      step_clear_unit(u);
+      run_steps($sformatf("unit %0d passed matches while refused", u));
     end
     check_counts("refused while not armed");
     reg_write(A_REFUSED, 32'h1234);
     exp_refused = 0;
     check_counts("REFUSED cleared by a write");
     reg_write(A_CTRL, 32'h0);
-    unit_clear(0);
 
     note("IDLE, BUSY and unselected transfers");
     idle_transfer(2'b00, 1'b1);
@@ -2540,6 +2716,57 @@ module lsm_tb;
     expect_event(t, t, 16'h0001);
     wait_events(done + 4, 4000);
     check_counts("after the third BIST run");
+
+    // The SRAMs must change their select only between accesses, whatever the capture or drain is doing
+    note("BIST requested in each cycle from a trigger's acceptance to the last stop strobe, and at three points of the drain");
+    set_window(2, 3);
+    set_all_offsets(0);
+    wait_cycles(40);
+    for (int k = loop_zero; k < 9; k++) begin
+      done = events_done;
+      t = pulse_trigger(2);
+      expect_event(t, t, 16'h0001);
+      if (k < 6) begin
+        wait_until(t + 2 + k);
+      end else begin
+        while (!(mon_state == MON_WORDS && mon_link == 7 * (k - 6) + 1)) wait_cycles(1);
+      end
+      mbist_en = 1'b1;
+      wait_events(done + 1, 4000);
+      wait_bist_done(MARCH_CYCLES + 4000);
+      @(negedge clk_core);
+      mbist_en = 1'b0;
+      check_bist_result($sformatf("BIST request %0d", k));
+      wait_cycles(20);
+    end
+    check_counts("after the BIST requests across an event");
+
+    // The SRAMs are in BIST when the reset comes, and must capture again once it ends
+    note("core reset in the middle of a March, then capture, an event and a full BIST run");
+    reg_write(A_CTRL, 32'h5);
+    wait_cycles(400);
+    reg_expect(A_STATUS, 32'h4, 32'h4, "BIST running before the reset");
+    reset_pulse(1'b1, 1'b0);
+    first_access(A_OFFSET0, 32'h0000_0300, "core reset in BIST");
+    check_reset_values("core reset in BIST");
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) report_error("BIST flags set after a core reset in BIST");
+    wait_locked(300);
+    wait_stream_idle(400);
+    arm_basic(32, 32);
+    set_random_offsets();
+    wait_cycles(60);
+    done = events_done;
+    t = pulse_trigger(2);
+    expect_event(t, t, 16'h0001);
+    wait_events(done + 1, 4000);
+    reg_write(A_CTRL, 32'h5);
+    wait_bist_done(MARCH_CYCLES + 4000);
+    check_bist_result("BIST after a core reset in BIST");
+    wait_cycles(60);
+    t = pulse_trigger(2);
+    expect_event(t, t, 16'h0001);
+    wait_events(done + 2, 4000);
+    check_counts("after the core reset in BIST");
   endtask
 
   // ---------------------------------------------------------------
@@ -2680,6 +2907,46 @@ module lsm_tb;
     expect_event(t, t, 16'h0001);
     wait_events(done + 1, 4000);
     check_counts("after both resets");
+
+    // The bridge's request toggle is high after an odd number of accesses
+    note("each reset alone after an even and an odd number of accesses, then the first access");
+    for (int which = loop_zero; which < 4; which++) begin
+      logic [31:0] value;
+      repeat (1 + which % 2) reg_read(A_ID, value);
+      reset_pulse(which < 2, which >= 2);
+      first_access(A_OFFSET0, 32'h0102_0304 + 32'(which), (which < 2) ? "core reset" : "AHB reset");
+      reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "second access after the reset");
+      if (which < 2) begin
+        check_reset_values("core reset after accesses");
+        wait_locked(300);
+      end
+    end
+    wait_stream_idle(400);
+
+    // A false comma at 38 would join the reset value of the previous word to the first word received
+    note("first window after a core reset: a comma made with the previous word's reset value is not searched");
+    begin
+      logic [39:0] word;
+      word = 40'hC0_0000_005F;
+      if (comma_positions({word, word}) != 0 || !comma_positions({word, 40'h0})[38]) report_error("the first-window word is not as planned");
+      for (int l = 0; l < LINKS; l++) begin
+        raw_queue[l].delete();
+        repeat (48) raw_queue[l].push_back(word);
+      end
+    end
+    reset_pulse(1'b1, 1'b0);
+    first_access(A_OFFSET0, 32'h0000_0004, "core reset with the first-window word");
+    wait_cycles(40);
+    wait_locked(300);
+    wait_stream_idle(400);
+    arm_basic(8, 8);
+    set_random_offsets();
+    wait_cycles(40);
+    done = events_done;
+    t = pulse_trigger(2);
+    expect_event(t, t, 16'h0001);
+    wait_events(done + 1, 4000);
+    check_counts("after the first-window reset");
   endtask
 
   // ---------------------------------------------------------------
