@@ -11,8 +11,11 @@ counter values that it sees at the ports, so it needs no access inside the
 design. It tests each partition where it stands.
 
 You select a run with ``+test=NAME`` and a seed with ``+seed=N``. Each run ends
-with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. All ten runs together
-take about 2.8 s of simulation on the RTL.
+with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The bench starts with
+both resets high and drives them low at time 0, so that every register is
+cleared by a reset edge before the first clock edge, also in a four-state
+simulation. All ten runs together take about 4.3 s of simulation on the RTL
+(the partition's bench check at commit ``4241202``).
 
 Every run begins with a power-on reset. Both resets are high at time zero,
 fall together at 100 ns, once every reset synchronizer holds a 1, and rise
@@ -45,7 +48,14 @@ Runs
        every link at every offset (finding R1). Then every one-bit change of
        both K28.5 forms is sent at all 40 window positions on every link,
        once while the links are unlocked and in three windows in a row while
-       they are locked. No link may lock, move or drop on them.
+       they are locked. No link may lock, move or drop on them. Last, each
+       locked link sees one window with a comma at q1 and three with a comma
+       at q2, where q2 differs from q1 in one bit of the position (bit l mod 6
+       on link l). Rule 3 must restart its count at q2 and move the link there
+       on the third window, and three windows with a comma at the link's own
+       offset then move it back. Filler words between the windows decode
+       without error at any offset, and differently at q2 than at the link's
+       own offset.
    * - ``code``
      - All 268 codes in both disparities, invalid symbols, disparity errors,
        loss of lock after four errored words and relock. A bit error that
@@ -61,6 +71,11 @@ Runs
    * - ``trigger``
      - Each term of the trigger units, prescale and its restart, arming, two
        units in one cycle, orbit reset against bunch zero, and the counters.
+       Each of the eight units then fires alone, is refused during its own
+       event, counts both matches and reads its settings back. With the
+       counters held, every unit steps each bit of its bunch-crossing, orbit
+       and timing-word compares off on its own, which must never match, and
+       then matches with every term holding.
    * - ``refused``
      - Requests one cycle before, at and after the cycle in which the links
        fill after a core reset; a second trigger three cycles after an
@@ -73,9 +88,11 @@ Runs
    * - ``ahb``
      - Reset values, ERROR for unmapped, misaligned and wrong-size accesses
        and refused ``WINDOW`` writes, field masks, read-only and
-       clear-on-write registers, zero-wait OKAY for IDLE and BUSY. Each reset
-       alone, at 80 ns, in every cycle of a write, with the first access in the
-       first address phase after the reset ends and a check that no write is
+       clear-on-write registers, zero-wait OKAY for IDLE and BUSY. Every unit
+       matches in every cycle with all masks zero, and every unit's requests
+       are refused and counted while ``ARM_REQ`` is set. Each reset alone, at
+       80 ns, in every cycle of a write, with the first access in the first
+       address phase after the reset ends and a check that no write is
        replayed (finding R5).
    * - ``bist``
      - BIST by ``mbist_en`` in mid-capture with a second start ignored; BIST
@@ -84,7 +101,11 @@ Runs
        and capture afterwards (finding R4). A third BIST run starts by
        ``mbist_en`` two cycles after a trigger is accepted, before any link
        has stopped, and that event must still arrive intact before the BIST
-       stops the links.
+       stops the links. BIST is then requested by ``mbist_en`` in each cycle
+       from a trigger's acceptance to the last stop strobe (``post`` of 3,
+       offsets 0) and at three points of the drain, and every run passes with
+       its event intact. A core reset in the middle of a March is followed
+       by capture, an event and a full run.
    * - ``bist_fault``
      - Not in the sign-off list. Two BIST runs with a faulty SRAM model (see
        `Memory BIST with a faulty SRAM`_): the first, started by
@@ -96,7 +117,11 @@ Runs
      - A core reset in mid-drain, whose packet the reset marker closes (finding
        R7, case S4), an AHB reset in mid-drain that the event survives, and
        both resets together after a trigger, each at 80 ns with a random phase
-       and a first access after the release.
+       and a first access after the release. Each reset alone follows an even
+       and an odd number of accesses, so that the bridge's request toggle is
+       low and high. Last, a core reset with a word on every link that forms
+       K28.5 at position 38 only with the reset value of the previous word,
+       which must not lock a link, since the first window is not searched.
 
 Figures
 -------
@@ -121,7 +146,81 @@ and the spread over all runs (finding R6).
      - the other event runs
      - 4
 
-The figures come from the bench check on the RTL at commit ``0443344``.
+The figures come from the bench check on the RTL at commit ``0443344``. The
+runs added up to commit ``4241202`` leave every figure unchanged, in the bench
+check of both levels and in the simulator.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants of the RTL and 20 more in control logic
+at each level, and runs the ten runs on each. A mutant that no run fails
+survives. At commit ``4241202`` the bench catches 25 of 30 and 18 of 20 at the
+top, where 26 of 30 are needed, and 27 of 30 and 18 of 20 in the partition
+(the mutants check of each level).
+
+Each survivor below was run again on the runs of this guide, which hold it to
+the ports: a reset of each domain in mid-traffic, with the register holding
+another value, for every lost reset, and BIST requested in each cycle of a
+capture and during a drain for the SRAM guard and the BIST select edge. A BIST
+run can't end during a capture or a drain, since it refuses triggers from its
+request on and starts only after the drain. None of the survivors changes a
+port in the way the specification lets you drive the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Level
+     - Mutant
+     - Why no port shows it
+   * - both
+     - The BIST fail flags cleared throughout a BIST run instead of at the
+       rising select (``lsm_quad_bist``)
+     - A flag can only be set by a failing read, and no port can make an SRAM
+       fail. With passing memories every flag stays clear either way.
+   * - both
+     - The SRAM guard left out of the functional enable (``lsm_sram``)
+     - The BIST controller stops every link 16 cycles before the select rises
+       and re-arms them 16 cycles after it falls, and no drain runs in
+       between, so no functional access ever falls in a guard cycle.
+   * - both
+     - An SRAM clock-gate enable held high (``bist_busy`` or ``read_pending``
+       in ``lsm_lane``)
+     - The gate is already open in every cycle in which the wrapper or its
+       macro changes state, so the extra clocks only cost power.
+   * - top
+     - ``bist_busy`` of an SRAM wrapper stuck low (``lsm_sram``)
+     - The gate closes as the select falls, so the wrapper leaves BIST mode at
+       the re-arm and blocks the first two capture writes. A link is filled
+       only ``pre`` words after its re-arm, so no window reaches back to them.
+   * - top
+     - The spine's BIST enable, or the first stage of the core half's request
+       synchronizer, without reset (``lsm_spine``, ``lsm_sync``)
+     - Both registers are loaded from a register that the same reset clears at
+       once, and the reset lasts at least 11 core cycles, so they hold 0 from
+       the first core edge of the reset on. The partition and the core half of
+       the bridge leave reset later still.
+   * - top
+     - The first stage of the AHB reset's synchronizer into the core domain
+       stuck high (``lsm_reset_sync``)
+     - The core half of the bridge leaves reset one ``clk_core`` edge earlier.
+       The AHB half stays in reset for two ``clk_ahb`` edges and holds the
+       request toggle low, so the core half sees the same idle request.
+   * - partition
+     - The write pointer advanced in the stop and re-arm cycles
+       (``lsm_capture``)
+     - The event in progress keeps its F and S. After the re-arm, F and S are
+       only known relative to each other, because the re-arm cycle of a link
+       is not given at the ports.
+   * - partition
+     - The BIST write command inverted (``lsm_quad_bist``)
+     - Each BIST read then writes the expected pattern and returns it, so
+       every compare passes, and capture rewrites every word before a window
+       can reach it.
+
+Where a draw falls short of the bars through these mutants alone, the
+shortfall stands in the pending list with this reason.
 
 Gate-level runs
 ---------------
@@ -294,12 +393,8 @@ Not covered
 * The first two words that a link writes after a BIST re-arm. A link is
   filled only ``pre`` words later, so no window reaches back to them before
   they are overwritten.
-* Register values that are overwritten before anything reads them: the
-  reset values of the spine's BIST enable and of the BIST controller's wait
-  counter, and the relock count left by a loss of lock.
-* The reset of the first stage of the core half's request synchronizer, and
-  the exact edge at which the core half of the AHB bridge leaves reset. The
-  AHB half stays in reset for at least one more ``clk_ahb`` edge and holds
-  the request toggle low, so the core half sees the same idle request
-  either way.
+* Register values that are overwritten before anything reads them: the reset
+  value of the BIST controller's wait counter, and the relock count left by a
+  loss of lock.
+* The link-error term of units other than 4, and its mask bit by bit.
 * Shifter offsets above 39, which the offset register never holds.
