@@ -36,6 +36,14 @@ sdc = ["constraints/lsm_top.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/lsm_top.mbist.sdc"]
 
+# The bench again with one SRAM read-data bit held at 0 through a BIST run, which the kit's SRAM model
+# can't give: the March must flag exactly that SRAM, and the next run must clear the flags
+[[extra_bench]]
+top = "lsm_tb"
+files = ["tb/lsm_ref_pkg.sv", "tb/lsm_tb.sv"]
+defines = ["LSM_SRAM_STUCK_BIT"]
+plusargs = ["+test=bist_fault +seed=1 +bist_fail_link=6"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2953,6 +2953,21 @@ module lsm_tb;
   // Sequencer and watchdog
   // ---------------------------------------------------------------
 
+`ifdef LSM_SRAM_STUCK_BIT
+  // Hold one read-data bit of the link 6 SRAM at 0 through the first BIST run of the bist_fault run
+  // This stands in for a failing memory in runs that use the kit's SRAM model, which has no fault. The
+  // run's second BIST start must then find every flag cleared.
+  initial begin
+    #1;
+    if (test_name == "bist_fault") begin
+      wait (powered_up);
+      force dut.u_quad1.g_lane[2].u_lane.u_sram.memory_out[5] = 1'b0;
+      wait (mbist_done === 1'b1);
+      release dut.u_quad1.g_lane[2].u_lane.u_sram.memory_out[5];
+    end
+  end
+`endif
+
   initial begin
     int faults;
     void'($value$plusargs("test=%s", test_name));
