@@ -2953,21 +2953,6 @@ module lsm_tb;
   // Sequencer and watchdog
   // ---------------------------------------------------------------
 
-`ifdef LSM_SRAM_STUCK_BIT
-  // Hold one read-data bit of the link 6 SRAM at 0 through the first BIST run of the bist_fault run
-  // This stands in for a failing memory in runs that use the kit's SRAM model, which has no fault. The
-  // run's second BIST start must then find every flag cleared.
-  initial begin
-    #1;
-    if (test_name == "bist_fault") begin
-      wait (powered_up);
-      force dut.u_quad1.g_lane[2].u_lane.u_sram.memory_out[5] = 1'b0;
-      wait (mbist_done === 1'b1);
-      release dut.u_quad1.g_lane[2].u_lane.u_sram.memory_out[5];
-    end
-  end
-`endif
-
   initial begin
     int faults;
     void'($value$plusargs("test=%s", test_name));
@@ -3023,3 +3008,28 @@ module lsm_tb;
   end
 
 endmodule
+
+`ifdef LSM_SRAM_STUCK_BIT
+// Read-data fault of one SRAM for the bist_fault run
+// The kit's SRAM model has no fault, so this holds bit 5 of the link 6 SRAM's read data at 0 until the
+// first BIST run ends, and the run's second BIST start must then find every flag cleared. It is bound to
+// the model and finds its SRAM by its own path, which is the same in a flattened copy of the design.
+module lsm_tb_stuck_bit;
+  initial begin
+    string path;
+    string target;
+    target = "lsm_tb.dut.u_quad1.g_lane[2].u_lane.u_sram.u_memory.u_stuck_bit";
+    path = $sformatf("%m");
+    #1;
+    if (lsm_tb.test_name == "bist_fault" && path.substr(0, target.len() - 1) == target) begin
+      wait (lsm_tb.powered_up);
+      $display("stuck bit: read data bit 5 of %s held at 0", target);
+      force RM_IHPSG13_1P_256x48_c2_bm_bist.A_DOUT[5] = 1'b0;
+      wait (lsm_tb.mbist_done === 1'b1);
+      release RM_IHPSG13_1P_256x48_c2_bm_bist.A_DOUT[5];
+    end
+  end
+endmodule
+
+bind RM_IHPSG13_1P_256x48_c2_bm_bist lsm_tb_stuck_bit u_stuck_bit ();
+`endif
