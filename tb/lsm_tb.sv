@@ -3011,17 +3011,21 @@ endmodule
 
 `ifdef LSM_SRAM_STUCK_BIT
 // Read-data fault of one SRAM for the bist_fault run
-// The kit's SRAM model has no fault, so this holds bit 5 of the link 6 SRAM's read data at 0 until the
-// first BIST run ends, and the run's second BIST start must then find every flag cleared. It is bound to
-// the model and finds its SRAM by its own path, which is the same in a flattened copy of the design.
+// The kit's SRAM model has no fault, so this holds bit 5 of the read data of the SRAM that
+// +bist_fail_link=N names at 0 until the first BIST run ends, and the run's second BIST start must then
+// find every flag cleared. It is bound to the model and finds its SRAM by its own path, which is the same
+// in a flattened copy of the design.
 module lsm_tb_stuck_bit;
   initial begin
     string path;
     string target;
-    target = "lsm_tb.dut.u_quad1.g_lane[2].u_lane.u_sram.u_memory.u_stuck_bit";
+    int link;
+    link = -1;
+    void'($value$plusargs("bist_fail_link=%d", link));
+    target = $sformatf("lsm_tb.dut.u_quad%0d.g_lane[%0d].u_lane.u_sram.u_memory.u_stuck_bit", link / 4, link % 4);
     path = $sformatf("%m");
     #1;
-    if (lsm_tb.test_name == "bist_fault" && path.substr(0, target.len() - 1) == target) begin
+    if (lsm_tb.test_name == "bist_fault" && link >= 0 && path.substr(0, target.len() - 1) == target) begin
       wait (lsm_tb.powered_up);
       $display("stuck bit: read data bit 5 of %s held at 0", target);
       force RM_IHPSG13_1P_256x48_c2_bm_bist.A_DOUT[5] = 1'b0;
