@@ -3012,14 +3012,19 @@ endmodule
 `ifdef LSM_SRAM_STUCK_BIT
 // Read-data fault of one SRAM for the bist_fault run
 // The kit's SRAM model has no fault, so this holds bit 5 of the read data of the SRAM that
-// +bist_fail_link=N names at 0 until the first BIST run ends, and the run's second BIST start must then
-// find every flag cleared. It is bound to the model and finds its SRAM by its own path, which is the same
-// in a flattened copy of the design.
+// +bist_fail_link=N names at 0 from the first BIST run's start through its first 384 BIST reads, which
+// end halfway through the March's first read-1 element. The fail flag must hold from that failure to
+// the end of the run, and the run's second BIST start must then find every flag cleared. The module is
+// bound to the model and finds its SRAM by its own path, which is the same in a flattened copy of the
+// design.
 module lsm_tb_stuck_bit;
+  localparam int FAULTY_READS = 384;
+
   initial begin
     string path;
     string target;
     int link;
+    int reads;
     link = -1;
     void'($value$plusargs("bist_fail_link=%d", link));
     target = $sformatf("lsm_tb.dut.u_quad%0d.g_lane[%0d].u_lane.u_sram.u_memory.u_stuck_bit", link / 4, link % 4);
@@ -3027,9 +3032,16 @@ module lsm_tb_stuck_bit;
     #1;
     if (lsm_tb.test_name == "bist_fault" && link >= 0 && path.substr(0, target.len() - 1) == target) begin
       wait (lsm_tb.powered_up);
-      $display("stuck bit: read data bit 5 of %s held at 0", target);
+      $display("stuck bit: read data bit 5 of %s held at 0 for %0d BIST reads", target, FAULTY_READS);
       force RM_IHPSG13_1P_256x48_c2_bm_bist.A_DOUT[5] = 1'b0;
-      wait (lsm_tb.mbist_done === 1'b1);
+      reads = 0;
+      while (reads < FAULTY_READS) begin
+        @(posedge lsm_tb.clk_core);
+        if (RM_IHPSG13_1P_256x48_c2_bm_bist.A_BIST_EN === 1'b1 && RM_IHPSG13_1P_256x48_c2_bm_bist.A_BIST_MEN === 1'b1
+            && RM_IHPSG13_1P_256x48_c2_bm_bist.A_BIST_REN === 1'b1) begin
+          reads++;
+        end
+      end
       release RM_IHPSG13_1P_256x48_c2_bm_bist.A_DOUT[5];
     end
   end
