@@ -327,8 +327,8 @@ the partition's own layers as shapes of its top cell:
      - 3.4 um squares, 5.0 x 1.4 um bars
      - every cell outline by 1.5 um
    * - Metal1 to Metal5
-     - 3.5 um squares, then 1 um squares, 0.6 um apart
-     - drawn metal by 0.6 um, the SRAMs on Metal1 to Metal4
+     - 3.5, 2 and 1 um squares, 0.45 um apart
+     - drawn metal by 0.5 um, the SRAMs on Metal1 to Metal4
    * - TopMetal1
      - 5 x 10 um bars
      - the supply straps by 3 um
@@ -336,10 +336,12 @@ the partition's own layers as shapes of its top cell:
 Fill stays 2 um inside the die edge, where the top's wires meet the pins.
 TopMetal2 is the top's. The kit's density deck run on the partition alone
 passes every rule of these layers but two, the global minimum of 35% on
-Metal2 (27.3%) and Metal3 (30.8%). The routing in the corridor leaves too
+Metal2 (29.7%) and Metal3 (32.5%). The routing in the corridor leaves too
 little room on those layers, and their global density is judged on the top's
 merged GDS, where the spine, the south strip and the margins can be filled
-densely.
+densely. The top's own area is only a third of the die, so the partition's
+Metal2 must reach about 29% for the die's 35%. With 1 and 3.5 um squares
+0.6 um apart it reached 27.2%, and the merged die 33.8%.
 
 The views for the top are written from ``6_final`` in one session for each
 corner, because with several corners loaded every view gets the slow
@@ -377,14 +379,14 @@ input ends with exit code 2.
      - Routed partition
    * - ``scripts/check_utilization.py``
      - cells but fill and decap over the core less the SRAMs, 51% to 53%
-     - 50.0%
+     - 52.0%
    * - ``scripts/check_decap.py``
      - decap at least 60% of the filler area
-     - 91.0%
+     - 89.9%
    * - ``scripts/check_spares.py``
      - spares at least 1.5% of the instances, inputs tied off, no cell over
        150 um from a group
-     - 1.56% (196 of 12,569), 125.1 um
+     - 1.54% (196 of 12,730), 122.7 um
 
 The constraints set no slew limit on the clock paths, so the clock slew is
 judged by the sign-off command's own limit alone.
@@ -763,10 +765,10 @@ and the spine, and each area gets a grid of groups whose tiles have a
 half-diagonal of at most 140 um, so no cell is farther than 150 um from a
 group. That gives 8 x 2 groups in the strip, 9 in the margin and 16 in the
 spine. Each group holds ``nand2``, ``nor2``, ``inv``, ``buf``, ``a21oi``,
-``o21ai``, ``mux2`` and a ``dfrbpq`` flip-flop, with every input tied low
-through three ``sg13g2_tielo`` of its own. The 328 spare cells are 1.78% of
-the top's 18,468 instances, tie cells, fill and decap left out, and the
-farthest cell stands 145 um from a group. The spares are
+``o21ai``, ``mux2``, a second ``nand2`` and a ``dfrbpq`` flip-flop, with every
+input tied low through three ``sg13g2_tielo`` of its own. The 369 spare cells
+are 1.62% of the top's 22,717 instances, tie cells, fill and decap left out,
+and the farthest cell stands 146 um from a group (run top-17). The spares are
 ``dont_touch``, except the flip-flops. The placement regions are released at
 the start of the stage, because the tree's and the repairs' buffers would
 otherwise be pushed out of regions they do not belong to.
@@ -862,9 +864,9 @@ Each fill pass moves the pattern's origin until no more squares fit, so the
 narrow channels between wires take fill too. The fill's keep-out holds only the
 top's own shapes, which keeps it quick, so the fill stays clear of the
 partitions' edges, where their pins and edge wires stand. Metal2 is the layer
-that sets the fill: the partitions reach about 27% on it, and the kit asks for
-35% over the die, so the top's own area needs about 51%. The merged GDS reads
-35.5% on Metal2 and 37.3% on Metal3.
+that sets the fill: the partitions reach about 30% on it, and the kit asks for
+35% over the die, so the top's own area needs about 47%. The top's own area
+reads 47.5% on Metal2 (run top-17).
 
 Checks of the top
 ~~~~~~~~~~~~~~~~~

@@ -60,11 +60,16 @@ Each run that changed the flow has a record here:
        and the original constraints
    * - ``handoff_reports.rst``
      - the abstract, density, spare-cell and drop reports of the hand-off
+   * - ``closure.rst``
+     - the RTL check, the 52% outline, eight trigger units, the power window,
+       the gate-level runs, the Metal2 density and the mutants
+   * - ``closing.rst``
+     - the closing ``make signoff`` from a clean checkout, and the release runs
 
-``lsm_top_route.png`` shows the routed top of run top-15, made by ``make
+``lsm_top_route.png`` shows the routed top of run top-17, made by ``make
 image-route-top``: the four partitions, the spine's wires up the east side and
 the south strip's wires, on Metal2 to Metal5.
 
-``lsm_quad_route.png`` shows the routed partition of run quad-14, made by
+``lsm_quad_route.png`` shows the routed partition of run quad-15, made by
 ``make image-route-quad``: the four SRAMs, the routing in the corridor between
 them and the TopMetal1 supply straps upright.

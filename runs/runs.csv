@@ -31,3 +31,5 @@ top-13,lsm_top,route,1.157,0.000,0.050,0,0,,"routing obstruction on Metal1 to Me
 top-14,lsm_top,finish,1.079,0.000,0.050,0,0,3148677,"views of the partition's later run; merged and filled GDS; top's own Metal2 fill from 23% to 51%; spares 1.57% of 18329 instances"
 top-15,lsm_top,finish,1.292,0.000,0.065,0,0,3145858,"seven spare cells a group: 287 spares, 1.56% of 18362 instances without tie cells, farthest cell 144.0 um from a group; cross-level skew 0.133 ns slow, 0.067 ns fast; flat timing met in func and mbist"
 top-16,lsm_top,finish,1.219,0.000,0.052,0,0,3147267,"shift mode with static resets: every mode met, shift setup +5.92 ns; setup and hold repaired in all modes; eight spare cells a group, 328 spares, 1.78% of 18468 instances, farthest cell 145.3 um; 12 ECO delay cells"
+quad-15,lsm_quad,finish,0.701,0.000,0.086,0,0,490083,"outline from the routed cell area of quad-14 at 52%: die 1242.72 x 559.44 um, 146 core rows; routed utilization 52.0%; 8b/10b table looked up by bit; denser metal fill, Metal2 29.7%; sign-off PASS"
+top-17,lsm_top,finish,1.199,0.000,0.046,0,0,3156513,"figures of the routed layout before its one ECO delay cell; eight trigger units; four 559.44 um partitions stacked: die 1512.96 x 2793.42 um; nine spare cells a group, 369 spares, 1.62%; 22587 placed cells of its own; flow slack, sign-off reads +0.381 ns setup on the AHB read path"
