@@ -37,14 +37,22 @@ name = "mbist"
 sdc = ["constraints/lsm_top.mbist.sdc"]
 
 # The bench again with one SRAM read-data bit held at 0 through a BIST run, which the kit's SRAM model
-# can't give: the March must flag exactly that SRAM, and the next run must clear the flags. One run a
-# partition, each on another lane.
+# can't give: the March must flag exactly that SRAM, and the next run must clear the flags. One run for
+# each SRAM, since a mutant can change the flag logic of one link alone.
 [[extra_bench]]
 top = "lsm_tb"
 files = ["tb/lsm_ref_pkg.sv", "tb/lsm_tb.sv"]
 defines = ["LSM_SRAM_STUCK_BIT"]
-plusargs = ["+test=bist_fault +seed=1 +bist_fail_link=2", "+test=bist_fault +seed=1 +bist_fail_link=7",
-            "+test=bist_fault +seed=1 +bist_fail_link=9", "+test=bist_fault +seed=1 +bist_fail_link=12"]
+plusargs = [
+            "+test=bist_fault +seed=1 +bist_fail_link=0", "+test=bist_fault +seed=1 +bist_fail_link=1",
+            "+test=bist_fault +seed=1 +bist_fail_link=2", "+test=bist_fault +seed=1 +bist_fail_link=3",
+            "+test=bist_fault +seed=1 +bist_fail_link=4", "+test=bist_fault +seed=1 +bist_fail_link=5",
+            "+test=bist_fault +seed=1 +bist_fail_link=6", "+test=bist_fault +seed=1 +bist_fail_link=7",
+            "+test=bist_fault +seed=1 +bist_fail_link=8", "+test=bist_fault +seed=1 +bist_fail_link=9",
+            "+test=bist_fault +seed=1 +bist_fail_link=10", "+test=bist_fault +seed=1 +bist_fail_link=11",
+            "+test=bist_fault +seed=1 +bist_fail_link=12", "+test=bist_fault +seed=1 +bist_fail_link=13",
+            "+test=bist_fault +seed=1 +bist_fail_link=14", "+test=bist_fault +seed=1 +bist_fail_link=15",
+]
 
 [[inserted]]
 hold = { scan_en = 0 }
