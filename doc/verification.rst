@@ -155,9 +155,20 @@ Mutants
 
 The sign-off command draws 30 mutants of the RTL and 20 more in control logic
 at each level, and runs the ten runs on each. A mutant that no run fails
-survives. At commit ``4241202`` the bench catches 25 of 30 and 18 of 20 at the
-top, where 26 of 30 are needed, and 27 of 30 and 18 of 20 in the partition
-(the mutants check of each level).
+survives. At the top the command also runs the ``bist_fault`` run once for
+each SRAM as an extra bench (``[[extra_bench]]`` of the top's configuration):
+the bench is built with ``LSM_SRAM_STUCK_BIT``, which binds a module to the
+SRAM model that holds bit 5 of one SRAM's read data at 0 for the first 384
+BIST reads, halfway into the March's first read-1 element. That run must flag
+exactly that SRAM, the flag must hold to the end of the run, and the next
+start must clear it. The fault ends early on purpose, so that a flag which is
+cleared during the run instead of at its start is seen. The command counts
+extra benches for coverage and mutants, but not at a release.
+
+With these runs the top catches 26 of 30 and 18 of 20, and the partition 27 of
+30 and 18 of 20 (the mutants checks of the closing run, ``runs/closing.rst``).
+Without the extra runs, which is what binds at a release, the top catches 25
+of 30.
 
 Each survivor below was run again on the runs of this guide, which hold it to
 the ports: a reset of each domain in mid-traffic, with the register holding
@@ -174,11 +185,14 @@ port in the way the specification lets you drive the block.
    * - Level
      - Mutant
      - Why no port shows it
-   * - both
+   * - partition
      - The BIST fail flags cleared throughout a BIST run instead of at the
        rising select (``lsm_quad_bist``)
-     - A flag can only be set by a failing read, and no port can make an SRAM
-       fail. With passing memories every flag stays clear either way.
+     - With the kit's SRAM model no read fails, so every flag stays clear
+       either way. At the top the extra faulty-SRAM runs catch this mutant.
+       The partition's own configuration has no such run, so there it
+       survives: a gap of that configuration, not a mutant that no port can
+       show.
    * - both
      - The SRAM guard left out of the functional enable (``lsm_sram``)
      - The BIST controller stops every link 16 cycles before the select rises
@@ -379,8 +393,10 @@ bist-fault-bad`` ran on the netlists named in `Gate-level runs`_:
 Not covered
 -----------
 
-* A failing SRAM in the ten sign-off runs, since no port can make one. Only
-  the ``bist_fault`` run with the faulty model fails the BIST.
+* A failing SRAM in the ten sign-off runs, since no port can make one. The
+  ``bist_fault`` run fails the BIST with the faulty model (``make
+  bist-fault``) and, at the top only, with the bound read-data fault of the
+  extra runs.
 * Scan and ``test_mode``, which the project's scan shift simulation covers on
   the netlists.
 * ``mbist_en`` falling during a run, and the wrap of the 16-bit and 32-bit
