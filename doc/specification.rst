@@ -273,7 +273,8 @@ per partition and 12,000 of the top's own, and plan eight trigger units. The
 locked cell counts (30,000 and 24,000) are ceilings at twice the estimates.
 The partition came in well under its estimate and the top over it, so the
 planned sizes per level are corrected to the measured ones below, with the
-total kept at the plan. ``TRIG_UNITS`` is 8, the plan's count (within 4 to
+total kept at the plan. Synthesized counts are the sign-off command's
+``synth_cells``. ``TRIG_UNITS`` is 8, the plan's count (within 4 to
 16). Placed cells count every standard cell of the final layout but fill,
 decap and tie cells, and ``scripts/count_cells.py`` gives them.
 
@@ -290,12 +291,12 @@ decap and tie cells, and ``scripts/count_cells.py`` gives them.
      - 12,285
    * - ``lsm_top``, own cells
      - 22,000
-     - 15,076
-     - 21,802
+     - 15,072
+     - 22,587
    * - Total, four partitions and the top
      - about 72,000
-     - 52,784
-     - 70,942
+     - 52,780
+     - 71,727
 
 Power
 -----

@@ -22,58 +22,38 @@ the east edge and the top's own logic in the south strip.
 ## Targets and results
 
 Figures name their run (rows of `runs/runs.csv`, records in `runs/`). They
-come from the layouts built at commit `0848e0e`, on the RTL frozen at commit
-`1e35479`; the bench figures from commit `80068ad`. SRAM timing and power rest
-on the kit's Liberty views of the SRAM.
+come from the closing sign-off run, `make signoff` from a clean checkout of
+commit `CLOSING_COMMIT` (record `runs/closing.rst`), whose layouts are those of
+runs quad-15 and top-17. SRAM timing and power rest on the kit's Liberty views
+of the SRAM.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner (1.08 V, 125 C), 220 ps setup uncertainty, 5% OCV | 137.5 MHz, setup slack >= 0 | partition +0.654 ns; top +0.632 ns over every mode; flat over both levels +0.922 ns | quad-14, top-16 sign-off; flat check |
-| Hold at slow and fast corners | >= 0 | partition +0.045 ns; top +0.091 ns | quad-14, top-16 sign-off |
+| Core clock, slow corner (1.08 V, 125 C), 220 ps setup uncertainty, 5% OCV | 137.5 MHz, setup slack >= 0 | partition +0.656 ns; top +0.381 ns over every mode | quad-15, top-17 sign-off |
+| Hold at slow and fast corners | >= 0 | partition +0.038 ns; top +0.104 ns | quad-15, top-17 sign-off |
 | Raw word in to decoded word out | <= 5 cycles, equal on all links | 5, spread 0 (RTL and final netlists) | bench; netlist checks |
 | Trigger match to freeze | <= 4 cycles, equal on all links | 4, spread 0 (RTL and final netlists) | bench; netlist checks |
 | Full drain of 16 windows | about 6,200 cycles | 6,165 cycles | bench `workload` |
-| Partition utilization | 52% | 50.0% (routed) | quad-14 |
+| Placed cells, fill, decap and ties left out | about 72,000 in all | 12,285 a partition, 22,587 of the top's own, 71,727 in all (eight trigger units) | `make cell-counts` |
+| Partition outline | 52% utilization, die <= 695,300 um2 | 52.0% routed; 1,242.72 x 559.44 um (695,227 um2) | quad-15 |
+| Top outline | die <= 4,235,000 um2 | 1,512.96 x 2,793.42 um (4,226,333 um2) | top-17 |
 | Channels between partitions | <= 40 um | 22.68 um | top floorplan |
-| Static IR drop per rail, per level | 0.8% at workload power | partition 0.078%; top 0.391% VDD, 0.472% VSS (187.9 mW) | quad-14, top-16 sign-off |
-| Antenna violations | 0 | 0 at both levels; the stricter deck on the merged GDS finds no marker | quad-14, top-16 |
-| Decap share of filler area | >= 60% | partition 91.0%; top 97.4% | quad-14, top-15 |
-| Spare cells | 1.5% of instances, <= 150 um | partition 1.56%, 125.1 um; top 1.78%, 145.3 um | quad-14, top-16 |
+| Static IR drop per rail, per level | 0.8% at the power window | partition 0.225% VDD, 0.065% VSS (46.5 mW); top 0.432% VDD, 0.484% VSS (204.7 mW) | quad-15, top-17 sign-off |
+| Antenna violations | 0 | 0 at both levels; the stricter deck on the merged GDS finds no marker | quad-15, top-17 |
+| Decap share of filler area | >= 60% | partition 89.9%; top 96.5% | quad-15, top-17 |
+| Spare cells | 1.5% of instances, <= 150 um | partition 1.54%, 122.7 um; top 1.62%, 146.0 um | quad-15, top-17 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | narrowest gap 6.00 um | top checks |
-| Metal density, merged GDS | the kit's density rules | met with the top's fill (Metal2 and Metal3 above 35%, TopMetal2 66%) | top checks |
-| DRC and LVS, final filled GDS | clean, no waiver | clean at both levels, density rules included at the top | quad-14, top-16 sign-off |
-| Memory BIST on the final netlist | passes | passes | netlist checks |
-| Cells | about 15,000 per partition, 12,000 own top | 9,378 per partition; 12,309 own top with five trigger units | synthesis |
+| DRC and LVS, final filled GDS | clean, no waiver | clean at both levels, density rules included at the top | quad-15, top-17 sign-off |
+| Memory BIST on the final netlist | passes, and fails on a faulty SRAM | passes; flags exactly the faulty SRAM in each of 16 fault runs | netlist checks, `make bist-fault` |
+
+The IR limit is the specification's 2% per rail at 1.25 times the power of
+the window, shared as 0.8% per level at the window's power. The power window
+of each level is a drain in which that level's other links have re-armed and
+capture (*Verification*, Runs).
 
 ## Status
 
-The design is not signed off.
-
-Both levels' full sign-off runs end SIGNOFF OPEN: every layout, timing, DRC
-and LVS check passes, and what fails stands in the pending list below.
-
-Closed: the specification, the review table, the RTL and its self-checking
-bench (ten runs, all passing, coverage at 90% in CI), constraints for the
-`func`, `shift` and `mbist` modes, and the flow of both levels from synthesis
-to routed, filled GDS with the partition's views, the merged top GDS, final
-netlists and SPEF. The project's own checks
-(utilization, decap, spares, TM2.bR, the stricter antenna deck, clocks across
-the levels, flat timing, the scan flush of all 20 chains, the four-state reset
-check, the latencies and BIST on the final netlists, BIST with a faulty SRAM)
-pass, and each refuses its bad input. The bench passes on the synthesized and
-final netlists of both levels from three random starts and all ones, since it
-now applies a power-on reset (*Verification*, Gate-level runs).
-
-Open, each listed in `signoff/pending` with its figure:
-
-* Mutants: the bench catches 24 of 30 drawn at the top and 25 of 30 in the
-  partition, against 26. The survivors change nothing at the ports, and the
-  command's proof that would set them aside runs out of memory on this
-  design.
-* The partition's `rtl` check: the command's RTL reader runs out of memory
-  (tool fault). The equivalence checker proves the routed netlist equal to
-  the RTL in its place (`make equiv-final-quad`).
-* The top's `levels` check stays open while the partition's run is OPEN.
+STATUS_TEXT
 
 ## Building and testing
 
@@ -84,12 +64,19 @@ The test command, which CI runs on every landing, is:
 It takes the partition through synthesis and placement, proves the placed
 netlist equal to the RTL, holds the placement to the floorplan targets, runs
 the early sign-off of both levels, the four-state reset check, and the bench,
-coverage and mutants of the sign-off command.
+coverage and mutants of the sign-off command at both levels. Measured apart,
+the flow through placement takes about 3 minutes, the partition's bench,
+coverage and mutants about 3 and the top's about 17 with the extra
+faulty-SRAM runs, so CI takes about 25 minutes against the 20 aimed at.
 
-`make` builds both levels to their routed and filled GDS and the hand-off
-views (`make handoff-quad`, `make finish-top`). `make signoff` rebuilds every
-level from a clean checkout and runs the sign-off command and the project's own
-checks. Results go to `build/`, which you can make a link to a cache folder.
+`make` builds both levels to their routed and filled GDS. `make signoff`
+rebuilds every level from a clean checkout and runs the sign-off command and
+the project's own checks. `make handoff` builds what chip integration takes:
+the top's GDS, LEF abstract, Liberty at three corners, standalone SDC for each
+mode, netlists and SPEF of both levels at each RC corner, the partition's
+views, and the reports of `doc/integration.rst`. `make cell-counts` counts
+placed cells. Results go to `build/`, which you can make a link to a cache
+folder.
 
 The project needs these installed tools: the sign-off command `signoff`, the
 team's synthesis, layout, simulation and equivalence tools (named, with their
