@@ -173,23 +173,26 @@ bars and trunks must not be touched from outside.
      - 170.04, 710.04, 1,190.04
      - 32.00 um
      - 38.58 um
-     - ``POWER_MW`` / (1.2 V x 6)
+     - 28.4 mA
    * - ``VSS``
      - 320.04, 800.04, 1,340.04
      - 32.00 um
      - 18.50 um
-     - ``POWER_MW`` / (1.2 V x 6)
+     - 28.4 mA
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - ``POWER_MW``, power at the specification's workload
-     - to be filled from the closing sign-off run
+   * - Power over the top's power window (run top-17)
+     - 204.7 mW at the typical corner, 1.20 V
+   * - Current of a rail
+     - 170.6 mA, 213.3 mA at 1.25 times that power
 
 The current column assumes that the six taps of a rail share the current
-equally. The closing run's drop analysis gives each tap's own current.
+equally, which the drop analysis does not report tap by tap. At 1.25 times the
+window's power each tap carries about 35.6 mA.
 
 Routing over the block
 ----------------------
@@ -361,17 +364,31 @@ Simulation of the netlists uses the kit's Verilog model of the SRAM.
 Sign-off
 --------
 
-The partition's sign-off run on the 52% outline passed every check on the
-partition GDS of this page, with a static drop of 0.225% on ``VDD`` at
-46.5 mW. The top's closing sign-off run on this layout was still running when
-this page was written. The last complete run of the top, top-16, judged an
-earlier layout (the die was then 1,512.96 x 2,838.78 um) and ended OPEN, with
-every layout, timing, DRC and LVS check passed and its open items on the
-project's pending list.
+Both levels were signed off by the closing run, ``make signoff`` from a clean
+checkout of commit ``a212207``: SIGNOFF PASS at ``lsm_quad`` and at
+``lsm_top``, with the project's own checks passing after it (record
+``runs/closing.rst``). The views of this page come from ``make handoff`` in the
+same checkout, on the layouts of runs quad-15 and top-17.
 
-Open on the top:
+.. list-table::
+   :header-rows: 1
 
-* The merged GDS misses the kit's global Metal2 density: the density deck reads
-  33.81% against a minimum of 35% (M2.j). The closing run's DRC check fails on
-  the same rule.
-* The closing run's verdict and ``POWER_MW``.
+   * - Figure
+     - ``lsm_quad``
+     - ``lsm_top``
+   * - Setup and hold slack
+     - +0.656 ns, +0.038 ns
+     - +0.381 ns, +0.104 ns
+   * - Power over the level's power window
+     - 46.5 mW
+     - 204.7 mW
+   * - Static drop, VDD and VSS
+     - 0.225%, 0.065%
+     - 0.432%, 0.484%
+   * - Global Metal2 density of the merged GDS
+     -
+     - 35.41% (kit minimum 35%)
+
+Release 1.0 is not made yet: the release bars of the sign-off command, which
+leave out the bench's extra faulty-SRAM runs and add the kit's extra deck
+rules, are open (see the README).

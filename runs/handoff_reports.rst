@@ -2,10 +2,11 @@ Hand-off reports
 ================
 
 ``make handoff-reports`` reads the final layouts and writes the reports below
-into ``build/handoff/reports/``. The excerpts here come from the partition
-that passed its sign-off run on the 52% outline (GDS ``eff23a06``, by the first
-digits of its SHA-256) and the top built on it with nine spare cells a group
-(GDS ``e1fcf6f8``). ``make handoff-checks-bad`` shows the abstract check, the
+into ``build/handoff/reports/``. The abstract and spare-cell excerpts come from
+the layouts of runs quad-15 and top-17 before the partition's denser metal fill
+(GDS ``eff23a06`` and ``e1fcf6f8``, by the first digits of their SHA-256),
+whose fill changes neither. The density and drop excerpts come from the
+closing run's layouts (GDS ``80ccf9c6`` and ``7c775480``). ``make handoff-checks-bad`` shows the abstract check, the
 standalone-constraints check, the density report and the drop table each
 refusing a bad input under ``tests/cases/``.
 
@@ -39,25 +40,24 @@ GDS of the top:
 
 ::
 
-    density_report: Activ        37.80%  35.00  55.00  within
-    density_report: GatPoly      22.11%  15.00      -  within
-    density_report: Metal1       42.77%  35.00  60.00  within
-    density_report: Metal2       33.81%  35.00  60.00  OUT OF LIMITS
-    density_report: Metal3       36.13%  35.00  60.00  within
-    density_report: Metal4       44.79%  35.00  60.00  within
-    density_report: Metal5       50.41%  35.00  60.00  within
-    density_report: TopMetal1    39.76%  25.00  70.00  within
-    density_report: TopMetal2    66.00%  25.00  70.00  within
-    density_report: 8 density rules run, 1 markers: M2.j 1
-    density_report: FAIL, 1 layers out of limits, 1 markers
+    layer       density    min    max  verdict
+    Activ        37.80%  35.00  55.00  within
+    GatPoly      22.11%  15.00      -  within
+    Metal1       43.19%  35.00  60.00  within
+    Metal2       35.41%  35.00  60.00  within
+    Metal3       37.04%  35.00  60.00  within
+    Metal4       47.28%  35.00  60.00  within
+    Metal5       53.64%  35.00  60.00  within
+    TopMetal1    39.76%  25.00  70.00  within
+    TopMetal2    66.00%  25.00  70.00  within
+    7 density rules run, 0 markers
 
-The layout misses the kit's global Metal2 minimum by 1.19 points. The first top
-of this work, of commit ``3bf5e00``, read 34.07%, and the physical design guide
-(Top fill and GDS) gives 35.5% for the earlier layout of run top-16. On this
-layout the top's fill log reads 47.5% on Metal2 in the top's own area of
-1.445 mm2, and the partition's fill log 27.2%. Why the sum fell below 35% was
-not investigated. The fill is the top flow's, so ``make handoff`` stops at
-this report until the layout meets the rule.
+This is the layout of the closing run (``runs/closing.rst``), built by ``make
+handoff`` in its clean checkout. An earlier top on the same outline read
+33.81% on Metal2 and failed M2.j: the partition's fill then reached 27.2% on
+Metal2, and the top's own area, a third of the die, 47.5%. The partition's
+denser fill (3.5, 2 and 1 um squares 0.45 um apart) takes it to 29.7%, and the
+die to 35.41%, 0.41 points over the kit's minimum.
 
 Spare cells
 -----------
@@ -83,10 +83,8 @@ Static drop
 
 ``scripts/ir_table.py`` takes the worst node of each rail from each level's
 sign-off ``ir`` folder and fails where a folder or a rail is missing. It was
-written against the folder of run top-16. The excerpt reads the partition's
-sign-off run on the 52% outline and the ``ir`` check of the top's closing run
-on the layout of this page, which had passed that check and was still running
-its later checks:
+written against the folder of run top-16. The excerpt reads the ``ir`` folders
+of both levels' runs in the closing ``make signoff``:
 
 ::
 
@@ -102,6 +100,7 @@ same script read 4.69 mV (0.391%) and 5.67 mV (0.472%) at 188.0 mW.
 Not run
 -------
 
-The end of the top's closing sign-off run, each tap's own current, and the
-``POWER_MW`` row of the integration guide, which that run fills. The parasitics of each corner were not
-compared with the sign-off command's own extraction.
+Each tap's own current: the drop analysis does not report it, and the
+integration guide gives the rail's current shared equally over six taps. The
+parasitics of each corner were not compared with the sign-off command's own
+extraction.
