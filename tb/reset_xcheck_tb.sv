@@ -161,6 +161,9 @@ module reset_xcheck_top_tb;
       samples[index] = 0;
     end
 
+    // Hold the design's assertions off until the first reset has cleared the unknown start state
+    $assertoff;
+
     // Start with every register unknown, and the other reset never asserted where one starts alone
     case (start)
       "core": begin
@@ -173,6 +176,7 @@ module reset_xcheck_top_tb;
       end
       default: pulse(1'b1, 1'b1, "both resets from X");
     endcase
+    $asserton;
 
     // Each reset alone, then both, off the clock edges
     #3.1;
@@ -315,8 +319,11 @@ module reset_xcheck_quad_tb;
     for (int index = 0; index < OUTPUTS; index++) unknown[index] = 0;
 
     // Reset from the first instant, with every register unknown
+    // The design's assertions are held off until that reset has cleared the unknown start state.
+    $assertoff;
     $display("XCHECK phase: %s", phase);
     #(RESET_NS);
+    $asserton;
     sp_rst_n = 1'b1;
     watching = 1'b1;
     repeat (WATCH_CYCLES) @(posedge clk_core);
