@@ -23,7 +23,7 @@ the east edge and the top's own logic in the south strip.
 
 Figures name their run (rows of `runs/runs.csv`, records in `runs/`). They
 come from the closing sign-off run, `make signoff` from a clean checkout of
-commit `CLOSING_COMMIT` (record `runs/closing.rst`), whose layouts are those of
+commit `a212207` (record `runs/closing.rst`), whose layouts are those of
 runs quad-15 and top-17. SRAM timing and power rest on the kit's Liberty views
 of the SRAM.
 
@@ -53,7 +53,44 @@ capture (*Verification*, Runs).
 
 ## Status
 
-STATUS_TEXT
+The sign-off command gives SIGNOFF PASS at `lsm_quad` and at `lsm_top` in the
+closing run, `make signoff` from a clean checkout of commit `a212207`, and
+`signoff/pending` is empty. That run then stopped at the four-state reset
+check of the partition's RTL: every control output was known after every
+reset, but the SRAM wrapper's immediate assertion read the unknown start
+state at the first clock edge. The bench of that check now holds the design's
+assertions off until the first reset (commit `4dc579c`, a testbench change
+that neither sign-off run reads), and the remaining project checks then passed
+in the same checkout (`runs/closing.rst`). A single `make signoff` that passes
+from end to end on one commit is still to be run, so the design is not yet
+signed off by the project's own rule.
+
+Closed: the specification, the review table, the RTL (eight trigger units)
+and its self-checking bench with its ten runs and the extra faulty-SRAM runs,
+constraints for the `func`, `shift` and `mbist` modes, the flow of both levels
+from synthesis to routed, filled GDS, the hand-off views and reports
+(`make handoff`, `doc/integration.rst`), and the project's own checks
+(utilization, decap, spares, TM2.bR, the stricter antenna deck, clocks across
+the levels, flat timing, the scan flush of all 20 chains, the four-state reset
+check, the latencies and BIST on the final netlists, BIST with a faulty SRAM).
+Each own check refuses its bad input.
+
+Open:
+
+* Release 1.0 is not made. `signoff run --release` gave SIGNOFF PASS on the
+  partition. On the top it was still running when this was written, and had
+  failed `lvs` (the release wants the partition shown clean by a SPICE netlist
+  or by its own signed-off GDS) and `drc` (5,630 markers of M5Fil.c, filler to
+  Metal5 under 0.42 um, and 12,288 of metal1_pin_Offgrid, which the sign-off
+  runs do not judge). The release also leaves out the extra faulty-SRAM runs,
+  without which the top's mutants read 25 of 30 against 26. The repeat of
+  `make signoff` and `make handoff` from a clean checkout of a release commit
+  was not run.
+* The partition's own sign-off configuration has no faulty-SRAM run, so a
+  mutant of a BIST fail flag's clear survives in its draw (27 of 30 pass
+  without it).
+* CI takes about 25 minutes by its parts, over the 20 aimed at.
+
 
 ## Building and testing
 
