@@ -41,7 +41,11 @@ Runs
        which each drained link re-arms and captures again. Capture states are
        read in mid-drain, and ``WINDOW`` and the offsets are rewritten during
        the event. A second event follows. Prints ``drain_cycles`` and gives
-       the activity for power.
+       the activity for power. It also prints the span of the first event's
+       words from link 3 (``quad_power_from_ns``, ``quad_power_to_ns``) and
+       from link 15 (``top_power_from_ns``, ``top_power_to_ns``). In each span
+       that level's other links capture again while the readout streams, and
+       each level's sign-off takes its power and IR drop over its own span.
    * - ``comma``
      - Every link slips one bit at a time through all 40 offsets, locking
        from unlocked or by the relock rule. The link latency is measured on
