@@ -49,7 +49,7 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
-.PHONY: ci signoff all synth-quad synth-top floorplan-quad place-quad equiv-quad early-quad early-top \
+.PHONY: ci signoff release all synth-quad synth-top floorplan-quad place-quad equiv-quad early-quad early-top \
         check-floorplan check-floorplan-bad image-quad ci-flow clean-quad FORCE \
         cts-quad route-quad eco-quad finish-quad handoff-quad image-route-quad signoff-quad checks-quad checks-quad-bad \
         equiv-final-quad cell-counts
@@ -264,6 +264,12 @@ ci:
 # Placed cells of both levels and in total, fill, decap and ties left out
 cell-counts: $(QUAD)/6_final.def $(TOP)/6_final.def
 	python3 scripts/count_cells.py --quad $(QUAD)/6_final.def --top $(TOP)/6_final.def
+
+# The release bars of both levels, on the layouts that make signoff judged; the top reads the partition's
+# sign-off report copied by signoff-top
+release:
+	signoff run signoff/lsm_quad.toml --release -j $(THREADS) --out $(QUAD)/release
+	signoff run signoff/lsm_top.toml --release -j $(THREADS) --out $(TOP)/release
 
 # Every level from the sources to its sign-off, then the project's own checks on the final layouts
 signoff:

@@ -215,6 +215,75 @@ define_pdn_grid -existing -name drawn
 add_pdn_connect -grid drawn -layers {TopMetal1 TopMetal2}
 pdngen -dont_add_pins
 
+# Keep the top's own grid below TopMetal1 out of the partitions
+# The grid's Metal5 straps cross a partition wherever its abstract shows no Metal5 at that height, and
+# there they pass within 0.42 um of the partition's Metal5 fill (M5Fil.c in the merged GDS). Each supply
+# shape below TopMetal1 that comes within the clearance of a partition is cut back to its edge plus the
+# clearance; no via of the top may stand there.
+set quad_clearance $::env(TOP_QUAD_GRID_CLEARANCE)
+set keep_outs {}
+foreach inst $quads {
+    set box [$inst getBBox]
+    set c [to_dbu $quad_clearance]
+    lappend keep_outs [list [expr {[$box xMin] - $c}] [expr {[$box yMin] - $c}] [expr {[$box xMax] + $c}] [expr {[$box yMax] + $c}]]
+}
+set tm1_level [$tm1 getRoutingLevel]
+set cut 0
+set kept 0
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+            foreach keep_out $keep_outs {
+                lassign $keep_out kx0 ky0 kx1 ky1
+                if {$x1 <= $kx0 || $x0 >= $kx1 || $y1 <= $ky0 || $y0 >= $ky1} { continue }
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    set layer [[$via getBottomLayer] getRoutingLevel]
+                    if {$layer >= $tm1_level} { break }
+                    error "pdn: a $net via of the top stands within $quad_clearance um of a partition at\
+                        ([to_um $x0], [to_um $y0])"
+                }
+                set layer [$box getTechLayer]
+                if {[$layer getRoutingLevel] >= $tm1_level} { break }
+                # Keep the pieces west and east of the keep-out, and those south and north of it
+                set pieces {}
+                if {$x0 < $kx0} { lappend pieces [list $x0 $y0 $kx0 $y1] }
+                if {$x1 > $kx1} { lappend pieces [list $kx1 $y0 $x1 $y1] }
+                if {$y0 < $ky0} { lappend pieces [list [expr {max($x0, $kx0)}] $y0 [expr {min($x1, $kx1)}] $ky0] }
+                if {$y1 > $ky1} { lappend pieces [list [expr {max($x0, $kx0)}] $ky1 [expr {min($x1, $kx1)}] $y1] }
+                set type [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+                incr cut
+                foreach piece $pieces {
+                    lassign $piece px0 py0 px1 py1
+                    if {min($px1 - $px0, $py1 - $py0) < [$layer getWidth]} { continue }
+                    odb::dbSBox_create $wire $layer $px0 $py0 $px1 $py1 $type
+                    incr kept
+                }
+                break
+            }
+        }
+    }
+}
+puts "pdn: cut $cut supply shapes below TopMetal1 back to [format %.1f $quad_clearance] um off the partitions,\
+    kept $kept pieces"
+foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] >= $tm1_level} { continue }
+            foreach keep_out $keep_outs {
+                lassign $keep_out kx0 ky0 kx1 ky1
+                if {[$box xMax] > $kx0 && [$box xMin] < $kx1 && [$box yMax] > $ky0 && [$box yMin] < $ky1} {
+                    error "pdn: a $net shape on [[$box getTechLayer] getName] is still within $quad_clearance um\
+                        of a partition at ([to_um [$box xMin]], [to_um [$box yMin]])"
+                }
+            }
+        }
+    }
+}
+
 # Measure TM2.bR on the drawn TopMetal2: lines wider than 5 um that run side by side
 # for more than 50 um must stand at least the wide gap apart
 set lines {}

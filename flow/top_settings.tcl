@@ -28,6 +28,8 @@ set ::env(TOP_RAIL_WIDTH) 0.44
 set ::env(TOP_M5_WIDTH) 2.0
 set ::env(TOP_M5_PITCH) 37.8
 set ::env(TOP_M5_OFFSET) 9.45
+# The top's grid below TopMetal1 stops this far off each partition
+set ::env(TOP_QUAD_GRID_CLEARANCE) 2.0
 
 # Placement of lsm_top
 set ::env(TOP_PLACE_DENSITY) 0.60
