@@ -672,7 +672,7 @@ make the vias and the rails.
      - 6 um (4 um in the margin)
      - as the trunks
    * - Metal5, own rows
-     - horizontal straps between rails
+     - horizontal straps between rails, stopping 2 um off each partition
      - 2.0 um
      - 37.8 um (10 rows)
    * - Metal1, own rows
@@ -686,6 +686,15 @@ of it and VSS one pitch east, so that no two taps are neighbours and each can
 widen to 5 um from the next trunk. The taps are the only supply pins of the
 top, and the partitions join the trunks through a macro grid that holds
 nothing but the TopMetal1 to TopMetal2 connection.
+
+The grid generator cuts the Metal5 straps only where a partition's abstract
+shows Metal5 at their height. Elsewhere they crossed the partition and passed
+within 0.42 um of its Metal5 fill, which the kit's M5Fil.c forbids; the
+sign-off runs judge the partition as a black box and did not show it, and a
+release run that read the partition flat found 5,630 such places. The grid
+script therefore cuts every supply shape of the top below TopMetal1 back to
+2 um off each partition, and stops if a shape or a via of the top is left
+there. Over a partition only the trunks and their TopVia2 belong to the top.
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~

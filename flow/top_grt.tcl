@@ -86,7 +86,10 @@ estimate_parasitics -global_routing
 report_scenes grt-before $reports/5_1_grt_before_timing.rpt
 global_route -start_incremental
 repair_design
-repair_timing -setup
+# No buffer removal: it does not time the nets that case analysis holds constant, and in one run it
+# stripped the test_mode tree that placement built, which left 2.9 ns of slew at the partitions' test_mode
+# pins against their views' limit of 2.5 ns
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
