@@ -157,11 +157,10 @@ report_scenes cts-tree $reports/4_cts_tree_timing.rpt
 
 # Repair slew and capacitance, then setup and hold at both corners in every mode
 repair_design
-# No buffer removal: it does not time the nets that case analysis holds constant, and in one run it
-# stripped the test_mode tree that placement built, which left 2.9 ns of slew at the partitions' test_mode
-# pins against their views' limit of 2.5 ns
-repair_timing -setup -skip_buffer_removal
+puts "cts: held [hold_tree_buffers 1] buffers and inverters of the constant ports' trees through the timing repair"
+repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+hold_tree_buffers 0
 
 # Legalize and join the new cells' supply pins
 detailed_placement

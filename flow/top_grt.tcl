@@ -86,11 +86,10 @@ estimate_parasitics -global_routing
 report_scenes grt-before $reports/5_1_grt_before_timing.rpt
 global_route -start_incremental
 repair_design
-# No buffer removal: it does not time the nets that case analysis holds constant, and in one run it
-# stripped the test_mode tree that placement built, which left 2.9 ns of slew at the partitions' test_mode
-# pins against their views' limit of 2.5 ns
-repair_timing -setup -skip_buffer_removal
+puts "grt: held [hold_tree_buffers 1] buffers and inverters of the constant ports' trees through the timing repair"
+repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+hold_tree_buffers 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_incremental.rpt
 

@@ -62,3 +62,48 @@ proc report_scenes {stage report} {
     close $channel
     puts "$stage: TNS setup [format %.3f [sta::total_negative_slack -max]] ns, hold [format %.3f [sta::total_negative_slack -min]] ns"
 }
+
+# Hold the buffers and inverters of the trees of the ports that functional mode holds constant
+# The timing repair does not time a net under case analysis: its buffer removal stripped the test_mode
+# tree that placement built, and its sizing left an inv_1 to drive the partitions' test_mode pins over
+# 1.8 mm, with 2.9 ns of slew against their views' 2.5. The trees' buffers and inverters are held while
+# the timing is repaired, and freed after, and each that drives a partition pin is first made the
+# strongest of its kind. Their nets stay free: the reset's test-mode multiplexer hangs on the test_mode
+# net, and the repair must size it.
+proc hold_tree_buffers {held} {
+    set block [ord::get_db_block]
+    set frontier {}
+    set cells 0
+    set upsized 0
+    foreach port {scan_en test_mode mbist_en} {
+        set net [[$block findBTerm $port] getNet]
+        if {$net ne "NULL"} { lappend frontier $net }
+    }
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(sg13g2_(buf|inv))_\d+$} $master -> kind]} { continue }
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+                set out_net [$output getNet]
+                lappend frontier $out_net
+                if {!$held || $master eq "${kind}_16"} { continue }
+                foreach load [$out_net getITerms] {
+                    if {[[[$load getInst] getMaster] isBlock]} {
+                        $inst swapMaster [[ord::get_db] findMaster ${kind}_16]
+                        incr upsized
+                        break
+                    }
+                }
+            }
+            $inst setDoNotTouch $held
+            incr cells
+        }
+    }
+    if {$upsized} { puts "held trees: $upsized drivers of partition pins made the strongest of their kind" }
+    return $cells
+}
