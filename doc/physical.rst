@@ -776,8 +776,8 @@ group. That gives 8 x 2 groups in the strip, 9 in the margin and 16 in the
 spine. Each group holds ``nand2``, ``nor2``, ``inv``, ``buf``, ``a21oi``,
 ``o21ai``, ``mux2``, a second ``nand2`` and a ``dfrbpq`` flip-flop, with every
 input tied low through three ``sg13g2_tielo`` of its own. The 369 spare cells
-are 1.62% of the top's 22,717 instances, tie cells, fill and decap left out,
-and the farthest cell stands 146 um from a group (run top-17). The spares are
+are 1.70% of the top's 21,647 instances, tie cells, fill and decap left out,
+and the farthest cell stands 146 um from a group (run top-20). The spares are
 ``dont_touch``, except the flip-flops. The placement regions are released at
 the start of the stage, because the tree's and the repairs' buffers would
 otherwise be pushed out of regions they do not belong to.
@@ -785,6 +785,22 @@ otherwise be pushed out of regions they do not belong to.
 Once the tree is built, the stage reads the constraints again, so that the port
 budgets count from the tree's mean arrival, and repairs setup and then hold
 in all three modes at both corners, hold to a margin of 0.1 ns.
+
+The repair does not time a net that case analysis holds constant, so it sees
+neither the slew of ``scan_en``, ``test_mode`` and ``mbist_en`` nor the load
+of their trees. Left free, its buffer removal stripped the ``test_mode`` tree,
+and its sizing left an ``inv_1`` to drive the partitions' ``test_mode`` pins
+over 1.8 mm: 2.9 ns of slew against the views' 2.5 ns (runs top-18 and
+top-19). The buffers and inverters of these three trees are therefore held
+(``dont_touch``) through the repair after the tree and at global route, and
+each one that drives a partition pin is first made the strongest of its kind.
+Their nets stay free, because the reset's test-mode multiplexer hangs on the
+``test_mode`` net and the repair must size it: holding the nets too left the
+reset chain 1.67 ns short at global route. With buffer removal off
+altogether, a chain of 70 buffers carried the core reset up the spine and
+missed recovery in flat timing by 0.196 ns (run top-19); with removal on and
+the trees held, the repair removes 997 buffers after the tree and flat timing
+meets setup by 0.835 ns (run top-20).
 
 Top routing
 ~~~~~~~~~~~

@@ -66,7 +66,7 @@ Each run that changed the flow has a record here:
    * - ``closing.rst``
      - the closing ``make signoff`` from a clean checkout, and the release runs
 
-``lsm_top_route.png`` shows the routed top of run top-17, made by ``make
+``lsm_top_route.png`` shows the routed top of run top-20, made by ``make
 image-route-top``: the four partitions, the spine's wires up the east side and
 the south strip's wires, on Metal2 to Metal5.
 

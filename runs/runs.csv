@@ -34,4 +34,5 @@ top-16,lsm_top,finish,1.219,0.000,0.052,0,0,3147267,"shift mode with static rese
 quad-15,lsm_quad,finish,0.701,0.000,0.086,0,0,490083,"outline from the routed cell area of quad-14 at 52%: die 1242.72 x 559.44 um, 146 core rows; routed utilization 52.0%; 8b/10b table looked up by bit; denser metal fill, Metal2 29.7%; sign-off PASS"
 top-17,lsm_top,finish,1.199,0.000,0.046,0,0,3156513,"figures of the routed layout before its one ECO delay cell; eight trigger units; four 559.44 um partitions stacked: die 1512.96 x 2793.42 um; nine spare cells a group, 369 spares, 1.62%; 22587 placed cells of its own; flow slack, sign-off reads +0.381 ns setup on the AHB read path"
 top-18,lsm_top,finish,1.199,0.000,0.054,0,0,3144580,"top grid below TopMetal1 cut back to 2 um off the partitions (no top Metal5 within 0.42 um of partition fill); timing repair after the tree removed 1514 buffers, the test_mode tree among them: sign-off electrical failed, 11 pins at 2.909 ns slew against 2.507 (clean checkout of 3e993c5)"
-top-19,lsm_top,finish,1.037,0.000,0.050,0,0,3164040,"as top-18 with timing repair's buffer removal off after the tree and at global route; 22341 placed cells of its own, 71481 in all; spares 369, 1.64% of 22475 instances"
+top-19,lsm_top,finish,1.037,0.000,0.050,0,0,3164040,"as top-18 with the repair's buffer removal off after the tree and at global route: flat recovery missed by 0.196 ns on a 70-buffer reset chain up the spine, and test_mode still reached the partitions at 2.87 ns slew from an inv_1; a try that held the constant ports' nets as well read -1.666 ns at global route and was stopped there"
+top-20,lsm_top,finish,1.199,0.000,0.054,0,0,3147783,"constant ports' buffer and inverter trees held through the repair, their drivers of partition pins made the strongest of their kind, removal on (997 buffers removed after the tree); no slew fault with case analysis lifted; flat setup +0.835 ns, hold +0.086 ns; spares 369, 1.70% of 21647 instances"
