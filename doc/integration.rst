@@ -185,7 +185,7 @@ bars and trunks must not be touched from outside.
 
    * - Figure
      - Value
-   * - Power over the top's power window (run top-17)
+   * - Power over the top's power window (run top-20)
      - 204.7 mW at the typical corner, 1.20 V
    * - Current of a rail
      - 170.6 mA, 213.3 mA at 1.25 times that power
@@ -224,20 +224,20 @@ every register of both levels and the SRAMs. ``clk_ahb`` (50 MHz) reaches the
      - ``clk_ahb``, earliest to latest (mean)
      - ``clk_ahb`` skew
    * - slow
-     - 1.611 to 1.830 ns (1.689)
-     - 0.219 ns
-     - 0.408 to 0.425 ns (0.415)
+     - 1.599 to 1.813 ns (1.681)
+     - 0.214 ns
+     - 0.404 to 0.420 ns (0.413)
      - 0.016 ns
    * - typical
-     - 0.985 to 1.105 ns (1.033)
-     - 0.120 ns
-     - 0.254 to 0.262 ns (0.258)
+     - 0.976 to 1.098 ns (1.027)
+     - 0.122 ns
+     - 0.252 to 0.259 ns (0.257)
      - 0.008 ns
    * - fast
-     - 0.624 to 0.707 ns (0.662)
+     - 0.621 to 0.704 ns (0.658)
      - 0.083 ns
-     - 0.170 to 0.175 ns (0.173)
-     - 0.005 ns
+     - 0.169 to 0.174 ns (0.173)
+     - 0.006 ns
 
 The ``clk_core`` figures count 9,808 register clock pins of both levels, the
 SRAMs' among them. Skew here is the spread of arrivals
@@ -364,11 +364,12 @@ Simulation of the netlists uses the kit's Verilog model of the SRAM.
 Sign-off
 --------
 
-Both levels were signed off by the closing run, ``make signoff`` from a clean
-checkout of commit ``a212207``: SIGNOFF PASS at ``lsm_quad`` and at
-``lsm_top``, with the project's own checks passing after it (record
-``runs/closing.rst``). The views of this page come from ``make handoff`` in the
-same checkout, on the layouts of runs quad-15 and top-17.
+The partition was signed off by ``make signoff`` from a clean checkout of
+commit ``3e993c5`` (layout of run quad-15), and the top by its sign-off run of
+run top-20 in the project's tree: SIGNOFF PASS at both levels, with the
+project's own checks passing on the same layouts (records ``runs/release.rst``
+and ``runs/closing.rst``). The views and reports of this page come from ``make
+handoff`` on those layouts.
 
 .. list-table::
    :header-rows: 1
@@ -378,17 +379,18 @@ same checkout, on the layouts of runs quad-15 and top-17.
      - ``lsm_top``
    * - Setup and hold slack
      - +0.656 ns, +0.038 ns
-     - +0.381 ns, +0.104 ns
+     - +0.520 ns, +0.110 ns
    * - Power over the level's power window
      - 46.5 mW
      - 204.7 mW
    * - Static drop, VDD and VSS
      - 0.225%, 0.065%
-     - 0.432%, 0.484%
+     - 0.428%, 0.483%
    * - Global Metal2 density of the merged GDS
      -
-     - 35.41% (kit minimum 35%)
+     - 35.53% (kit minimum 35%)
 
-Release 1.0 is not made yet: the release bars of the sign-off command, which
-leave out the bench's extra faulty-SRAM runs and add the kit's extra deck
-rules, are open (see the README).
+Release 1.0 was run against the sign-off command's release bars on the same
+layouts: SIGNOFF PASS on ``lsm_quad``, and SIGNOFF FAIL on ``lsm_top`` on its
+mutants alone (25 of 30 by the main bench, against 26). The block is
+therefore not signed off at the release bars; the README gives the cause.

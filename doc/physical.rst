@@ -891,7 +891,7 @@ top's own shapes, which keeps it quick, so the fill stays clear of the
 partitions' edges, where their pins and edge wires stand. Metal2 is the layer
 that sets the fill: the partitions reach about 30% on it, and the kit asks for
 35% over the die, so the top's own area needs about 47%. The top's own area
-reads 47.5% on Metal2 (run top-17).
+reads 47.8% on Metal2 (run top-20).
 
 Checks of the top
 ~~~~~~~~~~~~~~~~~

@@ -284,7 +284,7 @@ decap and tie cells, and ``scripts/count_cells.py`` gives them.
    * - Level
      - Planned
      - Synthesized
-     - Placed (runs quad-15, top-17)
+     - Placed (runs quad-15, top-20)
    * - ``lsm_quad``, each
      - 12,300
      - 9,427
@@ -292,11 +292,11 @@ decap and tie cells, and ``scripts/count_cells.py`` gives them.
    * - ``lsm_top``, own cells
      - 22,000
      - 15,072
-     - 22,587
+     - 21,513
    * - Total, four partitions and the top
      - about 72,000
      - 52,780
-     - 71,727
+     - 70,653
 
 Power
 -----

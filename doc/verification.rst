@@ -170,9 +170,12 @@ cleared during the run instead of at its start is seen. The command counts
 extra benches for coverage and mutants, but not at a release.
 
 With these runs the top catches 26 of 30 and 18 of 20, and the partition 27 of
-30 and 18 of 20 (the mutants checks of the closing run, ``runs/closing.rst``).
-Without the extra runs, which is what binds at a release, the top catches 25
-of 30.
+30 and 18 of 20 (the mutants checks of the sign-off runs of top-20 and of the
+partition in ``runs/release.rst``, as in the closing run). Without the extra
+runs, which is what binds at a release, the top catches 25 of 30 (83.3%),
+under the release bar of 85%: the one mutant that only the extra runs catch,
+the BIST fail flags cleared throughout a run, shows only with a failing SRAM,
+and no port can make the kit's SRAM model fail.
 
 Each survivor below was run again on the runs of this guide, which hold it to
 the ports: a reset of each domain in mid-traffic, with the register holding

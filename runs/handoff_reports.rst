@@ -2,13 +2,12 @@ Hand-off reports
 ================
 
 ``make handoff-reports`` reads the final layouts and writes the reports below
-into ``build/handoff/reports/``. The abstract and spare-cell excerpts come from
-the layouts of runs quad-15 and top-17 before the partition's denser metal fill
-(GDS ``eff23a06`` and ``e1fcf6f8``, by the first digits of their SHA-256),
-whose fill changes neither. The density and drop excerpts come from the
-closing run's layouts (GDS ``80ccf9c6`` and ``7c775480``). ``make handoff-checks-bad`` shows the abstract check, the
-standalone-constraints check, the density report and the drop table each
-refusing a bad input under ``tests/cases/``.
+into ``build/handoff/reports/``. The excerpts come from ``make handoff`` in the
+project's tree on the layouts of runs quad-15 and top-20 (GDS ``80ccf9c6`` and
+``50e25972``, by the first digits of their SHA-256), with the drop table read
+from the top's sign-off run of top-20. ``make handoff-checks-bad`` shows the
+abstract check, the standalone-constraints check, the density report and the
+drop table each refusing a bad input under ``tests/cases/``.
 
 Abstract
 --------
@@ -41,23 +40,23 @@ GDS of the top:
 ::
 
     layer       density    min    max  verdict
-    Activ        37.80%  35.00  55.00  within
-    GatPoly      22.11%  15.00      -  within
-    Metal1       43.19%  35.00  60.00  within
-    Metal2       35.41%  35.00  60.00  within
-    Metal3       37.04%  35.00  60.00  within
-    Metal4       47.28%  35.00  60.00  within
-    Metal5       53.64%  35.00  60.00  within
+    Activ        37.78%  35.00  55.00  within
+    GatPoly      22.17%  15.00      -  within
+    Metal1       43.25%  35.00  60.00  within
+    Metal2       35.53%  35.00  60.00  within
+    Metal3       37.30%  35.00  60.00  within
+    Metal4       47.38%  35.00  60.00  within
+    Metal5       52.91%  35.00  60.00  within
     TopMetal1    39.76%  25.00  70.00  within
     TopMetal2    66.00%  25.00  70.00  within
     7 density rules run, 0 markers
 
-This is the layout of the closing run (``runs/closing.rst``), built by ``make
-handoff`` in its clean checkout. An earlier top on the same outline read
-33.81% on Metal2 and failed M2.j: the partition's fill then reached 27.2% on
-Metal2, and the top's own area, a third of the die, 47.5%. The partition's
-denser fill (3.5, 2 and 1 um squares 0.45 um apart) takes it to 29.7%, and the
-die to 35.41%, 0.41 points over the kit's minimum.
+An earlier top on the same outline read 33.81% on Metal2 and failed M2.j: the
+partition's fill then reached 27.2% on Metal2, and the top's own area, a third
+of the die, 47.5%. The partition's denser fill (3.5, 2 and 1 um squares 0.45
+um apart) takes it to 29.7%, and the die to 35.41% in the closing run and
+35.53% in run top-20, whose grid no longer crosses the partitions on Metal5
+(Metal5 52.91% against 53.64%).
 
 Spare cells
 -----------
@@ -83,19 +82,21 @@ Static drop
 
 ``scripts/ir_table.py`` takes the worst node of each rail from each level's
 sign-off ``ir`` folder and fails where a folder or a rail is missing. It was
-written against the folder of run top-16. The excerpt reads the ``ir`` folders
-of both levels' runs in the closing ``make signoff``:
+written against the folder of run top-16. The excerpt reads the partition's
+folder of the clean-checkout ``make signoff`` of ``3e993c5`` and the top's of
+the sign-off run of top-20:
 
 ::
 
     ir_table: lsm_quad   VDD       2.70 mV     0.225%   46.5 mW  27602   g_lane\[1\].u_lane.u_sram.u_memory/VDD! (939.7, 459.4)
     ir_table: lsm_quad   VSS       0.78 mV     0.065%   46.5 mW  27598   FILL_11_3/VSS (6.5, 185.2)
-    ir_table: lsm_top    VDD       5.18 mV     0.432%  205.0 mW  98046   clkbuf_2_3__f__00300_/VDD (378.7, 392.7)
-    ir_table: lsm_top    VSS       5.80 mV     0.484%  205.0 mW  98046   FILL_63_1814/VSS (872.4, 283.0)
+    ir_table: lsm_top    VDD       5.14 mV     0.428%  205.0 mW  97172   FILL_32_2525/VDD (1213.0, 165.7)
+    ir_table: lsm_top    VSS       5.79 mV     0.483%  205.0 mW  97172   FILL_89_2123/VSS (1019.5, 381.8)
 
 The figures equal the worst drops that the runs' own logs print. Both levels
-stay under the specification's 0.8% a level. On the folder of run top-16 the
-same script read 4.69 mV (0.391%) and 5.67 mV (0.472%) at 188.0 mW.
+stay under the specification's 0.8% a level. The closing run's top read
+5.18 mV (0.432%) and 5.80 mV (0.484%), and the folder of run top-16 4.69 mV
+(0.391%) and 5.67 mV (0.472%) at 188.0 mW.
 
 Not run
 -------

@@ -84,3 +84,7 @@ own from synthesis to placement, so the total is the figure to meet, and
 
 The total is within 0.4% of the specification's figure. Four units fewer or
 more would move it by about 5,000 cells.
+
+Run top-20, whose timing repair removes about a thousand buffers that top-17
+kept (``runs/release.rst``), places 21,513 of the top's own cells, 70,653 in
+all, 1.9% under the specification's figure.
