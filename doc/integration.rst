@@ -369,7 +369,8 @@ commit ``3e993c5`` (layout of run quad-15), and the top by its sign-off run of
 run top-20 in the project's tree: SIGNOFF PASS at both levels, with the
 project's own checks passing on the same layouts (records ``runs/release.rst``
 and ``runs/closing.rst``). The views and reports of this page come from ``make
-handoff`` on those layouts.
+handoff`` on those layouts. ``make signoff`` and ``make handoff`` from a clean
+checkout of the release commit ``3526592`` made the same figures.
 
 .. list-table::
    :header-rows: 1

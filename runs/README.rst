@@ -64,7 +64,12 @@ Each run that changed the flow has a record here:
      - the RTL check, the 52% outline, eight trigger units, the power window,
        the gate-level runs, the Metal2 density and the mutants
    * - ``closing.rst``
-     - the closing ``make signoff`` from a clean checkout, and the release runs
+     - the closing ``make signoff`` from a clean checkout, and the first
+       release runs
+   * - ``release.rst``
+     - release 1.0: the grid cut off the partitions, the held trees of the
+       constant ports, the sign-off, own checks, hand-off and release runs of
+       top-20, and the repeat from a clean checkout of the release commit
 
 ``lsm_top_route.png`` shows the routed top of run top-20, made by ``make
 image-route-top``: the four partitions, the spine's wires up the east side and

@@ -188,3 +188,45 @@ of at its start, which shows only when an SRAM fails. The extra faulty-SRAM
 runs catch it in the sign-off run, and the main bench can't, since no port
 makes the kit's SRAM model fail. The release bar for mutants at the top is
 therefore not met, and release 1.0 is not signed off at the release bars.
+
+The release commit from a clean checkout
+----------------------------------------
+
+Release 1.0 is commit ``3526592``. ``make signoff`` and then ``make handoff``
+were run from a clean checkout of it into an empty build folder, beside the
+project's lock folder, on four threads, as a new user would. Both passed, in
+82 minutes together:
+
+::
+
+    SIGNOFF PASS lsm_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS lsm_top: 31 passed; not applicable: frozen, rebuilt, faults
+    tm2: PASS, narrowest gap beside wide TopMetal2 6.00 um, margin 1.00 um
+    check_spares: pass  369 spare cells in 41 groups, 1.70% of 21643 instances (least 1.5%)
+    check_spares: pass  farthest cell from a group: edge_diode_359 at 146.0 um (most 150.0 um)
+    check_decap: PASS  decap share 96.8% of the filler area (least 60.0)
+    clocks: slow 9792 flip-flops, skew 0.201 ns (1.647 to 1.848), mean 1.729 ns, 0 outside 0.300 ns of the mean
+    flat: func slow setup 0.835 ns (TNS 0.000), hold 0.196 ns (TNS 0.000)
+    flat: func fast setup 2.474 ns (TNS 0.000), hold 0.086 ns (TNS 0.000)
+    antenna: PASS, no marker
+    scan_flush: PASS, 20 chains of lsm_top shift exactly their traced length (3 s)
+    reset_xcheck: PASS, 7 control outputs of the top level known after every reset, 1 start from X (0 s)
+    netlist_latency: PASS, runs comma, windows, bist pass on the netlists with the specification's latencies (28 s)
+    bist_fault: PASS, 17 cases on the netlists, each flagging exactly its SRAM and clearing on the next run (25 s)
+    count_cells: total 70653 (four partitions and the top)
+
+Both ``record`` checks passed, 21 and 24
+figures within the command's bounds of ``runs/signoff.csv``, and ``lock``
+passed at both levels. Every figure of the README equals the clean run's:
+setup +0.656 and +0.520 ns, hold +0.038 and +0.110 ns, 46.5 and 204.7 mW,
+drops 0.225% and 0.065%, 0.428% and 0.483%, mutants 27 and 26 of 30 and 18 of
+20 at each level, coverage 99.3% and 97.5%, 99.8% and 97.9%, 12,285, 21,513
+and 70,653 placed cells, and every hand-off figure of the integration guide
+and ``runs/handoff_reports.rst`` (clock arrivals, port arcs within 6, 4 and
+3 ps, Metal2 at 35.53%, the drop table, the spare reports, the abstract check).
+
+The partition's GDS and every layout database, netlist and DEF of the top
+equal those of the project's tree byte for byte. The top's merged GDS differs
+in 1,440 bytes, all in the date fields of its library and cell headers, which
+the GDS writer stamps with the time of the run (``3917eaf9`` here against
+``50e25972``). The release runs were not repeated in this checkout.

@@ -25,7 +25,8 @@ Figures name their run (rows of `runs/runs.csv`, records in `runs/`). The
 partition's come from `make signoff` from a clean checkout of commit
 `3e993c5` (layout of run quad-15, unchanged since), the top's from the
 sign-off run of run top-20 in the project's tree at commit `be28b83`, recorded
-in `runs/signoff.csv` (record `runs/release.rst`). SRAM timing and power rest
+in `runs/signoff.csv` (record `runs/release.rst`); `make signoff` from a clean
+checkout of the release commit `3526592` made them all again. SRAM timing and power rest
 on the kit's Liberty views of the SRAM.
 
 | Target | Specification | Measured | Run |
@@ -57,9 +58,10 @@ capture (*Verification*, Runs).
 
 ## Status
 
-**Release 1.0** is the commit whose README first carries this paragraph.
-Its RTL, constraints and flow are those of commit `be28b83`; the commits after
-it change only records and documents.
+**Release 1.0** is commit `3526592`. Its RTL, constraints and flow are those
+of commit `be28b83`; the commits after it change only records and documents.
+`make signoff` and `make handoff` from a clean checkout of `3526592` passed and
+reproduced every figure of this README (`runs/release.rst`).
 
 * Sign-off runs: SIGNOFF PASS at `lsm_quad` (clean checkout of `3e993c5`,
   30 passed, the lock check included) and at `lsm_top` (run top-20 in the
@@ -92,9 +94,6 @@ Each own check refuses its bad input.
 Open:
 
 * The top's release bar for mutants, above: 25 of 30 against 26.
-* The repeat of `make signoff` and `make handoff` from a clean checkout of
-  this commit, to compare with the figures above, had not been run when this
-  commit was made; its record goes to `runs/release.rst`.
 * The flow's timing reports after routing read the slow corner's clock
   latency at the spine as about 1.07 ns, where sign-off and flat timing read
   1.7 to 1.95 ns, since the routed stages time every mode and corner in one
