@@ -52,12 +52,13 @@ endef
 .PHONY: ci signoff release all synth-quad synth-top floorplan-quad place-quad equiv-quad early-quad early-top \
         check-floorplan check-floorplan-bad image-quad ci-flow clean-quad FORCE \
         cts-quad route-quad eco-quad finish-quad handoff-quad image-route-quad signoff-quad checks-quad checks-quad-bad \
-        equiv-final-quad cell-counts
+        equiv-final-quad cell-counts timing-quad flow-timing flow-timing-bad
 FORCE:
 
 # Targets of make all; flow/top.mk adds the top's stages to ALL_TARGETS
 .DEFAULT_GOAL := all
 ALL_TARGETS := place-quad synth-top
+-include flow/timing.mk
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/bist.mk
@@ -131,12 +132,17 @@ eco-quad: $(QUAD)/5_3_eco.odb
 # Final database, netlist, constraints and parasitics
 $(QUAD)/stamps/finish: $(QUAD)/5_3_eco.odb FORCE
 	$(call content_stamp,$@,$(QUAD)/5_3_eco.odb flow/quad_finish.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
-FINAL_FILES := $(addprefix $(QUAD)/6_final.,odb def v eq.v spef)
+FINAL_FILES := $(addprefix $(QUAD)/6_final.,odb def v eq.v)
 $(FINAL_FILES) &: export ROUTED_DB := 5_3_eco.odb
 $(FINAL_FILES) &: $(QUAD)/stamps/finish
 	$(call run_stage,flow/quad_finish.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/6_final.log)
 	@grep -E "^finish: " $(QUAD)/logs/6_final.log
 finish-quad: $(QUAD)/6_final.odb
+
+# Parasitics and timing of the routed stages, one session for each mode and corner (flow/timing.mk)
+$(foreach stage,$(ROUTED_STAGES),$(eval $(call extract_stage,$(QUAD),$(stage),)))
+$(foreach stage,$(ROUTED_STAGES),$(eval $(call time_stage,$(QUAD),$(stage),lsm_quad,$(QUAD_CONSTRAINTS),)))
+timing-quad: $(QUAD_TIMING)
 
 # GDS merged with the kit's cells and SRAMs, then filled
 # KLayout's batch mode ends with 0 even where a script stops on an error, so each step removes its
@@ -157,10 +163,11 @@ $(QUAD)/6_final.gds: $(QUAD)/6_final.def flow/quad_gds.py flow/quad_fill.py flow
 # Timing views and abstract for the top, one corner a session
 QUAD_FINAL_VIEWS := $(QUAD)/views
 $(QUAD_FINAL_VIEWS)/lsm_quad.slow.lib $(QUAD_FINAL_VIEWS)/lsm_quad.lef &: export VIEW_CORNER := slow
-$(QUAD_FINAL_VIEWS)/lsm_quad.slow.lib $(QUAD_FINAL_VIEWS)/lsm_quad.lef &: $(QUAD)/6_final.odb flow/quad_views.tcl
+$(QUAD_FINAL_VIEWS)/lsm_quad.slow.lib $(QUAD_FINAL_VIEWS)/lsm_quad.lef &: $(QUAD)/6_final.odb $(QUAD)/6_final.slow.spef flow/quad_views.tcl
 	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/6_views_slow.log)
 $(QUAD_FINAL_VIEWS)/lsm_quad.%.lib: export VIEW_CORNER = $*
-$(QUAD_FINAL_VIEWS)/lsm_quad.typ.lib $(QUAD_FINAL_VIEWS)/lsm_quad.fast.lib: $(QUAD_FINAL_VIEWS)/lsm_quad.%.lib: $(QUAD)/6_final.odb flow/quad_views.tcl
+$(QUAD_FINAL_VIEWS)/lsm_quad.typ.lib $(QUAD_FINAL_VIEWS)/lsm_quad.fast.lib: $(QUAD_FINAL_VIEWS)/lsm_quad.%.lib: $(QUAD)/6_final.odb \
+        $(QUAD)/6_final.spef $(QUAD)/6_final.fast.spef flow/quad_views.tcl
 	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/6_views_$*.log)
 
 # Hand-off: GDS, netlist, parasitics and the views
@@ -228,7 +235,7 @@ checks-quad-bad:
 	$(call refuses,tests/cases/bad_quad_spares.def,python3 scripts/check_spares.py --def tests/cases/bad_quad_spares.def $(ROUTED_LEFS))
 
 # Full sign-off of the routed partition and its own checks
-signoff-quad: handoff-quad checks-quad equiv-final-quad
+signoff-quad: handoff-quad checks-quad equiv-final-quad timing-quad
 	signoff run signoff/lsm_quad.toml -j $(THREADS) --out $(QUAD)/signoff
 
 # Early sign-off of both levels' constraints
@@ -261,6 +268,20 @@ ci:
 	@echo "ci: bench, coverage and mutants of the top"
 	signoff run signoff/lsm_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lsm_top
 
+# The flow's timing of the routed stages of each level against its sign-off run of the same layout: the
+# stages after the ECO must agree within 25 ps in every mode at the slow and the fast corner
+FLOW_TIMING_COMPARE := --compare 5_3_eco --compare 6_final
+flow-timing: $(QUAD_TIMING) $(TOP_TIMING)
+	python3 scripts/flow_timing.py $(foreach report,$(QUAD_TIMING),--flow $(report)) --signoff $(QUAD)/signoff/report.json \
+	    $(FLOW_TIMING_COMPARE) --out $(QUAD)/reports/flow_timing.txt
+	python3 scripts/flow_timing.py $(foreach report,$(TOP_TIMING),--flow $(report)) --signoff $(TOP)/signoff/report.json \
+	    $(FLOW_TIMING_COMPARE) --out $(TOP)/reports/flow_timing.txt
+# A report whose fast hold reads 0.05 ns better than its sign-off figures
+flow-timing-bad:
+	@mkdir -p $(BUILD)
+	$(call refuse,$@,python3 scripts/flow_timing.py --flow tests/cases/bad_flow_timing.rpt \
+	    --signoff tests/cases/flow_timing_signoff.json --compare 6_final --out $(BUILD)/bad_flow_timing.txt)
+
 # Placed cells of both levels and in total, fill, decap and ties left out
 cell-counts: $(QUAD)/6_final.def $(TOP)/6_final.def
 	python3 scripts/count_cells.py --quad $(QUAD)/6_final.def --top $(TOP)/6_final.def
@@ -275,4 +296,5 @@ release:
 signoff:
 	$(MAKE) --no-print-directory signoff-quad
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory checks-top netlist-checks bist-fault bist-fault-bad cell-counts
+	$(MAKE) --no-print-directory checks-top netlist-checks bist-fault bist-fault-bad extra-bench extra-bench-bad cell-counts \
+	    flow-timing flow-timing-bad

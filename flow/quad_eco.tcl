@@ -66,8 +66,4 @@ check_placement -verbose
 
 write_db $results/5_3_eco.odb
 write_def $results/5_3_eco.def
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/5_3_eco.spef
-read_spef $results/5_3_eco.spef
-report_scenes eco $reports/5_3_eco_timing.rpt
 puts "eco: $violations routing violations, $antennas antenna violations"

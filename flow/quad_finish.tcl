@@ -37,21 +37,14 @@ foreach inst [$block getInsts] {
 }
 if {$open} { error "finish: $open supply pins are not on their net" }
 
-# Write the final database before extraction, which drops the router's patches
+# Write the final database, DEF, netlist and constraints
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
 write_sdc -no_timestamp $results/6_final.sdc
 
-# Extract and report the final timing
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
-report_scenes finish $reports/6_final_timing.rpt
-report_clock_skew -digits 3 > $reports/6_final_skew.rpt
-report_checks -path_delay max -scenes func_slow -group_path_count 10 -fields {fanout cap slew} -digits 3 > $reports/6_final_paths.rpt
-report_checks -path_delay min -scenes func_fast -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $reports/6_final_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+# The final parasitics and timing come from OpenROAD's extraction, one session for each mode and corner
+# (flow/timing.mk)
 report_design_area
 report_cell_usage > $reports/6_final_cells.rpt
 
@@ -60,3 +53,4 @@ foreach bterm [$block getBTerms] {
     if {[string match {scan_out\[*\]} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
 }
 write_verilog $results/6_final.eq.v
+puts "finish: wrote 6_final.odb, .def, .v, .sdc and .eq.v; the parasitics come from OpenROAD's extraction (flow/timing.mk)"

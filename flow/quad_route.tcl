@@ -85,15 +85,11 @@ filler_placement -prefix FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Report violations, antennas and timing on extracted parasitics
+# Report violations and antennas
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/5_2_antenna.rpt]
 puts "route: $violations routing violations, $antennas antenna violations"
 write_db $results/5_2_route.odb
 write_def $results/5_2_route.def
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/5_2_route.spef
-read_spef $results/5_2_route.spef
-report_scenes route $reports/5_2_route_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_route_electrical.rpt
+# The routed timing is read from OpenROAD's extraction, one session for each mode and corner (flow/timing.mk)
 report_design_area

@@ -16,7 +16,9 @@ set_thread_count $::env(NUM_CORES)
 # The hand-off writes the views of each RC corner elsewhere, from that corner's parasitics
 set results $::env(RESULTS_DIR)
 set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$results/views"}]
-set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$results/6_final.spef"}]
+# The flow's own views read the final layout's parasitics of the view's corner (flow/extract.tcl)
+array set corner_spef [list slow 6_final.slow.spef typ 6_final.spef fast 6_final.fast.spef]
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$results/$corner_spef($corner)"}]
 file mkdir $views
 read_db $results/6_final.odb
 

@@ -1,13 +1,14 @@
 # Top stages: partition views, floorplan, power grid and placement of lsm_top
 
-TOP_FLOW := flow/top_settings.tcl $(FLOW_COMMON)
+# Every top stage reads the partition views, so their content is part of each stage's stamp
+TOP_FLOW = flow/top_settings.tcl $(FLOW_COMMON) $(QUAD_VIEW_FILES)
 TOP_SDC := constraints/lsm_top.func.sdc
 TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
 .PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top finish-top signoff-top image-top image-route-top clean-top \
         checks-top checks-top-bad check-tm2 check-tm2-bad check-spares-top check-antenna-top check-antenna-top-bad \
-        check-level-clocks check-level-clocks-bad check-flat check-flat-bad
+        check-level-clocks check-level-clocks-bad check-flat check-flat-bad timing-top
 ALL_TARGETS += finish-top
 
 # Early partition views, one corner a session, from the partition's clock tree once it has one
@@ -91,18 +92,17 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 route-top: $(TOP)/5_2_route.odb
 
 # Hold repair on the extracted routed top, as an ECO
-$(TOP)/stamps/eco: $(TOP)/5_2_route.odb FORCE
-	$(call content_stamp,$@,$(TOP)/5_2_route.odb flow/top_eco.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
+$(TOP)/stamps/eco: $(TOP)/5_2_route.odb $(TOP)/5_2_route.slow.spef $(TOP)/5_2_route.fast.spef FORCE
+	$(call content_stamp,$@,$(TOP)/5_2_route.odb $(TOP)/5_2_route.slow.spef $(TOP)/5_2_route.fast.spef flow/top_eco.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
 	$(call run_stage,flow/top_eco.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/5_3_eco.log)
 	@grep -E "^eco: " $(TOP)/logs/5_3_eco.log
 eco-top: $(TOP)/reports/5_3_eco_timing.rpt
 
-# Timing of the routed top, in a session of its own
-$(TOP)/reports/%_timing.rpt: export REPORT_STAGE = $*
-$(TOP)/reports/%_timing.rpt: $(TOP)/%.odb flow/top_report.tcl
-	$(call run_stage,flow/top_report.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/$*_report.log)
-	@grep -E "^$*: " $(TOP)/logs/$*_report.log
+# Parasitics and timing of the routed stages, one session for each mode and corner (flow/timing.mk)
+$(foreach stage,$(ROUTED_STAGES),$(eval $(call extract_stage,$(TOP),$(stage),$(QUAD_LEF))))
+$(foreach stage,$(ROUTED_STAGES),$(eval $(call time_stage,$(TOP),$(stage),lsm_top,$(TOP_CONSTRAINTS) $(QUAD_VIEW_FILES),REPORT_WITH_QUAD=1)))
+timing-top: $(TOP_TIMING)
 
 # Final database, netlist and parasitics
 $(TOP)/stamps/finish: $(TOP)/5_3_eco.odb FORCE
@@ -134,9 +134,10 @@ finish-top: $(TOP)/6_final.gds
 TOP_CHECKS := $(TOP)/checks
 FLAT_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 FLAT_LIBS_fast := $(TOP_FAST_LIBS)
-FLAT_INPUTS := TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.spef \
-    QUAD_NETLIST=$(QUAD)/6_final.v QUAD_SPEF=$(QUAD)/6_final.spef NUM_CORES=$(THREADS)
-FLAT_FILES := $(TOP)/6_final.v $(TOP)/6_final.spef $(QUAD)/6_final.v $(QUAD)/6_final.spef
+# Each corner reads that corner's parasitics of both levels (flow/extract.tcl).
+flat_inputs = TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.$(1).spef \
+    QUAD_NETLIST=$(QUAD)/6_final.v QUAD_SPEF=$(QUAD)/6_final.$(1).spef NUM_CORES=$(THREADS)
+FLAT_FILES := $(TOP)/6_final.v $(QUAD)/6_final.v $(foreach level,$(TOP) $(QUAD),$(foreach corner,slow fast,$(level)/6_final.$(corner).spef))
 LEVEL_LIMITS := LEVEL_OFFSET_NS=0.15 LEVEL_WINDOW_NS=0.30
 
 # refuse(name, command): passes only where the command refuses its bad input with exit code 1
@@ -164,7 +165,7 @@ check-antenna-top-bad:
 check-level-clocks: $(FLAT_FILES)
 	@mkdir -p $(TOP_CHECKS)
 	@for corner in slow fast; do \
-	    $(FLAT_INPUTS) $(LEVEL_LIMITS) FLAT_CORNER=$$corner FLAT_SDC=$(TOP_SDC) \
+	    $(call flat_inputs,$$corner) $(LEVEL_LIMITS) FLAT_CORNER=$$corner FLAT_SDC=$(TOP_SDC) \
 	    FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(FLAT_LIBS_slow)' || echo '$(FLAT_LIBS_fast)' )" \
 	    FLAT_REPORT=$(TOP_CHECKS)/level_clocks_$$corner.rpt \
 	    $(PNR) -exit -no_splash scripts/check_level_clocks.tcl > $(TOP_CHECKS)/level_clocks_$$corner.log 2>&1; \
@@ -173,7 +174,7 @@ check-level-clocks: $(FLAT_FILES)
 	done
 check-level-clocks-bad: $(FLAT_FILES)
 	@mkdir -p $(TOP_CHECKS)
-	$(call refuse,$@,$(FLAT_INPUTS) $(LEVEL_LIMITS) FLAT_CORNER=slow FLAT_SDC=$(TOP_SDC) FLAT_LIBS="$(FLAT_LIBS_slow)" \
+	$(call refuse,$@,$(call flat_inputs,slow) $(LEVEL_LIMITS) FLAT_CORNER=slow FLAT_SDC=$(TOP_SDC) FLAT_LIBS="$(FLAT_LIBS_slow)" \
 	    FLAT_EXTRA=tests/cases/bad_level_clocks.tcl FLAT_REPORT=$(TOP_CHECKS)/level_clocks_bad.rpt \
 	    $(PNR) -exit -no_splash scripts/check_level_clocks.tcl > $(TOP_CHECKS)/level_clocks_bad.log 2>&1 \
 	    || { grep -E "^clocks: " $(TOP_CHECKS)/level_clocks_bad.log; grep -q "^clocks: FAIL" $(TOP_CHECKS)/level_clocks_bad.log \
@@ -183,7 +184,7 @@ check-level-clocks-bad: $(FLAT_FILES)
 check-flat: $(FLAT_FILES)
 	@mkdir -p $(TOP_CHECKS)
 	@failed=0; for mode in func shift mbist; do for corner in slow fast; do \
-	    $(FLAT_INPUTS) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/lsm_top.$$mode.sdc \
+	    $(call flat_inputs,$$corner) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/lsm_top.$$mode.sdc \
 	    FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(FLAT_LIBS_slow)' || echo '$(FLAT_LIBS_fast)' )" \
 	    FLAT_REPORT=$(TOP_CHECKS)/flat_$${mode}_$$corner.rpt \
 	    $(PNR) -exit -no_splash scripts/check_flat_timing.tcl > $(TOP_CHECKS)/flat_$${mode}_$$corner.log 2>&1; \
@@ -192,7 +193,7 @@ check-flat: $(FLAT_FILES)
 	done; done; exit $$failed
 check-flat-bad: $(FLAT_FILES)
 	@mkdir -p $(TOP_CHECKS)
-	$(call refuse,$@,$(FLAT_INPUTS) FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$(TOP_SDC) FLAT_LIBS="$(FLAT_LIBS_slow)" \
+	$(call refuse,$@,$(call flat_inputs,slow) FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$(TOP_SDC) FLAT_LIBS="$(FLAT_LIBS_slow)" \
 	    FLAT_EXTRA=tests/cases/bad_flat_timing.tcl FLAT_REPORT=$(TOP_CHECKS)/flat_bad.rpt \
 	    $(PNR) -exit -no_splash scripts/check_flat_timing.tcl > $(TOP_CHECKS)/flat_bad.log 2>&1 \
 	    || { grep -E "^flat: " $(TOP_CHECKS)/flat_bad.log; grep -q "^flat: FAIL" $(TOP_CHECKS)/flat_bad.log && exit 1 || exit 2; })
@@ -217,7 +218,7 @@ $(TOP)/quad_signoff/report.json: FORCE
 	cp $(QUAD_SIGNOFF)/report.json $@
 
 # Full sign-off of the top, after the partition's own
-signoff-top: finish-top $(TOP)/quad_signoff/report.json
+signoff-top: finish-top timing-top $(TOP)/quad_signoff/report.json
 	signoff run signoff/lsm_top.toml -j $(THREADS) --out $(TOP)/signoff
 
 # Picture of the placed top

@@ -15,12 +15,11 @@ set block [ord::get_db_block]
 # Make room for new cells: take out the fill and decap
 remove_fillers
 
-# Time the routed top on extracted parasitics
-# The constraints are read after the extraction, as sign-off reads them, so that the port budgets count
-# from the mean clock arrival on the extracted tree.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Time the routed top on OpenROAD's extraction of the routed stage, each corner's parasitics with its scenes
+# (flow/extract.tcl); read_scenes reads the constraints again once the scenes have their parasitics, so that
+# the port budgets count from the mean clock arrival on the extracted tree, as sign-off reads them.
 set ::clock_tree_built 1
-read_scenes
+read_scenes $results/5_2_route
 set_propagated_clock [all_clocks]
 report_scenes eco-before $reports/5_3_eco_before_timing.rpt
 

@@ -52,12 +52,8 @@ foreach inst [$block getInsts] {
 puts [format "finish: %d spare cells, tie cells aside, in %d instances (%.2f%%), decap %.1f%% of the filler area" \
     $spares $logic [expr {100.0 * $spares / $logic}] [expr {100.0 * $decap_area / ($decap_area + $fill_area)}]]
 
-# Write the final database before extraction, which drops the router's patches
+# Write the final database, DEF, netlist and constraints
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
-
-# Extract and write the parasitics
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/6_final.spef
-puts "finish: wrote 6_final.odb, .def, .v and .spef"
+puts "finish: wrote 6_final.odb, .def and .v; the parasitics come from OpenROAD's extraction (flow/timing.mk)"

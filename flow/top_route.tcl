@@ -31,13 +31,5 @@ puts "route: $violations routing violations, $antennas antenna violations"
 write_db $results/5_2_route.odb
 write_def $results/5_2_route.def
 
-# Report timing on extracted parasitics, with the constraints read again as sign-off reads them
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-read_scenes
-set_propagated_clock [all_clocks]
-report_scenes route $reports/5_2_route_timing.rpt
-report_checks -path_delay max -scenes func_slow -group_path_count 5 -fields {fanout cap slew} -digits 3 > $reports/5_2_route_paths.rpt
-report_checks -path_delay min -scenes func_fast -group_path_count 5 -digits 3 >> $reports/5_2_route_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_2_route_electrical.rpt
-report_clock_skew -digits 3 > $reports/5_2_route_skew.rpt
+# The routed timing is read from OpenROAD's extraction, one session for each mode and corner (flow/timing.mk)
 report_design_area > $reports/5_2_route_area.rpt

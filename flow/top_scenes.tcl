@@ -30,15 +30,29 @@ foreach file [concat $::env(FAST_LIB_FILES) [list $::env(QUAD_LIB_FAST)]] {
 set_dont_use $::env(TOP_DONT_USE)
 
 # Read the three modes' constraints and time each at the slow and the fast corner
-proc read_scenes {} {
+# With a routed stage's path, each corner's scenes take that stage's parasitics of the corner
+# (flow/extract.tcl), and the constraints are read again once the scenes have them, so that the port
+# budgets count from the clock arrivals on the extracted tree.
+proc read_scenes {{parasitics {}}} {
     array set sdc [list func $::env(SDC_FILE) shift $::env(TOP_SHIFT_SDC) mbist $::env(TOP_MBIST_SDC)]
+    set rc {}
+    if {$parasitics ne ""} {
+        foreach corner {slow fast} {
+            if {![file exists $parasitics.$corner.spef]} { error "scenes: no parasitics $parasitics.$corner.spef" }
+            read_spef -name rc_$corner $parasitics.$corner.spef
+        }
+        set rc [list -spef]
+    }
     foreach mode {func shift mbist} {
         read_sdc -mode $mode $sdc($mode)
         if {$mode ni $::scene_modes} {
             lappend ::scene_modes $mode
-            define_scene ${mode}_slow -mode $mode -liberty $::slow_libraries
-            define_scene ${mode}_fast -mode $mode -liberty $::fast_libraries
+            define_scene ${mode}_slow -mode $mode -liberty $::slow_libraries {*}[expr {$rc ne "" ? "-spef rc_slow" : ""}]
+            define_scene ${mode}_fast -mode $mode -liberty $::fast_libraries {*}[expr {$rc ne "" ? "-spef rc_fast" : ""}]
         }
+    }
+    if {$parasitics ne ""} {
+        foreach mode {func shift mbist} { read_sdc -mode $mode $sdc($mode) }
     }
 }
 set scene_modes {}

@@ -29,12 +29,24 @@ if {[info exists ::env(FLAT_EXTRA)]} {
     source $::env(FLAT_EXTRA)
 }
 
-# Refuse a run where a net that is driven has no parasitics
-# The spare cells' outputs drive nothing, so they have no net to annotate.
+# A driver whose net has no load has nothing to time and no wire to extract: the spare cells' open outputs
+# and an input port that nothing reads
+proc net_loads {name} {
+    set port [get_ports -quiet $name]
+    set net [expr {[llength $port] ? [get_nets -quiet -of_objects $port] : [get_nets -quiet -of_objects [get_pins -quiet $name]]}]
+    if {![llength $net]} { return 0 }
+    expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}
+}
+
+# Refuse a run where a net that is driven and loaded has no parasitics
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $text]} { error "flat: the parasitics report was not understood" }
-set missing [lsearch -all -inline -not -regexp [lsearch -all -inline -regexp [split $text \n] {^\s+\S}] {^\s+(\S*/)?spare_}]
-puts "flat: [llength $missing] driven nets without parasitics, spare cells aside"
+set missing {}
+foreach line [lsearch -all -inline -regexp [split $text \n] {^\s+\S}] {
+    if {[net_loads [string trim $line]]} { lappend missing [string trim $line] }
+}
+puts "flat: [llength $missing] loaded nets without parasitics"
 if {[llength $missing]} {
     puts [join [lrange $missing 0 9] \n]
     error "flat: parasitics are missing on [llength $missing] nets"

@@ -24,10 +24,23 @@ if {[info exists ::env(FLAT_EXTRA)]} {
     source $::env(FLAT_EXTRA)
 }
 
-# Refuse a run where a driven net has no parasitics, the spare cells' open outputs aside
+# A driver whose net has no load has nothing to time and no wire to extract: the spare cells' open outputs
+# and an input port that nothing reads
+proc net_loads {name} {
+    set port [get_ports -quiet $name]
+    set net [expr {[llength $port] ? [get_nets -quiet -of_objects $port] : [get_nets -quiet -of_objects [get_pins -quiet $name]]}]
+    if {![llength $net]} { return 0 }
+    expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}
+}
+
+# Refuse a run where a driven and loaded net has no parasitics
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $text]} { error "clocks: the parasitics report was not understood" }
-set missing [lsearch -all -inline -not -regexp [lsearch -all -inline -regexp [split $text \n] {^\s+\S}] {^\s+(\S*/)?spare_}]
+set missing {}
+foreach line [lsearch -all -inline -regexp [split $text \n] {^\s+\S}] {
+    if {[net_loads [string trim $line]]} { lappend missing [string trim $line] }
+}
 if {[llength $missing]} {
     puts [join [lrange $missing 0 9] \n]
     error "clocks: parasitics are missing on [llength $missing] nets"
