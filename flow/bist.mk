@@ -33,3 +33,17 @@ bist-fault-bad: $(BIST_FAULT)/sram_kit.v
 	    --work $(BIST_FAULT)/bad,does not exist)
 
 bist-fault: bist-fault-rtl bist-fault-netlist
+
+# The extra bench of the sign-off configurations, whose failing SRAMs are bound to the kit's model
+# (tb/lsm_sram_defect.sv), on the RTL and on the synthesized and final netlists of both levels
+.PHONY: extra-bench extra-bench-bad
+EXTRA_BENCH_RUN = python3 scripts/extra_bench.py --config signoff/lsm_top.toml $(SIM_MODELS)
+extra-bench:
+	$(EXTRA_BENCH_RUN) --work $(VERIF)/extra_bench/rtl
+	$(EXTRA_BENCH_RUN) --netlist $(TOP)/1_synth.v --netlist $(QUAD)/1_synth.v --work $(VERIF)/extra_bench/synth
+	$(EXTRA_BENCH_RUN) --netlist $(TOP_NETLIST) --netlist $(QUAD_NETLIST) --work $(VERIF)/extra_bench/final
+
+# Without the bound module no SRAM fails, and the runs must fail
+extra-bench-bad:
+	$(call expect_exit,extra-bench-bad no_fault,1,$(EXTRA_BENCH_RUN) --drop tb/lsm_sram_defect.sv \
+	    --work $(VERIF)/extra_bench/bad,first run: mbist_fail 0 with mbist_done)

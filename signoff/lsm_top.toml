@@ -36,22 +36,18 @@ sdc = ["constraints/lsm_top.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/lsm_top.mbist.sdc"]
 
-# The bench again with one SRAM read-data bit held at 0 through a BIST run, which the kit's SRAM model
-# can't give: the March must flag exactly that SRAM, and the next run must clear the flags. One run for
-# each SRAM, since a mutant can change the flag logic of one link alone.
+# The bench again with failing SRAMs, which the kit's model can't give: tb/lsm_sram_defect.sv binds a fault
+# into the SRAM model, inside the design, so these runs can't stand in the main bench, which reaches the
+# design at its ports only. The first holds a read-data bit at 0 for the first 384 BIST reads of the SRAMs
+# of links 0, 2, 5, 7, 8, 10, 13 and 15, and ends during the run; the second sticks a cell at 1 in the
+# other eight, which only a March with right write and read commands finds. Each must flag exactly those
+# SRAMs, and the next run must clear the flags.
 [[extra_bench]]
 top = "lsm_tb"
-files = ["tb/lsm_ref_pkg.sv", "tb/lsm_tb.sv"]
-defines = ["LSM_SRAM_STUCK_BIT"]
+files = ["tb/lsm_ref_pkg.sv", "tb/lsm_tb.sv", "tb/lsm_sram_defect.sv"]
 plusargs = [
-            "+test=bist_fault +seed=1 +bist_fail_link=0", "+test=bist_fault +seed=1 +bist_fail_link=1",
-            "+test=bist_fault +seed=1 +bist_fail_link=2", "+test=bist_fault +seed=1 +bist_fail_link=3",
-            "+test=bist_fault +seed=1 +bist_fail_link=4", "+test=bist_fault +seed=1 +bist_fail_link=5",
-            "+test=bist_fault +seed=1 +bist_fail_link=6", "+test=bist_fault +seed=1 +bist_fail_link=7",
-            "+test=bist_fault +seed=1 +bist_fail_link=8", "+test=bist_fault +seed=1 +bist_fail_link=9",
-            "+test=bist_fault +seed=1 +bist_fail_link=10", "+test=bist_fault +seed=1 +bist_fail_link=11",
-            "+test=bist_fault +seed=1 +bist_fail_link=12", "+test=bist_fault +seed=1 +bist_fail_link=13",
-            "+test=bist_fault +seed=1 +bist_fail_link=14", "+test=bist_fault +seed=1 +bist_fail_link=15",
+            "+test=bist_fault +seed=1 +bist_fail_links=a5a5 +sram_defect=read0",
+            "+test=bist_fault +seed=1 +bist_fail_links=5a5a +sram_defect=cell1 +sram_defect_word=77 +sram_defect_bit=30",
 ]
 
 [[inserted]]

@@ -2774,7 +2774,8 @@ module lsm_tb;
   // ---------------------------------------------------------------
 
   // The SRAM model of the run must carry its fault through the first BIST run only, so that the
-  // second run shows every flag cleared. +bist_fail_link=N names the link whose flag must rise.
+  // second run shows every flag cleared. +bist_fail_link=N names the one link whose flag must rise, or
+  // +bist_fail_links=MASK (hexadecimal) names several.
   task automatic test_bist_fault();
     int fail_link;
     logic [31:0] flags;
@@ -2783,10 +2784,12 @@ module lsm_tb;
     localparam int MARCH_CYCLES = 2 * 10 * DEPTH;
 
     fail_link = -1;
-    void'($value$plusargs("bist_fail_link=%d", fail_link));
-    failed = fail_link >= 0;
-    flags = failed ? 32'h1 << fail_link : 32'h0;
-    note(failed ? $sformatf("BIST run must flag the SRAM of link %0d alone", fail_link) : "BIST run must flag no SRAM");
+    flags = 32'h0;
+    if ($value$plusargs("bist_fail_link=%d", fail_link) && fail_link >= 0) flags = 32'h1 << fail_link;
+    void'($value$plusargs("bist_fail_links=%h", flags));
+    flags &= 32'hFFFF;
+    failed = flags != 32'h0;
+    note(failed ? $sformatf("BIST run must flag the SRAMs of the links in %04h alone", flags) : "BIST run must flag no SRAM");
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) report_error("mbist_done or mbist_fail set before any run");
     reg_expect(A_BIST_FAIL, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL before any run");
 
@@ -3008,44 +3011,3 @@ module lsm_tb;
   end
 
 endmodule
-
-`ifdef LSM_SRAM_STUCK_BIT
-// Read-data fault of one SRAM for the bist_fault run
-// The kit's SRAM model has no fault, so this holds bit 5 of the read data of the SRAM that
-// +bist_fail_link=N names at 0 from the first BIST run's start through its first 384 BIST reads, which
-// end halfway through the March's first read-1 element. The fail flag must hold from that failure to
-// the end of the run, and the run's second BIST start must then find every flag cleared. The module is
-// bound to the model and finds its SRAM by its own path, which is the same in a flattened copy of the
-// design.
-module lsm_tb_stuck_bit;
-  localparam int FAULTY_READS = 384;
-
-  initial begin
-    string path;
-    string target;
-    int link;
-    int reads;
-    link = -1;
-    void'($value$plusargs("bist_fail_link=%d", link));
-    target = $sformatf("lsm_tb.dut.u_quad%0d.g_lane[%0d].u_lane.u_sram.u_memory.u_stuck_bit", link / 4, link % 4);
-    path = $sformatf("%m");
-    #1;
-    if (lsm_tb.test_name == "bist_fault" && link >= 0 && path.substr(0, target.len() - 1) == target) begin
-      wait (lsm_tb.powered_up);
-      $display("stuck bit: read data bit 5 of %s held at 0 for %0d BIST reads", target, FAULTY_READS);
-      force RM_IHPSG13_1P_256x48_c2_bm_bist.A_DOUT[5] = 1'b0;
-      reads = 0;
-      while (reads < FAULTY_READS) begin
-        @(posedge lsm_tb.clk_core);
-        if (RM_IHPSG13_1P_256x48_c2_bm_bist.A_BIST_EN === 1'b1 && RM_IHPSG13_1P_256x48_c2_bm_bist.A_BIST_MEN === 1'b1
-            && RM_IHPSG13_1P_256x48_c2_bm_bist.A_BIST_REN === 1'b1) begin
-          reads++;
-        end
-      end
-      release RM_IHPSG13_1P_256x48_c2_bm_bist.A_DOUT[5];
-    end
-  end
-endmodule
-
-bind RM_IHPSG13_1P_256x48_c2_bm_bist lsm_tb_stuck_bit u_stuck_bit ();
-`endif
