@@ -43,14 +43,21 @@ puts "extract: cut resistances [join [lmap {layer ohms} $cuts {string cat $layer
 
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
-write_spef $::env(SPEF_OUT).spef
+write_spef $::env(SPEF_OUT).raw.spef
 
-# Write each corner's copy with the capacitance unit scaled
+# Write the nominal file and each corner's copy with the capacitance unit scaled
+# The header's date is replaced by the stage's name, so that the same layout gives the same files and the
+# stages that read them are not redone for a new date alone.
 proc scale_copy {from to scale} {
     set in [open $from]
     set out [open $to.tmp w]
     set scaled 0
+    set dated 0
     while {[gets $in line] >= 0} {
+        if {!$dated && [regexp {^\*DATE\s} $line]} {
+            set line "*DATE \"[file tail [file rootname $::env(LAYOUT_DEF)]]\""
+            set dated 1
+        }
         if {!$scaled && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $line -> value unit]} {
             set line "*C_UNIT [format %.6g [expr {$value * $scale}]] $unit"
             set scaled 1
@@ -59,9 +66,11 @@ proc scale_copy {from to scale} {
     }
     close $in
     close $out
-    if {!$scaled} { file delete $to.tmp; error "extract: $from has no *C_UNIT line" }
+    if {!$scaled || !$dated} { file delete $to.tmp; error "extract: $from has no *C_UNIT or *DATE line" }
     file rename -force $to.tmp $to
 }
-scale_copy $::env(SPEF_OUT).spef $::env(SPEF_OUT).slow.spef $::env(RC_CAP_SLOW)
-scale_copy $::env(SPEF_OUT).spef $::env(SPEF_OUT).fast.spef $::env(RC_CAP_FAST)
+scale_copy $::env(SPEF_OUT).raw.spef $::env(SPEF_OUT).spef 1
+scale_copy $::env(SPEF_OUT).raw.spef $::env(SPEF_OUT).slow.spef $::env(RC_CAP_SLOW)
+scale_copy $::env(SPEF_OUT).raw.spef $::env(SPEF_OUT).fast.spef $::env(RC_CAP_FAST)
+file delete $::env(SPEF_OUT).raw.spef
 puts "extract: wrote [file tail $::env(SPEF_OUT)].spef, and the slow and fast copies with capacitance x$::env(RC_CAP_SLOW) and x$::env(RC_CAP_FAST)"
