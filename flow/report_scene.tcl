@@ -1,10 +1,9 @@
 # Timing of one routed stage in one mode at one corner, in a session of its own
 #
 # The sign-off command times each mode and corner in a session of its own, on the corner's parasitics,
-# and its SDC picks the register nearest the mean clock arrival as the reference of the port delays.
-# With several corners loaded that pick can fall on another register, which moved an output's hold
-# by 0.1 ns at the top. So each mode and corner is timed here alone, on the stage's parasitics of that
-# corner (flow/extract.tcl), with the parasitics read before the constraints, as sign-off reads them.
+# and the SDC picks the register nearest the mean clock arrival, at every corner loaded when it is read,
+# as the reference of the port delays. So each mode and corner is timed here alone, on the stage's
+# parasitics of that corner (flow/extract.tcl), read before the constraints, as sign-off reads them.
 #
 # Inputs: RESULTS_DIR, REPORT_STAGE, REPORT_MODE, REPORT_CORNER (slow or fast), REPORT_SDC, and for a top
 # REPORT_WITH_QUAD=1 with QUAD_LEF, QUAD_LIB_SLOW and QUAD_LIB_FAST. Writes reports/STAGE.MODE_CORNER.rpt with one line for
