@@ -346,8 +346,10 @@ Metal2 must reach about 29% for the die's 35%. With 1 and 3.5 um squares
 The views for the top are written from ``6_final`` in one session for each
 corner, because with several corners loaded every view gets the slow
 clock-to-output. The constraints are read without their ``set_driving_cell``
-lines, so that no view folds the input buffer into its arcs, and the
-parasitics are those of ``6_final.spef``.
+lines, so that no view folds the input buffer into its arcs, and each view
+reads the final layout's parasitics of its corner: ``6_final.slow.spef`` and
+``6_final.fast.spef`` for the slow and fast views, ``6_final.spef`` for the
+typical one (see `Timing of the routed stages`_).
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +359,8 @@ parasitics are those of ``6_final.spef``.
    * - GDS, merged and filled
      - ``6_final.gds``
    * - Netlist, constraints, parasitics
-     - ``6_final.v``, ``6_final.sdc``, ``6_final.spef``
+     - ``6_final.v``, ``6_final.sdc``, ``6_final.spef`` (nominal),
+       ``6_final.slow.spef``, ``6_final.fast.spef``
    * - Abstract
      - ``views/lsm_quad.lef``
    * - Timing views
@@ -519,10 +522,15 @@ partition uses over its whole die.
      - ``5_2_route`` (detailed route)
    * - ``make eco-top``
      - ``5_3_eco`` (hold repair on the extracted layout) and
-       ``reports/5_3_eco_timing.rpt``, timed in a session of its own
+       ``reports/5_3_eco_timing.rpt``
    * - ``make finish-top``
-     - ``6_final.odb``, ``.def``, ``.v`` and ``.spef``, the merged GDS
+     - ``6_final.odb``, ``.def`` and ``.v``, the merged GDS
        ``6_1_merged.gds`` and the filled ``6_final.gds``
+   * - ``make timing-top``
+     - the parasitics (``STAGE.spef``, ``STAGE.slow.spef``,
+       ``STAGE.fast.spef``) and ``reports/STAGE_timing.rpt`` of ``5_2_route``,
+       ``5_3_eco`` and ``6_final``; ``make timing-quad`` the same for the
+       partition
    * - ``make image-route-top``
      - ``runs/lsm_top_route.png``, a picture of the routed top
    * - ``make checks-top``
@@ -800,7 +808,8 @@ reset chain 1.67 ns short at global route. With buffer removal off
 altogether, a chain of 70 buffers carried the core reset up the spine and
 missed recovery in flat timing by 0.196 ns (run top-19); with removal on and
 the trees held, the repair removes 997 buffers after the tree and flat timing
-meets setup by 0.835 ns (run top-20).
+met setup by 0.835 ns on the router's parasitics (run top-20), and by
+0.368 ns on OpenROAD's extraction (run top-21).
 
 Top routing
 ~~~~~~~~~~~
@@ -827,30 +836,31 @@ and more and the one- and two-site fill cells the rest. Decap then covers
 97.4% of the filler area. The detailed route runs on six threads and ends with
 no violation and no antenna fault.
 
-The routed top is extracted and timed again by the ECO stage. Hold at the
-partitions' ``rx_data`` pins comes out a few picoseconds short at the fast
-corner on the extracted parasitics, while the resizer, which judges hold on its
-own wire estimates, finds nothing to repair. The stage therefore finds every
-pin within 0.05 ns of hold on the extracted parasitics and puts a
-``sg13g2_dlygate4sd1_1`` in front of it, then takes up the wires of every net
-whose pins changed or moved and routes them again. On the current run that was
-twelve pins.
+The ECO stage times the routed top on the route's extracted parasitics of each
+corner (see `Timing of the routed stages`_). The resizer judges hold on its
+own wire estimates, which can miss a few picoseconds at the partitions' input
+pins, so the stage finds every pin within 0.05 ns of hold on the extracted
+parasitics and puts a ``sg13g2_dlygate4sd1_1`` in front of it, then takes up
+the wires of every net whose pins changed or moved and routes them again. On
+an earlier run that was twelve pins. On run top-20, which timed the routed top
+without wire parasitics, and on run top-21, with the extracted parasitics of
+each corner, no pin lay within the margin and the stage changed nothing.
 
 .. list-table::
    :header-rows: 1
 
-   * - Routed top (``5_3_eco``, extracted)
+   * - Routed top (``5_3_eco`` of run top-21, extracted)
      - Slow corner
      - Fast corner
    * - Setup, functional and BIST modes
-     - +1.219 ns
-     - +2.549 ns
+     - +0.368 ns
+     - +2.379 ns
    * - Setup, scan shift
-     - +5.923 ns
-     - +6.563 ns
+     - +5.446 ns
+     - +6.402 ns
    * - Hold, every mode
-     - +0.210 ns
-     - +0.052 ns
+     - +0.326 ns
+     - +0.088 ns
    * - Router violations, antenna faults
      - 0, 0
      -
@@ -900,10 +910,12 @@ Checks of the top
 ``make checks-top-bad`` shows each of them refusing a bad input under
 ``tests/cases/``. A check that cannot run (a missing file, tool or report, a
 report it cannot read) fails too. The flat checks read both levels' final
-netlists and the flow's parasitics (``6_final.v`` and ``6_final.spef`` of each
-level), the partition's once for each instance with ``read_spef -path``, and
-time them with the kit's views alone, one corner a session. The same
-extraction serves both corners.
+netlists and each corner's parasitics (``6_final.v``, ``6_final.slow.spef``
+and ``6_final.fast.spef`` of each level), the partition's once for each
+instance with ``read_spef -path``, and time them with the kit's views alone,
+one corner a session. A driven net that something loads must have parasitics;
+a net with no load (a spare cell's output, the unread ``ahb_htrans[0]``) has
+nothing to time, and OpenROAD's extraction writes none for it.
 
 .. list-table::
    :header-rows: 1
@@ -923,12 +935,13 @@ extraction serves both corners.
    * - ``scripts/check_level_clocks.tcl``
      - each partition's mean clock arrival within 0.15 ns of the top's, and
        every flip-flop of both levels within 0.30 ns of their common mean
-     - skew 0.118 ns at the slow corner, 0.060 ns at the fast corner
+     - skew 0.201 ns at the slow corner, 0.124 ns at the fast corner (run
+       top-21; 0.118 and 0.060 ns on the router's parasitics, run top-20)
    * - ``scripts/check_flat_timing.tcl``
      - no negative setup or hold slack in any mode at the slow and the fast
        corner
-     - met in every mode, worst setup +0.922 ns (slow) and hold +0.083 ns
-       (fast)
+     - met in every mode, worst setup +0.368 ns (slow) and hold +0.038 ns
+       (fast), run top-21
 
 The limit of 0.15 ns between the levels' mean arrivals is the skew bound of
 each level's own tree. Every partition budget across the boundary leaves that
@@ -936,3 +949,29 @@ much for the offset between the levels, and the window of 0.30 ns is the one
 that the sign-off command allows a register on a port path around its mean.
 The antenna deck takes about 17 minutes on the top with three threads, so
 you start it in the background.
+
+Timing of the routed stages
+---------------------------
+
+Every routed stage of both levels (``5_2_route``, ``5_3_eco``, ``6_final``) is
+timed on OpenROAD's extraction of its DEF (``flow/extract.tcl``): the kit's
+extraction rules, the technology LEF's cut resistances, and the extracted
+capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one, the
+maximum and minimum RC at which the sign-off command times those corners
+(``flow/timing.mk``). Each mode (``func``, ``shift``, ``mbist``) is timed at
+each corner in a session of its own (``flow/report_scene.tcl``), with the
+parasitics read before the constraints, so that the port budgets count from
+the same register as in sign-off. ``reports/STAGE_timing.rpt`` holds the worst
+setup and hold slack of each mode and corner over all path groups, and
+``reports/STAGE.MODE_CORNER.rpt`` the worst paths.
+
+The top's hold ECO reads the route's slow and fast parasitics into its
+scenes. The router's own extraction is not used for timing: it handed the
+timer nothing unless asked, and read a path of the routed top 0.315 ns better
+than the sign-off command's extraction (``runs/flow_timing.rst``,
+``tools/README.rst``).
+
+``make flow-timing`` compares the stages after the ECO with each level's
+sign-off run and fails on a difference over 25 ps in any mode at the slow or
+the fast corner. The flat checks of the top (``check-flat``,
+``check-level-clocks``) read each corner's parasitics of both levels.

@@ -111,12 +111,17 @@ Runs
        its event intact. A core reset in the middle of a March is followed
        by capture, an event and a full run.
    * - ``bist_fault``
-     - Not in the sign-off list. Two BIST runs with a faulty SRAM model (see
-       `Memory BIST with a faulty SRAM`_): the first, started by
-       ``mbist_en``, must raise ``mbist_fail`` and set exactly the flag that
-       ``+bist_fail_link=N`` names, and both pins and the flags must hold.
-       The second, started by register, must clear them at its start and end
-       with no flag, because the model drops its fault by then.
+     - Not in the main bench. Two BIST runs against failing SRAMs (see
+       `Failing SRAMs in the extra bench`_): the first, started by
+       ``mbist_en``, must raise ``mbist_fail`` and set exactly the flags of
+       the links that ``+bist_fail_links=MASK`` (or ``+bist_fail_link=N``)
+       names, and both pins and the flags must hold. The second, started by
+       register, must clear them at its start and end with no flag, because
+       the fault is gone by then. The extra bench of both sign-off
+       configurations runs it twice: ``+sram_defect=read0`` on the links of
+       mask ``a5a5`` and ``+sram_defect=cell1`` (word 77, bit 30) on those of
+       ``5a5a``, so that every lane of every partition has a failing SRAM in
+       one of the two.
    * - ``reset``
      - A core reset in mid-drain, whose packet the reset marker closes (finding
        R7, case S4), an AHB reset in mid-drain that the event survives, and
@@ -158,24 +163,33 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants of the RTL and 20 more in control logic
-at each level, and runs the ten runs on each. A mutant that no run fails
-survives. At the top the command also runs the ``bist_fault`` run once for
-each SRAM as an extra bench (``[[extra_bench]]`` of the top's configuration):
-the bench is built with ``LSM_SRAM_STUCK_BIT``, which binds a module to the
-SRAM model that holds bit 5 of one SRAM's read data at 0 for the first 384
-BIST reads, halfway into the March's first read-1 element. That run must flag
-exactly that SRAM, the flag must hold to the end of the run, and the next
-start must clear it. The fault ends early on purpose, so that a flag which is
-cleared during the run instead of at its start is seen. The command counts
-extra benches for coverage and mutants, but not at a release.
+at each level, and runs the ten runs of the main bench on each. A mutant that
+no run fails survives. Both configurations also run the extra bench with
+failing SRAMs (`Failing SRAMs in the extra bench`_): the command counts an
+extra bench for coverage and mutants in a sign-off run, but not at a release.
 
-With these runs the top catches 26 of 30 and 18 of 20, and the partition 27 of
-30 and 18 of 20 (the mutants checks of the sign-off runs of top-20 and of the
-partition in ``runs/release.rst``, as in the closing run). Without the extra
-runs, which is what binds at a release, the top catches 25 of 30 (83.3%),
-under the release bar of 85%: the one mutant that only the extra runs catch,
-the BIST fail flags cleared throughout a run, shows only with a failing SRAM,
-and no port can make the kit's SRAM model fail.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Main and extra bench (sign-off run)
+     - Main bench alone (release)
+   * - partition
+     - 28 of 30, 19 of 20
+     - 27 of 30, 18 of 20
+   * - top
+     - 26 of 30, 18 of 20
+     - 25 of 30, 18 of 20
+
+The sign-off figures come from the mutants checks of the work tree at commit
+``b0b735f`` (``runs/bench_faults.rst``), the release figures from the release
+runs of release 1.0, whose RTL and main bench are unchanged. The extra bench
+catches three mutants that the main bench can't: the BIST fail flags cleared
+throughout a run instead of at its start (``lsm_quad_bist``, both levels' draws)
+and the BIST write command inverted (``lsm_quad_bist``, the partition's
+control draw). At a release the top's main bench alone stays at 25 of 30
+(83.3%), under the bar of 85%, because only a failing SRAM shows the first of
+these, and the main bench may reach the design at its ports only.
 
 Each survivor below was run again on the runs of this guide, which hold it to
 the ports: a reset of each domain in mid-traffic, with the register holding
@@ -192,14 +206,12 @@ port in the way the specification lets you drive the block.
    * - Level
      - Mutant
      - Why no port shows it
-   * - partition
+   * - both, main bench alone
      - The BIST fail flags cleared throughout a BIST run instead of at the
        rising select (``lsm_quad_bist``)
      - With the kit's SRAM model no read fails, so every flag stays clear
-       either way. At the top the extra faulty-SRAM runs catch this mutant.
-       The partition's own configuration has no such run, so there it
-       survives: a gap of that configuration, not a mutant that no port can
-       show.
+       either way. The extra bench's ``read0`` and ``cell1`` runs catch it at
+       both levels; it survives only where the main bench counts alone.
    * - both
      - The SRAM guard left out of the functional enable (``lsm_sram``)
      - The BIST controller stops every link 16 cycles before the select rises
@@ -234,11 +246,12 @@ port in the way the specification lets you drive the block.
      - The event in progress keeps its F and S. After the re-arm, F and S are
        only known relative to each other, because the re-arm cycle of a link
        is not given at the ports.
-   * - partition
+   * - partition, main bench alone
      - The BIST write command inverted (``lsm_quad_bist``)
      - Each BIST read then writes the expected pattern and returns it, so
        every compare passes, and capture rewrites every word before a window
-       can reach it.
+       can reach it. The extra bench's ``cell1`` run catches it: its stuck
+       cell shows only to a read that writes nothing.
 
 Where a draw falls short of the bars through these mutants alone, the
 shortfall stands in the pending list with this reason.
@@ -327,6 +340,59 @@ Verilator (the command's ``bench`` check, ``drain_cycles`` 6,165, and its
 ``coverage`` check, 99.6% of lines and 97.6% of branches) and in the simulator
 in four states from X, and the netlist checks' latency runs still pass.
 
+Failing SRAMs in the extra bench
+--------------------------------
+
+The kit's SRAM model never fails, and no port can make it fail. The extra
+bench therefore binds a module, ``lsm_tb_sram_defect`` in
+``tb/lsm_sram_defect.sv``, into every instance of the model. The main bench
+can't hold it: the sign-off command refuses a main bench that reaches inside
+the design, and the model's instances are inside it. Both sign-off
+configurations list the file and the two runs under ``[[extra_bench]]``, which
+counts for coverage and mutants in a sign-off run but not at a release.
+
+The module finds its link from the digits after ``u_quad`` and ``g_lane[`` in
+its own instance path, which a netlist keeps in its flattened names, so the
+same runs serve the RTL and both netlists. It reads the model's inputs at the
+falling edge of ``clk_core`` before the rising edge that takes them, since a
+netlist changes them in the same time step as that edge, and counts the BIST
+select's rises only after the power-on reset, since a random start state can
+raise it before. Without ``+sram_defect`` it does nothing. With it, the SRAMs of the
+links that ``+bist_fail_links=MASK`` (hexadecimal) or ``+bist_fail_link=N``
+names get the fault, which the module puts on the model's read data by
+``force`` and takes off by ``release``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``+sram_defect=``
+     - Fault
+   * - ``read0``
+     - Bit ``+sram_defect_bit`` (default 5) of the read data held at 0 from
+       power-up through the first ``+sram_defect_reads`` (default 384) BIST
+       reads, which end halfway through the March's first read-1 element.
+       The fault ends during the run, so a flag that is cleared during the run
+       instead of at its start is lost and the run fails.
+   * - ``cell0``, ``cell1``
+     - Bit ``+sram_defect_bit`` of word ``+sram_defect_word`` stuck at 0 or 1
+       through the first BIST run. Only a read that writes nothing returns the
+       cell; a write with the read enable high returns the written data, as
+       the kit's model does. A March whose write command is inverted reads
+       nothing but the data it writes, and flags nothing.
+
+Both faults end before the run's second BIST start, which must find every flag
+cleared. The two runs put ``read0`` on links 0, 2, 5, 7, 8, 10, 13 and
+15 and ``cell1`` on the other eight, so each lane position of each partition
+fails in one of them; a mutant can change the flag logic of one link alone.
+Hand-made copies of ``lsm_quad_bist`` showed the runs at work in the
+simulator: with the flags cleared throughout a run, both runs fail; with the
+BIST write command inverted, the ``cell1`` run fails and the ``read0`` run
+passes, since its fault shows in written data too. ``make extra-bench`` runs
+both on the RTL and on the synthesized and final netlists of both levels in
+the simulator, four states from X, and ``make extra-bench-bad`` shows them
+failing without the bound module.
+
 Memory BIST with a faulty SRAM
 ------------------------------
 
@@ -400,10 +466,12 @@ bist-fault-bad`` ran on the netlists named in `Gate-level runs`_:
 Not covered
 -----------
 
-* A failing SRAM in the ten sign-off runs, since no port can make one. The
-  ``bist_fault`` run fails the BIST with the faulty model (``make
-  bist-fault``) and, at the top only, with the bound read-data fault of the
-  extra runs.
+* A failing SRAM in the ten runs of the main bench, since no port can make
+  one and the bench reaches the design at its ports only. The extra bench of
+  both configurations runs two failing-SRAM cases (`Failing SRAMs in the extra
+  bench`_), on the RTL in the sign-off runs and on both levels' netlists in
+  ``make extra-bench``; stuck-at, coupling and decoder faults of every SRAM run
+  in ``make bist-fault`` with the wrapping model.
 * Scan and ``test_mode``, which the project's scan shift simulation covers on
   the netlists.
 * ``mbist_en`` falling during a run, and the wrap of the 16-bit and 32-bit

@@ -12,7 +12,13 @@ propagated clocks, after repair, and hold is the worst hold slack over the
 slow and the fast corner in the functional and shift modes, after repair. From
 run quad-10 on, the figures of a routed layout are read on its extracted
 parasitics. Overflow is that of a global route and the DRC count that of the
-router's checker. Area is the area of all cells and SRAMs from ``report_design_area``.
+router's checker. From runs quad-16 and top-21 on, the routed figures are read
+on OpenROAD's extraction of each corner, each mode and corner timed in a
+session of its own, and WNS, TNS and hold are the worst of every path group:
+they equal the sign-off run's figures of the same layout within 2 ps
+(``flow_timing.rst``). Before those runs the routed stages timed pin loads
+alone, and their figures were optimistic.
+Area is the area of all cells and SRAMs from ``report_design_area``.
 An empty field was not measured in that run.
 
 Each run that changed the flow has a record here:
@@ -55,6 +61,12 @@ Each run that changed the flow has a record here:
    * - ``netlist_checks.rst``
      - the scan flush, the four-state reset check, the latencies and BIST on
        the final netlists
+   * - ``flow_timing.rst``
+     - the flow's timing after routing against sign-off: the cause of the
+       difference and the fix
+   * - ``bench_faults.rst``
+     - failing SRAMs in the bench, and the survivors of both levels before
+       and after
    * - ``top_views.rst``
      - the top's Liberty views and standalone constraints against flat timing
        and the original constraints

@@ -36,3 +36,5 @@ top-17,lsm_top,finish,1.199,0.000,0.046,0,0,3156513,"figures of the routed layou
 top-18,lsm_top,finish,1.199,0.000,0.054,0,0,3144580,"top grid below TopMetal1 cut back to 2 um off the partitions (no top Metal5 within 0.42 um of partition fill); timing repair after the tree removed 1514 buffers, the test_mode tree among them: sign-off electrical failed, 11 pins at 2.909 ns slew against 2.507 (clean checkout of 3e993c5)"
 top-19,lsm_top,finish,1.037,0.000,0.050,0,0,3164040,"as top-18 with the repair's buffer removal off after the tree and at global route: flat recovery missed by 0.196 ns on a 70-buffer reset chain up the spine, and test_mode still reached the partitions at 2.87 ns slew from an inv_1; a try that held the constant ports' nets as well read -1.666 ns at global route and was stopped there"
 top-20,lsm_top,finish,1.199,0.000,0.054,0,0,3147783,"constant ports' buffer and inverter trees held through the repair, their drivers of partition pins made the strongest of their kind, removal on (997 buffers removed after the tree); no slew fault with case analysis lifted; flat setup +0.835 ns, hold +0.086 ns; spares 369, 1.70% of 21647 instances"
+quad-16,lsm_quad,finish,0.656,0.000,0.038,0,0,490083,"layout of quad-15 unchanged (same DEF); routed stages timed on OpenROAD's extraction, one session for each mode and corner: every figure within 1 ps of the sign-off run; views written from each corner's parasitics"
+top-21,lsm_top,finish,0.368,0.000,0.088,0,0,3147986,"built on quad-16's views; routed stages timed on OpenROAD's extraction, one session for each mode and corner, within 2 ps of the sign-off run; the ECO read the route's parasitics of each corner and found no pin within its hold margin (as in top-20); flat setup +0.368 ns, hold +0.038 ns on each corner's extraction; spares 369, 1.68% of 21977 instances"

@@ -25,18 +25,18 @@ lsm_top,bench_quad_power_from_ns,14082
 lsm_top,bench_quad_power_to_ns,16874
 lsm_top,bench_top_power_from_ns,47678
 lsm_top,bench_top_power_to_ns,50471
-lsm_top,cell_area_um2,366873
+lsm_top,cell_area_um2,367077
 lsm_top,core_area_um2,4.10051e+06
 lsm_top,die_area_um2,4.22633e+06
 lsm_top,excepted_endpoints,496
 lsm_top,exceptions,13
 lsm_top,freeze_latency_spread,0
-lsm_top,hold_slack_ns,0.110003
+lsm_top,hold_slack_ns,0.08754
 lsm_top,link_latency_spread,0
 lsm_top,max_delays_ns,7
 lsm_top,period_ns,7.2727
-lsm_top,power_mw,204.691
-lsm_top,setup_slack_ns,0.51973
+lsm_top,power_mw,204.536
+lsm_top,setup_slack_ns,0.369623
 lsm_top,synth_cells,15072
 lsm_top,timed_endpoints,30246
-lsm_top,wire_length_um,1.98293e+06
+lsm_top,wire_length_um,1.98687e+06
