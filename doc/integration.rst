@@ -43,7 +43,9 @@ Views
      - the final netlists of both levels
    * - ``lsm_top.CORNER.spef``, ``lsm_quad.CORNER.spef``
      - the parasitics of both levels at the slow (maximum RC), typical and
-       fast (minimum RC) corners
+       fast (minimum RC) corners: OpenROAD's extraction of the final layouts
+       with the kit's rules, its capacitance scaled by 1.12 and 0.88 at the
+       slow and fast corners, as the sign-off runs time them
    * - ``lsm_top.func.sdc``, ``.shift.sdc``, ``.mbist.sdc``
      - the block's constraints in each mode, as plain files that source
        nothing

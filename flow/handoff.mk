@@ -6,35 +6,18 @@ export QUAD_LIB_TYP := $(QUAD_VIEWS)/lsm_quad.typ.lib
 
 .PHONY: handoff handoff-views handoff-parasitics handoff-arcs handoff-sdc handoff-reports handoff-checks-bad
 
-# Extraction rules of each corner
-# The slow corner takes maximum RC and the fast one minimum, as sign-off times them. The flow's rules, which
-# the layouts were built and timed with, are scaled by the ratios of the kit's own minimum and maximum
-# rules to its nominal ones, for each layer, table and column.
-KIT_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-FLOW_RCX := $(PLATFORM_DIR)/rcx_patterns.rules
-RC_CORNER_slow := max
-RC_CORNER_fast := min
-$(HANDOFF)/rules/typ.rules: $(FLOW_RCX)
+# Parasitics of both levels at each corner: the flow's OpenROAD extraction of the final layouts
+# (flow/extract.tcl), which the sign-off runs equal. The slow corner takes maximum RC and the fast one
+# minimum, as sign-off times them: the extracted capacitance scaled by 1.12 and 0.88; typical is nominal.
+HANDOFF_SPEF_slow := 6_final.slow.spef
+HANDOFF_SPEF_typ := 6_final.spef
+HANDOFF_SPEF_fast := 6_final.fast.spef
+$(HANDOFF)/lsm_top.%.spef: $(TOP)/6_final.slow.spef $(TOP)/6_final.fast.spef
 	@mkdir -p $(dir $@)
-	cp $< $@
-$(HANDOFF)/rules/slow.rules $(HANDOFF)/rules/fast.rules: $(HANDOFF)/rules/%.rules: $(FLOW_RCX) scripts/scale_rc_rules.py
+	cp $(TOP)/$(HANDOFF_SPEF_$*) $@
+$(HANDOFF)/lsm_quad.%.spef: $(QUAD)/6_final.slow.spef $(QUAD)/6_final.fast.spef
 	@mkdir -p $(dir $@)
-	python3 scripts/scale_rc_rules.py --rules $(FLOW_RCX) --kit-nominal $(KIT_RCX)/ihp-sg13g2.nom.magic.rules \
-	    --kit-corner $(KIT_RCX)/ihp-sg13g2.$(RC_CORNER_$*).magic.rules --out $@
-
-# Parasitics of both levels at each corner, from the final databases
-$(HANDOFF)/lsm_top.%.spef: export EXTRACT_CORNER = $*
-$(HANDOFF)/lsm_top.%.spef: export EXTRACT_RULES = $(HANDOFF)/rules/$*.rules
-$(HANDOFF)/lsm_top.%.spef: export EXTRACT_SPEF = $@
-$(HANDOFF)/lsm_top.%.spef: $(TOP)/6_final.odb $(QUAD_VIEW_FILES) $(HANDOFF)/rules/%.rules flow/handoff_extract.tcl
-	$(call run_stage,flow/handoff_extract.tcl,$(TOP),lsm_top,$(TOP_SDC),$(HANDOFF)/logs/extract_top_$*.log)
-	@grep -E "^extract: " $(HANDOFF)/logs/extract_top_$*.log
-$(HANDOFF)/lsm_quad.%.spef: export EXTRACT_CORNER = $*
-$(HANDOFF)/lsm_quad.%.spef: export EXTRACT_RULES = $(HANDOFF)/rules/$*.rules
-$(HANDOFF)/lsm_quad.%.spef: export EXTRACT_SPEF = $@
-$(HANDOFF)/lsm_quad.%.spef: $(QUAD)/6_final.odb $(HANDOFF)/rules/%.rules flow/handoff_extract.tcl
-	$(call run_stage,flow/handoff_extract.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(HANDOFF)/logs/extract_quad_$*.log)
-	@grep -E "^extract: " $(HANDOFF)/logs/extract_quad_$*.log
+	cp $(QUAD)/$(HANDOFF_SPEF_$*) $@
 HANDOFF_SPEF := $(foreach level,lsm_top lsm_quad,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level).$(corner).spef))
 
 # Final netlists and the merged, filled GDS
