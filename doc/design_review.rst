@@ -96,14 +96,14 @@ First review
        fill and decap, and the corridor is sized from the routed cell area of
        an earlier layout at 52%.
      - floorplan check in CI; own utilization script on the routed partition,
-       51% to 53% (52.0%, run quad-15)
+       51% to 53% (52.0%, runs quad-15 and quad-16, one layout)
    * - R11
      - SRAM input hold is up to 0.85 ns at the slow corner, and the SRAM's own
        gated branch clocks it early.
      - minor
      - Hold repaired at both corners; the SRAM branch balanced with its
        launching registers.
-     - sign-off ``slack`` hold at both corners (+0.038 ns, run quad-15)
+     - sign-off ``slack`` hold at both corners (+0.038 ns, runs quad-15 and quad-16)
    * - R12
      - The south strip would be 61 to 70% dense at 8 trigger units and full
        at 16, with 200 um of the outline unexplained.

@@ -54,10 +54,10 @@ Each Liberty view was written in a session of its own, with only that
 corner's libraries loaded, from the functional constraints without their
 ``set_driving_cell`` line, on the corner's own parasitics and the partition's
 views of the same corner. Its setup, hold and clock-to-output times agree with
-flat timing over both levels within 7 ps at every corner, provided your
-constraints apply the usual 5% derate to the view. The view's output arcs
-carry no derate of their own, so without one they read up to 0.22 ns short at
-the slow corner. The run records (Hand-off views of the top) hold the
+flat timing over both levels within 10 ps at the slow corner, 5 ps at the
+typical and 3 ps at the fast one, provided your constraints apply the usual 5%
+derate to the view. The view's output arcs carry no derate of their own, so
+without one they read up to 0.201 ns short at the slow corner. The run records (Hand-off views of the top) hold the
 comparison.
 
 The standalone constraints give the same worst slacks as the block's own
@@ -187,14 +187,14 @@ bars and trunks must not be touched from outside.
 
    * - Figure
      - Value
-   * - Power over the top's power window (run top-20)
-     - 204.7 mW at the typical corner, 1.20 V
+   * - Power over the top's power window (run top-21)
+     - 204.5 mW at the typical corner, 1.20 V
    * - Current of a rail
-     - 170.6 mA, 213.3 mA at 1.25 times that power
+     - 170.4 mA, 213.0 mA at 1.25 times that power
 
 The current column assumes that the six taps of a rail share the current
 equally, which the drop analysis does not report tap by tap. At 1.25 times the
-window's power each tap carries about 35.6 mA.
+window's power each tap carries about 35.5 mA.
 
 Routing over the block
 ----------------------
@@ -226,20 +226,20 @@ every register of both levels and the SRAMs. ``clk_ahb`` (50 MHz) reaches the
      - ``clk_ahb``, earliest to latest (mean)
      - ``clk_ahb`` skew
    * - slow
-     - 1.599 to 1.813 ns (1.681)
-     - 0.214 ns
-     - 0.404 to 0.420 ns (0.413)
-     - 0.016 ns
+     - 1.617 to 1.818 ns (1.713)
+     - 0.201 ns
+     - 0.293 to 0.310 ns (0.301)
+     - 0.017 ns
    * - typical
-     - 0.976 to 1.098 ns (1.027)
-     - 0.122 ns
-     - 0.252 to 0.259 ns (0.257)
-     - 0.008 ns
+     - 1.043 to 1.189 ns (1.122)
+     - 0.146 ns
+     - 0.204 to 0.216 ns (0.210)
+     - 0.012 ns
    * - fast
-     - 0.621 to 0.704 ns (0.658)
-     - 0.083 ns
-     - 0.169 to 0.174 ns (0.173)
-     - 0.006 ns
+     - 0.719 to 0.843 ns (0.789)
+     - 0.124 ns
+     - 0.154 to 0.165 ns (0.160)
+     - 0.011 ns
 
 The ``clk_core`` figures count 9,808 register clock pins of both levels, the
 SRAMs' among them. Skew here is the spread of arrivals
@@ -366,13 +366,11 @@ Simulation of the netlists uses the kit's Verilog model of the SRAM.
 Sign-off
 --------
 
-The partition was signed off by ``make signoff`` from a clean checkout of
-commit ``3e993c5`` (layout of run quad-15), and the top by its sign-off run of
-run top-20 in the project's tree: SIGNOFF PASS at both levels, with the
-project's own checks passing on the same layouts (records ``runs/release.rst``
-and ``runs/closing.rst``). The views and reports of this page come from ``make
-handoff`` on those layouts. ``make signoff`` and ``make handoff`` from a clean
-checkout of the release commit ``3526592`` made the same figures.
+Both levels were signed off by ``make signoff`` from a clean checkout of
+commit ``5909309`` (layouts of runs quad-16 and top-21): SIGNOFF PASS at both
+levels, with the project's own checks passing on the same layouts (record
+``runs/release_1_1.rst``). The views and reports of this page come from ``make
+handoff`` in the same checkout.
 
 .. list-table::
    :header-rows: 1
@@ -382,18 +380,18 @@ checkout of the release commit ``3526592`` made the same figures.
      - ``lsm_top``
    * - Setup and hold slack
      - +0.656 ns, +0.038 ns
-     - +0.520 ns, +0.110 ns
+     - +0.370 ns, +0.088 ns
    * - Power over the level's power window
      - 46.5 mW
-     - 204.7 mW
+     - 204.5 mW
    * - Static drop, VDD and VSS
      - 0.225%, 0.065%
-     - 0.428%, 0.483%
+     - 0.424%, 0.479%
    * - Global Metal2 density of the merged GDS
      -
-     - 35.53% (kit minimum 35%)
+     - 35.64% (kit minimum 35%)
 
-Release 1.0 was run against the sign-off command's release bars on the same
+Release 1.1 was run against the sign-off command's release bars on the same
 layouts: SIGNOFF PASS on ``lsm_quad``, and SIGNOFF FAIL on ``lsm_top`` on its
 mutants alone (25 of 30 by the main bench, against 26). The block is
 therefore not signed off at the release bars; the README gives the cause.

@@ -784,8 +784,9 @@ group. That gives 8 x 2 groups in the strip, 9 in the margin and 16 in the
 spine. Each group holds ``nand2``, ``nor2``, ``inv``, ``buf``, ``a21oi``,
 ``o21ai``, ``mux2``, a second ``nand2`` and a ``dfrbpq`` flip-flop, with every
 input tied low through three ``sg13g2_tielo`` of its own. The 369 spare cells
-are 1.70% of the top's 21,647 instances, tie cells, fill and decap left out,
-and the farthest cell stands 146 um from a group (run top-20). The spares are
+are 1.68% of the top's 21,977 instances, tie cells, fill and decap left out,
+and the farthest cell stands 146 um from a group (run top-21; 1.70% of 21,647
+in run top-20). The spares are
 ``dont_touch``, except the flip-flops. The placement regions are released at
 the start of the stage, because the tree's and the repairs' buffers would
 otherwise be pushed out of regions they do not belong to.

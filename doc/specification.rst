@@ -284,7 +284,7 @@ decap and tie cells, and ``scripts/count_cells.py`` gives them.
    * - Level
      - Planned
      - Synthesized
-     - Placed (runs quad-15, top-20)
+     - Placed (runs quad-16, top-21)
    * - ``lsm_quad``, each
      - 12,300
      - 9,427
@@ -292,11 +292,11 @@ decap and tie cells, and ``scripts/count_cells.py`` gives them.
    * - ``lsm_top``, own cells
      - 22,000
      - 15,072
-     - 21,513
+     - 21,843
    * - Total, four partitions and the top
      - about 72,000
      - 52,780
-     - 70,653
+     - 70,983
 
 Power
 -----

@@ -181,9 +181,10 @@ extra bench for coverage and mutants in a sign-off run, but not at a release.
      - 26 of 30, 18 of 20
      - 25 of 30, 18 of 20
 
-The sign-off figures come from the mutants checks of the work tree at commit
-``b0b735f`` (``runs/bench_faults.rst``), the release figures from the release
-runs of release 1.0, whose RTL and main bench are unchanged. The extra bench
+The figures come from ``make signoff`` and ``make release`` in a clean checkout
+of commit ``5909309`` (``runs/release_1_1.rst``); the mutants checks of the
+work tree at commit ``b0b735f`` and the release runs of release 1.0 gave the
+same (``runs/bench_faults.rst``). The extra bench
 catches three mutants that the main bench can't: the BIST fail flags cleared
 throughout a run instead of at its start (``lsm_quad_bist``, both levels' draws)
 and the BIST write command inverted (``lsm_quad_bist``, the partition's
@@ -259,8 +260,9 @@ shortfall stands in the pending list with this reason.
 Gate-level runs
 ---------------
 
-The sign-off command's ``gatesim`` check runs the ten sign-off runs on each
-level's synthesized and final netlist in Verilator, with cell models from
+The sign-off command's ``gatesim`` check runs the ten runs of the main bench
+on each level's synthesized and final netlist in Verilator (the extra bench's
+two runs go on the netlists in ``make extra-bench`` instead), with cell models from
 Liberty, from three random start states (``+verilator+rand+reset+2`` with
 ``+verilator+seed+`` 1 to 3) and from all ones (``+verilator+rand+reset+1``).
 It offers no other start. At the top the partitions run as RTL, and for the

@@ -159,3 +159,6 @@ seed and the design are unchanged.
 Coverage with the extra bench, in the same runs: partition 100% of lines and
 98.75% of branches, top 99.8% and 97.88%. The main bench's ten runs take 5.1 s
 of simulation at the partition and 4.1 s at the top (``rtl_simulation_s``).
+
+``make signoff`` and ``make release`` in a clean checkout of commit ``5909309``
+gave the same counts at both levels (``runs/release_1_1.rst``).

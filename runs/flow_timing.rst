@@ -163,3 +163,54 @@ After
 
 The tables below are written by ``make flow-timing`` (``scripts/flow_timing.py``)
 from the flow's reports and each level's sign-off run.
+
+Partition, run quad-16, from the clean checkout of commit ``5909309``::
+
+    Flow timing of lsm_quad against sign-off (ns); agreement asked of 5_3_eco, 6_final within 0.025
+
+    mode  corner  check  sign-off  kind  5_2_route  5_3_eco  6_final  6_final - sign-off
+    func  slow  setup  0.656  setup  0.656  0.656  0.656  -0.000
+    func  slow  hold  0.222  hold  0.222  0.222  0.222  +0.000
+    func  fast  setup  1.124  setup  1.124  1.124  1.124  -0.000
+    func  fast  hold  0.038  hold  0.038  0.038  0.038  +0.000
+    shift  slow  setup  18.190  recovery  18.194  18.189  18.189  -0.001
+    shift  slow  hold  0.222  hold  0.222  0.222  0.222  +0.000
+    shift  fast  setup  21.451  setup  21.451  21.451  21.451  +0.000
+    shift  fast  hold  0.038  hold  0.038  0.038  0.038  +0.000
+    mbist  slow  setup  0.656  setup  0.656  0.656  0.656  -0.000
+    mbist  slow  hold  0.222  hold  0.222  0.222  0.222  +0.000
+    mbist  fast  setup  1.124  setup  1.124  1.124  1.124  -0.000
+    mbist  fast  hold  0.038  hold  0.038  0.038  0.038  +0.000
+
+    largest difference of the compared stages: 0.001 ns
+
+Top, run top-21, from the same checkout::
+
+    Flow timing of lsm_top against sign-off (ns); agreement asked of 5_3_eco, 6_final within 0.025
+
+    mode  corner  check  sign-off  kind  5_2_route  5_3_eco  6_final  6_final - sign-off
+    func  slow  setup  0.370  setup  0.368  0.368  0.368  -0.002
+    func  slow  hold  0.369  removal  0.368  0.368  0.368  -0.001
+    func  fast  setup  2.379  recovery  2.379  2.379  2.379  -0.000
+    func  fast  hold  0.107  removal  0.107  0.107  0.107  -0.000
+    shift  slow  setup  5.446  setup  5.446  5.446  5.446  -0.000
+    shift  slow  hold  0.325  hold  0.326  0.326  0.326  +0.001
+    shift  fast  setup  6.402  setup  6.402  6.402  6.402  +0.000
+    shift  fast  hold  0.088  hold  0.088  0.088  0.088  +0.000
+    mbist  slow  setup  0.370  setup  0.368  0.368  0.368  -0.002
+    mbist  slow  hold  0.369  removal  0.368  0.368  0.368  -0.001
+    mbist  fast  setup  2.379  recovery  2.379  2.379  2.379  -0.000
+    mbist  fast  hold  0.107  removal  0.107  0.107  0.107  -0.000
+
+    largest difference of the compared stages: 0.002 ns
+
+The flow's final figures now equal sign-off's within 2 ps in every mode at both
+corners, at both levels, where release 1.0's read up to 0.70 ns better at the
+top. The stage before the ECO (``5_2_route``) is shown for information; at
+the top the ECO found no pin within its margin, so all three stages hold one
+layout. The run table's WNS and hold from runs quad-16 and top-21 on are these
+figures. The top's setup of run top-21 (+0.370 ns) is lower than top-20's
+(+0.520 ns on the same measure): the top was laid out again on the partition's
+new views, which carry each corner's parasitics, and its worst path is the AHB
+read data (``u_ahb_regs.access_addr`` to ``u_ahb_regs.resp_rdata``), as in
+top-20.

@@ -105,3 +105,23 @@ Each tap's own current: the drop analysis does not report it, and the
 integration guide gives the rail's current shared equally over six taps. The
 parasitics of each corner were not compared with the sign-off command's own
 extraction.
+
+Release 1.1
+-----------
+
+``make handoff`` in the clean checkout of commit ``5909309`` (runs quad-16 and
+top-21), whose parasitics are now the flow's OpenROAD extraction, the one the
+sign-off runs equal (``runs/flow_timing.rst``):
+
+::
+
+    density_report: Metal2       35.64%  35.00  60.00  within
+    density_report: PASS, 0 layers out of limits, 0 markers
+    ir_table: lsm_quad   VDD       2.70 mV     0.225%   46.5 mW  27602   g_lane\[1\].u_lane.u_sram.u_memory/VDD! (939.7, 459.4)
+    ir_table: lsm_quad   VSS       0.78 mV     0.065%   46.5 mW  27598   FILL_11_3/VSS (6.5, 185.2)
+    ir_table: lsm_top    VDD       5.08 mV     0.424%  204.0 mW  97445   FILL_28_2573/VDD (1236.0, 150.6)
+    ir_table: lsm_top    VSS       5.75 mV     0.479%  204.0 mW  97445   FILL_39_2115/VSS (1015.4, 192.8)
+    check_abstract: PASS (0 faults)
+
+The drop table's power column is that of the drop run; the sign-off run's
+power over the window is 204.5 mW.

@@ -173,3 +173,24 @@ and BIST modes were not compared. Minimum period, pulse width and the clock
 pins' tree arcs were not compared. The ports that the functional mode holds by
 case analysis (``scan_en``, ``test_mode``, ``mbist_en``) have no arcs in
 either session.
+
+Release 1.1
+-----------
+
+From release 1.1 the hand-off's parasitics are the flow's OpenROAD extraction
+of each level's final layout, nominal at the typical corner and with its
+capacitance scaled by 1.12 and 0.88 at the slow and fast corners, as the
+sign-off runs time them; ``scripts/scale_rc_rules.py`` is gone. ``make
+handoff`` in the clean checkout of commit ``5909309`` (runs quad-16 and
+top-21) compared the views with flat timing on these parasitics:
+
+::
+
+    port_arcs: slow corner, largest difference between the view and flat timing 0.010 ns
+    port_arcs: typ corner, largest difference between the view and flat timing 0.005 ns
+    port_arcs: fast corner, largest difference between the view and flat timing 0.003 ns
+
+and without the 5% derate on the view, 0.201, 0.124 and 0.083 ns, the output
+arcs' clock-to-output again (``scan_out[11]`` latest at the slow corner). The
+largest derated difference is on the decoded outputs' latest clock-to-output,
++0.010 ns at ``dec_data[323]``.
