@@ -28,6 +28,8 @@ THREADS := 4
 BUILD := build
 QUAD := $(BUILD)/lsm_quad
 TOP := $(BUILD)/lsm_top
+# The SRAM's simulation model wraps this renamed copy of the kit's (flow/bist.mk), which every sign-off run reads
+SRAM_KIT_COPY := $(BUILD)/sram_model/RM_IHPSG13_1P_256x48_c2_bm_bist_kit.v
 
 # Sources, from the design descriptions
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -235,13 +237,13 @@ checks-quad-bad:
 	$(call refuses,tests/cases/bad_quad_spares.def,python3 scripts/check_spares.py --def tests/cases/bad_quad_spares.def $(ROUTED_LEFS))
 
 # Full sign-off of the routed partition and its own checks
-signoff-quad: handoff-quad checks-quad equiv-final-quad timing-quad
+signoff-quad: handoff-quad checks-quad equiv-final-quad timing-quad $(SRAM_KIT_COPY)
 	signoff run signoff/lsm_quad.toml -j $(THREADS) --out $(QUAD)/signoff
 
 # Early sign-off of both levels' constraints
-early-quad: $(QUAD)/3_place.odb
+early-quad: $(QUAD)/3_place.odb $(SRAM_KIT_COPY)
 	signoff run signoff/lsm_quad.toml --early $(QUAD)/3_place.def --out $(QUAD)/early
-early-top: $(TOP)/1_synth.v
+early-top: $(TOP)/1_synth.v $(SRAM_KIT_COPY)
 	signoff run signoff/lsm_top.toml --early $(TOP)/1_synth.v --out $(TOP)/early
 
 # Flow run by CI on every landing
@@ -258,7 +260,7 @@ clean-quad:
 
 # Checks of every landing: the flow through placement, then the sign-off command on the sources
 CI_OUT := $(BUILD)/ci
-ci:
+ci: $(SRAM_KIT_COPY)
 	@echo "ci: flow of the partition through placement, equivalence and early sign-off"
 	$(MAKE) --no-print-directory ci-flow
 	@echo "ci: four-state reset check on the RTL, and its refusal of a bad copy"
@@ -288,7 +290,7 @@ cell-counts: $(QUAD)/6_final.def $(TOP)/6_final.def
 
 # The release bars of both levels, on the layouts that make signoff judged; the top reads the partition's
 # sign-off report copied by signoff-top
-release:
+release: $(SRAM_KIT_COPY)
 	signoff run signoff/lsm_quad.toml --release -j $(THREADS) --out $(QUAD)/release
 	signoff run signoff/lsm_top.toml --release -j $(THREADS) --out $(TOP)/release
 
@@ -296,5 +298,5 @@ release:
 signoff:
 	$(MAKE) --no-print-directory signoff-quad
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory checks-top netlist-checks bist-fault bist-fault-bad extra-bench extra-bench-bad cell-counts \
+	$(MAKE) --no-print-directory checks-top netlist-checks bist-fault bist-fault-bad sram-fault-runs sram-fault-runs-bad cell-counts \
 	    flow-timing flow-timing-bad

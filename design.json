@@ -45,7 +45,9 @@
       "+test=backpressure +seed=1",
       "+test=ahb +seed=1",
       "+test=bist +seed=1",
-      "+test=reset +seed=1"
+      "+test=reset +seed=1",
+      "+test=bist_fault +seed=1 +bist_fail_links=a5a5 +sram_defect=read0",
+      "+test=bist_fault +seed=1 +bist_fail_links=5a5a +sram_defect=cell1 +sram_defect_word=77 +sram_defect_bit=30"
     ]
   },
   "spec": "doc/interface.rst",

@@ -34,16 +34,37 @@ bist-fault-bad: $(BIST_FAULT)/sram_kit.v
 
 bist-fault: bist-fault-rtl bist-fault-netlist
 
-# The extra bench of the sign-off configurations, whose failing SRAMs are bound to the kit's model
-# (tb/lsm_sram_defect.sv), on the RTL and on the synthesized and final netlists of both levels
-.PHONY: extra-bench extra-bench-bad
-EXTRA_BENCH_RUN = python3 scripts/extra_bench.py --config signoff/lsm_top.toml $(SIM_MODELS)
-extra-bench:
-	$(EXTRA_BENCH_RUN) --work $(VERIF)/extra_bench/rtl
-	$(EXTRA_BENCH_RUN) --netlist $(TOP)/1_synth.v --netlist $(QUAD)/1_synth.v --work $(VERIF)/extra_bench/synth
-	$(EXTRA_BENCH_RUN) --netlist $(TOP_NETLIST) --netlist $(QUAD_NETLIST) --work $(VERIF)/extra_bench/final
+# Copy the kit's SRAM model under new names for the project's fault model to wrap. Both sign-off
+# configurations name this path (SRAM_KIT_COPY) as the SRAM's model, so it must exist before any sign-off run.
+SRAM_KIT_SOURCES := $(PLATFORM_DIR)/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+.PHONY: sram-model
+sram-model: $(SRAM_KIT_COPY)
+$(SRAM_KIT_COPY): $(SRAM_KIT_SOURCES)
+	@mkdir -p $(dir $@)
+	sed -e 's/^module RM_IHPSG13_1P_256x48_c2_bm_bist (/module RM_IHPSG13_1P_256x48_c2_bm_bist_kit (/' \
+	    -e 's/^\( *\)SRAM_1P_behavioral_bm_bist #(/\1SRAM_1P_behavioral_bm_bist_kit #(/' $(word 1,$^) > $@.new
+	sed 's/^module SRAM_1P_behavioral_bm_bist (/module SRAM_1P_behavioral_bm_bist_kit (/' $(word 2,$^) >> $@.new
+	@test "$$(grep -c '^module RM_IHPSG13_1P_256x48_c2_bm_bist_kit (' $@.new)" = 1 \
+	    && test "$$(grep -c '^ *SRAM_1P_behavioral_bm_bist_kit #(' $@.new)" = 2 \
+	    && test "$$(grep -c '^module SRAM_1P_behavioral_bm_bist_kit (' $@.new)" = 1 \
+	    && ! grep -qE '(^|[^_[:alnum:]])(RM_IHPSG13_1P_256x48_c2_bm_bist|SRAM_1P_behavioral_bm_bist) *[(#]' $@.new \
+	    || { echo "sram-model: the kit's model was not renamed as expected"; exit 1; }
+	mv $@.new $@
 
-# Without the bound module no SRAM fails, and the runs must fail
-extra-bench-bad:
-	$(call expect_exit,extra-bench-bad no_fault,1,$(EXTRA_BENCH_RUN) --drop tb/lsm_sram_defect.sv \
-	    --work $(VERIF)/extra_bench/bad,first run: mbist_fail 0 with mbist_done)
+# The bench's runs with failing SRAMs in the simulator, in four states, on the RTL and on the synthesized and
+# final netlists of both levels; with the kit's model in place of the project's they must fail
+.PHONY: sram-fault-runs sram-fault-runs-bad
+SRAM_FAULT_RUN = python3 scripts/sram_fault_runs.py $(SIM_CELLS)
+SRAM_FAULT_MODELS := --model tb/lsm_sram_model.sv --model $(SRAM_KIT_COPY)
+sram-fault-runs: $(SRAM_KIT_COPY)
+	$(SRAM_FAULT_RUN) $(SRAM_FAULT_MODELS) --work $(VERIF)/sram_fault_runs/rtl
+	$(SRAM_FAULT_RUN) $(SRAM_FAULT_MODELS) --netlist $(TOP)/1_synth.v --netlist $(QUAD)/1_synth.v \
+	    --work $(VERIF)/sram_fault_runs/synth
+	$(SRAM_FAULT_RUN) $(SRAM_FAULT_MODELS) --netlist $(TOP_NETLIST) --netlist $(QUAD_NETLIST) \
+	    --work $(VERIF)/sram_fault_runs/final
+
+sram-fault-runs-bad:
+	$(call expect_exit,sram-fault-runs-bad kit_model,1,$(SRAM_FAULT_RUN) --model $(SRAM_MODEL) \
+	    --work $(VERIF)/sram_fault_runs/bad,first run: mbist_fail 0 with mbist_done)
+

@@ -218,7 +218,7 @@ $(TOP)/quad_signoff/report.json: FORCE
 	cp $(QUAD_SIGNOFF)/report.json $@
 
 # Full sign-off of the top, after the partition's own
-signoff-top: finish-top timing-top $(TOP)/quad_signoff/report.json
+signoff-top: finish-top timing-top $(TOP)/quad_signoff/report.json $(SRAM_KIT_COPY)
 	signoff run signoff/lsm_top.toml -j $(THREADS) --out $(TOP)/signoff
 
 # Picture of the placed top

@@ -4,6 +4,8 @@ patience = 2
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+# The kit's model under a new name, wrapped by one that can fail on request, for the BIST runs of the bench
+model = ["tb/lsm_sram_model.sv", "build/sram_model/RM_IHPSG13_1P_256x48_c2_bm_bist_kit.v"]
 
 # The partition, from its own routed build, with a copy of the report of its sign-off run on that GDS
 [[macro]]
@@ -35,20 +37,6 @@ sdc = ["constraints/lsm_top.shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/lsm_top.mbist.sdc"]
-
-# The bench again with failing SRAMs, which the kit's model can't give: tb/lsm_sram_defect.sv binds a fault
-# into the SRAM model, inside the design, so these runs can't stand in the main bench, which reaches the
-# design at its ports only. The first holds a read-data bit at 0 for the first 384 BIST reads of the SRAMs
-# of links 0, 2, 5, 7, 8, 10, 13 and 15, and ends during the run; the second sticks a cell at 1 in the
-# other eight, which only a March with right write and read commands finds. Each must flag exactly those
-# SRAMs, and the next run must clear the flags.
-[[extra_bench]]
-top = "lsm_tb"
-files = ["tb/lsm_ref_pkg.sv", "tb/lsm_tb.sv", "tb/lsm_sram_defect.sv"]
-plusargs = [
-            "+test=bist_fault +seed=1 +bist_fail_links=a5a5 +sram_defect=read0",
-            "+test=bist_fault +seed=1 +bist_fail_links=5a5a +sram_defect=cell1 +sram_defect_word=77 +sram_defect_bit=30",
-]
 
 [[inserted]]
 hold = { scan_en = 0 }
