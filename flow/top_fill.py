@@ -127,5 +127,8 @@ for name, layer in (("Activ", 1), ("GatPoly", 5), ("Metal1", 8), ("Metal2", 10),
 tm2 = (drawn(134, 0, True) + drawn(134, 22, True)).merged()
 print(f"fill: TopMetal2 density {100.0 * tm2.area() / die.area():.1f}% of the die")
 
-layout.write(os.environ["FILLED_GDS"])
+# Write no date into the headers, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["FILLED_GDS"], options)
 print(f"fill: wrote {os.environ['FILLED_GDS']}")

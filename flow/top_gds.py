@@ -53,5 +53,8 @@ empty = [cell.name for cell in (layout.cell(index) for index in top.called_cells
 if empty:
     sys.exit(f"gds: cells without a layout: {', '.join(sorted(empty)[:10])}")
 
-layout.write(os.environ["LAYOUT_GDS"])
+# Write no date into the headers, so that a rebuild gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["LAYOUT_GDS"], options)
 print(f"gds: wrote {os.environ['LAYOUT_GDS']}, {len(list(top.called_cells()))} cells below {design}")
