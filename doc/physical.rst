@@ -966,6 +966,27 @@ the same register as in sign-off. ``reports/STAGE_timing.rpt`` holds the worst
 setup and hold slack of each mode and corner over all path groups, and
 ``reports/STAGE.MODE_CORNER.rpt`` the worst paths.
 
+Both scripts take their inputs from the environment, as ``flow/timing.mk``
+sets them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Script
+     - Inputs and outputs
+   * - ``flow/extract.tcl``
+     - ``LAYOUT_DEF``, ``LEF_FILES`` (technology LEF first), ``EXTRACT_RULES``,
+       ``RC_CAP_SLOW``, ``RC_CAP_FAST`` and ``SPEF_OUT`` (a path without its
+       extension). Writes ``SPEF_OUT.spef``, ``.slow.spef`` and ``.fast.spef``,
+       with the header's date replaced by the stage's name, so that the same
+       layout gives the same files.
+   * - ``flow/report_scene.tcl``
+     - ``RESULTS_DIR``, ``REPORT_STAGE``, ``REPORT_MODE``, ``REPORT_CORNER``
+       (``slow`` or ``fast``) and ``REPORT_SDC``; at the top also
+       ``REPORT_WITH_QUAD=1`` with ``QUAD_LEF``, ``QUAD_LIB_SLOW`` and
+       ``QUAD_LIB_FAST``. Writes ``reports/STAGE.MODE_CORNER.rpt``.
+
 The top's hold ECO reads the route's slow and fast parasitics into its
 scenes. The router's own extraction is not used for timing: it handed the
 timer nothing unless asked, and read a path of the routed top 0.315 ns better

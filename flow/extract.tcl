@@ -1,14 +1,6 @@
-# Parasitics of a routed stage, by OpenROAD's extraction, at nominal and at each timing corner
-#
-# The router's own extraction was seen to read a routed top 0.315 ns better on its worst setup path than
-# the sign-off command's extraction of the same layout (tools/README.rst), so the flow's timing after
-# routing reads these instead. The sign-off command times the slow corner at the maximum and the fast
-# corner at the minimum of the kit's RC, about 11% from nominal ('signoff help timing'): the corner files
-# carry the nominal extraction with its capacitance unit scaled by RC_CAP_SLOW and RC_CAP_FAST.
-#
-# Inputs: LAYOUT_DEF, LEF_FILES (technology LEF first), EXTRACT_RULES, RC_CAP_SLOW, RC_CAP_FAST and
-# SPEF_OUT, the path without its extension. Writes SPEF_OUT.spef, SPEF_OUT.slow.spef and SPEF_OUT.fast.spef.
+# Parasitics of a routed stage
 
+# Read the layout
 foreach name {LAYOUT_DEF LEF_FILES EXTRACT_RULES RC_CAP_SLOW RC_CAP_FAST SPEF_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "extract: $name is not set" }
 }
@@ -41,11 +33,14 @@ dict for {layer ohms} $cuts {
 }
 puts "extract: cut resistances [join [lmap {layer ohms} $cuts {string cat $layer=$ohms}] {, }]"
 
+# Extract at nominal RC
+# The router's own extraction read a routed top 0.315 ns better than sign-off, so the flow times on this one.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
 write_spef $::env(SPEF_OUT).raw.spef
 
 # Write the nominal file and each corner's copy with the capacitance unit scaled
+# Sign-off times the slow and fast corners at the kit's maximum and minimum RC, about 11% from nominal.
 # The header's date is replaced by the stage's name, so that the same layout gives the same files and the
 # stages that read them are not redone for a new date alone.
 proc scale_copy {from to scale} {

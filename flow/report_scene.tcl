@@ -1,13 +1,4 @@
-# Timing of one routed stage in one mode at one corner, in a session of its own
-#
-# The sign-off command times each mode and corner in a session of its own, on the corner's parasitics,
-# and the SDC picks the register nearest the mean clock arrival, at every corner loaded when it is read,
-# as the reference of the port delays. So each mode and corner is timed here alone, on the stage's
-# parasitics of that corner (flow/extract.tcl), read before the constraints, as sign-off reads them.
-#
-# Inputs: RESULTS_DIR, REPORT_STAGE, REPORT_MODE, REPORT_CORNER (slow or fast), REPORT_SDC, and for a top
-# REPORT_WITH_QUAD=1 with QUAD_LEF, QUAD_LIB_SLOW and QUAD_LIB_FAST. Writes reports/STAGE.MODE_CORNER.rpt with one line for
-# setup and one for hold, the worst over every path group, and the worst paths after them.
+# Timing of a routed stage in one mode and corner
 
 source flow/settings.tcl
 
@@ -21,6 +12,7 @@ set scene $::env(REPORT_MODE)_$corner
 array set libraries [list slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)]
 if {![info exists libraries($corner)]} { error "report: no corner $corner" }
 
+# Read the libraries and the stage
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
@@ -32,6 +24,8 @@ if {[info exists ::env(REPORT_WITH_QUAD)] && $::env(REPORT_WITH_QUAD)} {
 set_thread_count $::env(NUM_CORES)
 read_db $results/$stage.odb
 
+# Read the corner's parasitics before the constraints
+# The SDC picks the reference register of the port budgets from the clock arrivals when it is read.
 set spef $results/$stage.$corner.spef
 if {![file exists $spef]} { error "report: no parasitics $spef" }
 read_spef $spef
