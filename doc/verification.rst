@@ -14,8 +14,9 @@ You select a run with ``+test=NAME`` and a seed with ``+seed=N``. Each run ends
 with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The bench starts with
 both resets high and drives them low at time 0, so that every register is
 cleared by a reset edge before the first clock edge, also in a four-state
-simulation. All ten runs together take about 4.3 s of simulation on the RTL
-(the partition's bench check at commit ``4241202``).
+simulation. All twelve runs together take 3.9 s of simulation on the RTL at
+the top and 4.9 s at the partition (``rtl_simulation_s`` of the sign-off runs
+of release 1.2).
 
 Every run begins with a power-on reset. Both resets are high at time zero,
 fall together at 100 ns, once every reset synchronizer holds a 1, and rise
@@ -111,17 +112,15 @@ Runs
        its event intact. A core reset in the middle of a March is followed
        by capture, an event and a full run.
    * - ``bist_fault``
-     - Not in the main bench. Two BIST runs against failing SRAMs (see
-       `Failing SRAMs in the extra bench`_): the first, started by
+     - Two BIST runs against failing SRAMs (see `Failing SRAMs`_): the first, started by
        ``mbist_en``, must raise ``mbist_fail`` and set exactly the flags of
        the links that ``+bist_fail_links=MASK`` (or ``+bist_fail_link=N``)
        names, and both pins and the flags must hold. The second, started by
        register, must clear them at its start and end with no flag, because
-       the fault is gone by then. The extra bench of both sign-off
-       configurations runs it twice: ``+sram_defect=read0`` on the links of
-       mask ``a5a5`` and ``+sram_defect=cell1`` (word 77, bit 30) on those of
-       ``5a5a``, so that every lane of every partition has a failing SRAM in
-       one of the two.
+       the fault is gone by then. The bench runs it twice:
+       ``+sram_defect=read0`` on the links of mask ``a5a5`` and
+       ``+sram_defect=cell1`` (word 77, bit 30) on those of ``5a5a``, so that
+       every lane of every partition has a failing SRAM in one of the two.
    * - ``reset``
      - A core reset in mid-drain, whose packet the reset marker closes (finding
        R7, case S4), an AHB reset in mid-drain that the event survives, and
@@ -163,34 +162,31 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants of the RTL and 20 more in control logic
-at each level, and runs the ten runs of the main bench on each. A mutant that
-no run fails survives. Both configurations also run the extra bench with
-failing SRAMs (`Failing SRAMs in the extra bench`_): the command counts an
-extra bench for coverage and mutants in a sign-off run, but not at a release.
+at each level, and runs the twelve runs of the main bench on each, the two
+with failing SRAMs among them (`Failing SRAMs`_). A mutant that no run fails
+survives. A release counts the main bench as a sign-off run does.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Main and extra bench (sign-off run)
-     - Main bench alone (release)
+     - Main draw (30)
+     - Control draw (20)
    * - partition
-     - 28 of 30, 19 of 20
-     - 27 of 30, 18 of 20
+     - 28 caught
+     - 19 caught
    * - top
-     - 26 of 30, 18 of 20
-     - 25 of 30, 18 of 20
+     - 26 caught
+     - 18 caught
 
-The figures come from ``make signoff`` and ``make release`` in a clean checkout
-of commit ``5909309`` (``runs/release_1_1.rst``); the mutants checks of the
-work tree at commit ``b0b735f`` and the release runs of release 1.0 gave the
-same (``runs/bench_faults.rst``). The extra bench
-catches three mutants that the main bench can't: the BIST fail flags cleared
-throughout a run instead of at its start (``lsm_quad_bist``, both levels' draws)
-and the BIST write command inverted (``lsm_quad_bist``, the partition's
-control draw). At a release the top's main bench alone stays at 25 of 30
-(83.3%), under the bar of 85%, because only a failing SRAM shows the first of
-these, and the main bench may reach the design at its ports only.
+The figures come from the mutants checks of both levels at commit
+``374538c`` (``runs/bench_faults.rst``). The failing SRAMs catch three mutants
+that no other run can: the BIST fail flags cleared throughout a run instead
+of at its start (``lsm_quad_bist``, both levels' main draws) and the BIST
+write command inverted (``lsm_quad_bist``, the partition's control draw).
+Before release 1.2 these runs stood in an extra bench, which a release does
+not count, and the top's main bench alone caught 25 of 30, under the bar of
+85%.
 
 Each survivor below was run again on the runs of this guide, which hold it to
 the ports: a reset of each domain in mid-traffic, with the register holding
@@ -198,7 +194,10 @@ another value, for every lost reset, and BIST requested in each cycle of a
 capture and during a drain for the SRAM guard and the BIST select edge. A BIST
 run can't end during a capture or a drain, since it refuses triggers from its
 request on and starts only after the drain. None of the survivors changes a
-port in the way the specification lets you drive the block.
+port in the way the specification lets you drive the block. The two
+failing-SRAM runs start BIST twice from idle and read only the BIST and status
+registers, with no capture window or drain, so they change none of the
+reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -207,12 +206,6 @@ port in the way the specification lets you drive the block.
    * - Level
      - Mutant
      - Why no port shows it
-   * - both, main bench alone
-     - The BIST fail flags cleared throughout a BIST run instead of at the
-       rising select (``lsm_quad_bist``)
-     - With the kit's SRAM model no read fails, so every flag stays clear
-       either way. The extra bench's ``read0`` and ``cell1`` runs catch it at
-       both levels; it survives only where the main bench counts alone.
    * - both
      - The SRAM guard left out of the functional enable (``lsm_sram``)
      - The BIST controller stops every link 16 cycles before the select rises
@@ -247,12 +240,6 @@ port in the way the specification lets you drive the block.
      - The event in progress keeps its F and S. After the re-arm, F and S are
        only known relative to each other, because the re-arm cycle of a link
        is not given at the ports.
-   * - partition, main bench alone
-     - The BIST write command inverted (``lsm_quad_bist``)
-     - Each BIST read then writes the expected pattern and returns it, so
-       every compare passes, and capture rewrites every word before a window
-       can reach it. The extra bench's ``cell1`` run catches it: its stuck
-       cell shows only to a read that writes nothing.
 
 Where a draw falls short of the bars through these mutants alone, the
 shortfall stands in the pending list with this reason.
@@ -260,9 +247,8 @@ shortfall stands in the pending list with this reason.
 Gate-level runs
 ---------------
 
-The sign-off command's ``gatesim`` check runs the ten runs of the main bench
-on each level's synthesized and final netlist in Verilator (the extra bench's
-two runs go on the netlists in ``make extra-bench`` instead), with cell models from
+The sign-off command's ``gatesim`` check runs the twelve runs of the main bench
+on each level's synthesized and final netlist in Verilator, with cell models from
 Liberty, from three random start states (``+verilator+rand+reset+2`` with
 ``+verilator+seed+`` 1 to 3) and from all ones (``+verilator+rand+reset+1``).
 It offers no other start. At the top the partitions run as RTL, and for the
@@ -342,27 +328,19 @@ Verilator (the command's ``bench`` check, ``drain_cycles`` 6,165, and its
 ``coverage`` check, 99.6% of lines and 97.6% of branches) and in the simulator
 in four states from X, and the netlist checks' latency runs still pass.
 
-Failing SRAMs in the extra bench
---------------------------------
+Failing SRAMs
+-------------
 
-The kit's SRAM model never fails, and no port can make it fail. The extra
-bench therefore binds a module, ``lsm_tb_sram_defect`` in
-``tb/lsm_sram_defect.sv``, into every instance of the model. The main bench
-can't hold it: the sign-off command refuses a main bench that reaches inside
-the design, and the model's instances are inside it. Both sign-off
-configurations list the file and the two runs under ``[[extra_bench]]``, which
-counts for coverage and mutants in a sign-off run but not at a release.
-
-The module finds its link from the digits after ``u_quad`` and ``g_lane[`` in
-its own instance path, which a netlist keeps in its flattened names, so the
-same runs serve the RTL and both netlists. It reads the model's inputs at the
-falling edge of ``clk_core`` before the rising edge that takes them, since a
-netlist changes them in the same time step as that edge, and counts the BIST
-select's rises only after the power-on reset, since a random start state can
-raise it before. Without ``+sram_defect`` it does nothing. With it, the SRAMs of the
-links that ``+bist_fail_links=MASK`` (hexadecimal) or ``+bist_fail_link=N``
-names get the fault, which the module puts on the model's read data by
-``force`` and takes off by ``release``:
+The kit's SRAM model never fails, and no port can make it fail. Both sign-off
+configurations therefore name a model of the project's for the SRAM
+(``tb/lsm_sram_model.sv``, under ``[[macro]] model``), which the command
+simulates in place of the kit's in every bench, gate-level and mutant run. It
+wraps the kit's model, which ``make sram-model`` copies under new names to
+``build/sram_model/`` before any sign-off run, so its function is the kit's by
+construction: every input goes to the kit's model, and without
+``+sram_defect`` the read data comes out unchanged. With ``+sram_defect``, the
+SRAMs of the links that ``+bist_fail_links=MASK`` (hexadecimal) or
+``+bist_fail_link=N`` names get one faulty bit of read data:
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +350,7 @@ names get the fault, which the module puts on the model's read data by
      - Fault
    * - ``read0``
      - Bit ``+sram_defect_bit`` (default 5) of the read data held at 0 from
-       power-up through the first ``+sram_defect_reads`` (default 384) BIST
+       time zero through the first ``+sram_defect_reads`` (default 384) BIST
        reads, which end halfway through the March's first read-1 element.
        The fault ends during the run, so a flag that is cleared during the run
        instead of at its start is lost and the run fails.
@@ -383,17 +361,21 @@ names get the fault, which the module puts on the model's read data by
        the kit's model does. A March whose write command is inverted reads
        nothing but the data it writes, and flags nothing.
 
-Both faults end before the run's second BIST start, which must find every flag
-cleared. The two runs put ``read0`` on links 0, 2, 5, 7, 8, 10, 13 and
-15 and ``cell1`` on the other eight, so each lane position of each partition
-fails in one of them; a mutant can change the flag logic of one link alone.
-Hand-made copies of ``lsm_quad_bist`` showed the runs at work in the
-simulator: with the flags cleared throughout a run, both runs fail; with the
-BIST write command inverted, the ``cell1`` run fails and the ``read0`` run
-passes, since its fault shows in written data too. ``make extra-bench`` runs
+The model finds its link from the digits after ``u_quad`` and ``g_lane[`` in
+its own instance path, which a netlist keeps in its flattened names, so the
+same runs serve the RTL and both netlists. It follows the kit's read register
+at the same clock edge and under the same enables. A BIST start counts only
+after BIST has read 256 words, because a random start state can raise the
+BIST select before the reset acts. Both faults end before the run's second
+BIST start, which must find every flag cleared.
+
+The main bench of both levels runs ``bist_fault`` twice: ``read0`` on links
+0, 2, 5, 7, 8, 10, 13 and 15, and ``cell1`` (word 77, bit 30) on the other
+eight, so each lane position of each partition fails in one of them. A mutant
+can change the flag logic of one link alone. ``make sram-fault-runs`` runs
 both on the RTL and on the synthesized and final netlists of both levels in
-the simulator, four states from X, and ``make extra-bench-bad`` shows them
-failing without the bound module.
+the simulator, four states from X, and ``make sram-fault-runs-bad`` shows them
+failing with the kit's model in place of the project's.
 
 Memory BIST with a faulty SRAM
 ------------------------------
@@ -468,12 +450,10 @@ bist-fault-bad`` ran on the netlists named in `Gate-level runs`_:
 Not covered
 -----------
 
-* A failing SRAM in the ten runs of the main bench, since no port can make
-  one and the bench reaches the design at its ports only. The extra bench of
-  both configurations runs two failing-SRAM cases (`Failing SRAMs in the extra
-  bench`_), on the RTL in the sign-off runs and on both levels' netlists in
-  ``make extra-bench``; stuck-at, coupling and decoder faults of every SRAM run
-  in ``make bist-fault`` with the wrapping model.
+* SRAM faults other than the two of the bench's ``bist_fault`` runs
+  (`Failing SRAMs`_). Stuck-at, coupling and decoder faults of every SRAM run
+  in ``make bist-fault`` with its own wrapping model, outside the sign-off
+  command's mutants check.
 * Scan and ``test_mode``, which the project's scan shift simulation covers on
   the netlists.
 * ``mbist_en`` falling during a run, and the wrap of the 16-bit and 32-bit

@@ -40,7 +40,7 @@ The extra bench
 
 Both configurations now carry the same extra bench of two runs, which between
 them give every lane position of every partition a failing SRAM
-(*Verification*, Failing SRAMs in the extra bench):
+(*Verification*, Failing SRAMs, at release 1.1 "Failing SRAMs in the extra bench"):
 
 * ``+sram_defect=read0`` on links 0, 2, 5, 7, 8, 10, 13 and 15: read-data bit 5
   held at 0 for the first 384 BIST reads, a fault that ends during the run;
@@ -162,3 +162,61 @@ of simulation at the partition and 4.1 s at the top (``rtl_simulation_s``).
 
 ``make signoff`` and ``make release`` in a clean checkout of commit ``5909309``
 gave the same counts at both levels (``runs/release_1_1.rst``).
+
+Release 1.2: failing SRAMs through the SRAM's model
+---------------------------------------------------
+
+The sign-off command simulates a macro with the model that its ``[[macro]]``
+entry names, and with the kit's model only where none is named. Both
+configurations now name ``tb/lsm_sram_model.sv``, which wraps the kit's model,
+copied under new names by ``make sram-model``, and puts the ``read0``,
+``cell0`` and ``cell1`` faults on its read data (*Verification*, Failing
+SRAMs). The two runs of the extra bench became runs 11 and 12 of each level's
+main bench, and the extra bench was removed, since it ran the same two runs
+and caught nothing more. The command took the model and the runs::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 90 s
+    PASS  gatesim      24 of 24 items passed, 176 s        (top)
+    PASS  gatesim      24 of 24 items passed, 166 s        (partition)
+    PASS  mutants      2 of 2 items passed, 627 s          (top)
+            all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+
+The bound module of release 1.1 had read the model's inputs at the falling
+edge of ``clk_core``, because it had once sampled them at the model's own edge
+after a netlist had changed them. The new model follows the kit's read
+register at the kit's own edge, under the same enables. A temporary copy of
+the model (not committed) checked, after every read that the model counted as
+a read of the fault word, that the kit's read data equalled that word in the
+kit's array. It passed 320 checks in the simulator on both final netlists in
+four states, and 1,280 in Verilator on each level's final netlist as the
+command's ``gatesim`` builds it, from three random starts and from all ones,
+with no miss. A few SRAMs counted one to three BIST reads more than the
+5,120 of the two runs, which a random start gives before the reset acts; the
+``read0`` fault ends 384 reads in, so this moves its end by at most three
+reads.
+
+.. list-table:: Survivors, main bench alone (counted at a release)
+   :header-rows: 1
+
+   * - Level and draw
+     - Release 1.1 (``make release`` of ``5909309``)
+     - Release 1.2 work tree (``374538c``, mutants checks)
+   * - Partition, main (30)
+     - 27 caught; 11, 17, 23 survive
+     - 28 caught; 11, 23 survive
+   * - Partition, control (20)
+     - 18 caught; 92, 93 survive
+     - 19 caught; 92 survives
+   * - Top, main (30)
+     - 25 caught; 6, 11, 12, 14, 19 survive
+     - 26 caught; 6, 11, 12, 19 survive
+   * - Top, control (20)
+     - 18 caught; 97, 98 survive
+     - 18 caught; 97, 98 survive
+
+Mutants 17 and 14 are the fail flags cleared throughout a run
+(``lsm_quad_bist``), caught by both runs, and 93 the BIST write command
+inverted, caught by the ``cell1`` run. The draws, their seeds and the design
+are unchanged.
+
