@@ -78,8 +78,43 @@ the parasitics already read, so the flow now does the same. One endpoint was
 read apart from the worst paths: the output hold of ``daq_tdata[15]`` at the
 slow corner, 0.451 ns in sign-off, read 0.351 ns in the session with every
 mode and corner and 0.37 ns in a session of the functional mode at the slow
-corner on sign-off's own parasitics. Its cause was not traced; it lies on the
-safe side and is not the worst hold of any mode.
+corner on sign-off's own parasitics.
+
+Release 1.2 traced it on the final top of run top-21, where it reads
+0.676 ns in sign-off and 0.641 ns in the flow's session (``flow/report_scene.tcl``),
+on the same layout, parasitics, load and constraints. The launch side agrees
+within 0.1 ps. The difference is the capture side, the clock arrival at the
+register that the output budget counts from (``-reference_pin``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Sign-off
+     - Flow session
+   * - Reference register
+     - ``u_freeze_coord.accepted_count[29]``
+     - ``u_drain_arb.fifo[1][32]``
+   * - Clock arrival at it
+     - 1.7363 ns (early)
+     - 1.9194 ns (late)
+   * - Reconvergence credit
+     - 0
+     - 0.1480 ns
+   * - Hold slack
+     - 0.6755 ns
+     - 0.6406 ns
+
+The router's timer takes the reference register's arrival late for a hold
+check and credits only the clock path that it shares with the launching
+register, where sign-off's timer takes it early. The two registers lie within
+0.2 ps of the mean arrival that the constraints pick by, and with either one
+sign-off reads 0.6755 ns. With the minimum output delay fixed at 1.7363 ns in
+place of the reference register, both timers read 0.6755 ns. Setup on these
+ports differs the same way (3.288 ns in the flow, 3.323 ns in sign-off), so
+the flow is pessimistic there by 35 to 66 ps and its repair keeps margin. The
+constraints and scripts are unchanged, since the cause is the timer's, and it
+lies on the safe side (``tools/README.rst``).
 
 Fix
 ---
