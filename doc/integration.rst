@@ -361,15 +361,17 @@ with BIST ports). Timing and power rest on the kit's own Liberty views of this
 SRAM (``libs.ref/sg13g2_sram/lib`` of the kit), at 1.08 V and 125 C, 1.20 V
 and 25 C, and 1.32 V and -55 C. The flow platform's copy of these views limits
 the load on ``A_DOUT`` to a value that no wire meets, so it is not used.
-Simulation of the netlists uses the kit's Verilog model of the SRAM.
+Simulation of the netlists uses the kit's Verilog model of the SRAM. The
+project's bench wraps it (``tb/lsm_sram_model.sv``) so that SRAMs can fail on
+request; without a fault plusarg the wrapper is the kit's model.
 
 Sign-off
 --------
 
 Both levels were signed off by ``make signoff`` from a clean checkout of
-commit ``5909309`` (layouts of runs quad-16 and top-21): SIGNOFF PASS at both
+commit ``407ec7a`` (layouts of runs quad-16 and top-21): SIGNOFF PASS at both
 levels, with the project's own checks passing on the same layouts (record
-``runs/release_1_1.rst``). The views and reports of this page come from ``make
+``runs/release_1_2.rst``). The views and reports of this page come from ``make
 handoff`` in the same checkout.
 
 .. list-table::
@@ -391,7 +393,5 @@ handoff`` in the same checkout.
      -
      - 35.64% (kit minimum 35%)
 
-Release 1.1 was run against the sign-off command's release bars on the same
-layouts: SIGNOFF PASS on ``lsm_quad``, and SIGNOFF FAIL on ``lsm_top`` on its
-mutants alone (25 of 30 by the main bench, against 26). The block is
-therefore not signed off at the release bars; the README gives the cause.
+Release 1.2 passed the sign-off command's release bars on the same layouts:
+SIGNOFF PASS on ``lsm_quad`` and on ``lsm_top``.

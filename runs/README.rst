@@ -82,8 +82,14 @@ Each run that changed the flow has a record here:
      - release 1.0: the grid cut off the partitions, the held trees of the
        constant ports, the sign-off, own checks, hand-off and release runs of
        top-20, and the repeat from a clean checkout of the release commit
+   * - ``release_1_1.rst``
+     - release 1.1: failing SRAMs in an extra bench, the flow's timing on
+       OpenROAD's extraction, and the clean-checkout runs of ``5909309``
+   * - ``release_1_2.rst``
+     - release 1.2: failing SRAMs through the SRAM's own model in the main
+       bench, GDS without dates, and the clean-checkout runs of ``407ec7a``
 
-``lsm_top_route.png`` shows the routed top of run top-20, made by ``make
+``lsm_top_route.png`` shows the routed top of run top-21, made by ``make
 image-route-top``: the four partitions, the spine's wires up the east side and
 the south strip's wires, on Metal2 to Metal5.
 

@@ -23,9 +23,10 @@ the east edge and the top's own logic in the south strip.
 
 Figures name their run (rows of `runs/runs.csv`, records in `runs/`). They come
 from `make signoff`, `make release` and `make handoff` from a clean checkout of
-commit `5909309` into an empty build folder (record `runs/release_1_1.rst`),
+commit `407ec7a` into an empty build folder (record `runs/release_1_2.rst`),
 whose layouts are runs quad-16 (the partition's layout of quad-15, unchanged)
-and top-21. SRAM timing and power rest on the kit's Liberty views of the SRAM.
+and top-21, the same as in release 1.1. SRAM timing and power rest on the
+kit's Liberty views of the SRAM.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -46,8 +47,8 @@ and top-21. SRAM timing and power rest on the kit's Liberty views of the SRAM.
 | Spare cells | 1.5% of instances, <= 150 um | partition 1.54%, 122.7 um; top 1.68%, 146.0 um | quad-16, top-21 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | narrowest gap 6.00 um | top-21 checks |
 | DRC and LVS, final filled GDS | clean, no waiver | clean at both levels, density rules included at the top | quad-16, top-21 sign-off |
-| Memory BIST on the final netlist | passes, and fails on a faulty SRAM | passes; flags exactly the faulty SRAMs in each of 16 fault runs and in the extra bench's two runs on both levels' netlists | netlist checks, `make bist-fault`, `make extra-bench` |
-| Mutants caught, main and control draws | sign-off command's bars | partition 28 of 30, 19 of 20; top 26 of 30, 18 of 20 (main bench alone: 27 and 25 of 30) | quad-16, top-21 sign-off |
+| Memory BIST on the final netlist | passes, and fails on a faulty SRAM | passes; flags exactly the faulty SRAMs in each of 17 fault runs and in the bench's two failing-SRAM runs on both levels' netlists | netlist checks, `make bist-fault`, `make sram-fault-runs`, gate-level runs |
+| Mutants caught, main and control draws | sign-off command's bars, release bars | partition 28 of 30, 19 of 20; top 26 of 30, 18 of 20, in sign-off and release runs | quad-16, top-21 sign-off and release |
 | Line and branch coverage | sign-off command's bars | partition 100%, 98.8%; top 99.8%, 97.9% | quad-16, top-21 sign-off |
 
 The IR limit is the specification's 2% per rail at 1.25 times the power of
@@ -57,62 +58,57 @@ capture (*Verification*, Runs).
 
 ## Status
 
-**Release 1.1** is the commit whose README first names it. Its RTL,
-constraints, flow and bench are those of commit `5909309`; the commits after
+**Release 1.2** is the commit whose README first names it. Its RTL,
+constraints, flow and bench are those of commit `407ec7a`; the commits after
 it change only records and documents. `make signoff`, `make release` and `make
-handoff` ran from a clean checkout of `5909309` into an empty build folder
-(`runs/release_1_1.rst`).
+handoff` ran from a clean checkout of `407ec7a` into an empty build folder
+(`runs/release_1_2.rst`). The RTL and the layouts are those of release 1.1.
 
-* Sign-off runs: SIGNOFF PASS at `lsm_quad` and at `lsm_top`, lock and record
-  included, `signoff/pending` empty, and every project check of `make signoff`
-  passing on the same layouts.
-* Release bars (`make release`, same checkout): SIGNOFF PASS on `lsm_quad`,
-  30 passed. SIGNOFF FAIL on `lsm_top`: 30 checks passed, `drc` and `lvs`
-  among them, and `mutants` failed: the main bench catches 25 of the 30
-  mutants of the main draw (83.3%), against the release bar of 85%.
+* Sign-off runs: SIGNOFF PASS at `lsm_quad` (30 checks) and at `lsm_top` (31),
+  lock and record included, `signoff/pending` empty, and every project check
+  of `make signoff` passing on the same layouts.
+* Release bars (`make release`, same checkout): SIGNOFF PASS at `lsm_quad`
+  and at `lsm_top`, `drc` and `lvs` included. The main bench now catches 28 of
+  30 and 19 of 20 mutants at the partition, and 26 of 30 (bar 85%) and 18 of
+  20 at the top.
 * Hand-off (`make handoff`, same checkout): every view and report built; the
   views agree with flat timing on the port arcs within 10, 5 and 3 ps at the
   slow, typical and fast corners.
-* The flow's timing after routing equals sign-off's within 2 ps in every mode
-  at the slow and the fast corner, at both levels (`runs/flow_timing.rst`).
+* The final GDS of both levels is the same byte for byte in two builds
+  (sha256 `80ccf9c6` for the partition, `2ff46864` for the top).
 
-The design is therefore not signed off at the release bars. The mutant that
-is short is the BIST fail flags cleared throughout a run instead of at its
-start (`lsm_quad_bist`), which shows only with a failing SRAM. The extra bench
-of both levels gives SRAMs faults by a module bound to the kit's SRAM model and
-catches it, and the sign-off runs count it, but a release counts the main
-bench alone, and the sign-off command refuses a main bench that reaches inside
-the design (its `design` check failed when the bound module stood in the main
-bench, `runs/bench_faults.rst`). No port can make the kit's SRAM model fail.
-The other four survivors change no port (*Verification*, Mutants).
-
-Release 1.0 is commit `3526592`. To rebuild it, check that commit out in a
-clone of its own with an empty `build/`, then run `make signoff` and `make
-handoff` (`runs/release.rst`).
+Release 1.1 (commit `c779450`, built from `5909309`) passed the sign-off runs
+but failed the top's release bar for mutants, 25 of 30 against 26, because the
+failing SRAMs that catch mutant 14 stood in an extra bench, which a release
+does not count. They now come from the SRAM's own simulation model, which
+both configurations name (`tb/lsm_sram_model.sv`), and run in each level's
+main bench (*Verification*, Failing SRAMs). Release 1.0 is commit `3526592`.
+To rebuild an earlier release, check its commit out in a clone of its own
+with an empty `build/`, then run `make signoff` and `make handoff`.
 
 Closed: the specification, the review table, the RTL (eight trigger units)
-and its self-checking bench with ten runs and the extra bench's two
-failing-SRAM runs, constraints for the `func`, `shift` and `mbist` modes, the
-flow of both levels from synthesis to routed, filled GDS with the routed
-stages timed on OpenROAD's extraction one mode and corner a session, the
-hand-off views, parasitics (the same extraction) and reports (`make handoff`,
+and its self-checking bench with twelve runs, two of them with failing SRAMs,
+constraints for the `func`, `shift` and `mbist` modes, the flow of both
+levels from synthesis to routed, filled GDS with the routed stages timed on
+OpenROAD's extraction one mode and corner a session, the hand-off views,
+parasitics (the same extraction) and reports (`make handoff`,
 `doc/integration.rst`), and the project's own checks (utilization, decap,
 spares, TM2.bR, the stricter antenna deck, clocks across the levels, flat
 timing, flow timing against sign-off, the scan flush of all 20 chains, the
 four-state reset check, the latencies and BIST on the final netlists, BIST
-with a faulty SRAM, the extra bench on the netlists). Each own check refuses
-its bad input.
+with a faulty SRAM, the failing-SRAM runs on the netlists). Each own check
+refuses its bad input.
 
-Open:
+The design is signed off: SIGNOFF PASS at both levels in the sign-off runs and
+at the release bars, with every project check passing. No item is open.
 
-* The top's release bar for mutants, above: 25 of 30 against 26.
-* The top's merged GDS is not byte for byte the same from run to run: the GDS
-  writer stamps the date into its headers.
-* One endpoint reads apart from sign-off in the flow's timing: the output hold
-  of `daq_tdata[15]` at the slow corner of top-20 read 0.37 ns in a session of
-  one mode and corner on sign-off's own parasitics, against 0.451 ns in
-  sign-off. It lies on the safe side and is no mode's worst hold; its cause
-  was not traced (`runs/flow_timing.rst`).
+Known difference, on the safe side: the flow's timer reads output hold and
+setup against a reference register 35 to 66 ps lower than sign-off on the
+readout ports (`daq_tdata[15]` at the slow corner: 0.641 ns against
+0.676 ns), because it takes the reference register's clock arrival late for
+hold, where sign-off's timer takes it early (`runs/flow_timing.rst`,
+`tools/README.rst`). The flow therefore repairs these ports with margin to
+spare, and the worst paths of every mode still agree within 2 ps.
 
 ## Building and testing
 
@@ -123,18 +119,17 @@ The test command, which CI runs on every landing, is:
 It takes the partition through synthesis and placement, proves the placed
 netlist equal to the RTL, holds the placement to the floorplan targets, runs
 the early sign-off of both levels, the four-state reset check, and the bench,
-coverage and mutants of the sign-off command at both levels, the extra bench
-included. CI took 891 s on the landing of commit `592d37b`, and `.ci/run` on a
-clean checkout of commit `65ba315` took 862 s here, within the 20 minutes
-aimed at.
+coverage and mutants of the sign-off command at both levels. `.ci/run` with an
+empty `HOME` on a clean checkout of commit `407ec7a` took 957 s here, within
+the 20 minutes aimed at.
 
 `make` builds both levels to their routed and filled GDS. `make signoff`
 rebuilds every level from a clean checkout and runs the sign-off command and
 the project's own checks. `make release` then runs the sign-off command's
 release bars on both levels. `make timing-quad` and `make timing-top` time
 each routed stage on OpenROAD's extraction, one mode and corner a session, and
-`make flow-timing` holds them to the sign-off runs. `make extra-bench` runs the
-failing-SRAM bench on the RTL and the netlists. `make handoff` builds what chip
+`make flow-timing` holds them to the sign-off runs. `make sram-fault-runs` runs
+the bench's failing-SRAM runs in four states on the RTL and the netlists. `make handoff` builds what chip
 integration takes: the top's GDS, LEF abstract, Liberty at three corners,
 standalone SDC for each mode, netlists and SPEF of both levels at each RC
 corner, the partition's views, and the reports of `doc/integration.rst`. `make cell-counts` counts
