@@ -65,6 +65,12 @@ ALL_TARGETS := place-quad synth-top
 -include flow/checks.mk
 -include flow/bist.mk
 -include flow/handoff.mk
+# Revision 02 (ECO 1): patched sources and reference netlist, the metal-only ECO of the top, and its checks
+ECO1_SOURCES := $(BUILD)/eco1
+ECO1 := $(BUILD)/lsm_top_eco1
+-include flow/eco1_sources.mk
+-include flow/eco1.mk
+-include flow/eco1_checks.mk
 all: $(ALL_TARGETS)
 
 # Partition synthesis
