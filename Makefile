@@ -28,6 +28,9 @@ THREADS := 4
 BUILD := build
 QUAD := $(BUILD)/lsm_quad
 TOP := $(BUILD)/lsm_top
+# Revision 02 of the top (ECO 1): its patched sources, and its layout made from release 1.2's
+ECO1_SOURCES := $(BUILD)/eco1
+ECO1 := $(BUILD)/lsm_top_eco1
 # The SRAM's simulation model wraps this renamed copy of the kit's (flow/bist.mk), which every sign-off run reads
 SRAM_KIT_COPY := $(BUILD)/sram_model/RM_IHPSG13_1P_256x48_c2_bm_bist_kit.v
 
@@ -66,8 +69,6 @@ ALL_TARGETS := place-quad synth-top
 -include flow/bist.mk
 -include flow/handoff.mk
 # Revision 02 (ECO 1): patched sources and reference netlist, the metal-only ECO of the top, and its checks
-ECO1_SOURCES := $(BUILD)/eco1
-ECO1 := $(BUILD)/lsm_top_eco1
 -include flow/eco1_sources.mk
 -include flow/eco1.mk
 -include flow/eco1_checks.mk

@@ -8,7 +8,9 @@
 ECO1_LIB := $(CELL_LIB_SLOW)
 
 # Nets and pins that the change touches, found in the release's final netlist
-$(ECO1)/eco_nets.tcl: $(TOP)/6_final.v eco/eco1/find_nets.py $(ECO1_LIB)
+$(ECO1)/stamps/find: $(TOP)/6_final.odb FORCE
+	$(call content_stamp,$@,$(TOP)/6_final.v eco/eco1/find_nets.py $(ECO1_LIB),)
+$(ECO1)/eco_nets.tcl: $(ECO1)/stamps/find
 	@mkdir -p $(ECO1)/logs
 	python3 eco/eco1/find_nets.py --netlist $(TOP)/6_final.v --liberty $(ECO1_LIB) --out $@.new \
 	    > $(ECO1)/logs/find_nets.log 2>&1 || { cat $(ECO1)/logs/find_nets.log; exit 1; }
@@ -16,10 +18,12 @@ $(ECO1)/eco_nets.tcl: $(TOP)/6_final.v eco/eco1/find_nets.py $(ECO1_LIB)
 	mv $@.new $@
 
 # Spares connected and the touched nets routed again on the release's final database
+$(ECO1)/stamps/eco: $(TOP)/6_final.odb $(TOP)/6_final.slow.spef $(TOP)/6_final.fast.spef $(ECO1)/eco_nets.tcl FORCE
+	$(call content_stamp,$@,$(TOP)/6_final.odb $(TOP)/6_final.slow.spef $(TOP)/6_final.fast.spef $(ECO1)/eco_nets.tcl \
+	    eco/eco1/eco.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 ECO1_FILES := $(addprefix $(ECO1)/6_final.,odb def v)
 $(ECO1_FILES) &: export BASE_DB := $(TOP)/6_final.odb
-$(ECO1_FILES) &: $(TOP)/6_final.odb $(TOP)/6_final.slow.spef $(TOP)/6_final.fast.spef $(ECO1)/eco_nets.tcl eco/eco1/eco.tcl \
-        $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS)
+$(ECO1_FILES) &: $(ECO1)/stamps/eco
 	$(call run_stage,eco/eco1/eco.tcl,$(ECO1),lsm_top,$(TOP_SDC),$(ECO1)/logs/6_final.log)
 	@grep -E "^eco: " $(ECO1)/logs/6_final.log
 eco1-layout: $(ECO1)/6_final.odb
@@ -52,8 +56,7 @@ $(ECO1)/6_1_merged.gds: $(ECO1)/6_final.odb $(QUAD_GDS) flow/top_gds.py
 	    LAYOUT_GDS=$@ python3 flow/top_gds.py > $(ECO1)/logs/6_1_merged.log 2>&1 || { tail -20 $(ECO1)/logs/6_1_merged.log; exit 1; }
 	@grep -E "^gds: " $(ECO1)/logs/6_1_merged.log
 $(ECO1)/6_final.gds: $(ECO1)/6_1_merged.gds flow/top_fill.py
-	DESIGN_NAME=lsm_top PARTITION_NAME=lsm_quad LAYOUT_GDS=$< FILLED_GDS=$@ \
-	    FILL_EDGE=2.0 FILL_METAL_CLEARANCE=0.45 FILL_TM2_CAP=66 \
+	DESIGN_NAME=lsm_top PARTITION_NAME=lsm_quad LAYOUT_GDS=$< FILLED_GDS=$@ $(TOP_FILL_SETTINGS) \
 	    python3 flow/top_fill.py > $(ECO1)/logs/6_final_fill.log 2>&1 || { tail -20 $(ECO1)/logs/6_final_fill.log; exit 1; }
 	@grep -E "^fill: " $(ECO1)/logs/6_final_fill.log
 eco1: $(ECO1)/6_final.gds $(ECO1_TIMING) $(ECO1)/reports/eco1_endpoints.rpt
@@ -61,3 +64,14 @@ eco1: $(ECO1)/6_final.gds $(ECO1_TIMING) $(ECO1)/reports/eco1_endpoints.rpt
 # Full sign-off of revision 02, after the release's top
 signoff-top-eco1: eco1 eco1-sources $(ECO1)/1_synth.v $(TOP)/quad_signoff/report.json $(SRAM_KIT_COPY)
 	signoff run signoff/lsm_top_eco1.toml -j $(THREADS) --out $(ECO1)/signoff
+
+# Picture of the changed area: the nets routed again selected and the spares taken highlighted
+$(ECO1)/reports/eco1_area.png: $(ECO1)/6_final.odb eco/eco1/image.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) QUAD_LEF=$(QUAD_LEF) LAYOUT_DEF=$(ECO1)/6_final.def \
+	    ECO_NETS=$(ECO1)/reports/eco1_nets.rpt ECO_SPARES=$(ECO1)/reports/eco1_spares.rpt \
+	    IMAGE=$@ IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash eco/eco1/image.tcl \
+	    > $(ECO1)/logs/eco1_area_image.log 2>&1 || { tail -20 $(ECO1)/logs/eco1_area_image.log; exit 1; }
+	@test -s $@ || { echo "image: $@ was not written"; exit 1; }
+runs/lsm_top_eco1_area.png: $(ECO1)/reports/eco1_area.png
+	convert $< -colors 64 -strip PNG8:$@
+image-route-eco1: runs/lsm_top_eco1_area.png

@@ -1,6 +1,9 @@
 # Hand-off of lsm_top: views, parasitics, standalone constraints and reports from the final layouts
 
 HANDOFF := $(BUILD)/handoff
+# The views are of revision 02, the ECO of release 1.2's top; release 1.2's own views come from its commit
+HANDOFF_TOP := $(ECO1)
+HANDOFF_REVISION := revision 02 (ECO 1, ID 32'h4C53_4D02), the metal-only ECO of release 1.2's lsm_top
 HANDOFF_CORNERS := slow typ fast
 export QUAD_LIB_TYP := $(QUAD_VIEWS)/lsm_quad.typ.lib
 
@@ -12,22 +15,22 @@ export QUAD_LIB_TYP := $(QUAD_VIEWS)/lsm_quad.typ.lib
 HANDOFF_SPEF_slow := 6_final.slow.spef
 HANDOFF_SPEF_typ := 6_final.spef
 HANDOFF_SPEF_fast := 6_final.fast.spef
-$(HANDOFF)/lsm_top.%.spef: $(TOP)/6_final.slow.spef $(TOP)/6_final.fast.spef
+$(HANDOFF)/lsm_top.%.spef: $(HANDOFF_TOP)/6_final.slow.spef $(HANDOFF_TOP)/6_final.fast.spef
 	@mkdir -p $(dir $@)
-	cp $(TOP)/$(HANDOFF_SPEF_$*) $@
+	cp $(HANDOFF_TOP)/$(HANDOFF_SPEF_$*) $@
 $(HANDOFF)/lsm_quad.%.spef: $(QUAD)/6_final.slow.spef $(QUAD)/6_final.fast.spef
 	@mkdir -p $(dir $@)
 	cp $(QUAD)/$(HANDOFF_SPEF_$*) $@
 HANDOFF_SPEF := $(foreach level,lsm_top lsm_quad,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level).$(corner).spef))
 
 # Final netlists and the merged, filled GDS
-$(HANDOFF)/lsm_top.v: $(TOP)/6_final.odb
+$(HANDOFF)/lsm_top.v: $(HANDOFF_TOP)/6_final.odb
 	@mkdir -p $(dir $@)
-	cp $(TOP)/6_final.v $@
+	cp $(HANDOFF_TOP)/6_final.v $@
 $(HANDOFF)/lsm_quad.v: $(QUAD)/6_final.odb
 	@mkdir -p $(dir $@)
 	cp $(QUAD)/6_final.v $@
-$(HANDOFF)/lsm_top.gds: $(TOP)/6_final.gds
+$(HANDOFF)/lsm_top.gds: $(HANDOFF_TOP)/6_final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 handoff-parasitics: $(HANDOFF_SPEF) $(HANDOFF)/lsm_top.v $(HANDOFF)/lsm_quad.v
@@ -51,11 +54,11 @@ $(HANDOFF)/lsm_top.lef: export VIEW_QUAD_LIB = $(HANDOFF)/quad/lsm_quad.slow.lib
 $(HANDOFF)/lsm_top.lef: export VIEW_DIR = $(HANDOFF)
 $(HANDOFF)/lsm_top.slow.lib $(HANDOFF)/lsm_top.lef &: $(HANDOFF)/lsm_top.slow.spef $(HANDOFF)/quad/lsm_quad.slow.lib \
         $(QUAD_VIEW_FILES) flow/top_views.tcl
-	$(call run_stage,flow/top_views.tcl,$(TOP),lsm_top,$(TOP_SDC),$(HANDOFF)/logs/views_slow.log)
+	$(call run_stage,flow/top_views.tcl,$(HANDOFF_TOP),lsm_top,$(TOP_SDC),$(HANDOFF)/logs/views_slow.log)
 	@grep -E "^views: " $(HANDOFF)/logs/views_slow.log
 $(HANDOFF)/lsm_top.typ.lib $(HANDOFF)/lsm_top.fast.lib: $(HANDOFF)/lsm_top.%.lib: $(HANDOFF)/lsm_top.%.spef \
         $(HANDOFF)/quad/lsm_quad.%.lib $(QUAD_VIEW_FILES) flow/top_views.tcl
-	$(call run_stage,flow/top_views.tcl,$(TOP),lsm_top,$(TOP_SDC),$(HANDOFF)/logs/views_$*.log)
+	$(call run_stage,flow/top_views.tcl,$(HANDOFF_TOP),lsm_top,$(TOP_SDC),$(HANDOFF)/logs/views_$*.log)
 	@grep -E "^views: " $(HANDOFF)/logs/views_$*.log
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/lsm_top.,lef gds $(addsuffix .lib,$(HANDOFF_CORNERS)))
 handoff-views: $(HANDOFF_VIEWS)
@@ -66,16 +69,16 @@ ARC_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 ARC_LIBS_typ := $(CELL_LIB_TYP) $(SRAM_LIB_TYP)
 ARC_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 ARCS := $(HANDOFF)/arcs
-$(ARCS)/lsm_top_model.v: $(TOP)/6_final.odb scripts/port_arcs.py
+$(ARCS)/lsm_top_model.v: $(HANDOFF_TOP)/6_final.odb scripts/port_arcs.py
 	@mkdir -p $(dir $@)
-	python3 scripts/port_arcs.py wrapper --netlist $(TOP)/6_final.v --out $@
+	python3 scripts/port_arcs.py wrapper --netlist $(HANDOFF_TOP)/6_final.v --out $@
 $(ARCS)/model_%.tsv: $(HANDOFF)/lsm_top.%.lib $(ARCS)/lsm_top_model.v flow/handoff_arcs.tcl
 	ARC_SOURCE=model ARC_CORNER=$* ARC_DERATES=1 ARC_LIBS="$(ARC_LIBS_$*) $<" ARC_WRAPPER=$(ARCS)/lsm_top_model.v \
 	    ARC_TABLE=$@ NUM_CORES=$(THREADS) $(PNR) -exit -no_splash flow/handoff_arcs.tcl > $(ARCS)/model_$*.log 2>&1 \
 	    || { tail -5 $(ARCS)/model_$*.log; exit 1; }
 $(ARCS)/flat_%.tsv $(ARCS)/clocks_%.txt &: $(HANDOFF)/lsm_top.%.spef $(HANDOFF)/lsm_quad.%.spef flow/handoff_arcs.tcl
 	@mkdir -p $(ARCS)
-	ARC_SOURCE=flat ARC_CORNER=$* ARC_DERATES=1 ARC_LIBS="$(ARC_LIBS_$*)" TOP_NETLIST=$(TOP)/6_final.v QUAD_NETLIST=$(QUAD)/6_final.v \
+	ARC_SOURCE=flat ARC_CORNER=$* ARC_DERATES=1 ARC_LIBS="$(ARC_LIBS_$*)" TOP_NETLIST=$(HANDOFF_TOP)/6_final.v QUAD_NETLIST=$(QUAD)/6_final.v \
 	    TOP_SPEF=$(HANDOFF)/lsm_top.$*.spef QUAD_SPEF=$(HANDOFF)/lsm_quad.$*.spef ARC_TABLE=$(ARCS)/flat_$*.tsv \
 	    ARC_CLOCKS=$(ARCS)/clocks_$*.txt NUM_CORES=$(THREADS) $(PNR) -exit -no_splash flow/handoff_arcs.tcl \
 	    > $(ARCS)/flat_$*.log 2>&1 || { tail -5 $(ARCS)/flat_$*.log; exit 1; }
@@ -97,7 +100,7 @@ handoff-arcs: $(ARC_FILES)
 # Standalone constraints of each mode, timed against the originals at every corner
 # sdc_timing(mode, corner, constraints, log, more variables)
 define sdc_timing
-	SDC_MODE=$(1) SDC_CORNER=$(2) SDC_FILE=$(3) SDC_SPEF=$(HANDOFF)/lsm_top.$(2).spef $(5) RESULTS_DIR=$(TOP) \
+	SDC_MODE=$(1) SDC_CORNER=$(2) SDC_FILE=$(3) SDC_SPEF=$(HANDOFF)/lsm_top.$(2).spef $(5) RESULTS_DIR=$(HANDOFF_TOP) \
 	    DESIGN_NAME=lsm_top NUM_CORES=$(THREADS) $(PNR) -exit -no_splash flow/handoff_sdc.tcl > $(4) 2>&1 \
 	    || { tail -5 $(4); exit 1; }
 	@grep -E "^sdc: " $(4)
@@ -122,25 +125,25 @@ handoff-sdc: $(HANDOFF_SDC)
 
 # Abstract of the top against its layout: outline, pins as placed on the edge, taps, obstructions
 REPORTS := $(HANDOFF)/reports
-$(REPORTS)/abstract.txt: $(HANDOFF)/lsm_top.lef $(TOP)/6_final.odb scripts/check_abstract.py
+$(REPORTS)/abstract.txt: $(HANDOFF)/lsm_top.lef $(HANDOFF_TOP)/6_final.odb scripts/check_abstract.py
 	@mkdir -p $(dir $@)
-	python3 scripts/check_abstract.py --lef $< --def $(TOP)/6_final.def > $@.log; status=$$?; cat $@.log; \
+	python3 scripts/check_abstract.py --lef $< --def $(HANDOFF_TOP)/6_final.def > $@.log; status=$$?; cat $@.log; \
 	    [ $$status -eq 0 ] && mv $@.log $@
 
 # Pin edges by link and interface, read from the layout
-$(REPORTS)/pins.txt: $(TOP)/6_final.odb scripts/pin_edges.py
+$(REPORTS)/pins.txt: $(HANDOFF_TOP)/6_final.odb scripts/pin_edges.py
 	@mkdir -p $(dir $@)
-	python3 scripts/pin_edges.py --def $(TOP)/6_final.def --out $@
+	python3 scripts/pin_edges.py --def $(HANDOFF_TOP)/6_final.def --out $@
 
 # Supply taps, read from the layout, with the current of each at the closing run's power
-$(REPORTS)/taps.txt: $(TOP)/6_final.odb scripts/power_taps.py
+$(REPORTS)/taps.txt: $(HANDOFF_TOP)/6_final.odb scripts/power_taps.py
 	@mkdir -p $(dir $@)
-	python3 scripts/power_taps.py --def $(TOP)/6_final.def --out $@
+	python3 scripts/power_taps.py --def $(HANDOFF_TOP)/6_final.def --out $@
 
 # Fill and density of the merged top GDS by the kit's density deck
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 DENSITY := $(REPORTS)/density
-$(REPORTS)/density.txt: $(TOP)/6_final.gds scripts/density_report.py
+$(REPORTS)/density.txt: $(HANDOFF_TOP)/6_final.gds scripts/density_report.py
 	@rm -rf $(DENSITY) && mkdir -p $(DENSITY)
 	python3 $(KIT_DRC)/run_drc.py --path=$(abspath $<) --topcell=lsm_top --density_only --density_thr=$(THREADS) \
 	    --run_dir=$(abspath $(DENSITY)) > $(DENSITY)/run.log 2>&1; echo "density: the deck ended with $$?"
@@ -149,9 +152,9 @@ $(REPORTS)/density.txt: $(TOP)/6_final.gds scripts/density_report.py
 
 # Spare cells of both levels
 SPARE_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
-$(REPORTS)/spares_top.txt: $(TOP)/6_final.odb $(QUAD_VIEW_FILES) scripts/spare_report.py scripts/check_spares.py
+$(REPORTS)/spares_top.txt: $(HANDOFF_TOP)/6_final.odb $(QUAD_VIEW_FILES) scripts/spare_report.py scripts/check_spares.py
 	@mkdir -p $(dir $@)
-	python3 scripts/spare_report.py --def $(TOP)/6_final.def $(SPARE_LEFS) --lef $(QUAD_LEF) --level lsm_top \
+	python3 scripts/spare_report.py --def $(HANDOFF_TOP)/6_final.def $(SPARE_LEFS) --lef $(QUAD_LEF) --level lsm_top \
 	    --table $(REPORTS)/spares_top.tsv --summary $@
 $(REPORTS)/spares_quad.txt: $(QUAD)/6_final.odb scripts/spare_report.py scripts/check_spares.py
 	@mkdir -p $(dir $@)
@@ -160,7 +163,7 @@ $(REPORTS)/spares_quad.txt: $(QUAD)/6_final.odb scripts/spare_report.py scripts/
 
 # Static IR drop of each rail and level, from the sign-off runs
 IR_QUAD ?= $(QUAD)/signoff/ir
-IR_TOP ?= $(TOP)/signoff/ir
+IR_TOP ?= $(HANDOFF_TOP)/signoff/ir
 $(REPORTS)/ir.txt: scripts/ir_table.py FORCE
 	@mkdir -p $(dir $@)
 	python3 scripts/ir_table.py --level lsm_quad=$(IR_QUAD) --level lsm_top=$(IR_TOP) --out $@
@@ -168,7 +171,12 @@ $(REPORTS)/ir.txt: scripts/ir_table.py FORCE
 handoff-reports: $(addprefix $(REPORTS)/,abstract.txt pins.txt taps.txt spares_top.txt spares_quad.txt ir.txt density.txt)
 
 # Everything an integrator takes, then the reports; the density run takes about five minutes
-handoff: handoff-quad handoff-views handoff-parasitics handoff-sdc handoff-arcs handoff-reports
+$(HANDOFF)/REVISION: FORCE
+	@mkdir -p $(dir $@)
+	@{ echo "$(HANDOFF_REVISION)"; echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cat $@
+handoff: handoff-quad handoff-views handoff-parasitics handoff-sdc handoff-arcs handoff-reports $(HANDOFF)/REVISION
 
 # Show that each check refuses its bad input
 handoff-checks-bad:

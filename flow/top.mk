@@ -122,9 +122,9 @@ $(TOP)/6_1_merged.gds: $(TOP)/6_final.odb $(QUAD_GDS) flow/top_gds.py
 
 # Metal fill of the top's own area on every layer the kit fills, and TopMetal2 over the whole die
 # Fill keeps 2 um off the die edge and 0.45 um off drawn metal, and TopMetal2 stays under 66% of the die.
+TOP_FILL_SETTINGS := FILL_EDGE=2.0 FILL_METAL_CLEARANCE=0.45 FILL_TM2_CAP=66
 $(TOP)/6_final.gds: $(TOP)/6_1_merged.gds flow/top_fill.py
-	DESIGN_NAME=lsm_top PARTITION_NAME=lsm_quad LAYOUT_GDS=$< FILLED_GDS=$@ \
-	    FILL_EDGE=2.0 FILL_METAL_CLEARANCE=0.45 FILL_TM2_CAP=66 \
+	DESIGN_NAME=lsm_top PARTITION_NAME=lsm_quad LAYOUT_GDS=$< FILLED_GDS=$@ $(TOP_FILL_SETTINGS) \
 	    python3 flow/top_fill.py > $(TOP)/logs/6_final_fill.log 2>&1 || { tail -20 $(TOP)/logs/6_final_fill.log; exit 1; }
 	@grep -E "^fill: " $(TOP)/logs/6_final_fill.log
 finish-top: $(TOP)/6_final.gds
@@ -135,7 +135,10 @@ TOP_CHECKS := $(TOP)/checks
 FLAT_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 FLAT_LIBS_fast := $(TOP_FAST_LIBS)
 # Each corner reads that corner's parasitics of both levels (flow/extract.tcl).
-flat_inputs = TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.$(1).spef \
+# Revision 02's flat checks share the recipes below with their own top folder and checks folder.
+FLAT_LEVEL = $(TOP)
+FLAT_CHECKS = $(TOP_CHECKS)
+flat_inputs = TOP_NETLIST=$(FLAT_LEVEL)/6_final.v TOP_SPEF=$(FLAT_LEVEL)/6_final.$(1).spef \
     QUAD_NETLIST=$(QUAD)/6_final.v QUAD_SPEF=$(QUAD)/6_final.$(1).spef NUM_CORES=$(THREADS)
 FLAT_FILES := $(TOP)/6_final.v $(QUAD)/6_final.v $(foreach level,$(TOP) $(QUAD),$(foreach corner,slow fast,$(level)/6_final.$(corner).spef))
 LEVEL_LIMITS := LEVEL_OFFSET_NS=0.15 LEVEL_WINDOW_NS=0.30
@@ -163,14 +166,15 @@ check-antenna-top-bad:
 
 # Skew and insertion delay of clk_core over both levels, at the slow and the fast corner
 check-level-clocks: $(FLAT_FILES)
-	@mkdir -p $(TOP_CHECKS)
+check-level-clocks check-level-clocks-eco1:
+	@mkdir -p $(FLAT_CHECKS)
 	@for corner in slow fast; do \
 	    $(call flat_inputs,$$corner) $(LEVEL_LIMITS) FLAT_CORNER=$$corner FLAT_SDC=$(TOP_SDC) \
 	    FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(FLAT_LIBS_slow)' || echo '$(FLAT_LIBS_fast)' )" \
-	    FLAT_REPORT=$(TOP_CHECKS)/level_clocks_$$corner.rpt \
-	    $(PNR) -exit -no_splash scripts/check_level_clocks.tcl > $(TOP_CHECKS)/level_clocks_$$corner.log 2>&1; \
-	    status=$$?; grep -E "^clocks: " $(TOP_CHECKS)/level_clocks_$$corner.log; \
-	    if [ $$status -ne 0 ]; then tail -3 $(TOP_CHECKS)/level_clocks_$$corner.log; exit 1; fi; \
+	    FLAT_REPORT=$(FLAT_CHECKS)/level_clocks_$$corner.rpt \
+	    $(PNR) -exit -no_splash scripts/check_level_clocks.tcl > $(FLAT_CHECKS)/level_clocks_$$corner.log 2>&1; \
+	    status=$$?; grep -E "^clocks: " $(FLAT_CHECKS)/level_clocks_$$corner.log; \
+	    if [ $$status -ne 0 ]; then tail -3 $(FLAT_CHECKS)/level_clocks_$$corner.log; exit 1; fi; \
 	done
 check-level-clocks-bad: $(FLAT_FILES)
 	@mkdir -p $(TOP_CHECKS)
@@ -182,14 +186,15 @@ check-level-clocks-bad: $(FLAT_FILES)
 
 # Setup and hold over both levels in every mode, at the slow and the fast corner
 check-flat: $(FLAT_FILES)
-	@mkdir -p $(TOP_CHECKS)
+check-flat check-flat-eco1:
+	@mkdir -p $(FLAT_CHECKS)
 	@failed=0; for mode in func shift mbist; do for corner in slow fast; do \
 	    $(call flat_inputs,$$corner) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/lsm_top.$$mode.sdc \
 	    FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(FLAT_LIBS_slow)' || echo '$(FLAT_LIBS_fast)' )" \
-	    FLAT_REPORT=$(TOP_CHECKS)/flat_$${mode}_$$corner.rpt \
-	    $(PNR) -exit -no_splash scripts/check_flat_timing.tcl > $(TOP_CHECKS)/flat_$${mode}_$$corner.log 2>&1; \
-	    status=$$?; grep -E "^flat: " $(TOP_CHECKS)/flat_$${mode}_$$corner.log; \
-	    if [ $$status -ne 0 ]; then tail -2 $(TOP_CHECKS)/flat_$${mode}_$$corner.log; failed=1; fi; \
+	    FLAT_REPORT=$(FLAT_CHECKS)/flat_$${mode}_$$corner.rpt \
+	    $(PNR) -exit -no_splash scripts/check_flat_timing.tcl > $(FLAT_CHECKS)/flat_$${mode}_$$corner.log 2>&1; \
+	    status=$$?; grep -E "^flat: " $(FLAT_CHECKS)/flat_$${mode}_$$corner.log; \
+	    if [ $$status -ne 0 ]; then tail -2 $(FLAT_CHECKS)/flat_$${mode}_$$corner.log; failed=1; fi; \
 	done; done; exit $$failed
 check-flat-bad: $(FLAT_FILES)
 	@mkdir -p $(TOP_CHECKS)

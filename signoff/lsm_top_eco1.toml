@@ -29,7 +29,7 @@ gds = "build/lsm_top_eco1/6_final.gds"
 
 # Metal-only change against release 1.2's routed top, rebuilt from the frozen sources
 [frozen]
-start = "build/lsm_top/6_final.odb"
+start = "build/lsm_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 reason = "ECO 1 is made with the top's spare cells in metal alone, so every cell, pin, tree and base layer stays as released"
 

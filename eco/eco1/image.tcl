@@ -6,29 +6,35 @@ read_lef $::env(QUAD_LEF)
 read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 
-# Highlight the nets routed again and the spares taken
+# Keep the wires of the nets routed again, and take up all other signal wires for the picture
 set channel [open $::env(ECO_NETS)]
 set names [split [string trim [read $channel]] \n]
 close $channel
-set nets {}
 foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "image: no net $name" }
-    if {![string match spare_*_low_* $name]} { lappend nets $net }
+    if {[$block findNet $name] eq "NULL"} { error "image: no net $name" }
 }
-gui::select_objects $nets
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $names} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
 set channel [open $::env(ECO_SPARES)]
+set boxes {}
 foreach line [split [string trim [read $channel]] \n] {
     set inst [$block findInst [lindex $line 0]]
     if {$inst eq "NULL"} { error "image: no instance [lindex $line 0]" }
-    gui::highlight_inst [$inst getName] 1
+    lappend boxes [$inst getBBox]
 }
 close $channel
 
-# Frame the strip east of the register bank, where the new logic lies
+# Frame the spares taken, with a margin
 set dbu [$block getDbUnitsPerMicron]
-lassign $::env(IMAGE_AREA) x0 y0 x1 y1
-save_image -width $::env(IMAGE_WIDTH) -area [list $x0 $y0 $x1 $y1] \
+set margin [expr {40 * $dbu}]
+set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $margin}]
+set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $margin}]
+set x1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $margin}]
+set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $margin}]
+save_image -width $::env(IMAGE_WIDTH) -area [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]] \
     -display_option {Layers/* false} \
     -display_option {Layers/Metal2 true} \
     -display_option {Layers/Metal3 true} \
