@@ -261,19 +261,28 @@ proc wire {level index} {
 set lock [wire 3 0]
 set lock_point [center $tree(3,0)]
 
-# Drive each select, through a spare buffer where its register has no room
+# Drive each select, through spare buffers of four loads each where its register has no room
+# One buffer for all eight leaves of the widest level exceeded the cell's 300 fF load limit.
 foreach level $levels {
     lassign $level width bit select inverted buffered
-    set pins $select_pins($bit)
-    if {$buffered} {
-        set buffer [take_spare sg13g2_buf_1 [midpoint [lmap pin $pins { center [$pin getInst] }]] "select buffer, bit $bit"]
-        set candidates [lsearch -all -inline -index 1 [copies [format {^u_drain_arb\.fmt_link\\?\[%d\\?\]\$} $bit]] $inverted]
-        attach [$buffer findITerm A] [lindex [pick_copy $candidates [center $buffer] 1] 0]
-        set select [new_net eco1_select_$bit]
-        attach [$buffer findITerm X] $select
+    set pins [lsort -command {apply {{a b} { expr {[lindex [center [$a getInst]] 0] - [lindex [center [$b getInst]] 0]} }}} $select_pins($bit)]
+    if {!$buffered} {
+        foreach pin $pins { attach $pin $select }
+        puts "eco: select bit $bit on [$select getName], [llength $pins] multiplexers"
+        continue
     }
-    foreach pin $pins { attach $pin $select }
-    puts "eco: select bit $bit on [$select getName], [llength $pins] multiplexers[expr {$buffered ? ", buffered" : ""}]"
+    set candidates [lsearch -all -inline -index 1 [copies [format {^u_drain_arb\.fmt_link\\?\[%d\\?\]\$} $bit]] $inverted]
+    for {set first 0} {$first < [llength $pins]} {incr first 4} {
+        set group [lrange $pins $first [expr {$first + 3}]]
+        set buffer [take_spare sg13g2_buf_1 [midpoint [lmap pin $group { center [$pin getInst] }]] "select buffer, bit $bit"]
+        set source [lindex [pick_copy $candidates [center $buffer] 1] 0]
+        if {$source eq ""} { error "eco: no copy of select bit $bit has room for a buffer" }
+        attach [$buffer findITerm A] $source
+        set select [new_net eco1_select_${bit}_[expr {$first / 4}]]
+        attach [$buffer findITerm X] $select
+        foreach pin $group { attach $pin $select }
+        puts "eco: select bit $bit on [$select getName], [llength $group] multiplexers, buffered from [$source getName]"
+    }
 }
 
 # Force the beat's bit 7 to the flag in the header state: beat_n & !(header & lock)
