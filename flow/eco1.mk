@@ -55,10 +55,19 @@ $(ECO1)/6_1_merged.gds: $(ECO1)/6_final.odb $(QUAD_GDS) flow/top_gds.py
 	    LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(QUAD_VIEWS)/lsm_quad.lef" GDS_FILES="$(TOP_GDS_LIBS) $(QUAD_GDS)" \
 	    LAYOUT_GDS=$@ python3 flow/top_gds.py > $(ECO1)/logs/6_1_merged.log 2>&1 || { tail -20 $(ECO1)/logs/6_1_merged.log; exit 1; }
 	@grep -E "^gds: " $(ECO1)/logs/6_1_merged.log
-$(ECO1)/6_final.gds: $(ECO1)/6_1_merged.gds flow/top_fill.py
+$(ECO1)/6_2_filled.gds: $(ECO1)/6_1_merged.gds flow/top_fill.py
 	DESIGN_NAME=lsm_top PARTITION_NAME=lsm_quad LAYOUT_GDS=$< FILLED_GDS=$@ $(TOP_FILL_SETTINGS) \
 	    python3 flow/top_fill.py > $(ECO1)/logs/6_final_fill.log 2>&1 || { tail -20 $(ECO1)/logs/6_final_fill.log; exit 1; }
 	@grep -E "^fill: " $(ECO1)/logs/6_final_fill.log
+
+# Release 1.2's Activ and GatPoly fill in place of the new one
+# The fill script keeps front-end fill off every instance's outline, via instances of the DEF among them,
+# so new wiring moves a few Activ and GatPoly fill squares; a metal-only change keeps the release's.
+$(ECO1)/6_final.gds: $(ECO1)/6_2_filled.gds $(TOP)/6_final.gds eco/eco1/keep_base_fill.py
+	RELEASE_GDS=$(TOP)/6_final.gds FILLED_GDS=$< LAYOUT_GDS=$@.new python3 eco/eco1/keep_base_fill.py \
+	    > $(ECO1)/logs/6_final_base_fill.log 2>&1 || { tail -20 $(ECO1)/logs/6_final_base_fill.log; exit 1; }
+	@cat $(ECO1)/logs/6_final_base_fill.log
+	mv $@.new $@
 eco1: $(ECO1)/6_final.gds $(ECO1_TIMING) $(ECO1)/reports/eco1_endpoints.rpt
 
 # Full sign-off of revision 02, after the release's top
@@ -75,3 +84,9 @@ $(ECO1)/reports/eco1_area.png: $(ECO1)/6_final.odb eco/eco1/image.tcl
 runs/lsm_top_eco1_area.png: $(ECO1)/reports/eco1_area.png
 	convert $< -colors 64 -strip PNG8:$@
 image-route-eco1: runs/lsm_top_eco1_area.png
+
+# The flow's timing of the ECO's layout against its sign-off run, within 25 ps in every mode at both corners
+.PHONY: flow-timing-eco1
+flow-timing-eco1: $(ECO1_TIMING)
+	python3 scripts/flow_timing.py --flow $(ECO1_TIMING) --signoff $(ECO1)/signoff/report.json --compare 6_final \
+	    --out $(ECO1)/reports/flow_timing.txt
