@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell check of the routed lsm_quad partition."""
+"""Spare-cell check of a routed level."""
 
 import argparse
 import math
@@ -10,7 +10,8 @@ from collections import defaultdict
 from check_floorplan import box_of, read_def, read_lefs
 
 SPARE = re.compile(r"^spare_(\d+)_(\d+)$")
-TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
+SPARE_TIE = re.compile(r"^spare_(\d+)_tie_\d+$")
+TIE_MASTER = "sg13g2_tielo"
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)_")
 
 
@@ -18,8 +19,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--share", type=float, default=1.5, help="least share of the instances in percent")
-    parser.add_argument("--distance", type=float, default=150.0, help="farthest distance of a cell from a group in um")
+    parser.add_argument("--share", type=float, default=1.5, help="least share of unused spares in the instances, percent")
+    parser.add_argument("--distance", type=float, default=150.0,
+                        help="farthest distance of a cell from a group with an unused spare, um")
     options = parser.parse_args()
 
     macros, _ = read_lefs(options.lef)
@@ -31,14 +33,14 @@ def main():
 
     # Find the spare cells and their groups
     groups = defaultdict(list)
-    counted = 0
+    counted = []
     for name, component in components.items():
         if component["master"] not in macros or component["at"] is None:
             print(f"check_spares: FAIL, {name} has no LEF size or no place")
             return 1
         if NOT_COUNTED.match(component["master"]) or macros[component["master"]]["block"]:
             continue
-        counted += 1
+        counted.append(name)
         match = SPARE.match(name)
         if match:
             groups[match.group(1)].append(name)
@@ -46,50 +48,74 @@ def main():
     if not spares:
         print("check_spares: FAIL, the layout has no spare cells")
         return 1
-    share = 100.0 * spares / counted
-    ok = share >= options.share
-    failures += not ok
-    print(f"check_spares: {'pass' if ok else 'FAIL'}  {spares} spare cells in {len(groups)} groups, "
-          f"{share:.2f}% of {counted} instances (least {options.share}%)")
 
-    # Check that every input of a spare is tied off
-    driver = {}
+    # Index the net on each pin and the group whose tie cell drives each tie net
+    net_of = {}
+    tie_group = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
-            if instance in components and TIE.match(components[instance]["master"]):
-                driver[net] = instance
-    loose = []
-    for members in groups.values():
-        for name in members:
-            pins = macros[components[name]["master"]]["pins"]
-            for pin, entry in pins.items():
+            net_of[(instance, pin)] = net
+            match = SPARE_TIE.match(instance)
+            if match and components.get(instance, {}).get("master") == TIE_MASTER:
+                tie_group[net] = match.group(1)
+
+    # Mark a spare used once any input has left its group's tie net
+    used = []
+    for group in sorted(groups, key=int):
+        for name in sorted(groups[group], key=lambda member: int(member.rsplit("_", 1)[1])):
+            master = components[name]["master"]
+            moved = []
+            for pin, entry in macros[master]["pins"].items():
                 if entry["use"] not in ("SIGNAL", "CLOCK") or pin in ("Q", "Q_N", "X", "Y"):
                     continue
-                net = next((n for n, connections in design["nets"].items() if (name, pin) in connections), None)
-                if net not in driver:
-                    loose.append(f"{name}/{pin}")
-    failures += bool(loose)
-    print(f"check_spares: {'pass' if not loose else 'FAIL'}  spare inputs not tied off: {len(loose)}"
-          + (f", such as {loose[0]}" if loose else ""))
+                net = net_of.get((name, pin))
+                if tie_group.get(net) != group:
+                    moved.append(f"{pin} on {net or 'no net'}")
+            if moved:
+                used.append((name, master, group, moved))
+    for name, master, group, moved in used:
+        print(f"check_spares: used  {name}  {master}  group {group}  ({', '.join(moved)})")
 
-    # Measure each cell's distance to the nearest group
+    # Keep enough spares unused
+    unused = spares - len(used)
+    least = math.ceil(options.share * len(counted) / 100.0 - 1e-9)
+    share = 100.0 * unused / len(counted)
+    ok = unused >= least
+    failures += not ok
+    print(f"check_spares: {len(used)} of {spares} spare cells in {len(groups)} groups used, "
+          f"at most {max(spares - least, 0)} may be")
+    print(f"check_spares: {'pass' if ok else 'FAIL'}  {unused} unused spare cells, {share:.2f}% of {len(counted)} "
+          f"instances (least {least}, {options.share}%)")
+
+    # Measure each cell's distance to the nearest group that still holds an unused spare
+    used_names = {name for name, _, _, _ in used}
     centres = []
-    for members in groups.values():
+    emptied = []
+    for group in sorted(groups, key=int):
+        members = groups[group]
+        if all(name in used_names for name in members):
+            emptied.append(group)
+            continue
         boxes = [box_of(components[name], macros, units) for name in members]
         centres.append((sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)), sum(b[1] + b[3] for b in boxes) / (2 * len(boxes))))
-    farthest, far_name = 0.0, None
-    for name, component in components.items():
-        if NOT_COUNTED.match(component["master"]) or macros[component["master"]]["block"]:
-            continue
-        box = box_of(component, macros, units)
-        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
-        if distance > farthest:
-            farthest, far_name = distance, name
-    ok = farthest <= options.distance
-    failures += not ok
-    print(f"check_spares: {'pass' if ok else 'FAIL'}  farthest cell from a group: {far_name} at {farthest:.1f} um "
-          f"(most {options.distance} um)")
+    if emptied:
+        print(f"check_spares: groups with every spare used: {', '.join(emptied)}")
+    if not centres:
+        print("check_spares: FAIL  no group holds an unused spare")
+        failures += 1
+    else:
+        farthest, far_name, beyond = 0.0, None, 0
+        for name in counted:
+            box = box_of(components[name], macros, units)
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+            beyond += distance > options.distance
+            if distance > farthest:
+                farthest, far_name = distance, name
+        ok = farthest <= options.distance
+        failures += not ok
+        print(f"check_spares: {'pass' if ok else 'FAIL'}  farthest cell from a group with an unused spare: {far_name} "
+              f"at {farthest:.1f} um (most {options.distance} um), {beyond} cells beyond")
 
     print(f"check_spares: {'PASS' if failures == 0 else 'FAIL'} ({failures} failed)")
     return 0 if failures == 0 else 1
