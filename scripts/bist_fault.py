@@ -93,7 +93,8 @@ def main():
             say(f"FAIL, {options.cases} has no case {', '.join(missing)}")
             return 2
         cases = [case for case in cases if case["name"] in options.only]
-    base = os.path.dirname(os.path.abspath(options.design))
+    # Paths in a design description are relative to the project root, wherever the description lies
+    base = ROOT
     bench_files = [os.path.join(base, path) for path in bench["files"]]
     sources = options.netlist or [os.path.join(base, path) for path in design.get("files", [])]
     for path in sources + options.model + [options.fault_model] + bench_files:

@@ -48,7 +48,8 @@ def main():
     except (OSError, ValueError, KeyError, IndexError) as error:
         say(f"FAIL, cannot read the bench of {options.design}: {error}")
         return 2
-    base = os.path.dirname(os.path.abspath(options.design))
+    # Paths in a design description are relative to the project root, wherever the description lies
+    base = ROOT
     bench_files = [os.path.join(base, path) for path in bench["files"]]
     plusargs = {}
     for entry in bench["plusargs"]:

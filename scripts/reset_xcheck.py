@@ -69,7 +69,8 @@ def main():
                 files = json.load(handle)["files"]
         except (OSError, ValueError, KeyError) as error:
             return broken(f"cannot read the RTL list of {options.design}: {error}")
-        base = os.path.dirname(os.path.abspath(options.design))
+        # Paths in a design description are relative to the project root, wherever the description lies
+        base = ROOT
         sources = [os.path.join(base, path) for path in files]
         if options.patch:
             copy = os.path.join(options.work, "rtl_copy")
