@@ -274,8 +274,11 @@ ci: $(SRAM_KIT_COPY)
 	$(MAKE) --no-print-directory reset-xcheck-rtl reset-xcheck-bad
 	@echo "ci: bench, coverage and mutants of the partition where it stands"
 	signoff run signoff/lsm_quad.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lsm_quad
-	@echo "ci: bench, coverage and mutants of the top"
-	signoff run signoff/lsm_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lsm_top
+	@echo "ci: bench of the frozen top, whose locked RTL and bench leave its coverage and mutants where make signoff measured them"
+	signoff run signoff/lsm_top.toml --only lock,design,bench --out $(CI_OUT)/lsm_top
+	@echo "ci: revision 02's patched sources, bench, coverage and mutants"
+	$(MAKE) --no-print-directory eco1-sources eco1-sources-bad
+	signoff run signoff/lsm_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lsm_top_eco1
 
 # The flow's timing of the routed stages of each level against its sign-off run of the same layout: the
 # stages after the ECO must agree within 25 ps in every mode at the slow and the fast corner
@@ -295,15 +298,20 @@ flow-timing-bad:
 cell-counts: $(QUAD)/6_final.def $(TOP)/6_final.def
 	python3 scripts/count_cells.py --quad $(QUAD)/6_final.def --top $(TOP)/6_final.def
 
-# The release bars of both levels, on the layouts that make signoff judged; the top reads the partition's
-# sign-off report copied by signoff-top
-release: $(SRAM_KIT_COPY)
+# The release bars of every level and of revision 02, on the layouts that make signoff judged; both tops
+# read the partition's sign-off report copied by signoff-top
+release: $(SRAM_KIT_COPY) eco1-sources
 	signoff run signoff/lsm_quad.toml --release -j $(THREADS) --out $(QUAD)/release
 	signoff run signoff/lsm_top.toml --release -j $(THREADS) --out $(TOP)/release
+	signoff run signoff/lsm_top_eco1.toml --release -j $(THREADS) --out $(ECO1)/release
 
-# Every level from the sources to its sign-off, then the project's own checks on the final layouts
+# Every level from the sources to its sign-off, then the project's own checks on the final layouts, then
+# revision 02: the ECO of the top, its sign-off and the same checks on its layout with the patched bench
 signoff:
 	$(MAKE) --no-print-directory signoff-quad
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory checks-top netlist-checks bist-fault bist-fault-bad sram-fault-runs sram-fault-runs-bad cell-counts \
 	    flow-timing flow-timing-bad
+	$(MAKE) --no-print-directory signoff-top-eco1
+	$(MAKE) --no-print-directory checks-top-eco1 checks-top-eco1-bad eco1-sources-bad eco1-bench-bad netlist-checks-eco1 sram-fault-runs-eco1 \
+	    flow-timing-eco1
