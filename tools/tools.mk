@@ -9,6 +9,9 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
+# The router's own steps of the metal-only ECO (eco/eco1/eco.tcl)
+ECO_HOOKS := tools/eco_hooks.tcl
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
