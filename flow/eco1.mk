@@ -20,9 +20,10 @@ $(ECO1)/eco_nets.tcl: $(ECO1)/stamps/find
 # Spares connected and the touched nets routed again on the release's final database
 $(ECO1)/stamps/eco: $(TOP)/6_final.odb $(TOP)/6_final.slow.spef $(TOP)/6_final.fast.spef $(ECO1)/eco_nets.tcl FORCE
 	$(call content_stamp,$@,$(TOP)/6_final.odb $(TOP)/6_final.slow.spef $(TOP)/6_final.fast.spef $(ECO1)/eco_nets.tcl \
-	    eco/eco1/eco.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
+	    eco/eco1/eco.tcl $(ECO_HOOKS) $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 ECO1_FILES := $(addprefix $(ECO1)/6_final.,odb def v)
 $(ECO1_FILES) &: export BASE_DB := $(TOP)/6_final.odb
+$(ECO1_FILES) &: export ECO_HOOKS := $(ECO_HOOKS)
 $(ECO1_FILES) &: $(ECO1)/stamps/eco
 	$(call run_stage,eco/eco1/eco.tcl,$(ECO1),lsm_top,$(TOP_SDC),$(ECO1)/logs/6_final.log)
 	@grep -E "^eco: " $(ECO1)/logs/6_final.log

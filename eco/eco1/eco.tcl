@@ -14,6 +14,12 @@ source $results/eco_nets.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Take the router's own antenna cure from its hooks where it has one
+# A diode is a cell, so antennas on the new wires are cured by jumpers to another layer alone.
+proc router_eco_antennas {} { repair_antennas -jumper_only }
+proc router_eco_route_options {} { return {} }
+if {[info exists ::env(ECO_HOOKS)]} { source $::env(ECO_HOOKS) }
+
 # Time release 1.2's top on its own extraction
 set ::clock_tree_built 1
 read_scenes [file rootname $::env(BASE_DB)]
@@ -346,8 +352,9 @@ puts $channel [join $touched \n]
 close $channel
 puts "eco: [llength $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
+router_eco_antennas
 set_thread_count $::env(TOP_ROUTE_THREADS)
-detailed_route -bridge_antennas -output_drc $reports/eco1_drc.rpt -verbose 1
+detailed_route {*}[router_eco_route_options] -output_drc $reports/eco1_drc.rpt -verbose 1
 set_thread_count $::env(NUM_CORES)
 
 # Refuse a layout that is not clean
