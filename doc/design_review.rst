@@ -178,3 +178,61 @@ Second review
      - Freeze and stop in one cycle record the freeze point and go straight
        to ``stopped``.
      - bench ``windows`` (``pre`` 256, ``post`` 0)
+
+ECO 1 review
+------------
+
+The plan for revision 02 (*Physical design*, Revision 02) was read against
+the requirements and the frozen design's RTL, flow and records before the
+change was made. Four faults were found, and the plan was corrected before
+work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The flag was meant to mark windows of links that were not locked, but
+       it is taken at the header. Link 15's header is beat 5,779 of a full
+       event, so a link that drops lock before its trigger and relocks
+       reads 1, and one that loses its fibre long after its window reads 0.
+     - serious
+     - The flag is the lock state at the header, and *Interface* says that it
+       is not a window flag and why. A window flag needs 16 sticky registers
+       on the clock tree, over the spare budget, and waits for a base-layer
+       revision.
+     - bench ``code`` of revision 02 (a link unlocked at its header, lock
+       changes around the headers judged by the stated window);
+       ``make eco1-bench-bad``
+   * - E2
+     - The new ID puts logic ahead of ``resp_rdata[1:0]``, whose address
+       decode the top's worst setup path shares (+0.370 ns). One spare
+       ``mux2`` costs about 0.4 ns with derates, before its wire.
+     - serious
+     - Both changed paths are budgeted. The endpoints' release slack is read
+       first, and the ID term joins bit 1 at the read NAND's input with the
+       most slack, not at the register.
+     - sign-off ``slack`` of ``lsm_top_eco1``; the changed endpoints before
+       and after in ``runs/eco1.rst``
+   * - E3
+     - CI held revision 02's bench to no coverage or mutant bar, and adding
+       them to the release's CI would take it to about 29 minutes.
+     - minor
+     - CI runs revision 02's coverage and mutants and drops the frozen top's,
+       which its locked RTL and bench cannot move; ``make signoff`` still
+       runs both.
+     - CI time in ``runs/eco1.rst``
+   * - E4
+     - The spare check counted every spare, used or not, and failed any spare
+       input off its tie net, so it failed on revision 02 and would have
+       passed 40 used (329 unused, 1.497%).
+     - minor
+     - A spare is used once any input has left its tie net, at least 330 stay
+       unused, and the reach counts only groups with unused spares.
+     - ``make check-spares-eco1`` on revision 02, ``make
+       check-spares-eco1-bad`` (40 used, and a whole group used)

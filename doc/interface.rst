@@ -357,7 +357,8 @@ while ``daq_tvalid`` is high and ``daq_tready`` is low.
    * - event 3
      - ``{7'h0, post[8:0], 7'h0, pre[8:0]}``
    * - link header
-     - ``{4'hA, link[3:0], F[7:0], S[7:0], 3'h0, offset[4:0]}``, one per link
+     - ``{4'hA, link[3:0], F[7:0], S[7:0], locked, 2'h0, offset[4:0]}``, one
+       per link; ``locked`` is bit 7 (revision 02, see below)
    * - link words
      - the window's ``pre + post`` words in address order, two 48-bit words
        a and b in three beats: ``a[31:0]``, ``{b[15:0], a[47:32]}``,
@@ -371,6 +372,49 @@ condition held. With ``pre + post`` of 256 an event is 4 + 16 x (1 + 384) + 1
 = 6,165 beats. From the first ``daq_tvalid`` of the event to the handshake of
 its trailer beat, with ``daq_tready`` held high, an event takes at most 6,200
 cycles.
+
+Lock flag in the link header
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From revision 02 on, bit 7 of each link header (``locked``) is the link's lock
+flag, the bit that ``LOCKED`` gives for that link, taken in the cycle in which
+the header beat enters the drain arbiter's output stage. That is the edge at
+which ``daq_tdata`` or the skid entry behind it takes the beat. Revision 01
+(release 1.2 and earlier) sends 0 in that bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - Revision 01
+     - Revision 02
+   * - Link header
+     - ``{4'hA, link[3:0], F[7:0], S[7:0], 3'h0, offset[4:0]}``
+     - ``{4'hA, link[3:0], F[7:0], S[7:0], locked, 2'h0, offset[4:0]}``
+   * - ``ID`` (0x000)
+     - ``32'h4C53_4D01``
+     - ``32'h4C53_4D02``
+
+Seen from the raw link, a header that enters the output stage at edge h
+carries the lock state that the link has after the comma window sampled at
+edge h-3 (*Lock*). A lock gained in a window shows three edges later, but a
+loss of lock shows five edges later, since the fourth errored word must first
+pass the decoder. A lock change decided in the windows sampled at edges h-4
+and h-3 may therefore give either value, and a change in any earlier window
+gives the new state. Under back-pressure a header can wait in the skid entry,
+and the edge h is the one at which it entered, not the one at which DAQ takes
+it.
+
+The flag is the lock state at the header, not a flag over the capture window.
+A link that loses lock and regains it inside its window reads 1, and a link
+that was locked through its window and loses lock after the window closed,
+before its header is sent, reads 0. Link 15's header is beat 5,779 of a full
+event, so that interval can be long. A flag that holds over the window needs
+a sticky register for each link on the clock tree, about 50 cells in all,
+which a metal-only change cannot add within the top's spare cells. Read
+``LOCKED`` or the link's ``dec_err`` history where you need the lock state
+over the window.
 
 After every core reset, the first beat on the port is the reset marker
 ``32'hA5A5_0001`` with ``daq_tlast``, sent alone. A packet cut by a core reset
@@ -421,7 +465,7 @@ Writes to read-only registers are ignored with OKAY.
    * - 0x000
      - ``ID``
      - RO
-     - ``32'h4C53_4D01``
+     - ``32'h4C53_4D02`` (revision 02); ``32'h4C53_4D01`` in revision 01
    * - 0x004
      - ``CTRL``
      - RW

@@ -997,3 +997,106 @@ than the sign-off command's extraction (``runs/flow_timing.rst``,
 sign-off run and fails on a difference over 25 ps in any mode at the slow or
 the fast corner. The flat checks of the top (``check-flat``,
 ``check-level-clocks``) read each corner's parasitics of both levels.
+
+Revision 02 (ECO 1)
+-------------------
+
+Revision 02 adds each link's lock flag to its header beat and raises the ID to
+``32'h4C53_4D02`` (*Interface*, Readout). The change is made in metal alone on
+release 1.2's routed top, with the top's spare cells. The partitions are not
+rebuilt, so their GDS and views stay those of release 1.2, and the top keeps
+every cell, pin, tree and base layer. Make rebuilds release 1.2's top from the
+frozen sources and then runs the ECO on ``build/lsm_top/6_final.odb``,
+writing to ``build/lsm_top_eco1/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What it does
+   * - ``eco/eco1/find_nets.py``
+     - finds the nets of the change in the release's final netlist by their
+       function, from the Liberty functions of the cells
+   * - ``eco/eco1/eco.tcl``
+     - takes free spares, connects them, routes the touched nets again and
+       writes ``6_final.odb``, ``.def`` and ``.v``
+   * - ``flow/extract.tcl``, ``flow/report_scene.tcl``
+     - parasitics and timing of the ECO's layout, as for the release's stages
+   * - ``flow/top_gds.py``, ``flow/top_fill.py``
+     - merged and filled GDS, with the release's settings
+   * - ``eco/eco1/endpoints.tcl``
+     - setup and hold of the changed endpoints on both layouts
+
+Logic of the change
+~~~~~~~~~~~~~~~~~~~
+
+The finder simulates the netlist bit-parallel from the registers. The header
+state is the one net equal to ``fmt_state == FmtLinkHeader`` over all 16
+codes, and the ID decode the nets equal to ``access_addr == 0`` over all 1,024
+addresses. Beat bit 7 is the first net common to the fan-in of
+``daq_tdata[7]`` and ``skid_data[7]``. It carries the bit inverted, and the
+finder checks that it is high in the header state on 4,096 random patterns of
+every other register. The ECO then builds three changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Logic
+     - Spares
+   * - Lock flag into beat bit 7
+     - the inverted bit ANDed with NOT (header AND ``LOCKED[fmt_link]``),
+       ahead of both output-stage registers
+     - 15 ``mux2`` (16-to-1 selection), 2 ``buf`` (select), ``inv``, ``a21oi``
+   * - ID bit 0 cleared
+     - the ID decode's pin into read bit 0 tied low
+     - none
+   * - ID bit 1 set
+     - the read NAND's input term with the most setup slack ANDed with NOT
+       the ID decode, so that the NAND gives a 1 at the ID
+     - ``mux2``, its other input left on the tie net
+
+The flags are tapped on their existing nets, each at the copy of the spine
+register's output that lies nearest the header logic. The selection tree is
+placed from its root, by the header logic, to its leaves, each spare the free
+one of its kind nearest the middle of its parent and its links, so that the
+levels that every link passes through stay short. Each select bit drives its
+level from the copy of ``fmt_link`` with the most room under the fanout limit
+of 8. The leaf level has eight loads, so it is driven through two spare
+buffers of four loads each. One buffer for all eight carried 373 fF against
+the cell's limit of 300 fF.
+
+ID bit 1 joins its term early in the read logic, at an input of the read NAND
+that had 2.02 ns of setup slack, not at the register's input, because the
+register's own path shares the address decode with the top's worst setup
+path.
+
+Spares and routing
+~~~~~~~~~~~~~~~~~~
+
+A spare is free while every input stays on its group's tie net. The ECO lifts
+``dont_touch`` from a spare and its tie net for the edit alone. Every cell that
+the change bypasses stays where it is and keeps its connections, so no cell
+needs to be tied off.
+
+The ECO opens an incremental global route, makes the edits, takes up the
+wires of every net whose pins changed (the new nets, the taps, the selects,
+the tie nets that lost or gained a pin), and closes the incremental route,
+which routes those nets globally. The detailed route then routes them, moving
+other wires where it must. Antenna violations on the new wires are cured by
+jumpers to another metal layer alone, since a diode is a cell. OpenROAD's
+``repair_antennas -jumper_only`` does that on the global routes, and the
+router's own step comes from its hooks (``ECO_HOOKS``), as the release's
+stages take theirs. The stage stops on any routing or antenna violation. The sign-off run's frozen check counts every net
+whose wires changed, neighbours included.
+
+Spare budget
+~~~~~~~~~~~~
+
+The top keeps at least 1.5% of its 21,973 counted instances as unused spares,
+330 cells, so the ECO may use at most 39 of the 369. A spare counts as used
+once any input has left its tie net, and the reach of 150 um is measured to
+groups that still hold an unused spare. ``scripts/check_spares.py`` counts so,
+and refuses a copy of the layout with 40 spares used.

@@ -352,3 +352,24 @@ The measured outlines are:
 The partition is shorter than the planned 750 um because its synthesis came
 to about 9,400 cells against the estimate of 15,000, and the corridor is
 sized from the measured routed area (see *Physical design*).
+
+Revision 02
+-----------
+
+Release 1.2 is revision 01 and stays frozen: its RTL, bench, constraints,
+flow scripts and design descriptions are locked, and make rebuilds its
+databases from them. Revision 02 adds each link's lock flag to bit 7 of its
+header beat, so that DAQ can mark the windows of links that are down without
+polling ``LOCKED`` for every event, and raises ``ID`` to ``32'h4C53_4D02``
+(*Interface*, Lock flag in the link header). Every latency, the drain length
+of 6,165 beats and the packet format otherwise stay as they are.
+
+The change is a patch of the RTL and the bench in ``eco/eco1/``, and a
+metal-only ECO of ``lsm_top`` made with the top's spare cells
+(*Physical design*, Revision 02). The partitions are not touched. The patched
+RTL, synthesized with the release's script and settings, is the reference
+netlist that the ECO's layout is proved equal to. Revision 02 has its own
+sign-off configuration, ``signoff/lsm_top_eco1.toml``, with the same limits
+as ``lsm_top``, a table of what the ECO must keep, and its own targets: no
+cell added, removed, moved or resized.
+

@@ -447,6 +447,74 @@ bist-fault-bad`` ran on the netlists named in `Gate-level runs`_:
        with ``mbist_done``), and the missing netlist ends the script with
        exit code 2.
 
+Revision 02
+-----------
+
+Revision 02 (ECO 1) puts each link's lock flag into bit 7 of its header beat
+and raises ``ID`` to ``32'h4C53_4D02`` (*Interface*, Lock flag in the link
+header). Its bench is the release bench with ``eco/eco1/bench.patch`` applied,
+and its RTL the release RTL with ``eco/eco1/rtl.patch``. Make applies both to
+copies under ``build/eco1/``, and ``designs/lsm_top_eco1.json`` names the
+copies. The run list is the release's twelve runs, and every revision 01 check
+stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - What changed
+   * - Model
+     - ``link_header`` takes the lock flag, and ``ID_VALUE`` is
+       ``32'h4C53_4D02``. The ``ahb`` run reads it.
+   * - Header bit 7
+     - The bench keeps each link's lock state after every comma window, from
+       the model's lock rules, and judges each header that enters the output
+       stage at edge h by the state after the window sampled at edge h-3. A
+       change in the windows sampled at h-4 or h-3 lets either value pass.
+       A header that may have waited in the skid entry widens that range back
+       to the edge after the previous beat was shown.
+   * - ``code`` run
+     - A new phase drains two events. In the first, link 3 is unlocked
+       throughout, so its header carries 0. In the second, the even links
+       lock and the odd links lose lock at times from seven cycles before
+       their header's entry to the entry itself, so that four headers fall
+       inside the window and the rest on either side of it.
+
+The relation of three edges and the window of two were measured on the RTL
+with a probe of the comma and code runs, and the code run prints them again:
+locks decided five to seven cycles before the entry show 1 and those zero to
+two cycles before show 0, and losses the other way round. Under back-pressure
+a probe of the ``backpressure``, ``workload`` and ``reset`` runs found every
+real entry edge inside the range that the bench works out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run or check
+     - Result
+   * - twelve runs on the patched RTL (``make eco1-bench``)
+     - all pass, 4.69 s of simulation (``rtl_simulation_s``)
+   * - the patched bench on revision 01's RTL (``make eco1-bench-bad``)
+     - refused by the ``ahb`` run (``ID`` reads ``4c534d01``) and by the
+       ``code`` run (a link header with bit 7 at 0 where 1 is expected)
+   * - coverage of revision 02
+     - lines 99.80%, branches 97.88%
+   * - mutants of revision 02
+     - 26 of 30 and 18 of 20, the same survivors as the release's top
+
+None of the survivors is in the changed logic. A probe with hand-made
+mutants of the header bit (tied to 1, inverted, and each of the four select
+bits of ``fmt_link`` flipped) failed the ``code`` run every time. The probe's
+copies are not kept.
+
+Two weaknesses stay. The window accepts either value for any change in its
+two windows, so a design whose gained locks also showed two cycles late would
+pass there; the edges on both sides of the window are checked exactly. The
+model keeps its running disparity when a link locks again at the same offset,
+and the decoder does not, so the new phase slips the relocking links by one
+bit.
+
 Not covered
 -----------
 
@@ -471,3 +539,5 @@ Not covered
   loss of lock.
 * The link-error term of units other than 4, and its mask bit by bit.
 * Shifter offsets above 39, which the offset register never holds.
+* In revision 02, a lock flag held over the capture window, which the design
+  does not give (*Interface*, Lock flag in the link header).

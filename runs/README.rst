@@ -88,6 +88,12 @@ Each run that changed the flow has a record here:
    * - ``release_1_2.rst``
      - release 1.2: failing SRAMs through the SRAM's own model in the main
        bench, GDS without dates, and the clean-checkout runs of ``407ec7a``
+   * - ``eco1.rst``
+     - revision 02 as a metal-only ECO of the top: spares used, nets routed
+       again, the changed endpoints, the frozen check and the XOR
+   * - ``release_1_3.rst``
+     - release 1.3 (revision 02): the clean-checkout runs of all three
+       configurations
 
 ``lsm_top_route.png`` shows the routed top of run top-21, made by ``make
 image-route-top``: the four partitions, the spine's wires up the east side and
@@ -96,3 +102,7 @@ the south strip's wires, on Metal2 to Metal5.
 ``lsm_quad_route.png`` shows the routed partition of run quad-15, made by
 ``make image-route-quad``: the four SRAMs, the routing in the corridor between
 them and the TopMetal1 supply straps upright.
+
+``lsm_top_eco1_area.png`` shows the nets that the ECO of run eco1-02 routed
+again, over the south strip and the lower spine, with every other signal wire
+left out, made by ``make image-route-eco1``.
