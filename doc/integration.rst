@@ -17,6 +17,44 @@ built on it with nine spare cells a group (GDS ``e1fcf6f8``). The scripts that
 read them are named with each table, and their outputs lie under
 ``build/handoff/reports/``.
 
+Revision 02
+-----------
+
+``make handoff`` builds the views of revision 02 (ECO 1), and
+``build/handoff/REVISION`` says so with the commit they come from. Revision 02
+puts each link's lock flag into bit 7 of its header beat and reads ``ID`` as
+``32'h4C53_4D02`` (*Interface*, Lock flag in the link header). Its layout is
+release 1.2's top with 20 spare cells wired in metal, so the outline, pins,
+abstract, supply taps, partition views and every cell stay as they were. What
+changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change from release 1.2
+   * - DAQ event builder
+     - bit 7 of each link header is the link's lock flag; it was 0
+   * - Software
+     - ``ID`` reads ``32'h4C53_4D02``
+   * - GDS, netlist, parasitics
+     - new metal on Metal1 to Metal5 and Via1 to Via4 only; the front-end
+       layers, TopMetal1 and TopMetal2 are those of release 1.2
+   * - Port arcs of the Liberty views
+     - the scan ports by up to 48 ps (``scan_in[6]`` setup at the slow
+       corner) and 37 ps (``scan_out[15]``), ``dec_data`` by up to 16 ps,
+       every other port by 6 ps or less. The router moved neighbouring wires
+       of the spine and the strip to make way for the new ones.
+   * - LEF abstract, SDC, supply taps
+     - unchanged
+
+The arcs come from ``make handoff-arc-changes
+RELEASE_ARCS=RELEASE/build/handoff/arcs``, which compares these views' port
+arcs at each corner with release 1.2's hand-off (run eco1-02 against the
+clean-checkout build of ``407ec7a``). Release 1.2's views stay buildable from
+its own commit.
+
 Views
 -----
 

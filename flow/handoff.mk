@@ -189,3 +189,13 @@ handoff-checks-bad:
 	    --out $(HANDOFF)/bad_ir.txt)
 	$(call refuse,$@ missing ir folder,python3 scripts/ir_table.py --level lsm_top=$(HANDOFF)/no_such_run/ir \
 	    --out $(HANDOFF)/bad_ir.txt)
+
+# Port arcs of these views against another revision's hand-off, such as release 1.2's build/handoff/arcs
+.PHONY: handoff-arc-changes
+RELEASE_ARCS ?=
+handoff-arc-changes: $(foreach corner,$(HANDOFF_CORNERS),$(ARCS)/model_$(corner).tsv)
+	@test -n "$(RELEASE_ARCS)" || { echo "handoff-arc-changes: give RELEASE_ARCS, the other revision's arcs folder"; exit 2; }
+	@mkdir -p $(REPORTS)
+	for corner in $(HANDOFF_CORNERS); do \
+	    python3 scripts/compare_arcs.py --old $(RELEASE_ARCS)/model_$$corner.tsv --new $(ARCS)/model_$$corner.tsv \
+	    --corner $$corner || exit 1; done | tee $(REPORTS)/arc_changes.txt
