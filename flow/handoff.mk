@@ -155,7 +155,10 @@ SPARE_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
 $(REPORTS)/spares_top.txt: $(HANDOFF_TOP)/6_final.odb $(QUAD_VIEW_FILES) scripts/spare_report.py scripts/check_spares.py
 	@mkdir -p $(dir $@)
 	python3 scripts/spare_report.py --def $(HANDOFF_TOP)/6_final.def $(SPARE_LEFS) --lef $(QUAD_LEF) --level lsm_top \
-	    --table $(REPORTS)/spares_top.tsv --summary $@
+	    --table $(REPORTS)/spares_top.tsv --summary $@.new
+	python3 scripts/check_spares.py --def $(HANDOFF_TOP)/6_final.def $(SPARE_LEFS) --lef $(QUAD_LEF) > $(REPORTS)/spares_top_use.log
+	grep -E "^check_spares: (used|[0-9]+ of|pass|FAIL)" $(REPORTS)/spares_top_use.log | sed 's/^check_spares: //' >> $@.new
+	mv $@.new $@
 $(REPORTS)/spares_quad.txt: $(QUAD)/6_final.odb scripts/spare_report.py scripts/check_spares.py
 	@mkdir -p $(dir $@)
 	python3 scripts/spare_report.py --def $(QUAD)/6_final.def $(SPARE_LEFS) --level lsm_quad \
