@@ -4,6 +4,7 @@
 # under $(ECO1). Its reference netlist and patched sources come from flow/eco1_sources.mk.
 
 .PHONY: eco1 eco1-layout eco1-timing eco1-endpoints signoff-top-eco1 image-route-eco1
+ALL_TARGETS += eco1
 
 ECO1_LIB := $(CELL_LIB_SLOW)
 
