@@ -86,7 +86,7 @@ Nets routed again
 The ECO took up the wires of 81 nets and routed them again: the 20 new nets
 of the change, the 16 nets on which the lock flags are tapped, ten select,
 decode, term and beat nets that gained or lost a pin, and 35 spare tie nets. The router moved wires of other nets to make way, so the frozen
-check counts 217 nets whose wiring changed. No cell was added, removed, moved
+check counts 213 nets whose wiring changed. No cell was added, removed, moved
 or resized. The detailed route ended with no violation. Its antenna cure found three
 antenna violations on new wires and mended each with a metal jumper, adding
 no cell, and ``check_antennas`` then found none (log lines in the tools
@@ -201,7 +201,7 @@ The sign-off command's frozen check against release 1.2's final DEF:
      - 0
    * - figures
      - cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0,
-       nets_rerouted 217
+       nets_rerouted 213
 
 The layer-by-layer XOR of the two final GDS (``make check-metal-only-eco1``,
 123 s) lists 14 of 48 layers as different, all of them metal or via:

@@ -39,4 +39,4 @@ top-20,lsm_top,finish,1.199,0.000,0.054,0,0,3147783,"constant ports' buffer and 
 quad-16,lsm_quad,finish,0.656,0.000,0.038,0,0,490083,"layout of quad-15 unchanged (same DEF); routed stages timed on OpenROAD's extraction, one session for each mode and corner: every figure within 1 ps of the sign-off run; views written from each corner's parasitics"
 top-21,lsm_top,finish,0.368,0.000,0.088,0,0,3147986,"built on quad-16's views; routed stages timed on OpenROAD's extraction, one session for each mode and corner, within 2 ps of the sign-off run; the ECO read the route's parasitics of each corner and found no pin within its hold margin (as in top-20); flat setup +0.368 ns, hold +0.038 ns on each corner's extraction; spares 369, 1.68% of 21977 instances"
 eco1-01,lsm_top_eco1,finish,0.280,0.000,0.087,0,0,3147986,"revision 02 as a metal-only ECO of top-21: 19 spares (16-to-1 lock selection placed from its root, header gate, ID term of bit 1), 78 nets routed again; sign-off electrical failed: the one spare buf_1 driving the eight leaf selects carried 373 fF against 300 fF"
-eco1-02,lsm_top_eco1,finish,0.280,0.000,0.087,0,0,3147986,"as eco1-01 with the leaf selects driven by two spare buffers of four loads each: 20 spares used, 349 unused (1.59%), 81 nets routed again, 217 with changed wiring; frozen check 0 changes; equiv and rtl against the patched RTL pass; release 1.2's Activ and GatPoly fill kept, XOR lists metal and via layers only"
+eco1-02,lsm_top_eco1,finish,0.280,0.000,0.087,0,0,3147986,"as eco1-01 with the leaf selects driven by two spare buffers of four loads each: 20 spares used, 349 unused (1.59%), 81 nets routed again, 213 with changed wiring; frozen check 0 changes; equiv and rtl against the patched RTL pass; release 1.2's Activ and GatPoly fill kept, XOR lists metal and via layers only"

@@ -40,3 +40,26 @@ lsm_top,setup_slack_ns,0.369623
 lsm_top,synth_cells,15072
 lsm_top,timed_endpoints,30246
 lsm_top,wire_length_um,1.98687e+06
+lsm_top_eco1,bench_drain_cycles,6165
+lsm_top_eco1,bench_freeze_latency_cycles,4
+lsm_top_eco1,bench_link_latency_cycles,5
+lsm_top_eco1,bench_quad_power_from_ns,14082
+lsm_top_eco1,bench_quad_power_to_ns,16874
+lsm_top_eco1,bench_top_power_from_ns,47678
+lsm_top_eco1,bench_top_power_to_ns,50471
+lsm_top_eco1,cell_area_um2,367077
+lsm_top_eco1,core_area_um2,4.10051e+06
+lsm_top_eco1,die_area_um2,4.22633e+06
+lsm_top_eco1,excepted_endpoints,496
+lsm_top_eco1,exceptions,13
+lsm_top_eco1,freeze_latency_spread,0
+lsm_top_eco1,hold_slack_ns,0.086668
+lsm_top_eco1,link_latency_spread,0
+lsm_top_eco1,max_delays_ns,7
+lsm_top_eco1,period_ns,7.2727
+lsm_top_eco1,power_mw,204.547
+lsm_top_eco1,rerouted_nets,213
+lsm_top_eco1,setup_slack_ns,0.282332
+lsm_top_eco1,synth_cells,15106
+lsm_top_eco1,timed_endpoints,30246
+lsm_top_eco1,wire_length_um,2.00152e+06
