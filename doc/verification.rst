@@ -502,8 +502,24 @@ real entry edge inside the range that the bench works out.
      - lines 99.80%, branches 97.88%
    * - mutants of revision 02
      - 26 of 30 and 18 of 20, the same survivors as the release's top
+   * - gate-level runs of the ECO's netlist (sign-off ``gatesim``)
+     - 24 of 24 items, from three random starts and all ones
+   * - ``ahb`` and ``code`` runs on the ECO's netlist
+       (``make eco1-change-netlist``)
+     - pass, and fail on release 1.2's netlist
+   * - scan flush, four-state reset check, latencies and BIST, BIST with a
+       faulty SRAM (``make netlist-checks-eco1``)
+     - 20 chains shift their traced length; 7 control outputs known after
+       every reset, on the patched RTL and the netlist; link latency 5 and
+       freeze latency 4 on the netlists; 17 of 17 fault cases flag exactly
+       their SRAM
+   * - failing-SRAM runs (``make sram-fault-runs-eco1``)
+     - both runs pass on the patched RTL, the reference netlist and the
+       ECO's netlist
 
-None of the survivors is in the changed logic. A probe with hand-made
+The figures are those of the sign-off run of layout eco1-02 and of the
+netlist checks on it (``runs/eco1.rst``). None of the survivors is in the
+changed logic. A probe with hand-made
 mutants of the header bit (tied to 1, inverted, and each of the four select
 bits of ``fmt_link`` flipped) failed the ``code`` run every time. The probe's
 copies are not kept.

@@ -218,3 +218,31 @@ The check refuses a copy of release 1.2's GDS with one cell moved by one
 site, and one with an Activ square added inside a partition, and it passes
 release 1.2 against itself and a copy with one extra Metal2 rectangle,
 listing Metal2 alone.
+
+Sign-off and CI
+---------------
+
+The whole sign-off run of ``signoff/lsm_top_eco1.toml`` on eco1-02 in the work
+tree (``--record``, 1,903 s with four threads):
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        66 of 66 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        10 of 10 items passed
+    figures: ... power_mw=204.55 period_ns=7.2727 setup_slack_ns=0.28233 hold_slack_ns=0.086668 ... rerouted_nets=213
+    SIGNOFF PASS lsm_top_eco1: 31 passed; not applicable: rebuilt, faults, record
+
+The project's checks of the top on eco1-02 (``make checks-top-eco1``, 986 s,
+most of it the stricter antenna deck) passed: TM2.bR 6.00 um, spares as
+above, decap 96.8%, clocks across the levels, flat timing in every mode (setup
++0.280 ns, hold +0.038 ns), the XOR and the antenna deck with no marker.
+
+CI now runs revision 02's coverage and mutants in place of the frozen top's.
+``.ci/run`` with an empty ``HOME`` on a clean checkout of ``5d730e1`` passed in
+995 s, with other runs on the machine; the mutants of revision 02 took 612 s
+of it. The last CI of release 1.2 took 857 s.
+
