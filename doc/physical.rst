@@ -1089,8 +1089,9 @@ other wires where it must. Antenna violations on the new wires are cured by
 jumpers to another metal layer alone, since a diode is a cell. OpenROAD's
 ``repair_antennas -jumper_only`` does that on the global routes, and the
 router's own step comes from its hooks (``ECO_HOOKS``), as the release's
-stages take theirs. The stage stops on any routing or antenna violation. The sign-off run's frozen check counts every net
-whose wires changed, neighbours included.
+stages take theirs. The stage stops on any routing or antenna violation. The sign-off run's frozen check compares the result with release 1.2's final
+DEF, since the sign-off command's OpenROAD cannot read the router's database,
+and counts every net whose wires changed, neighbours included.
 
 Spare budget
 ~~~~~~~~~~~~
