@@ -85,12 +85,36 @@ Nets routed again
 
 The ECO took up the wires of 81 nets and routed them again: the 20 new nets
 of the change, the 16 nets on which the lock flags are tapped, ten select,
-decode, term and beat nets that gained or lost a pin, and 35 spare tie nets. The router moved wires of other nets to make way, so the frozen
-check counts 213 nets whose wiring changed. No cell was added, removed, moved
-or resized. The detailed route ended with no violation. Its antenna cure found three
+decode, term and beat nets that gained or lost a pin, and 35 spare tie nets.
+The router moved wires of other nets to make way, so the frozen check counts
+213 nets whose wiring changed. No cell was added, removed, moved or resized.
+The detailed route ended with no violation. Its antenna cure found three
 antenna violations on new wires and mended each with a metal jumper, adding
 no cell, and ``check_antennas`` then found none (log lines in the tools
 folder's log excerpts).
+
+The nets that the ECO routed again (``reports/eco1_nets.rpt``):
+
+::
+
+   new:
+     eco1_beat eco1_beat_n eco1_id_bit1 eco1_lock_spare_10_7 eco1_lock_spare_11_7
+     eco1_lock_spare_12_7 eco1_lock_spare_13_7 eco1_lock_spare_14_7 eco1_lock_spare_15_7
+     eco1_lock_spare_25_7 eco1_lock_spare_26_7 eco1_lock_spare_27_7 eco1_lock_spare_28_7
+     eco1_lock_spare_3_7 eco1_lock_spare_4_7 eco1_lock_spare_5_7 eco1_lock_spare_6_7
+     eco1_lock_spare_7_7 eco1_select_1_0 eco1_select_1_1
+   existing:
+     _00596_ _01233_ _08968_ _09022_ _09030_ _09290_ net1274 net1275 net1276 net1277 net1375
+     net2060 net4989 net5176 net5178 net5179 net5833 net6074 u_drain_arb.fmt_link[1]
+     u_spine2.locked[0] u_spine2.locked[1] u_spine2.locked[3] u_spine3.locked[0] u_spine3.locked[1]
+     u_spine3.locked[2] u_spine3.locked[3]
+   tie nets:
+     spare_10_low_1 spare_10_low_2 spare_11_low_1 spare_11_low_2 spare_12_low_1 spare_12_low_2
+     spare_13_low_1 spare_13_low_2 spare_14_low_1 spare_14_low_2 spare_15_low_1 spare_15_low_2
+     spare_1_low_1 spare_1_low_2 spare_25_low_1 spare_25_low_2 spare_26_low_0 spare_26_low_1
+     spare_26_low_2 spare_27_low_1 spare_27_low_2 spare_28_low_1 spare_28_low_2 spare_3_low_0
+     spare_3_low_1 spare_3_low_2 spare_4_low_1 spare_4_low_2 spare_5_low_1 spare_5_low_2
+     spare_6_low_0 spare_6_low_1 spare_6_low_2 spare_7_low_1 spare_7_low_2
 
 Changed endpoints
 -----------------
