@@ -24,11 +24,11 @@ the east edge and the top's own logic in the south strip.
 
 ## Targets and results
 
-Figures name their run (rows of `runs/runs.csv`, records in `runs/`). The
-partition's and release 1.2's figures come from the clean checkout of commit
-`407ec7a` (`runs/release_1_2.rst`, runs quad-16 and top-21); revision 02's
-come from its layout eco1-02, built in the work tree at commit `2f215a5` from
-release 1.2's rebuilt top, and its sign-off run there (`runs/eco1.rst`). SRAM
+Figures name their run (rows of `runs/runs.csv`, records in `runs/`). They come
+from `make signoff`, `make release` and `make handoff` from a clean checkout of
+commit `2f215a5` into an empty build folder (record `runs/release_1_3.rst`).
+The layouts are runs quad-16 and top-21 (release 1.2, revision 01, rebuilt
+from the frozen sources) and eco1-02 (revision 02, the ECO of top-21). SRAM
 timing and power rest on the kit's Liberty views of the SRAM.
 
 | Target | Specification | Measured | Run |
@@ -64,23 +64,34 @@ lock-flag path from `u_spine0` to `daq_tdata[7]` (`runs/eco1.rst`).
 
 ## Status
 
-**Revision 02** is signed off in the work tree: SIGNOFF PASS at
-`lsm_top_eco1` (31 checks, record written) on layout eco1-02 at commit
-`2f215a5`, with every project check of the top passing on it and the patched
-bench where a bench runs. ECO 1 is metal only: the frozen check finds no cell
-added, removed, moved or resized against release 1.2's final top, the
-partitions' GDS is release 1.2's byte for byte (sha256 `80ccf9c6`), and the
-layer-by-layer XOR of the two top GDS lists metal and via layers alone. 20 of
-the top's 369 spares are used and 349 stay unused.
+**Release 1.3** is revision 02 and the commit whose README first names it.
+Its RTL, bench, constraints, flow and ECO are those of commit `2f215a5`; the
+commits after it change only records and documents. `make signoff`, `make
+release` and `make handoff` ran from a clean checkout of `2f215a5` into an
+empty build folder (`runs/release_1_3.rst`).
 
-Open: release 1.3. `make signoff`, `make release` and `make handoff` from a
-clean checkout of `2f215a5` are running and not yet recorded, so the release
-bars of revision 02 have not been run.
+* Sign-off runs: SIGNOFF PASS at `lsm_quad` (30 checks), `lsm_top` (31) and
+  `lsm_top_eco1` (32), lock and record included, `signoff/pending` empty, and
+  every project check of `make signoff` passing on both top layouts, with the
+  patched bench where a bench runs.
+* Release bars (`make release`, same checkout): SIGNOFF PASS at all three.
+* ECO 1 is metal only: the frozen check finds no cell added, removed, moved
+  or resized against release 1.2's final top, the partitions' GDS is release
+  1.2's byte for byte (sha256 `80ccf9c6`), and the layer-by-layer XOR of the
+  two top GDS lists metal and via layers alone. 20 of the top's 369 spares
+  are used and 349 stay unused.
+* Hand-off (`make handoff`, same checkout): the views, parasitics, standalone
+  SDC and reports of revision 02, named as such in `build/handoff/REVISION`;
+  the views agree with flat timing on the port arcs within 10, 5 and 3 ps
+  at the slow, typical and fast corners.
+* The final GDS is the same byte for byte in the clean checkout and the work
+  tree: partition `80ccf9c6`, release 1.2's top `2ff46864`, revision 02's top
+  `0d3cfe85` (sha256, `runs/release_1_3.rst`).
 
-The frozen release 1.2 is locked: its RTL, bench, constraints, flow scripts
-and design descriptions are those of its commit, and revision 02's change
-stands in patches under `eco/eco1/` and in the ECO script, which make applies
-to copies and to release 1.2's rebuilt database.
+Nothing is open. The frozen release 1.2 is locked: its RTL, bench,
+constraints, flow scripts and design descriptions are those of its commit,
+and revision 02's change stands in patches under `eco/eco1/` and in the ECO
+script, which make applies to copies and to release 1.2's rebuilt database.
 
 Known difference, on the safe side: the flow's timer reads output hold and
 setup against a reference register 35 to 66 ps lower than sign-off on the
