@@ -36,12 +36,13 @@ endef
 # run_stage(script, results folder, design, sdc, log)
 # Runs one layout stage script from the project root; the script reads and writes RESULTS_DIR, and
 # the stages from the clock tree on source the router's own commands from PNR_HOOKS. A stage fails
-# where a constraint names an object that the design lacks.
+# where a constraint names an object that the design lacks. Where STAGE_RUNNER names a speed grade's
+# runner, the router runs that, and it runs the stage script (STAGE_SCRIPT) with the grade's settings.
 define run_stage
 	@mkdir -p $(2) $(dir $(5))
-	@echo "layout: $(1) for $(3)"
-	RESULTS_DIR=$(2) DESIGN_NAME=$(3) SDC_FILE=$(4) NUM_CORES=$(THREADS) PNR_HOOKS=tools/pnr_hooks.tcl \
-	    $(PNR) -exit -no_splash $(1) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
+	@echo "layout: $(1) for $(3)$(if $(STAGE_RUNNER), through $(STAGE_RUNNER))"
+	RESULTS_DIR=$(2) DESIGN_NAME=$(3) SDC_FILE=$(4) NUM_CORES=$(THREADS) PNR_HOOKS=tools/pnr_hooks.tcl STAGE_SCRIPT=$(1) \
+	    $(PNR) -exit -no_splash $(or $(STAGE_RUNNER),$(1)) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
 	@if grep -E "\[WARNING STA-[0-9]+\] .* not found" $(5); then \
 	    echo "layout: a constraint above matches nothing"; exit 1; fi
 endef
