@@ -22,13 +22,15 @@ class Failures:
             self.count += 1
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Flow settings from one file or a list of files, where a later file's setting replaces an earlier one."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+::env\((\w+)\)\s+(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}\"")
+    for path in [paths] if isinstance(paths, str) else paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+::env\((\w+)\)\s+(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}\"")
     return settings
 
 
@@ -165,7 +167,8 @@ def bit(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings; a later file's settings replace an earlier one's")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, for the clock gate count")
     parser.add_argument("--utilization", type=float, nargs=2, default=(35.0, 52.0),

@@ -10,7 +10,8 @@ from check_floorplan import NOT_COUNTED, box_of, read_def, read_lefs, read_setti
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings; a later file's settings replace an earlier one's")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--band", type=float, nargs=2, default=(51.0, 53.0),
                         help="allowed utilization in percent, low and high")
