@@ -26,8 +26,22 @@ SRAM_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
 THREADS := 4
 
 BUILD := build
-QUAD := $(BUILD)/lsm_quad
-TOP := $(BUILD)/lsm_top
+# Speed grade: empty for the released 137.5 MHz levels; GRADE=s150 builds and judges the S150 levels
+# (flow/s150.mk), whose constraints, description and sign-off configuration carry the grade in their name and
+# whose settings in flow/s150/ lie over the released ones. make signoff calls make again with GRADE=s150.
+GRADE ?=
+QUAD_CONFIG := lsm_quad$(if $(GRADE),_$(GRADE))
+TOP_CONFIG := lsm_top$(if $(GRADE),_$(GRADE))
+QUAD := $(BUILD)/$(QUAD_CONFIG)
+TOP := $(BUILD)/$(TOP_CONFIG)
+QUAD_DESIGN := designs/$(QUAD_CONFIG).json
+TOP_DESIGN := $(if $(GRADE),designs/$(TOP_CONFIG).json,design.json)
+QUAD_SDC := constraints/$(QUAD_CONFIG).func.sdc
+# A grade's settings files and its stage runner, which runs the released stage scripts with those settings
+GRADE_FLOW := $(if $(GRADE),flow/$(GRADE)/settings.tcl flow/$(GRADE)/stage.tcl)
+GRADE_TOP_FLOW := $(if $(GRADE),flow/$(GRADE)/top_settings.tcl)
+STAGE_RUNNER := $(if $(GRADE),flow/$(GRADE)/stage.tcl)
+QUAD_SETTINGS := --settings flow/settings.tcl $(if $(GRADE),--settings flow/$(GRADE)/settings.tcl)
 # Revision 02 of the top (ECO 1): its patched sources, and its layout made from release 1.2's
 ECO1_SOURCES := $(BUILD)/eco1
 ECO1 := $(BUILD)/lsm_top_eco1
@@ -36,12 +50,13 @@ SRAM_KIT_COPY := $(BUILD)/sram_model/RM_IHPSG13_1P_256x48_c2_bm_bist_kit.v
 
 # Sources, from the design descriptions
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-QUAD_RTL := $(call design_files,designs/lsm_quad.json)
-TOP_RTL := $(call design_files,design.json)
+QUAD_RTL := $(call design_files,$(QUAD_DESIGN))
+TOP_RTL := $(call design_files,$(TOP_DESIGN))
 # Each level's stages name only that level's constraints, so a change to one level leaves the other's stages
-QUAD_CONSTRAINTS := $(sort $(wildcard constraints/lsm_quad.*.sdc constraints/quad/*.sdc constraints/clocks/*.sdc))
-TOP_CONSTRAINTS := $(sort $(wildcard constraints/lsm_top.*.sdc constraints/top/*.sdc constraints/clocks/*.sdc))
-FLOW_COMMON := flow/settings.tcl flow/kit.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+GRADE_CONSTRAINTS := $(if $(GRADE),$(wildcard constraints/$(GRADE)/*.sdc))
+QUAD_CONSTRAINTS := $(sort $(wildcard constraints/$(QUAD_CONFIG).*.sdc constraints/quad/*.sdc constraints/clocks/*.sdc) $(GRADE_CONSTRAINTS))
+TOP_CONSTRAINTS := $(sort $(wildcard constraints/$(TOP_CONFIG).*.sdc constraints/top/*.sdc constraints/clocks/*.sdc) $(GRADE_CONSTRAINTS))
+FLOW_COMMON := flow/settings.tcl flow/kit.tcl $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(GRADE_FLOW)
 FLOW_SCENES := flow/kit_scenes.tcl $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
 
 include tools/tools.mk
@@ -72,21 +87,23 @@ ALL_TARGETS := place-quad synth-top
 -include flow/eco1_sources.mk
 -include flow/eco1.mk
 -include flow/eco1_checks.mk
+# Speed grade S150: both levels laid out again for 150 MHz
+-include flow/s150.mk
 all: $(ALL_TARGETS)
 
 # Partition synthesis
 $(QUAD)/stamps/synth: FORCE
-	$(call content_stamp,$@,$(QUAD_RTL) $(QUAD_CONSTRAINTS) tools/synth.tcl designs/lsm_quad.json $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VERSION))
+	$(call content_stamp,$@,$(QUAD_RTL) $(QUAD_CONSTRAINTS) tools/synth.tcl $(QUAD_DESIGN) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VERSION))
 $(QUAD)/1_synth.v: $(QUAD)/stamps/synth
-	$(call synthesize,lsm_quad,$(QUAD)/synth,constraints/lsm_quad.func.sdc,$(QUAD_RTL),)
+	$(call synthesize,lsm_quad,$(QUAD)/synth,$(QUAD_SDC),$(QUAD_RTL),)
 	cp $(QUAD)/synth/synth.v $@
 synth-quad: $(QUAD)/1_synth.v
 
 # Top synthesis, with the partition as a black box
-$(TOP)/stamps/synth: FORCE
-	$(call content_stamp,$@,$(TOP_RTL) $(TOP_CONSTRAINTS) tools/synth.tcl design.json $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VERSION))
+$(TOP)/stamps/synth: $(filter $(BUILD)/%,$(TOP_RTL)) FORCE
+	$(call content_stamp,$@,$(TOP_RTL) $(TOP_CONSTRAINTS) tools/synth.tcl $(TOP_DESIGN) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VERSION))
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
-	$(call synthesize,lsm_top,$(TOP)/synth,constraints/lsm_top.func.sdc,$(TOP_RTL),lsm_quad)
+	$(call synthesize,lsm_top,$(TOP)/synth,$(TOP_SDC),$(TOP_RTL),lsm_quad)
 	cp $(TOP)/synth/synth.v $@
 synth-top: $(TOP)/1_synth.v
 
@@ -94,31 +111,31 @@ synth-top: $(TOP)/1_synth.v
 $(QUAD)/stamps/floorplan: $(QUAD)/1_synth.v FORCE
 	$(call content_stamp,$@,$(QUAD)/1_synth.v flow/quad_floorplan.tcl $(FLOW_COMMON) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/2_1_floorplan.odb: $(QUAD)/stamps/floorplan
-	$(call run_stage,flow/quad_floorplan.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/2_1_floorplan.log)
+	$(call run_stage,flow/quad_floorplan.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/2_1_floorplan.log)
 
 $(QUAD)/stamps/scan: $(QUAD)/2_1_floorplan.odb FORCE
 	$(call content_stamp,$@,$(QUAD)/2_1_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(QUAD)/2_2_scan.odb: $(QUAD)/stamps/scan
-	$(call run_stage,flow/scan_replace.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/2_2_scan.log)
+	$(call run_stage,flow/scan_replace.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/2_2_scan.log)
 
 $(QUAD)/stamps/pdn: $(QUAD)/2_2_scan.odb FORCE
 	$(call content_stamp,$@,$(QUAD)/2_2_scan.odb flow/quad_pdn.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(QUAD)/2_3_pdn.odb: $(QUAD)/stamps/pdn
-	$(call run_stage,flow/quad_pdn.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/2_3_pdn.log)
+	$(call run_stage,flow/quad_pdn.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/2_3_pdn.log)
 floorplan-quad: $(QUAD)/2_3_pdn.odb
 
 # Partition placement
 $(QUAD)/stamps/place: $(QUAD)/2_3_pdn.odb FORCE
 	$(call content_stamp,$@,$(QUAD)/2_3_pdn.odb flow/quad_place.tcl $(FLOW_COMMON) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/3_place.odb: $(QUAD)/stamps/place
-	$(call run_stage,flow/quad_place.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/3_place.log)
+	$(call run_stage,flow/quad_place.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/3_place.log)
 place-quad: $(QUAD)/3_place.odb
 
 # Partition clock tree, spare cells and hold repair at both corners
 $(QUAD)/stamps/cts: $(QUAD)/3_place.odb FORCE
 	$(call content_stamp,$@,$(QUAD)/3_place.odb flow/quad_cts.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/4_cts.odb: $(QUAD)/stamps/cts
-	$(call run_stage,flow/quad_cts.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/4_cts.log)
+	$(call run_stage,flow/quad_cts.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/4_cts.log)
 	@grep -E "^cts: (func|shift)_" $(QUAD)/logs/4_cts.log
 cts-quad: $(QUAD)/4_cts.odb
 
@@ -126,15 +143,18 @@ cts-quad: $(QUAD)/4_cts.odb
 $(QUAD)/stamps/route: $(QUAD)/4_cts.odb FORCE
 	$(call content_stamp,$@,$(QUAD)/4_cts.odb flow/quad_route.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/5_2_route.odb: $(QUAD)/stamps/route
-	$(call run_stage,flow/quad_route.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/5_route.log)
+	$(call run_stage,flow/quad_route.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/5_route.log)
 	@grep -E "^route: " $(QUAD)/logs/5_route.log
 route-quad: $(QUAD)/5_2_route.odb
 
-# Routing ECO: the routing and antenna violations that the route left, on the routed database
-$(QUAD)/stamps/eco: $(QUAD)/5_2_route.odb FORCE
-	$(call content_stamp,$@,$(QUAD)/5_2_route.odb flow/quad_eco.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
+# Routing ECO: the routing and antenna violations that the route left, on the routed database; S150's own
+# script also repairs hold on the route's extraction and spreads the cells at a violation that rerouting leaves
+QUAD_ECO_SCRIPT := $(if $(GRADE),flow/$(GRADE)/quad_eco.tcl,flow/quad_eco.tcl)
+QUAD_ECO_INPUTS := $(QUAD)/5_2_route.odb $(if $(GRADE),$(QUAD)/5_2_route.slow.spef $(QUAD)/5_2_route.fast.spef)
+$(QUAD)/stamps/eco: $(QUAD_ECO_INPUTS) FORCE
+	$(call content_stamp,$@,$(QUAD_ECO_INPUTS) $(QUAD_ECO_SCRIPT) $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/5_3_eco.odb: $(QUAD)/stamps/eco
-	$(call run_stage,flow/quad_eco.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/5_3_eco.log)
+	$(call run_stage,$(QUAD_ECO_SCRIPT),$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/5_3_eco.log)
 	@grep -E "^eco: " $(QUAD)/logs/5_3_eco.log
 eco-quad: $(QUAD)/5_3_eco.odb
 
@@ -144,19 +164,19 @@ $(QUAD)/stamps/finish: $(QUAD)/5_3_eco.odb FORCE
 FINAL_FILES := $(addprefix $(QUAD)/6_final.,odb def v eq.v)
 $(FINAL_FILES) &: export ROUTED_DB := 5_3_eco.odb
 $(FINAL_FILES) &: $(QUAD)/stamps/finish
-	$(call run_stage,flow/quad_finish.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/6_final.log)
+	$(call run_stage,flow/quad_finish.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/6_final.log)
 	@grep -E "^finish: " $(QUAD)/logs/6_final.log
 finish-quad: $(QUAD)/6_final.odb
 
 # Parasitics and timing of the routed stages, one session for each mode and corner (flow/timing.mk)
 $(foreach stage,$(ROUTED_STAGES),$(eval $(call extract_stage,$(QUAD),$(stage),)))
-$(foreach stage,$(ROUTED_STAGES),$(eval $(call time_stage,$(QUAD),$(stage),lsm_quad,$(QUAD_CONSTRAINTS),)))
+$(foreach stage,$(ROUTED_STAGES),$(eval $(call time_stage,$(QUAD),$(stage),lsm_quad,$(QUAD_CONSTRAINTS),,$(QUAD_CONFIG))))
 timing-quad: $(QUAD_TIMING)
 
 # GDS merged with the kit's cells and SRAMs, then filled
 # KLayout's batch mode ends with 0 even where a script stops on an error, so each step removes its
 # output first and must have written it again.
-$(QUAD)/6_final.gds: $(QUAD)/6_final.def flow/quad_gds.py flow/quad_fill.py flow/settings.tcl $(CELL_GDS) $(SRAM_GDS)
+$(QUAD)/6_final.gds: $(QUAD)/6_final.def flow/quad_gds.py flow/quad_fill.py flow/settings.tcl $(GRADE_FLOW) $(CELL_GDS) $(SRAM_GDS)
 	rm -f $(QUAD)/6_final.nofill.gds $(QUAD)/6_final.tmp.gds
 	DESIGN_NAME=lsm_quad LAYOUT_DEF=$(QUAD)/6_final.def LAYOUT_GDS=$(QUAD)/6_final.nofill.gds \
 	    LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map LEF_FILES="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))" \
@@ -173,11 +193,11 @@ $(QUAD)/6_final.gds: $(QUAD)/6_final.def flow/quad_gds.py flow/quad_fill.py flow
 QUAD_FINAL_VIEWS := $(QUAD)/views
 $(QUAD_FINAL_VIEWS)/lsm_quad.slow.lib $(QUAD_FINAL_VIEWS)/lsm_quad.lef &: export VIEW_CORNER := slow
 $(QUAD_FINAL_VIEWS)/lsm_quad.slow.lib $(QUAD_FINAL_VIEWS)/lsm_quad.lef &: $(QUAD)/6_final.odb $(QUAD)/6_final.slow.spef flow/quad_views.tcl
-	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/6_views_slow.log)
+	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/6_views_slow.log)
 $(QUAD_FINAL_VIEWS)/lsm_quad.%.lib: export VIEW_CORNER = $*
 $(QUAD_FINAL_VIEWS)/lsm_quad.typ.lib $(QUAD_FINAL_VIEWS)/lsm_quad.fast.lib: $(QUAD_FINAL_VIEWS)/lsm_quad.%.lib: $(QUAD)/6_final.odb \
         $(QUAD)/6_final.spef $(QUAD)/6_final.fast.spef flow/quad_views.tcl
-	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/6_views_$*.log)
+	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/6_views_$*.log)
 
 # Hand-off: GDS, netlist, parasitics and the views
 handoff-quad: $(QUAD)/6_final.gds $(QUAD)/6_final.v $(QUAD)/6_final.spef \
@@ -211,7 +231,7 @@ equiv-final-quad: $(QUAD)/6_final.eq.v $(QUAD)/eq/reference.v
 
 # Floorplan targets of the placed partition
 check-floorplan: $(QUAD)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(QUAD)/3_place.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(QUAD)/3_place.def $(QUAD_SETTINGS) \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --netlist $(QUAD)/1_synth.v
 
 # Show that the floorplan check fails on a known bad layout
@@ -225,7 +245,7 @@ check-floorplan-bad:
 # Own checks of the routed partition: utilization, decap share and spare cells
 ROUTED_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
 checks-quad: $(QUAD)/6_final.def
-	python3 scripts/check_utilization.py --def $< --settings flow/settings.tcl $(ROUTED_LEFS)
+	python3 scripts/check_utilization.py --def $< $(QUAD_SETTINGS) $(ROUTED_LEFS)
 	python3 scripts/check_decap.py --def $< $(ROUTED_LEFS)
 	python3 scripts/check_spares.py --def $< $(ROUTED_LEFS)
 
@@ -245,22 +265,31 @@ checks-quad-bad:
 
 # Full sign-off of the routed partition and its own checks
 signoff-quad: handoff-quad checks-quad equiv-final-quad timing-quad $(SRAM_KIT_COPY)
-	signoff run signoff/lsm_quad.toml -j $(THREADS) --out $(QUAD)/signoff
+	signoff run signoff/$(QUAD_CONFIG).toml -j $(THREADS) --out $(QUAD)/signoff
 
 # Early sign-off of both levels' constraints
 early-quad: $(QUAD)/3_place.odb $(SRAM_KIT_COPY)
-	signoff run signoff/lsm_quad.toml --early $(QUAD)/3_place.def --out $(QUAD)/early
+	signoff run signoff/$(QUAD_CONFIG).toml --early $(QUAD)/3_place.def --out $(QUAD)/early
 early-top: $(TOP)/1_synth.v $(SRAM_KIT_COPY)
-	signoff run signoff/lsm_top.toml --early $(TOP)/1_synth.v --out $(TOP)/early
+	signoff run signoff/$(TOP_CONFIG).toml --early $(TOP)/1_synth.v --out $(TOP)/early
 
-# Flow run by CI on every landing
+# Flow run by CI on every landing: the S150 partition through global placement, with its floorplan and scan
+# check and the equivalence of its netlist, and the S150 top's synthesis, then the early sign-off of both S150
+# levels. The released partition's flow is left to make signoff, whose GDS check holds its bytes.
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory place-quad synth-top && \
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad && \
-	$(MAKE) --no-print-directory equiv-quad && \
-	$(MAKE) --no-print-directory early-quad early-top; status=$$?; \
+	$(S150_MAKE) place-quad synth-top && \
+	$(S150_MAKE) check-floorplan check-floorplan-bad && \
+	$(S150_MAKE) equiv-quad && \
+	$(S150_MAKE) early-quad early-top; status=$$?; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# Early sign-off of the released levels on their synthesized netlists, where CI places nothing
+.PHONY: early-released
+early-released: $(QUAD)/1_synth.v $(TOP)/1_synth.v $(ECO1)/1_synth.v $(SRAM_KIT_COPY)
+	signoff run signoff/lsm_quad.toml --early $(QUAD)/1_synth.v --out $(QUAD)/early
+	signoff run signoff/lsm_top.toml --early $(TOP)/1_synth.v --out $(TOP)/early
+	signoff run signoff/lsm_top_eco1.toml --early $(ECO1)/1_synth.v --out $(ECO1)/early
 
 clean-quad:
 	rm -rf $(QUAD)
@@ -268,8 +297,10 @@ clean-quad:
 # Checks of every landing: the flow through placement, then the sign-off command on the sources
 CI_OUT := $(BUILD)/ci
 ci: $(SRAM_KIT_COPY)
-	@echo "ci: flow of the partition through placement, equivalence and early sign-off"
+	@echo "ci: flow of the S150 partition through placement, equivalence and early sign-off of both S150 levels"
 	$(MAKE) --no-print-directory ci-flow
+	@echo "ci: early sign-off of the released levels on their synthesized netlists"
+	$(MAKE) --no-print-directory eco1-sources early-released
 	@echo "ci: four-state reset check on the RTL, and its refusal of a bad copy"
 	$(MAKE) --no-print-directory reset-xcheck-rtl reset-xcheck-bad
 	@echo "ci: bench, coverage and mutants of the partition where it stands"
@@ -277,8 +308,11 @@ ci: $(SRAM_KIT_COPY)
 	@echo "ci: bench of the frozen top, whose locked RTL and bench leave its coverage and mutants where make signoff measured them"
 	signoff run signoff/lsm_top.toml --only lock,design,bench --out $(CI_OUT)/lsm_top
 	@echo "ci: revision 02's patched sources, bench, coverage and mutants"
-	$(MAKE) --no-print-directory eco1-sources eco1-sources-bad
+	$(MAKE) --no-print-directory eco1-sources-bad
 	signoff run signoff/lsm_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lsm_top_eco1
+	@echo "ci: the S150 levels' lock, design and bench, at 6.6667 ns"
+	signoff run signoff/lsm_quad_s150.toml --only lock,design,bench --out $(CI_OUT)/lsm_quad_s150
+	signoff run signoff/lsm_top_s150.toml --only lock,design,bench --out $(CI_OUT)/lsm_top_s150
 
 # The flow's timing of the routed stages of each level against its sign-off run of the same layout: the
 # stages after the ECO must agree within 25 ps in every mode at the slow and the fast corner
@@ -298,16 +332,19 @@ flow-timing-bad:
 cell-counts: $(QUAD)/6_final.def $(TOP)/6_final.def
 	python3 scripts/count_cells.py --quad $(QUAD)/6_final.def --top $(TOP)/6_final.def
 
-# The release bars of every level and of revision 02, on the layouts that make signoff judged; both tops
-# read the partition's sign-off report copied by signoff-top
+# The release bars of every level and of revision 02 in both grades, on the layouts that make signoff judged;
+# each top reads its partition's sign-off report copied by signoff-top
 release: $(SRAM_KIT_COPY) eco1-sources
 	signoff run signoff/lsm_quad.toml --release -j $(THREADS) --out $(QUAD)/release
 	signoff run signoff/lsm_top.toml --release -j $(THREADS) --out $(TOP)/release
 	signoff run signoff/lsm_top_eco1.toml --release -j $(THREADS) --out $(ECO1)/release
+	$(MAKE) --no-print-directory release-s150
 
-# Every level from the sources to its sign-off, then the project's own checks on the final layouts, then
-# revision 02: the ECO of the top, its sign-off and the same checks on its layout with the patched bench
-signoff:
+# The released levels from the sources to their sign-off, then the project's own checks on the final layouts,
+# then revision 02: the ECO of the top, its sign-off and the same checks on its layout with the patched bench;
+# last, the released levels' GDS against release 1.3's bytes
+.PHONY: signoff-released
+signoff-released:
 	$(MAKE) --no-print-directory signoff-quad
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory checks-top netlist-checks bist-fault bist-fault-bad sram-fault-runs sram-fault-runs-bad cell-counts \
@@ -315,3 +352,21 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top-eco1
 	$(MAKE) --no-print-directory checks-top-eco1 checks-top-eco1-bad eco1-sources-bad eco1-bench-bad netlist-checks-eco1 sram-fault-runs-eco1 \
 	    flow-timing-eco1
+	$(MAKE) --no-print-directory check-released-gds check-released-gds-bad
+
+# All five configurations: the released levels and the S150 levels side by side, each chain at the pinned
+# thread count; the S150 chain writes its log to build/logs/signoff_s150.log
+SIGNOFF_S150_LOG := $(BUILD)/logs/signoff_s150.log
+signoff: $(SRAM_KIT_COPY) eco1-sources
+	@mkdir -p $(dir $(SIGNOFF_S150_LOG))
+	@echo "signoff: the released levels here, the S150 levels beside them (log $(SIGNOFF_S150_LOG))"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-s150 > $(SIGNOFF_S150_LOG) 2>&1 & s150=$$!; \
+	$(MAKE) --no-print-directory signoff-released; released=$$?; \
+	wait $$s150; s150_status=$$?; \
+	grep -E "SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)|FAIL|Error" $(SIGNOFF_S150_LOG) | tail -n 30; \
+	echo "signoff: released levels exit $$released, S150 levels exit $$s150_status, $$(( $$(date +%s) - start )) s"; \
+	test $$released -eq 0 && test $$s150_status -eq 0
+
+# Hand-off views and reports of both grades: build/handoff (137.5 MHz, revision 02) and build/handoff_s150
+handoff: handoff-grade $(if $(GRADE),,handoff-s150)

@@ -1,13 +1,16 @@
 # Hand-off of lsm_top: views, parasitics, standalone constraints and reports from the final layouts
 
-HANDOFF := $(BUILD)/handoff
-# The views are of revision 02, the ECO of release 1.2's top; release 1.2's own views come from its commit
-HANDOFF_TOP := $(ECO1)
-HANDOFF_REVISION := revision 02 (ECO 1, ID 32'h4C53_4D02), the metal-only ECO of release 1.2's lsm_top
+# Each speed grade has its own hand-off folder. At 137.5 MHz the views are of revision 02, the ECO of release
+# 1.2's top (release 1.2's own views come from its commit); at S150 (GRADE=s150) they are of revision 02 laid
+# out again for 150 MHz, on the S150 partition.
+HANDOFF := $(BUILD)/handoff$(if $(GRADE),_$(GRADE))
+HANDOFF_TOP := $(if $(GRADE),$(TOP),$(ECO1))
+HANDOFF_REVISION := $(if $(GRADE),speed grade S150 (150 MHz): revision 02 (ID 32'h4C53_4D02) laid out again at both levels,\
+    speed grade 137.5 MHz: revision 02 (ECO 1$(comma) ID 32'h4C53_4D02)$(comma) the metal-only ECO of release 1.2's lsm_top)
 HANDOFF_CORNERS := slow typ fast
 export QUAD_LIB_TYP := $(QUAD_VIEWS)/lsm_quad.typ.lib
 
-.PHONY: handoff handoff-views handoff-parasitics handoff-arcs handoff-sdc handoff-reports handoff-checks-bad
+.PHONY: handoff handoff-grade handoff-views handoff-parasitics handoff-arcs handoff-sdc handoff-reports handoff-checks-bad
 
 # Parasitics of both levels at each corner: the flow's OpenROAD extraction of the final layouts
 # (flow/extract.tcl), which the sign-off runs equal. The slow corner takes maximum RC and the fast one
@@ -41,7 +44,7 @@ $(HANDOFF)/quad/lsm_quad.%.lib: export VIEW_CORNER = $*
 $(HANDOFF)/quad/lsm_quad.%.lib: export VIEW_SPEF = $(HANDOFF)/lsm_quad.$*.spef
 $(HANDOFF)/quad/lsm_quad.%.lib: export VIEW_DIR = $(HANDOFF)/quad
 $(HANDOFF)/quad/lsm_quad.%.lib: $(HANDOFF)/lsm_quad.%.spef $(QUAD)/6_final.odb flow/quad_views.tcl
-	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(HANDOFF)/logs/quad_views_$*.log)
+	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(HANDOFF)/logs/quad_views_$*.log)
 
 # Timing views of the top at each corner, one corner a session, and its abstract with the slow one
 $(HANDOFF)/lsm_top.%.lib: export VIEW_CORNER = $*
@@ -106,7 +109,7 @@ define sdc_timing
 	@grep -E "^sdc: " $(4)
 endef
 SDC_WORK := $(HANDOFF)/sdc
-$(HANDOFF)/lsm_top.%.sdc: constraints/lsm_top.%.sdc $(TOP_CONSTRAINTS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lsm_top.$(corner).spef) \
+$(HANDOFF)/lsm_top.%.sdc: constraints/$(TOP_CONFIG).%.sdc $(TOP_CONSTRAINTS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lsm_top.$(corner).spef) \
         $(QUAD_VIEW_FILES) flow/handoff_sdc.tcl scripts/standalone_sdc.py
 	@mkdir -p $(SDC_WORK)
 	$(call sdc_timing,$*,slow,$<,$(SDC_WORK)/$*_slow.original.log,SDC_ARRIVALS=$(SDC_WORK)/$*_slow.arrivals)
@@ -179,7 +182,8 @@ $(HANDOFF)/REVISION: FORCE
 	@{ echo "$(HANDOFF_REVISION)"; echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 	@cat $@
-handoff: handoff-quad handoff-views handoff-parasitics handoff-sdc handoff-arcs handoff-reports $(HANDOFF)/REVISION
+# One grade's hand-off (handoff-grade); make handoff builds both grades' (Makefile)
+handoff-grade: handoff-quad handoff-views handoff-parasitics handoff-sdc handoff-arcs handoff-reports $(HANDOFF)/REVISION
 
 # Show that each check refuses its bad input
 handoff-checks-bad:

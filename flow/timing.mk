@@ -23,8 +23,9 @@ $(1)/$(2).spef $(1)/$(2).slow.spef $(1)/$(2).fast.spef &: $(1)/$(2).odb flow/ext
 	@grep -E "^extract: " $(1)/logs/$(2)_extract.log
 endef
 
-# time_stage(level folder, stage, design, more prerequisites, more variables): worst setup and hold of a
-# stage in each mode at each corner, six sessions side by side with two threads each
+# time_stage(level folder, stage, design, more prerequisites, more variables, configuration): worst setup and
+# hold of a stage in each mode at each corner, six sessions side by side with two threads each; the modes'
+# constraints are the configuration's, by default the design's own
 define time_stage
 $(1)/reports/$(2)_timing.rpt: $(1)/$(2).slow.spef $(1)/$(2).fast.spef $(1)/$(2).odb flow/report_scene.tcl $(4)
 	@mkdir -p $(1)/reports $(1)/logs
@@ -32,7 +33,7 @@ $(1)/reports/$(2)_timing.rpt: $(1)/$(2).slow.spef $(1)/$(2).fast.spef $(1)/$(2).
 	@rm -f $(foreach m,$(TIMING_MODES),$(foreach c,$(TIMING_CORNERS),$(1)/reports/$(2).$(m)_$(c).rpt))
 	@pids=""; for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
 	    RESULTS_DIR=$(1) DESIGN_NAME=$(3) REPORT_STAGE=$(2) REPORT_MODE=$$$$mode REPORT_CORNER=$$$$corner \
-	    REPORT_SDC=constraints/$(3).$$$$mode.sdc NUM_CORES=2 $(5) $(PNR) -exit -no_splash flow/report_scene.tcl \
+	    REPORT_SDC=constraints/$(or $(6),$(3)).$$$$mode.sdc NUM_CORES=2 $(5) $(PNR) -exit -no_splash flow/report_scene.tcl \
 	    > $(1)/logs/$(2).$$$${mode}_$$$$corner.log 2>&1 & pids="$$$$pids $$$$!"; done; done; \
 	    failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
 	    if [ $$$$failed -ne 0 ]; then tail -n 3 $(1)/logs/$(2).*_*.log; exit 1; fi

@@ -1,8 +1,8 @@
 # Top stages: partition views, floorplan, power grid and placement of lsm_top
 
 # Every top stage reads the partition views, so their content is part of each stage's stamp
-TOP_FLOW = flow/top_settings.tcl $(FLOW_COMMON) $(QUAD_VIEW_FILES)
-TOP_SDC := constraints/lsm_top.func.sdc
+TOP_FLOW = flow/top_settings.tcl $(GRADE_TOP_FLOW) $(FLOW_COMMON) $(QUAD_VIEW_FILES)
+TOP_SDC := constraints/$(TOP_CONFIG).func.sdc
 TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
@@ -21,15 +21,15 @@ $(QUAD_EARLY_VIEWS)/%: export VIEW_STAGE := $(QUAD_VIEW_STAGE)
 $(QUAD_EARLY_VIEWS)/lsm_quad.lef: export VIEW_CORNER := slow
 $(QUAD_EARLY_VIEWS)/lsm_quad.slow.lib: export VIEW_CORNER := slow
 $(QUAD_EARLY_VIEWS)/lsm_quad.lef $(QUAD_EARLY_VIEWS)/lsm_quad.slow.lib &: $(QUAD)/stamps/views
-	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/views_slow.log)
+	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/views_slow.log)
 
 $(QUAD_EARLY_VIEWS)/lsm_quad.typ.lib: export VIEW_CORNER := typ
 $(QUAD_EARLY_VIEWS)/lsm_quad.typ.lib: $(QUAD)/stamps/views
-	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/views_typ.log)
+	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/views_typ.log)
 
 $(QUAD_EARLY_VIEWS)/lsm_quad.fast.lib: export VIEW_CORNER := fast
 $(QUAD_EARLY_VIEWS)/lsm_quad.fast.lib: $(QUAD)/stamps/views
-	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,constraints/lsm_quad.func.sdc,$(QUAD)/logs/views_fast.log)
+	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/views_fast.log)
 views-quad: $(addprefix $(QUAD_EARLY_VIEWS)/lsm_quad.,lef slow.lib typ.lib fast.lib)
 
 # Views that the top is built with: the routed partition's own, once they exist, else the early ones
@@ -91,17 +91,18 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	@grep -E "^route: " $(TOP)/logs/5_2_route.log
 route-top: $(TOP)/5_2_route.odb
 
-# Hold repair on the extracted routed top, as an ECO
+# Hold repair on the extracted routed top, as an ECO; S150's own script repairs setup there too
+TOP_ECO_SCRIPT := $(if $(GRADE),flow/$(GRADE)/top_eco.tcl,flow/top_eco.tcl)
 $(TOP)/stamps/eco: $(TOP)/5_2_route.odb $(TOP)/5_2_route.slow.spef $(TOP)/5_2_route.fast.spef FORCE
-	$(call content_stamp,$@,$(TOP)/5_2_route.odb $(TOP)/5_2_route.slow.spef $(TOP)/5_2_route.fast.spef flow/top_eco.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(TOP)/5_2_route.odb $(TOP)/5_2_route.slow.spef $(TOP)/5_2_route.fast.spef $(TOP_ECO_SCRIPT) $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
-	$(call run_stage,flow/top_eco.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/5_3_eco.log)
+	$(call run_stage,$(TOP_ECO_SCRIPT),$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/5_3_eco.log)
 	@grep -E "^eco: " $(TOP)/logs/5_3_eco.log
 eco-top: $(TOP)/reports/5_3_eco_timing.rpt
 
 # Parasitics and timing of the routed stages, one session for each mode and corner (flow/timing.mk)
 $(foreach stage,$(ROUTED_STAGES),$(eval $(call extract_stage,$(TOP),$(stage),$(QUAD_LEF))))
-$(foreach stage,$(ROUTED_STAGES),$(eval $(call time_stage,$(TOP),$(stage),lsm_top,$(TOP_CONSTRAINTS) $(QUAD_VIEW_FILES),REPORT_WITH_QUAD=1)))
+$(foreach stage,$(ROUTED_STAGES),$(eval $(call time_stage,$(TOP),$(stage),lsm_top,$(TOP_CONSTRAINTS) $(QUAD_VIEW_FILES),REPORT_WITH_QUAD=1,$(TOP_CONFIG))))
 timing-top: $(TOP_TIMING)
 
 # Final database, netlist and parasitics
@@ -189,7 +190,7 @@ check-flat: $(FLAT_FILES)
 check-flat check-flat-eco1:
 	@mkdir -p $(FLAT_CHECKS)
 	@failed=0; for mode in func shift mbist; do for corner in slow fast; do \
-	    $(call flat_inputs,$$corner) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/lsm_top.$$mode.sdc \
+	    $(call flat_inputs,$$corner) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/$(TOP_CONFIG).$$mode.sdc \
 	    FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(FLAT_LIBS_slow)' || echo '$(FLAT_LIBS_fast)' )" \
 	    FLAT_REPORT=$(FLAT_CHECKS)/flat_$${mode}_$$corner.rpt \
 	    $(PNR) -exit -no_splash scripts/check_flat_timing.tcl > $(FLAT_CHECKS)/flat_$${mode}_$$corner.log 2>&1; \
@@ -224,7 +225,7 @@ $(TOP)/quad_signoff/report.json: FORCE
 
 # Full sign-off of the top, after the partition's own
 signoff-top: finish-top timing-top $(TOP)/quad_signoff/report.json $(SRAM_KIT_COPY)
-	signoff run signoff/lsm_top.toml -j $(THREADS) --out $(TOP)/signoff
+	signoff run signoff/$(TOP_CONFIG).toml -j $(THREADS) --out $(TOP)/signoff
 
 # Picture of the placed top
 $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top_image.tcl
