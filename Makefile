@@ -208,9 +208,9 @@ $(QUAD)/reports/6_final.png: $(QUAD)/6_final.def flow/quad_route_image.tcl
 	@mkdir -p $(dir $@)
 	LAYOUT_DEF=$(QUAD)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/quad_route_image.tcl \
 	    > $(QUAD)/logs/6_final_image.log 2>&1 || { tail -20 $(QUAD)/logs/6_final_image.log; exit 1; }
-runs/lsm_quad_route.png: $(QUAD)/reports/6_final.png
+runs/$(QUAD_CONFIG)_route.png: $(QUAD)/reports/6_final.png
 	convert $< -resize 720x -colors 32 -strip PNG8:$@
-image-route-quad: runs/lsm_quad_route.png
+image-route-quad: runs/$(QUAD_CONFIG)_route.png
 
 # Layout picture of the placed partition
 $(QUAD)/reports/3_place.png: $(QUAD)/3_place.odb flow/quad_image.tcl

@@ -51,8 +51,14 @@ reset-xcheck-s150: eco1-sources
 netlist-latency-s150: eco1-sources
 	python3 scripts/netlist_latency.py --design $(S150_DESIGN) --rtl-too $(S150_NETLISTS) $(SIM_MODELS) \
 	    --work $(S150_VERIF)/netlist_latency
-bist-fault-s150: eco1-sources $(BIST_FAULT)/sram_kit.v
-	$(BIST_FAULT_RUN) --design $(S150_DESIGN) --cases $(BIST_CASES) $(S150_NETLISTS) --work $(S150_VERIF)/bist_fault
+# The kit's SRAM model renamed, in S150's own folder, since make signoff builds the released copy beside it
+$(S150_VERIF)/sram_kit.v: $(SRAM_MODEL)
+	@mkdir -p $(dir $@)
+	sed 's/^module RM_IHPSG13_1P_256x48_c2_bm_bist (/module RM_IHPSG13_1P_256x48_c2_bm_bist_kit (/' $< > $@
+	@grep -q '^module RM_IHPSG13_1P_256x48_c2_bm_bist_kit (' $@ || { echo "bist-fault-s150: the kit's model was not renamed"; exit 1; }
+bist-fault-s150: eco1-sources $(S150_VERIF)/sram_kit.v
+	python3 scripts/bist_fault.py --fault-model tests/cases/sram_fault.sv $(SIM_CELLS) --model $(S150_VERIF)/sram_kit.v \
+	    --design $(S150_DESIGN) --cases $(BIST_CASES) $(S150_NETLISTS) --work $(S150_VERIF)/bist_fault
 # Revision 02's own change, the ID and the header lock bit, on the S150 netlists
 s150-change-netlist: eco1-sources $(SRAM_KIT_COPY)
 	python3 scripts/bench_runs.py --design $(S150_DESIGN) $(SIM_CELLS) $(SRAM_FAULT_MODELS) --run ahb --run code \

@@ -243,9 +243,9 @@ $(TOP)/reports/6_final.png: $(TOP)/6_final.odb flow/top_route_image.tcl
 	    IMAGE=$@ IMAGE_WIDTH=450 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/top_route_image.tcl \
 	    > $(TOP)/logs/6_final_image.log 2>&1 || { tail -20 $(TOP)/logs/6_final_image.log; exit 1; }
 	@test -s $@ || { echo "image: $@ was not written"; exit 1; }
-runs/lsm_top_route.png: $(TOP)/reports/6_final.png
+runs/$(TOP_CONFIG)_route.png: $(TOP)/reports/6_final.png
 	convert $< -colors 64 -strip PNG8:$@
-image-route-top: runs/lsm_top_route.png
+image-route-top: runs/$(TOP_CONFIG)_route.png
 
 clean-top:
 	rm -rf $(TOP)/2_* $(TOP)/3_* $(TOP)/stamps/floorplan $(TOP)/stamps/scan $(TOP)/stamps/pdn $(TOP)/stamps/place \

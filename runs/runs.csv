@@ -40,3 +40,9 @@ quad-16,lsm_quad,finish,0.656,0.000,0.038,0,0,490083,"layout of quad-15 unchange
 top-21,lsm_top,finish,0.368,0.000,0.088,0,0,3147986,"built on quad-16's views; routed stages timed on OpenROAD's extraction, one session for each mode and corner, within 2 ps of the sign-off run; the ECO read the route's parasitics of each corner and found no pin within its hold margin (as in top-20); flat setup +0.368 ns, hold +0.038 ns on each corner's extraction; spares 369, 1.68% of 21977 instances"
 eco1-01,lsm_top_eco1,finish,0.280,0.000,0.087,0,0,3147986,"revision 02 as a metal-only ECO of top-21: 19 spares (16-to-1 lock selection placed from its root, header gate, ID term of bit 1), 78 nets routed again; sign-off electrical failed: the one spare buf_1 driving the eight leaf selects carried 373 fF against 300 fF"
 eco1-02,lsm_top_eco1,finish,0.280,0.000,0.087,0,0,3147986,"as eco1-01 with the leaf selects driven by two spare buffers of four loads each: 20 spares used, 349 unused (1.59%), 81 nets routed again, 213 with changed wiring; frozen check 0 changes; equiv and rtl against the patched RTL pass; release 1.2's Activ and GatPoly fill kept, XOR lists metal and via layers only"
+s150-quad-01,lsm_quad_s150,finish,0.069,0.000,-0.001,0,0,489127,"speed grade S150 (6.6667 ns): the released flow and settings with S150's constraints, synthesized for 6.6667 ns (9,413 cells against 9,431); outline sized from the released 205,600 um2 gives the released 146 rows; routed cells 205,706 um2, 51.8%; worst setup scan_in[0] to its first flip-flop in func (5.6 ns budget); hold at the fast corner -0.001 ns into an SRAM's A_DIN, 0.10 ns lost between global route and the extracted route"
+s150-quad-02,lsm_quad_s150,eco (failed),,,,0,1,,"as s150-quad-01 with the hold margin of the tree and global-route repair at 0.15 ns and the outline sized from S150's own 205,700 um2 (same 146 rows); the route left one Metal1 spacing violation at a mux4_1 output abutting a nand4_1, which three rounds of rerouting kept; finish stopped on it"
+s150-quad-03,lsm_quad_s150,finish,-0.026,,0.036,0,0,,"as s150-quad-02 with S150's own routing ECO, which spreads the two cells at the leftover violation by a site of padding and routes their 12 nets again (0 violations); the 0.15 ns hold margin made the scan inputs' delay cells longer, and scan_in[1] to its first flip-flop missed setup in func by 0.026 ns"
+s150-quad-04,lsm_quad_s150,finish,0.070,0.000,0.056,0,0,489127,"hold margin back to the released 0.1 ns; S150's routing ECO times the route on its extraction in every mode at both corners and repairs hold within 0.05 ns there (73 nets changed and routed again), then the released antenna and violation rounds; setup +0.070 ns (scan_in[0] in func), hold +0.056 ns; utilization 51.8%"
+s150-top-01,lsm_top_s150,finish,-0.122,-0.164,0.111,0,0,3146523,"S150 top on s150-quad-04's views, synthesized for 6.6667 ns (15,073 cells against revision 02's 15,110); the released top flow with S150's constraints; setup +0.475 ns after the tree and +0.499 ns at global route on the router's estimates, -0.122 ns on the route's extraction: the register bank's read paths (access_addr to resp_rdata), where size-1 gates of the read multiplexer drive about 80 fF of wire"
+s150-top-02,lsm_top_s150,finish,0.088,0.000,0.107,0,0,3146523,"as s150-top-01 with S150's own timing ECO: setup repaired on the route's extraction with a 0.05 ns margin (3 gates sized up), then the released hold step; 39 nets routed again, 0 violations; setup +0.088 ns, hold +0.107 ns; flat across the S150 levels +0.088 ns setup, +0.056 ns hold in every mode"
