@@ -333,12 +333,23 @@ cell-counts: $(QUAD)/6_final.def $(TOP)/6_final.def
 	python3 scripts/count_cells.py --quad $(QUAD)/6_final.def --top $(TOP)/6_final.def
 
 # The release bars of every level and of revision 02 in both grades, on the layouts that make signoff judged;
-# each top reads its partition's sign-off report copied by signoff-top
-release: $(SRAM_KIT_COPY) eco1-sources
+# each top reads its partition's sign-off report copied by signoff-top. The S150 levels run beside the
+# released ones and write their log to build/logs/release_s150.log.
+.PHONY: release-released
+release-released: $(SRAM_KIT_COPY) eco1-sources
 	signoff run signoff/lsm_quad.toml --release -j $(THREADS) --out $(QUAD)/release
 	signoff run signoff/lsm_top.toml --release -j $(THREADS) --out $(TOP)/release
 	signoff run signoff/lsm_top_eco1.toml --release -j $(THREADS) --out $(ECO1)/release
-	$(MAKE) --no-print-directory release-s150
+RELEASE_S150_LOG := $(BUILD)/logs/release_s150.log
+release: $(SRAM_KIT_COPY) eco1-sources
+	@mkdir -p $(dir $(RELEASE_S150_LOG))
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory release-s150 > $(RELEASE_S150_LOG) 2>&1 & s150=$$!; \
+	$(MAKE) --no-print-directory release-released; released=$$?; \
+	wait $$s150; s150_status=$$?; \
+	grep -E "^SIGNOFF " $(RELEASE_S150_LOG); \
+	echo "release: released levels exit $$released, S150 levels exit $$s150_status, $$(( $$(date +%s) - start )) s"; \
+	test $$released -eq 0 && test $$s150_status -eq 0
 
 # The released levels from the sources to their sign-off, then the project's own checks on the final layouts,
 # then revision 02: the ECO of the top, its sign-off and the same checks on its layout with the patched bench;

@@ -236,3 +236,78 @@ work began.
        unused, and the reach counts only groups with unused spares.
      - ``make check-spares-eco1`` on revision 02, ``make
        check-spares-eco1-bad`` (40 used, and a whole group used)
+
+Speed grade S150 review
+-----------------------
+
+The plan for speed grade S150 (*Physical design*, Speed grade S150) and its
+limits were read against the requirements before the S150 layouts were made.
+Four faults were found, and the plan and limits were corrected before work
+began. The same reading noted that the kit's Liberty gives up to 1.08 ns of
+SRAM input hold at the slow corner, against the 0.85 ns of R11; the repair
+works from the Liberty, so nothing fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The first S150 limits scaled the port budgets with the period (timing
+       word 4.0 to 3.67 ns, raw links 3.3 to 3.03 ns). A timing-word path
+       closed at 2.75 ns inside the monitor would pass S150 sign-off and fail
+       by 0.30 ns against a neighbour that still drives 4.0 ns after the
+       clock, since the neighbours' delays do not shrink with the monitor's
+       period.
+     - serious
+     - The S150 limits keep the specification's budgets in ns (3.3, 4.0,
+       3.6, 2.9 and 3.6 ns), the S150 mode files source the released budget
+       files unchanged, and every port path is closed with the full 0.61 ns
+       less.
+     - sign-off ``slack`` and port budgets of ``lsm_top_s150`` in every mode;
+       flat timing across the S150 levels in every mode (``make
+       GRADE=s150 check-flat``)
+   * - G2
+     - The plan had the released levels' mode files and flow settings
+       rewritten to serve both grades, which the requirements forbid for a
+       design under ECO; nothing in CI would see it, and a byte-for-byte
+       rebuild also depends on the thread count.
+     - serious
+     - Release 1.2's constraints, flow scripts, synthesis script and hooks
+       and ECO 1's scripts are locked. S150 has its own mode files, settings
+       and, where a stage differs, stage scripts (``flow/s150/``), which run
+       the released stage scripts with S150's settings laid over the
+       released ones. The released levels build at their pinned thread
+       count, and their final GDS is compared with release 1.3's sha256.
+     - the lock check in CI and in every sign-off run; ``make
+       check-released-gds`` in ``make signoff``, and ``make
+       check-released-gds-bad`` (one byte changed, refused)
+   * - G3
+     - CI would run ``--early`` only on the S150 partition, so an S150 top
+       mode file that left the crossing bound at 7.0 ns (over the locked
+       6.5 ns) would pass CI and fail hours later; a second partition flow
+       would push CI well past 20 minutes.
+     - minor
+     - CI runs ``--early`` on every level, on the synthesized netlist where
+       it places nothing, and its partition flow is the S150 partition's; the
+       lock and the GDS check hold the released one.
+     - the ``--early`` lines and the time in CI's record
+       (``runs/ci_checks.rst``); a probe copy of the S150 crossing file at
+       7.0 ns was refused by ``--early`` on the synthesized S150 top
+       (``sdc``: set_max_delay 7, at most 6.5, in every mode)
+   * - G4
+     - The S150 limits carry no outline goal, so a partition with ten extra
+       rows (about 46,600 um2, 46% utilization) would pass every locked S150
+       limit.
+     - minor
+     - The project's utilization check (51% to 53%) runs on the S150
+       partition in ``make signoff``, both S150 configurations carry the
+       outline as a goal of their own, and the physical design guide derives
+       both S150 outlines.
+     - ``make GRADE=s150 checks-quad`` (51.8%); ``make
+       check-utilization-s150-bad`` (the S150 partition ten rows taller,
+       46.4%, refused); sign-off goal ``die_area_um2``

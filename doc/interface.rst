@@ -7,6 +7,36 @@ testbench can be built from it alone. Bit 0 is the least significant bit of
 every bus. A cycle is one period of ``clk_core`` unless another clock is named,
 and "edge e" is a rising edge of ``clk_core``.
 
+Speed grades
+------------
+
+Everything on this page holds for both speed grades of revision 02, and every
+latency is given in cycles of ``clk_core``. Only the period differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 137.5 MHz
+     - S150
+   * - ``clk_core``
+     - 7.2727 ns
+     - 6.6667 ns (150 MHz)
+   * - Link latency (5 cycles)
+     - 36.4 ns
+     - 33.3 ns
+   * - Match-to-freeze latency (4 cycles)
+     - 29.1 ns
+     - 26.7 ns
+   * - Port budgets
+     - the specification's, in ns
+     - the same figures in ns
+
+``clk_ahb`` stays at 50 MHz and scan shift at 25 MHz in both grades. The
+budgets at each port and the crossing bounds are in *Specification* (Speed
+grades).
+
 Top-level ports
 ---------------
 
@@ -21,7 +51,8 @@ Top-level ports
    * - ``clk_core``
      - in
      - 1
-     - Core clock, 137.5 MHz (7.2727 ns).
+     - Core clock, 137.5 MHz (7.2727 ns), or 150 MHz (6.6667 ns) in speed
+       grade S150.
    * - ``clk_ahb``
      - in
      - 1

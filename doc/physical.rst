@@ -1101,3 +1101,188 @@ The top keeps at least 1.5% of its 21,973 counted instances as unused spares,
 once any input has left its tie net, and the reach of 150 um is measured to
 groups that still hold an unused spare. ``scripts/check_spares.py`` counts so,
 and refuses a copy of the layout with 40 spares used.
+
+Speed grade S150
+----------------
+
+Speed grade S150 is revision 02 laid out again for a 150 MHz core clock
+(6.6667 ns), for the trigger system's 6.0 Gb/s link option. Its RTL, bench,
+register map, ``ID`` and latencies in cycles are revision 02's: the
+partition's RTL is release 1.2's and the top takes its three changed files
+from ECO 1's patched copies, as revision 02's reference netlist does
+(``designs/lsm_quad_s150.json``, ``designs/lsm_top_s150.json``). Both levels
+are built again from synthesis. The 137.5 MHz levels stay as released and
+build to release 1.3's bytes.
+
+Names and files
+~~~~~~~~~~~~~~~
+
+Make builds the S150 levels with its own rules and ``GRADE=s150``
+(``flow/s150.mk``): the levels' folders are ``build/lsm_quad_s150/`` and
+``build/lsm_top_s150/``, and their constraints, design descriptions and
+sign-off configurations carry the grade in their names. The module names stay
+``lsm_quad`` and ``lsm_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Role
+   * - ``constraints/lsm_quad_s150.MODE.sdc``, ``constraints/lsm_top_s150.MODE.sdc``
+     - the three modes of each level at 6.6667 ns; they source the released
+       clock, derate, boundary and budget files, whose content is right for
+       S150 unchanged (budgets in ns)
+   * - ``constraints/s150/crossings.sdc``
+     - the crossing bound of 6.5 ns, under one core period, in place of the
+       released 7.0 ns file
+   * - ``flow/s150/settings.tcl``, ``flow/s150/top_settings.tcl``
+     - the settings that differ at S150, laid over the released ones
+   * - ``flow/s150/stage.tcl``
+     - the stage runner: it runs a released stage script unchanged, and where
+       that script sources the released settings, sources S150's right after
+   * - ``flow/s150/quad_eco.tcl``, ``flow/s150/top_eco.tcl``
+     - S150's own routing ECO of the partition and timing ECO of the top,
+       the two stages that differ
+   * - ``signoff/lsm_quad_s150.toml``, ``signoff/lsm_top_s150.toml``
+     - sign-off of both levels, including the locked S150 limits
+
+Constraints
+~~~~~~~~~~~
+
+The port budgets stay at the specification's figures in ns, because the
+neighbours' own delays do not shrink with the monitor's period, so every port
+path loses the full 0.61 ns. The partition's budgets (Partition budgets) stay
+in ns too: the top's share of the link and test wires is wire and buffers,
+which do not shrink either, and the ``sp_`` budget of 3.5 ns still leaves the
+top's side, about 1.1 ns, with room. Inside the partition 2.95 ns is left on
+each side of a spine port at 6.6667 ns, of which the placed partition uses
+0.25 and 2.37 ns. Scan shift stays at 25 MHz and ``clk_ahb`` at 50 MHz. The
+crossing bound is 6.5 ns in all three modes, as the S150 limits hold it.
+
+Settings that differ
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 17 55
+
+   * - Setting
+     - S150 (released)
+     - Reason
+   * - ``SHIFT_SDC_FILE``, ``TOP_SHIFT_SDC``, ``TOP_MBIST_SDC``
+     - S150's mode files
+     - the stages from the clock tree on time every mode of the grade
+   * - ``QUAD_ROUTED_CELL_AREA``
+     - 205,700 um2 (205,600)
+     - the outline is sized from S150's own routed cells (run s150-quad-01)
+   * - ``QUAD_ECO_HOLD_MARGIN``
+     - 0.05 ns (none)
+     - hold repaired on the route's extraction in S150's routing ECO
+   * - ``TOP_ECO_SETUP_MARGIN``
+     - 0.05 ns (none)
+     - setup repaired on the route's extraction in S150's timing ECO
+
+Everything else is as released, and the runs gave no reason to change it: the
+synthesis script and its settings (the target comes from the mode file's
+period), the placement densities of 0.60, the clock trees' cluster size of 8
+and skew bound of 0.15 ns, the hold margin of 0.1 ns at the tree and at global
+route, the layer adjustments, the spares, decap and fill. A larger hold margin
+for the whole repair was tried and dropped (run s150-quad-03, below).
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The S150 partition keeps the released core width, SRAM columns, pin edges and
+order, and sizes its rows as the released floorplan does:
+
+- Core width: two SRAMs of 596.48 um and the 40 um gap, 1,232.96 um, on whole
+  sites of 0.48 um: 1,233.12 um.
+- Placeable area: S150's routed cells, fill and decap left out, 205,700 um2
+  (205,706 um2 in run s150-quad-01) at 52%: 395,577 um2.
+- Core height: four SRAM footprints (283,402 um2) and the placeable area over
+  the core width, 550.62 um, rounded up to whole rows of 3.78 um: 146 rows,
+  551.88 um.
+- Die: the core and the margins of 4.8 um west and east and 3.78 um south and
+  north: 1,242.72 x 559.44 um (695,227 um2), the released outline.
+
+Synthesis for 6.6667 ns gave 9,413 cells against the release's 9,431 and
+almost the same area, and the routed cells came to 205,706 um2 against the
+release's 205,600, so S150's own figure gives the released 146 rows. The
+routed S150 partition is at 51.8% (run s150-quad-04). The project's
+utilization check holds it to 51% to 53%, and refuses a copy ten rows taller
+(46.4%, ``make check-utilization-s150-bad``).
+
+Top outline
+~~~~~~~~~~~
+
+The S150 top keeps the released west margin of 30.24 um, the spine of 220 um
+after its 20 um gap, the south strip, the power bands of 41.58 um and the
+22.68 um channels. Its height follows from the partition's: four partitions of
+559.44 um stepping by 582.12 um (154 rows), the strip of 394.46 um and the two
+bands give a core of 2,710.26 um (717 rows) and a die of 1,512.96 x
+2,793.42 um (4,226,320 um2), the released outline, since the partition's is.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built by the released stages. In the S150 partition the SRAMs'
+clock pins arrive at 0.846 to 0.863 ns at the slow corner, against their 48
+launching registers at 0.817 to 0.827 ns on average. At the top the top's
+registers are clocked at 1.806 ns on average (1.772 to 1.839 ns) at the slow
+corner, and the partitions' ``clk_core`` pins at 0.991 to 1.014 ns, so that
+their registers arrive within 0.114 ns of the top's mean (flat clock check
+across the levels, run s150-top-02).
+
+Closure
+~~~~~~~
+
+The plan's starting point was the partition at about +0.05 ns and the top's
+register-bank read path at about -0.24 ns on the release's layouts. Each run
+below is in ``runs/runs.csv`` and ``runs/s150.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Result
+     - Cause and next step
+   * - s150-quad-01
+     - setup +0.069 ns (``scan_in[0]`` to its first flip-flop in ``func``),
+       hold -0.001 ns at the fast corner into an SRAM's ``A_DIN``
+     - the SRAMs' data inputs lost 0.10 ns of hold between global route and
+       the extracted route (0.06 ns in the release)
+   * - s150-quad-02
+     - hold margin 0.15 ns at the tree and global route: one Metal1 spacing
+       violation left by the route at a ``mux4_1`` output abutting a
+       ``nand4_1``, which rerouting kept
+     - a pin that the router cannot reach beside its neighbour: S150's
+       routing ECO spreads such cells by a site and routes their nets again
+   * - s150-quad-03
+     - no violation left; setup -0.026 ns, ``scan_in[1]`` to its first
+       flip-flop in ``func``
+     - the larger margin lengthened the scan inputs' hold delay cells, which
+       sit on their functional-mode paths with a 5.6 ns budget
+   * - s150-quad-04
+     - released hold margin; S150's routing ECO repairs hold within 0.05 ns on
+       the route's extraction (73 nets): setup +0.070 ns, hold +0.056 ns
+     - signed off
+   * - s150-top-01
+     - setup +0.499 ns at global route by the router's estimates, -0.122 ns on
+       the route's extraction (``access_addr`` to ``resp_rdata[20]``)
+     - size-1 gates of the read multiplexer drive about 80 fF of wire each,
+       which the estimates undercount; setup is repaired on the extraction
+   * - s150-top-02
+     - S150's timing ECO sizes up 3 gates on the extraction: setup +0.088 ns,
+       hold +0.107 ns; flat across the levels +0.088 ns and +0.056 ns
+     - signed off
+
+The partition's worst setup paths in ``func`` are its scan ports: the scan
+input to the first flip-flop of a chain (+0.070 ns) and the last flip-flop to
+``scan_out[0]`` (+0.140 ns), which the constraints time with the test ports'
+5.6 ns budgets although the scan enable is held low. Its worst path between
+registers is an SRAM's read data into its register, +0.489 ns (run
+s150-quad-04, on the route's extraction at the slow corner). At the top the worst path is the register bank's read, as in the
+release, and the lock-flag path of revision 02, synthesized logic here and no
+chain of spares, no longer limits.

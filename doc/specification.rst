@@ -373,3 +373,61 @@ sign-off configuration, ``signoff/lsm_top_eco1.toml``, with the same limits
 as ``lsm_top``, a table of what the ECO must keep, and its own targets: no
 cell added, removed, moved or resized.
 
+
+Speed grades
+------------
+
+The block comes in two speed grades of revision 02. The 137.5 MHz grade is
+release 1.3's (``lsm_quad``, ``lsm_top_eco1``). Speed grade S150 serves the
+trigger system's 6.0 Gb/s link option with the same 40-bit words at 150 MHz
+(``lsm_quad_s150``, ``lsm_top_s150``); it is the same RTL and bench, laid out
+again from synthesis at both levels (*Physical design*, Speed grade S150).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 137.5 MHz
+     - S150
+   * - ``clk_core`` period
+     - 7.2727 ns
+     - 6.6667 ns
+   * - ``clk_core`` uncertainty, setup and hold
+     - 220 ps, 50 ps
+     - 220 ps, 50 ps
+   * - ``clk_ahb``; scan shift
+     - 20 ns; 40 ns
+     - 20 ns; 40 ns
+   * - Longest bound on a crossing
+     - 7.0 ns
+     - 6.5 ns
+   * - Input budget, raw links; timing word
+     - 3.3 ns; 4.0 ns
+     - 3.3 ns; 4.0 ns
+   * - Output budget, decoded links
+     - 3.6 ns
+     - 3.6 ns
+   * - Readout, both ways; AHB, both ways
+     - 2.9 ns; 10 ns
+     - 2.9 ns; 10 ns
+   * - Other functional and BIST pins, both ways
+     - 3.6 ns
+     - 3.6 ns
+   * - Link latency, 5 cycles
+     - 36.4 ns
+     - 33.3 ns
+   * - Match-to-freeze latency, 4 cycles
+     - 29.1 ns
+     - 26.7 ns
+   * - Full drain of 16 windows, 6,165 cycles
+     - 44.8 us
+     - 41.1 us
+
+The budgets stay in ns, because the neighbours' delays do not shrink with the
+monitor's period, so every port path of S150 has 0.61 ns less. The same in
+both grades: the function, ports and register map, ``ID`` ``32'h4C53_4D02``,
+the latencies in cycles, the partition's outline at 52% utilization, the
+channels, pin edges and order, the layer plan and power taps, the IR limit of
+0.8% per rail and level at the level's power window (S150 measures it at its
+own period), antennas, fill, decap, spares, scan, clock gating and BIST.

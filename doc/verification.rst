@@ -531,6 +531,45 @@ model keeps its running disparity when a link locks again at the same offset,
 and the decoder does not, so the new phase slips the relocking links by one
 bit.
 
+Speed grade S150
+----------------
+
+Speed grade S150 runs revision 02's RTL and bench at 6.6667 ns: the partition
+with the release bench (``designs/lsm_quad_s150.json``), the top with the
+patched bench of revision 02 (``designs/lsm_top_s150.json``), each with the
+same twelve runs as its 137.5 MHz twin. The sign-off command adds the
+``+period_ns`` of the design description's first clock to every run, and the
+project's netlist checks take the period from the same file, so every run of
+S150 is at 6.6667 ns. Nothing in the bench depends on the period but the
+clock itself: latencies, windows and the drain are counted in cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Target
+   * - sign-off ``bench``, ``coverage``, ``mutants``, ``gatesim`` of both S150
+       configurations
+     - the release's bars; the same runs as the 137.5 MHz twins
+   * - ``make scan-flush-s150``
+     - every chain of both S150 netlists shifts its traced length
+   * - ``make reset-xcheck-s150``
+     - the S150 top's RTL and both final netlists: every control output
+       known after every reset, from X
+   * - ``make netlist-latency-s150``
+     - the ``comma``, ``windows`` and ``bist`` runs on the S150 netlists
+       (and first on the RTL): 5 and 4 cycles on every link
+   * - ``make bist-fault-s150``
+     - the 17 SRAM faults on the S150 netlists, each flagging its SRAM alone
+   * - ``make s150-change-netlist``
+     - the ``ahb`` and ``code`` runs of revision 02 on the S150 netlists
+   * - ``make sram-fault-runs-s150``
+     - the two failing-SRAM runs on the RTL and the synthesized and final
+       S150 netlists
+
+The figures of each run are in ``runs/s150.rst`` and ``runs/release_1_4.rst``.
+
 Not covered
 -----------
 

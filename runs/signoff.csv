@@ -18,6 +18,25 @@ lsm_quad,setup_slack_ns,0.656093
 lsm_quad,synth_cells,9427
 lsm_quad,timed_endpoints,17172
 lsm_quad,wire_length_um,739625
+lsm_quad_s150,bench_drain_cycles,6165
+lsm_quad_s150,bench_freeze_latency_cycles,4
+lsm_quad_s150,bench_link_latency_cycles,5
+lsm_quad_s150,bench_quad_power_from_ns,13035
+lsm_quad_s150,bench_quad_power_to_ns,15595
+lsm_quad_s150,bench_top_power_from_ns,43832
+lsm_quad_s150,bench_top_power_to_ns,46392
+lsm_quad_s150,cell_area_um2,205728
+lsm_quad_s150,core_area_um2,335606
+lsm_quad_s150,die_area_um2,695227
+lsm_quad_s150,excepted_endpoints,0
+lsm_quad_s150,exceptions,6
+lsm_quad_s150,hold_slack_ns,0.055755
+lsm_quad_s150,period_ns,6.6667
+lsm_quad_s150,power_mw,50.4391
+lsm_quad_s150,setup_slack_ns,0.070327
+lsm_quad_s150,synth_cells,9409
+lsm_quad_s150,timed_endpoints,17172
+lsm_quad_s150,wire_length_um,738931
 lsm_top,bench_drain_cycles,6165
 lsm_top,bench_freeze_latency_cycles,4
 lsm_top,bench_link_latency_cycles,5
@@ -63,3 +82,25 @@ lsm_top_eco1,setup_slack_ns,0.282332
 lsm_top_eco1,synth_cells,15106
 lsm_top_eco1,timed_endpoints,30246
 lsm_top_eco1,wire_length_um,2.00152e+06
+lsm_top_s150,bench_drain_cycles,6165
+lsm_top_s150,bench_freeze_latency_cycles,4
+lsm_top_s150,bench_link_latency_cycles,5
+lsm_top_s150,bench_quad_power_from_ns,13035
+lsm_top_s150,bench_quad_power_to_ns,15595
+lsm_top_s150,bench_top_power_from_ns,43832
+lsm_top_s150,bench_top_power_to_ns,46392
+lsm_top_s150,cell_area_um2,365745
+lsm_top_s150,core_area_um2,4.10051e+06
+lsm_top_s150,die_area_um2,4.22633e+06
+lsm_top_s150,excepted_endpoints,496
+lsm_top_s150,exceptions,13
+lsm_top_s150,freeze_latency_spread,0
+lsm_top_s150,hold_slack_ns,0.110598
+lsm_top_s150,link_latency_spread,0
+lsm_top_s150,max_delays_ns,6.5
+lsm_top_s150,period_ns,6.6667
+lsm_top_s150,power_mw,222.148
+lsm_top_s150,setup_slack_ns,0.089267
+lsm_top_s150,synth_cells,15069
+lsm_top_s150,timed_endpoints,30246
+lsm_top_s150,wire_length_um,1.98631e+06
