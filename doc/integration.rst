@@ -55,6 +55,55 @@ arcs at each corner with release 1.2's hand-off (run eco1-02 against the
 clean-checkout build of ``407ec7a``). Release 1.2's views stay buildable from
 its own commit.
 
+Speed grade S150
+----------------
+
+Speed grade S150 runs ``clk_core`` at 150 MHz (6.6667 ns) for the 6.0 Gb/s
+link option. It is revision 02 as above, laid out again at both levels, so it
+needs views of its own: ``make handoff`` builds the 137.5 MHz views in
+``build/handoff/`` and the S150 views in ``build/handoff_s150/``, each with a
+``REVISION`` file that names its grade, its revision and the commit. Take every
+view of a grade from its own folder; the two grades' Liberty, netlists, SPEF
+and GDS are not interchangeable, and the S150 top holds the S150 partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - S150 against 137.5 MHz
+   * - Function, ports, register map, ``ID``
+     - the same; ``ID`` reads ``32'h4C53_4D02`` in both grades
+   * - Port budgets
+     - the same figures in ns (Port budgets); the S150 views meet them at
+       6.6667 ns
+   * - Crossing bound in the standalone SDC
+     - 6.5 ns (7.0 ns at 137.5 MHz)
+   * - Outline, pins, supply taps, LEF abstract
+     - the same: the pin and obstruction shapes of the two abstracts are
+       equal, and only the pins' antenna figures differ
+   * - Port arcs of the Liberty views
+     - a new layout, so the arcs move: at the slow corner the latest
+       clock-to-output of ``dec_*`` is up to 0.82 ns shorter
+       (``dec_data[9]``) and of ``scan_out`` up to 1.12 ns, the setup
+       requirement of ``rx_data`` up to 0.58 ns larger (``rx_data[133]``),
+       of ``ahb_hsize`` 0.39 ns larger and of ``ahb_haddr`` 0.34 ns smaller;
+       ``tmg_*`` within 0.11 ns. The S150 views agree with flat timing of
+       the S150 levels within 11, 10 and 8 ps at the slow, typical and fast
+       corners.
+   * - Power over the top's power window
+     - 222.1 mW at 150 MHz (204.5 mW at 137.5 MHz), 185.1 mA a rail,
+       231.4 mA at 1.25 times that power; about 30.9 mA a tap
+   * - Static drop, VDD and VSS
+     - top 0.465%, 0.529%; partition 0.245%, 0.057% (0.8% a level)
+   * - Global Metal2 density of the merged GDS
+     - 35.45% (kit minimum 35%)
+
+The arcs come from ``make GRADE=s150 handoff-arc-changes
+RELEASE_ARCS=build/handoff/arcs``, which compares the S150 views' port arcs at
+each corner with the 137.5 MHz hand-off; the figures here are of runs
+s150-quad-04 and s150-top-02 (``runs/s150.rst``), whose sign-off runs passed.
+
 Views
 -----
 

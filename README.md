@@ -15,7 +15,10 @@ partitions (`lsm_quad`, four links and four SRAMs each) under one top
 (`lsm_top`). Revision 02 (`lsm_top_eco1`, release 1.3) adds each link's lock
 flag to bit 7 of its header beat and raises the ID to `32'h4C53_4D02`, as a
 metal-only ECO of the top made with its spare cells; the partitions and every
-cell of the top stay those of release 1.2.
+cell of the top stay those of release 1.2. Speed grade S150 (`lsm_quad_s150`,
+`lsm_top_s150`) is revision 02 laid out again at both levels for a 150 MHz core
+clock, the trigger system's 6.0 Gb/s link option, with the same RTL, bench,
+register map and latencies in cycles.
 
 <img src="runs/lsm_top_route.png" width="225" alt="Routed top level">
 
@@ -23,6 +26,8 @@ The routed top: the four partitions stacked north to south, the spine along
 the east edge and the top's own logic in the south strip.
 
 ## Targets and results
+
+### 137.5 MHz
 
 Figures name their run (rows of `runs/runs.csv`, records in `runs/`). They come
 from `make signoff`, `make release` and `make handoff` from a clean checkout of
@@ -62,7 +67,43 @@ of each level is a drain in which that level's other links have re-armed and
 capture (*Verification*, Runs). The top's worst setup path is now the new
 lock-flag path from `u_spine0` to `daq_tdata[7]` (`runs/eco1.rst`).
 
+### Speed grade S150
+
+Figures come from the work tree's S150 runs on the flow of commit `a5bec76`
+(`make signoff-s150` parts, records `runs/s150.rst` and `runs/signoff.csv`):
+runs s150-quad-04 and s150-top-02, both signed off. The clean-checkout runs
+of release 1.4 are under way (Status). Port budgets are the specification's
+figures in ns, as at 137.5 MHz.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock, slow corner, 220 ps setup uncertainty, 5% OCV | 150 MHz (6.6667 ns), setup slack >= 0 | partition +0.070 ns (`scan_in[0]` in `func`); top +0.089 ns over every mode (register bank read) | s150-quad-04, s150-top-02 sign-off |
+| Hold at slow and fast corners | >= 0 | partition +0.056 ns; top +0.111 ns | s150-quad-04, s150-top-02 sign-off |
+| Port budgets, crossing bound | the specification's in ns; crossings <= 6.5 ns | met in every mode; 6.5 ns | s150-top-02 sign-off `slack`, `sdc` |
+| Flat timing across both S150 levels, every mode | setup and hold >= 0 | setup +0.088 ns, hold +0.056 ns | `make GRADE=s150 check-flat` |
+| Flow timing after routing against sign-off | within 25 ps | within 1 ps (partition) and 7 ps (top) | `make GRADE=s150 flow-timing` |
+| Link and freeze latency | 5 and 4 cycles, equal on all links | 5 and 4 (33.3 and 26.7 ns), spread 0, RTL and final netlists | bench; `make netlist-latency-s150` |
+| Full drain of 16 windows | about 6,200 cycles | 6,165 cycles | bench `workload` |
+| Placed cells, fill, decap and ties left out | about 72,000 in all | 12,208 a partition, 21,514 of the top's own, 70,346 in all | `make GRADE=s150 cell-counts` |
+| Partition outline | 52% utilization | 51.8% routed; 1,242.72 x 559.44 um, the released rows | s150-quad-04 |
+| Top outline | height from the partition | 1,512.96 x 2,793.42 um | s150-top-02 |
+| Static IR drop per rail, per level | 0.8% at the power window, at 150 MHz | partition 0.245% VDD, 0.057% VSS (50.4 mW); top 0.465% VDD, 0.529% VSS (222.1 mW) | S150 sign-off |
+| Antenna violations | 0 | 0 at both levels; the stricter deck finds no marker | S150 sign-off, `check-antenna-top` |
+| Decap share of filler area | >= 60% | partition 90.0%; top 96.7% | S150 checks |
+| Spare cells | 1.5%, <= 150 um | partition 1.55%, 122.4 um; top 1.70%, 146.0 um | S150 checks |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | narrowest gap 6.00 um | `make GRADE=s150 check-tm2` |
+| DRC and LVS, final filled GDS | clean | clean at both levels | S150 sign-off |
+| BIST on the final netlists | passes, fails on a faulty SRAM | passes; 17 fault runs and the two failing-SRAM runs flag exactly their SRAMs | `make netlist-checks-s150`, `make sram-fault-runs-s150` |
+| Mutants, main and control draws | sign-off command's bars | partition 28 of 30, 19 of 20; top 26 of 30, 18 of 20 | S150 sign-off |
+| Line and branch coverage | sign-off command's bars | partition 100%, 98.75%; top 99.8%, 97.9% | S150 sign-off |
+
 ## Status
+
+**Release 1.4** (revision 02 in two grades) is being built: `make signoff`,
+`make release` and `make handoff` from a clean checkout of `a5bec76`; its
+record will be `runs/release_1_4.rst`. Until it is recorded, S150 stands
+signed off in the work tree alone: SIGNOFF PASS at `lsm_quad_s150` (29
+checks) and `lsm_top_s150` (30), `signoff/pending` empty.
 
 **Release 1.3** is revision 02 and the commit whose README first names it.
 Its RTL, bench, constraints, flow and ECO are those of commit `2f215a5`; the
@@ -109,7 +150,9 @@ at both levels; release 1.1 and 1.0 missed the top's release bar for mutants,
 an earlier release, check its commit out in a clone of its own with an empty
 `build/`, then run `make signoff`, `make release` and `make handoff`.
 
-Closed: the specification, the review tables (R1 to R14, S1 to S5, E1 to E4),
+Closed: the specification, the review tables (R1 to R14, S1 to S5, E1 to E4,
+G1 to G4), speed grade S150 at both levels with its constraints, settings and
+own ECO stages (`flow/s150/`),
 the RTL (eight trigger units) and its self-checking bench with twelve runs,
 two of them with failing SRAMs, constraints for the `func`, `shift` and
 `mbist` modes, the flow of both levels from synthesis to routed, filled GDS
@@ -129,21 +172,28 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It takes the partition through synthesis and placement, proves the placed
-netlist equal to the RTL, holds the placement to the floorplan targets, runs
-the early sign-off of both levels and the four-state reset check, applies
-revision 02's patches to copies (and refuses a patch that needs fuzz or an
-offset), and runs the sign-off command's bench, coverage and mutants on the
-partition and on revision 02, with the bench alone on the frozen top, whose
-locked RTL and bench cannot move its coverage or mutants. `.ci/run` with an
-empty `HOME` on a clean checkout of commit `5d730e1` took 995 s here, within
-the 20 minutes aimed at.
+It takes the S150 partition through synthesis and placement with its
+floorplan and scan check, proves the placed netlist equal to the RTL, runs the
+early sign-off of both S150 levels and of the three released configurations
+(on their synthesized netlists), the four-state reset check, applies revision
+02's patches to copies (and refuses a patch that needs fuzz or an offset), and
+runs the sign-off command's bench, coverage and mutants on the partition and
+on revision 02, with lock, design and bench alone on the frozen top and on
+both S150 levels. The released partition's flow is left to `make signoff`,
+whose GDS check holds its bytes. `.ci/run` with an empty `HOME` on a clean
+checkout of commit `5d730e1` took 995 s here before S150 was added.
 
 `make` builds both levels to their routed and filled GDS, and revision 02's
-ECO of the top. `make signoff` rebuilds every level from a clean checkout,
-then the ECO, and runs the sign-off command on `lsm_quad`, `lsm_top` and
-`lsm_top_eco1` and the project's own checks on both top layouts. `make
-release` then runs the sign-off command's release bars on all three. `make
+ECO of the top. `make signoff` builds and judges all five configurations: the
+released chain (`lsm_quad`, `lsm_top`, then the ECO and `lsm_top_eco1`, the
+project's checks on both top layouts, and the check that the three released
+GDS keep release 1.3's sha256, `make check-released-gds`) and, beside it, the
+S150 chain (`make signoff-s150`: both S150 levels, their sign-off runs and
+every project check on their layouts, log in `build/logs/signoff_s150.log`).
+Each chain runs at the pinned thread count of 4. `make release` runs the
+release bars on all five, and `make handoff` builds both grades' hand-off.
+Any layout target builds the S150 level instead with `GRADE=s150`, such as
+`make GRADE=s150 finish-top` (*Physical design*, Speed grade S150). `make
 timing-quad` and `make timing-top` time each routed stage on OpenROAD's
 extraction, one mode and corner a session, and `make flow-timing` and `make
 flow-timing-eco1` hold them to the sign-off runs. `make sram-fault-runs` runs
@@ -151,11 +201,12 @@ the bench's failing-SRAM runs in four states on the RTL and the netlists.
 `make eco1` builds revision 02 (`eco/eco1/`, *Physical design*, Revision 02),
 `make checks-top-eco1` runs the top's checks and the metal-only XOR on it, and
 `make netlist-checks-eco1` the netlist checks with the patched bench. `make
-handoff` builds what chip integration takes, for revision 02: the top's GDS,
-LEF abstract, Liberty at three corners, standalone SDC for each mode,
-netlists and SPEF of both levels at each RC corner, the partition's views,
-and the reports of `doc/integration.rst`. `make cell-counts` counts placed
-cells. Results go to `build/`, which you can make a link to a cache folder.
+handoff` builds what chip integration takes, for each grade in its own folder
+(`build/handoff/`, `build/handoff_s150/`): the top's GDS, LEF abstract,
+Liberty at three corners, standalone SDC for each mode, netlists and SPEF of
+both levels at each RC corner, the partition's views, and the reports of
+`doc/integration.rst`. `make cell-counts` counts placed cells. Results go to
+`build/`, which you can make a link to a cache folder.
 
 The project needs these installed tools: the sign-off command `signoff`, the
 team's synthesis, layout, simulation and equivalence tools (named, with their
