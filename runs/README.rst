@@ -94,6 +94,9 @@ Each run that changed the flow has a record here:
    * - ``release_1_3.rst``
      - release 1.3 (revision 02): the clean-checkout runs of all three
        configurations
+   * - ``s150.rst``
+     - speed grade S150: synthesis, the partition's and the top's runs with
+       their worst paths, and why each S150 stage or setting differs
 
 ``lsm_top_route.png`` shows the routed top of run top-21, made by ``make
 image-route-top``: the four partitions, the spine's wires up the east side and
@@ -106,3 +109,8 @@ them and the TopMetal1 supply straps upright.
 ``lsm_top_eco1_area.png`` shows the nets that the ECO of run eco1-02 routed
 again, over the south strip and the lower spine, with every other signal wire
 left out, made by ``make image-route-eco1``.
+
+``lsm_quad_s150_route.png`` and ``lsm_top_s150_route.png`` show the routed
+S150 partition of run s150-quad-04 and the routed S150 top of run
+s150-top-02, made by ``make GRADE=s150 image-route-quad`` and ``make
+GRADE=s150 image-route-top``.
