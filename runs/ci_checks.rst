@@ -42,3 +42,29 @@ The tools' own lines are among the log excerpts in the tools folder.
 
 Not yet covered by the CI flow: hold timing, shift-mode timing of the chains,
 the clock tree, routing and the static drop.
+
+CI with speed grade S150
+------------------------
+
+From commit ``a5bec76`` on, ``make ci-flow`` runs the S150 partition instead
+of the released one (review G3): synthesis of both S150 levels, the S150
+partition through placement with the floorplan and scan check and its bad
+case, the equivalence proof of its placed netlist, and ``--early`` on the
+placed S150 partition and the synthesized S150 top. ``make early-released``
+then runs ``--early`` on the synthesized netlists of ``lsm_quad``,
+``lsm_top`` and ``lsm_top_eco1``, and ``make ci`` ends with the lock, design
+and bench of both S150 configurations at 6.6667 ns.
+
+``.ci/run`` with an empty ``HOME`` and a bare environment on a clean checkout
+of ``a5bec76`` passed in 2,006 s, while the clean-checkout ``make signoff`` of
+release 1.4 ran beside it on eight more threads. Its longest parts were the
+mutants of revision 02 (943 s) and of the partition (382 s) and the bench
+runs (137 to 194 s for each configuration); ``ci-flow`` took 62 s. It was not
+timed on an idle machine, so whether it stays near 20 minutes there is not
+known from this run.
+
+Each of the five ``--early`` runs printed its ``sdc`` and ``constrained``
+lines. A probe copy of ``constraints/s150/crossings.sdc`` with the bound at
+7.0 ns, not kept, was refused by ``--early`` on the synthesized S150 top:
+``fail limits/func: set_max_delay: 7 (at most 6.5)``, and the same in
+``shift`` and ``mbist``.
