@@ -145,3 +145,48 @@ s150-quad-04 and s150-top-02. SHA-256 of the final GDS:
      - ``7f500dcb847d68cdce5e833ad60d8235aea3713579c0907d392ea666a75d0134``
    * - ``lsm_top_s150``
      - ``6195d1ffd3c175db6a2fdb0196a39169fd42573e0a65e2211aba7d944c728add``
+
+Release bars
+------------
+
+``make release`` passed in 4,934 s, the S150 levels beside the released ones:
+
+::
+
+    SIGNOFF PASS lsm_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS lsm_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS lsm_top_eco1: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS lsm_quad_s150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS lsm_top_s150: 31 passed; not applicable: frozen, rebuilt, faults
+    release: released levels exit 0, S150 levels exit 0, 4934 s
+
+Hand-off
+--------
+
+``make handoff`` passed in 661 s, beside ``make release``. It built both
+grades' hand-off, each folder with its ``REVISION``:
+
+::
+
+    build/handoff/REVISION:     speed grade 137.5 MHz: revision 02 (ECO 1, ID 32'h4C53_4D02), the metal-only ECO of release 1.2's lsm_top
+    build/handoff_s150/REVISION: speed grade S150 (150 MHz): revision 02 (ID 32'h4C53_4D02) laid out again at both levels
+    (both: commit a5bec76cbd5a44bd33f618b9df668745e5c3d220)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 137.5 MHz
+     - S150
+   * - Port arcs of the views against flat timing, slow, typical, fast
+     - within 10, 5, 3 ps
+     - within 11, 10, 8 ps
+   * - Standalone SDC against the originals, every mode and corner
+     - the same
+     - the same
+   * - Global Metal2 density of the merged GDS
+     - 35.66%
+     - 35.45%
+   * - Hand-off GDS (``lsm_top.gds``, SHA-256)
+     - ``0d3cfe85...``, revision 02's top
+     - ``6195d1ff...``, the S150 top

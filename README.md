@@ -31,7 +31,9 @@ the east edge and the top's own logic in the south strip.
 
 Figures name their run (rows of `runs/runs.csv`, records in `runs/`). They come
 from `make signoff`, `make release` and `make handoff` from a clean checkout of
-commit `2f215a5` into an empty build folder (record `runs/release_1_3.rst`).
+commit `2f215a5` into an empty build folder (record `runs/release_1_3.rst`);
+`make signoff` from a clean checkout of `a5bec76` (release 1.4,
+`runs/release_1_4.rst`) rebuilt the same GDS and passed with the same figures.
 The layouts are runs quad-16 and top-21 (release 1.2, revision 01, rebuilt
 from the frozen sources) and eco1-02 (revision 02, the ECO of top-21). SRAM
 timing and power rest on the kit's Liberty views of the SRAM.
@@ -69,11 +71,11 @@ lock-flag path from `u_spine0` to `daq_tdata[7]` (`runs/eco1.rst`).
 
 ### Speed grade S150
 
-Figures come from the work tree's S150 runs on the flow of commit `a5bec76`
-(`make signoff-s150` parts, records `runs/s150.rst` and `runs/signoff.csv`):
-runs s150-quad-04 and s150-top-02, both signed off. The clean-checkout runs
-of release 1.4 are under way (Status). Port budgets are the specification's
-figures in ns, as at 137.5 MHz.
+Figures come from `make signoff` from a clean checkout of commit `a5bec76`
+into an empty build folder (record `runs/release_1_4.rst`), whose S150 layouts
+are the same DEF and GDS as the work tree's runs s150-quad-04 and s150-top-02
+(`runs/s150.rst`). Port budgets are the specification's figures in ns, as at
+137.5 MHz.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -99,40 +101,49 @@ figures in ns, as at 137.5 MHz.
 
 ## Status
 
-**Release 1.4** (revision 02 in two grades) is being built: `make signoff`,
-`make release` and `make handoff` from a clean checkout of `a5bec76`; its
-record will be `runs/release_1_4.rst`. Until it is recorded, S150 stands
-signed off in the work tree alone: SIGNOFF PASS at `lsm_quad_s150` (29
-checks) and `lsm_top_s150` (30), `signoff/pending` empty.
+**Release 1.4** is revision 02 in two speed grades, 137.5 MHz and S150
+(150 MHz), and the commit whose README first names it. Its sources, flow and
+configurations are those of commit `a5bec76`; the commits after it change only
+records and documents. `make signoff`, `make release` and `make handoff` ran
+from a clean checkout of `a5bec76` into an empty build folder
+(`runs/release_1_4.rst`).
 
-**Release 1.3** is revision 02 and the commit whose README first names it.
-Its RTL, bench, constraints, flow and ECO are those of commit `2f215a5`; the
-commits after it change only records and documents. `make signoff`, `make
-release` and `make handoff` ran from a clean checkout of `2f215a5` into an
-empty build folder (`runs/release_1_3.rst`).
+* Sign-off runs (`make signoff`, 8,906 s with both grades' chains side by
+  side): SIGNOFF PASS at `lsm_quad` (30 checks), `lsm_top` (31),
+  `lsm_top_eco1` (32), `lsm_quad_s150` (30) and `lsm_top_s150` (31), lock and
+  record included, `signoff/pending` empty, and every project check passing
+  on the S150 layouts and on both 137.5 MHz top layouts.
+* Release bars (`make release`, same checkout, 4,934 s): SIGNOFF PASS at all
+  five configurations.
+* The released levels keep release 1.3's bytes: `make check-released-gds`
+  finds partition `80ccf9c6`, release 1.2's top `2ff46864` and revision 02's
+  top `0d3cfe85` (sha256), and refuses a copy with one byte changed.
+* S150 closes at both levels with the released outlines: the partition at
+  51.8% on its released 146 rows, setup +0.070 ns and hold +0.056 ns, the top
+  +0.089 ns and +0.111 ns, flat across the levels +0.088 ns and +0.056 ns.
+  Its layouts are the same DEF and GDS in the clean checkout and the work
+  tree (partition `7f500dcb`, top `6195d1ff`).
+* Hand-off (`make handoff`, same checkout): both grades' views, parasitics,
+  standalone SDC and reports, in `build/handoff/` and `build/handoff_s150/`,
+  each named in its `REVISION`; the views agree with flat timing on the port
+  arcs within 10, 5 and 3 ps (137.5 MHz) and 11, 10 and 8 ps (S150) at the
+  slow, typical and fast corners.
 
-* Sign-off runs: SIGNOFF PASS at `lsm_quad` (30 checks), `lsm_top` (31) and
-  `lsm_top_eco1` (32), lock and record included, `signoff/pending` empty, and
-  every project check of `make signoff` passing on both top layouts, with the
-  patched bench where a bench runs.
-* Release bars (`make release`, same checkout): SIGNOFF PASS at all three.
-* ECO 1 is metal only: the frozen check finds no cell added, removed, moved
-  or resized against release 1.2's final top, the partitions' GDS is release
-  1.2's byte for byte (sha256 `80ccf9c6`), and the layer-by-layer XOR of the
-  two top GDS lists metal and via layers alone. 20 of the top's 369 spares
-  are used and 349 stay unused.
-* Hand-off (`make handoff`, same checkout): the views, parasitics, standalone
-  SDC and reports of revision 02, named as such in `build/handoff/REVISION`;
-  the views agree with flat timing on the port arcs within 10, 5 and 3 ps
-  at the slow, typical and fast corners.
-* The final GDS is the same byte for byte in the clean checkout and the work
-  tree: partition `80ccf9c6`, release 1.2's top `2ff46864`, revision 02's top
-  `0d3cfe85` (sha256, `runs/release_1_3.rst`).
+Nothing is open. The frozen releases are locked: release 1.2's RTL, bench,
+constraints, flow scripts and design descriptions, and ECO 1's patches and
+scripts. S150 adds its own constraints, settings and two stage scripts
+(`flow/s150/`), and runs the released stage scripts unchanged through its
+stage runner.
 
-Nothing is open. The frozen release 1.2 is locked: its RTL, bench,
-constraints, flow scripts and design descriptions are those of its commit,
-and revision 02's change stands in patches under `eco/eco1/` and in the ECO
-script, which make applies to copies and to release 1.2's rebuilt database.
+Known weaknesses of S150, each listed in its record: its worst setup paths
+have little room (partition +0.070 ns on a scan input in `func`, where the
+scan enable is held low; top +0.089 ns on the register bank's read); the
+S150 top's setup was met only by a timing ECO on the route's extraction, after
+the router's estimates at global route read 0.6 ns better than the
+extraction (`runs/s150.rst`); the cell spreading of S150's routing ECO acted
+in run s150-quad-03 alone, and the final partition did not need it; and CI
+took 2,006 s with the release build running beside it, not measured on an
+idle machine.
 
 Known difference, on the safe side: the flow's timer reads output hold and
 setup against a reference register 35 to 66 ps lower than sign-off on the
@@ -142,18 +153,20 @@ hold, where sign-off's timer takes it early (`runs/flow_timing.rst`,
 `tools/README.rst`). The flow therefore repairs these ports with margin to
 spare, and the worst paths of every mode still agree within 2 ps.
 
-Earlier releases are revision 01: release 1.2 is commit `7521338` (built from
-`407ec7a`), release 1.1 commit `c779450` (built from `5909309`) and release
-1.0 commit `3526592`. Release 1.2 passed the sign-off runs and the release bars
-at both levels; release 1.1 and 1.0 missed the top's release bar for mutants,
-25 of 30 against 26 (`runs/release_1_1.rst`, `runs/release.rst`). To rebuild
-an earlier release, check its commit out in a clone of its own with an empty
-`build/`, then run `make signoff`, `make release` and `make handoff`.
+Release 1.3 is commit `15d5d53` (built from `2f215a5`): revision 02 at 137.5
+MHz alone, which passed the sign-off runs and the release bars at all three
+configurations (`runs/release_1_3.rst`). Earlier releases are revision 01:
+release 1.2 is commit `7521338` (built from `407ec7a`), release 1.1 commit
+`c779450` (built from `5909309`) and release 1.0 commit `3526592`. Release 1.2
+passed the sign-off runs and the release bars at both levels; release 1.1 and
+1.0 missed the top's release bar for mutants, 25 of 30 against 26
+(`runs/release_1_1.rst`, `runs/release.rst`). To rebuild an earlier release,
+check its commit out in a clone of its own with an empty `build/`, then run
+`make signoff`, `make release` and `make handoff`.
 
 Closed: the specification, the review tables (R1 to R14, S1 to S5, E1 to E4,
 G1 to G4), speed grade S150 at both levels with its constraints, settings and
-own ECO stages (`flow/s150/`),
-the RTL (eight trigger units) and its self-checking bench with twelve runs,
+own ECO stages (`flow/s150/`), the RTL (eight trigger units) and its self-checking bench with twelve runs,
 two of them with failing SRAMs, constraints for the `func`, `shift` and
 `mbist` modes, the flow of both levels from synthesis to routed, filled GDS
 with the routed stages timed on OpenROAD's extraction one mode and corner a
