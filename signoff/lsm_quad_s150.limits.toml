@@ -26,3 +26,9 @@ uncertainty_ns = [0.05, 0.22]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at the specification's 52% utilization: S150's own routed cells (205,706 um2) over 52%, plus
+# four SRAM footprints, on the 1,233.12 um core width, give the released 146 rows
+[[goal]]
+figure = "die_area_um2"
+max = 695300

@@ -156,10 +156,3 @@ input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-# Outline at the specification's 52% utilization, as derived in the physical design guide (Speed grade
-# S150): S150's own routed cells (205,706 um2 in run s150-quad-01) over 52%, plus four SRAM footprints, on
-# the 1,233.12 um core width, give the released 146 rows. The S150 limits carry no outline goal yet.
-[[goal]]
-figure = "die_area_um2"
-max = 695300

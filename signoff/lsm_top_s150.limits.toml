@@ -121,3 +121,8 @@ max = 4
 figure = "freeze_latency_spread"
 value = "bench_max_freeze_latency_cycles - bench_min_freeze_latency_cycles"
 max = 0
+
+# Outline: four S150 partitions at their 52% outline stacked in the channels, the spine and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 4235000

@@ -27,12 +27,6 @@ synth = "build/lsm_top_s150/1_synth.v"
 def = "build/lsm_top_s150/6_final.def"
 gds = "build/lsm_top_s150/6_final.gds"
 
-# Outline: four S150 partitions at the released outline stacked in the channels, the spine and the south
-# strip, as derived in the physical design guide (Speed grade S150). The S150 limits carry no outline goal yet.
-[[goal]]
-figure = "die_area_um2"
-max = 4235000
-
 
 [[mode]]
 name = "func"
