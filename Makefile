@@ -10,17 +10,21 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+# Derivative D512 (GRADE=d512) has its own cell names and the 512x64 SRAM; every other level the 256x48
+SRAM_NAME := RM_IHPSG13_1P_$(if $(filter d512,$(GRADE)),512x64,256x48)_c2_bm_bist
+QUAD_MODULE := lsm_quad$(if $(filter d512,$(GRADE)),_d512)
+TOP_MODULE := lsm_top$(if $(filter d512,$(GRADE)),_d512)
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-SRAM_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
 CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 CELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 # The SRAM's Liberty is the kit's own, whose A_DOUT load limit is 0.064 pF; the platform's copy has 6.4e-14.
-SRAM_LIB_SLOW := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
-SRAM_LIB_FAST := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
-SRAM_LIB_TYP := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+SRAM_LIB_SLOW := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+SRAM_LIB_FAST := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+SRAM_LIB_TYP := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
-SRAM_GDS := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+SRAM_GDS := $(PLATFORM_DIR)/gds/$(SRAM_NAME).gds
 
 # Threads are pinned, so that every run repeats exactly
 THREADS := 4
@@ -89,13 +93,17 @@ ALL_TARGETS := place-quad synth-top
 -include flow/eco1_checks.mk
 # Speed grade S150: both levels laid out again for 150 MHz
 -include flow/s150.mk
+# Derivative D512: 512-word buffers on the 512x64 SRAM, both levels laid out from synthesis
+-include flow/d512_sources.mk
+-include flow/d512.mk
+-include flow/d512_checks.mk
 all: $(ALL_TARGETS)
 
 # Partition synthesis
-$(QUAD)/stamps/synth: FORCE
+$(QUAD)/stamps/synth: $(filter $(BUILD)/%,$(QUAD_RTL)) FORCE
 	$(call content_stamp,$@,$(QUAD_RTL) $(QUAD_CONSTRAINTS) tools/synth.tcl $(QUAD_DESIGN) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VERSION))
 $(QUAD)/1_synth.v: $(QUAD)/stamps/synth
-	$(call synthesize,lsm_quad,$(QUAD)/synth,$(QUAD_SDC),$(QUAD_RTL),)
+	$(call synthesize,$(QUAD_MODULE),$(QUAD)/synth,$(QUAD_SDC),$(QUAD_RTL),)
 	cp $(QUAD)/synth/synth.v $@
 synth-quad: $(QUAD)/1_synth.v
 
@@ -103,7 +111,7 @@ synth-quad: $(QUAD)/1_synth.v
 $(TOP)/stamps/synth: $(filter $(BUILD)/%,$(TOP_RTL)) FORCE
 	$(call content_stamp,$@,$(TOP_RTL) $(TOP_CONSTRAINTS) tools/synth.tcl $(TOP_DESIGN) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(SYNTH_VERSION))
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
-	$(call synthesize,lsm_top,$(TOP)/synth,$(TOP_SDC),$(TOP_RTL),lsm_quad)
+	$(call synthesize,$(TOP_MODULE),$(TOP)/synth,$(TOP_SDC),$(TOP_RTL),$(QUAD_MODULE))
 	cp $(TOP)/synth/synth.v $@
 synth-top: $(TOP)/1_synth.v
 
@@ -111,31 +119,33 @@ synth-top: $(TOP)/1_synth.v
 $(QUAD)/stamps/floorplan: $(QUAD)/1_synth.v FORCE
 	$(call content_stamp,$@,$(QUAD)/1_synth.v flow/quad_floorplan.tcl $(FLOW_COMMON) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/2_1_floorplan.odb: $(QUAD)/stamps/floorplan
-	$(call run_stage,flow/quad_floorplan.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/2_1_floorplan.log)
+	$(call run_stage,flow/quad_floorplan.tcl,$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/2_1_floorplan.log)
 
 $(QUAD)/stamps/scan: $(QUAD)/2_1_floorplan.odb FORCE
 	$(call content_stamp,$@,$(QUAD)/2_1_floorplan.odb flow/scan_replace.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(QUAD)/2_2_scan.odb: $(QUAD)/stamps/scan
-	$(call run_stage,flow/scan_replace.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/2_2_scan.log)
+	$(call run_stage,flow/scan_replace.tcl,$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/2_2_scan.log)
 
 $(QUAD)/stamps/pdn: $(QUAD)/2_2_scan.odb FORCE
 	$(call content_stamp,$@,$(QUAD)/2_2_scan.odb flow/quad_pdn.tcl $(FLOW_COMMON),$(PNR_VERSION))
 $(QUAD)/2_3_pdn.odb: $(QUAD)/stamps/pdn
-	$(call run_stage,flow/quad_pdn.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/2_3_pdn.log)
+	$(call run_stage,flow/quad_pdn.tcl,$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/2_3_pdn.log)
 floorplan-quad: $(QUAD)/2_3_pdn.odb
 
 # Partition placement
 $(QUAD)/stamps/place: $(QUAD)/2_3_pdn.odb FORCE
 	$(call content_stamp,$@,$(QUAD)/2_3_pdn.odb flow/quad_place.tcl $(FLOW_COMMON) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/3_place.odb: $(QUAD)/stamps/place
-	$(call run_stage,flow/quad_place.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/3_place.log)
+	$(call run_stage,flow/quad_place.tcl,$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/3_place.log)
 place-quad: $(QUAD)/3_place.odb
 
 # Partition clock tree, spare cells and hold repair at both corners
+# D512's own script schedules the skew of the SRAMs' read path in place of the released balance
+QUAD_CTS_SCRIPT := $(if $(filter d512,$(GRADE)),flow/d512/quad_cts.tcl,flow/quad_cts.tcl)
 $(QUAD)/stamps/cts: $(QUAD)/3_place.odb FORCE
-	$(call content_stamp,$@,$(QUAD)/3_place.odb flow/quad_cts.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(QUAD)/3_place.odb $(QUAD_CTS_SCRIPT) $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/4_cts.odb: $(QUAD)/stamps/cts
-	$(call run_stage,flow/quad_cts.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/4_cts.log)
+	$(call run_stage,$(QUAD_CTS_SCRIPT),$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/4_cts.log)
 	@grep -E "^cts: (func|shift)_" $(QUAD)/logs/4_cts.log
 cts-quad: $(QUAD)/4_cts.odb
 
@@ -143,18 +153,19 @@ cts-quad: $(QUAD)/4_cts.odb
 $(QUAD)/stamps/route: $(QUAD)/4_cts.odb FORCE
 	$(call content_stamp,$@,$(QUAD)/4_cts.odb flow/quad_route.tcl $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/5_2_route.odb: $(QUAD)/stamps/route
-	$(call run_stage,flow/quad_route.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/5_route.log)
+	$(call run_stage,flow/quad_route.tcl,$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/5_route.log)
 	@grep -E "^route: " $(QUAD)/logs/5_route.log
 route-quad: $(QUAD)/5_2_route.odb
 
 # Routing ECO: the routing and antenna violations that the route left, on the routed database; S150's own
 # script also repairs hold on the route's extraction and spreads the cells at a violation that rerouting leaves
-QUAD_ECO_SCRIPT := $(if $(GRADE),flow/$(GRADE)/quad_eco.tcl,flow/quad_eco.tcl)
+# D512 takes S150's script, with its own hold margin
+QUAD_ECO_SCRIPT := $(if $(GRADE),flow/$(GRADE:d512=s150)/quad_eco.tcl,flow/quad_eco.tcl)
 QUAD_ECO_INPUTS := $(QUAD)/5_2_route.odb $(if $(GRADE),$(QUAD)/5_2_route.slow.spef $(QUAD)/5_2_route.fast.spef)
 $(QUAD)/stamps/eco: $(QUAD_ECO_INPUTS) FORCE
 	$(call content_stamp,$@,$(QUAD_ECO_INPUTS) $(QUAD_ECO_SCRIPT) $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD)/5_3_eco.odb: $(QUAD)/stamps/eco
-	$(call run_stage,$(QUAD_ECO_SCRIPT),$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/5_3_eco.log)
+	$(call run_stage,$(QUAD_ECO_SCRIPT),$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/5_3_eco.log)
 	@grep -E "^eco: " $(QUAD)/logs/5_3_eco.log
 eco-quad: $(QUAD)/5_3_eco.odb
 
@@ -164,13 +175,13 @@ $(QUAD)/stamps/finish: $(QUAD)/5_3_eco.odb FORCE
 FINAL_FILES := $(addprefix $(QUAD)/6_final.,odb def v eq.v)
 $(FINAL_FILES) &: export ROUTED_DB := 5_3_eco.odb
 $(FINAL_FILES) &: $(QUAD)/stamps/finish
-	$(call run_stage,flow/quad_finish.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/6_final.log)
+	$(call run_stage,flow/quad_finish.tcl,$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/6_final.log)
 	@grep -E "^finish: " $(QUAD)/logs/6_final.log
 finish-quad: $(QUAD)/6_final.odb
 
 # Parasitics and timing of the routed stages, one session for each mode and corner (flow/timing.mk)
 $(foreach stage,$(ROUTED_STAGES),$(eval $(call extract_stage,$(QUAD),$(stage),)))
-$(foreach stage,$(ROUTED_STAGES),$(eval $(call time_stage,$(QUAD),$(stage),lsm_quad,$(QUAD_CONSTRAINTS),,$(QUAD_CONFIG))))
+$(foreach stage,$(ROUTED_STAGES),$(eval $(call time_stage,$(QUAD),$(stage),$(QUAD_MODULE),$(QUAD_CONSTRAINTS),,$(QUAD_CONFIG))))
 timing-quad: $(QUAD_TIMING)
 
 # GDS merged with the kit's cells and SRAMs, then filled
@@ -178,12 +189,12 @@ timing-quad: $(QUAD_TIMING)
 # output first and must have written it again.
 $(QUAD)/6_final.gds: $(QUAD)/6_final.def flow/quad_gds.py flow/quad_fill.py flow/settings.tcl $(GRADE_FLOW) $(CELL_GDS) $(SRAM_GDS)
 	rm -f $(QUAD)/6_final.nofill.gds $(QUAD)/6_final.tmp.gds
-	DESIGN_NAME=lsm_quad LAYOUT_DEF=$(QUAD)/6_final.def LAYOUT_GDS=$(QUAD)/6_final.nofill.gds \
+	DESIGN_NAME=$(QUAD_MODULE) LAYOUT_DEF=$(QUAD)/6_final.def LAYOUT_GDS=$(QUAD)/6_final.nofill.gds \
 	    LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map LEF_FILES="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))" \
 	    GDS_FILES="$(CELL_GDS) $(SRAM_GDS)" klayout -b -r flow/quad_gds.py > $(QUAD)/logs/6_gds.log 2>&1 \
 	    || { tail -20 $(QUAD)/logs/6_gds.log; exit 1; }
 	@test -s $(QUAD)/6_final.nofill.gds || { tail -20 $(QUAD)/logs/6_gds.log; echo "gds: no layout written"; exit 1; }
-	DESIGN_NAME=lsm_quad LAYOUT_GDS=$(QUAD)/6_final.nofill.gds FILLED_GDS=$(QUAD)/6_final.tmp.gds \
+	DESIGN_NAME=$(QUAD_MODULE) LAYOUT_GDS=$(QUAD)/6_final.nofill.gds FILLED_GDS=$(QUAD)/6_final.tmp.gds \
 	    klayout -b -r flow/quad_fill.py > $(QUAD)/logs/6_fill.log 2>&1 || { tail -20 $(QUAD)/logs/6_fill.log; exit 1; }
 	@test -s $(QUAD)/6_final.tmp.gds || { tail -20 $(QUAD)/logs/6_fill.log; echo "fill: no layout written"; exit 1; }
 	@grep -E "^fill: " $(QUAD)/logs/6_fill.log
@@ -191,17 +202,17 @@ $(QUAD)/6_final.gds: $(QUAD)/6_final.def flow/quad_gds.py flow/quad_fill.py flow
 
 # Timing views and abstract for the top, one corner a session
 QUAD_FINAL_VIEWS := $(QUAD)/views
-$(QUAD_FINAL_VIEWS)/lsm_quad.slow.lib $(QUAD_FINAL_VIEWS)/lsm_quad.lef &: export VIEW_CORNER := slow
-$(QUAD_FINAL_VIEWS)/lsm_quad.slow.lib $(QUAD_FINAL_VIEWS)/lsm_quad.lef &: $(QUAD)/6_final.odb $(QUAD)/6_final.slow.spef flow/quad_views.tcl
-	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/6_views_slow.log)
-$(QUAD_FINAL_VIEWS)/lsm_quad.%.lib: export VIEW_CORNER = $*
-$(QUAD_FINAL_VIEWS)/lsm_quad.typ.lib $(QUAD_FINAL_VIEWS)/lsm_quad.fast.lib: $(QUAD_FINAL_VIEWS)/lsm_quad.%.lib: $(QUAD)/6_final.odb \
+$(QUAD_FINAL_VIEWS)/$(QUAD_MODULE).slow.lib $(QUAD_FINAL_VIEWS)/$(QUAD_MODULE).lef &: export VIEW_CORNER := slow
+$(QUAD_FINAL_VIEWS)/$(QUAD_MODULE).slow.lib $(QUAD_FINAL_VIEWS)/$(QUAD_MODULE).lef &: $(QUAD)/6_final.odb $(QUAD)/6_final.slow.spef flow/quad_views.tcl
+	$(call run_stage,flow/quad_views.tcl,$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/6_views_slow.log)
+$(QUAD_FINAL_VIEWS)/$(QUAD_MODULE).%.lib: export VIEW_CORNER = $*
+$(QUAD_FINAL_VIEWS)/$(QUAD_MODULE).typ.lib $(QUAD_FINAL_VIEWS)/$(QUAD_MODULE).fast.lib: $(QUAD_FINAL_VIEWS)/$(QUAD_MODULE).%.lib: $(QUAD)/6_final.odb \
         $(QUAD)/6_final.spef $(QUAD)/6_final.fast.spef flow/quad_views.tcl
-	$(call run_stage,flow/quad_views.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/6_views_$*.log)
+	$(call run_stage,flow/quad_views.tcl,$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/6_views_$*.log)
 
 # Hand-off: GDS, netlist, parasitics and the views
 handoff-quad: $(QUAD)/6_final.gds $(QUAD)/6_final.v $(QUAD)/6_final.spef \
-              $(addprefix $(QUAD_FINAL_VIEWS)/lsm_quad.,lef slow.lib typ.lib fast.lib)
+              $(addprefix $(QUAD_FINAL_VIEWS)/$(QUAD_MODULE).,lef slow.lib typ.lib fast.lib)
 
 # Picture of the routed partition
 $(QUAD)/reports/6_final.png: $(QUAD)/6_final.def flow/quad_route_image.tcl
@@ -221,13 +232,13 @@ image-quad: $(QUAD)/reports/3_place.png
 
 # Equivalence of the placed netlist with the RTL, scan enable held low and scan outputs removed
 $(QUAD)/eq/reference.v: $(QUAD)/stamps/synth
-	$(call reference,lsm_quad,$@,$(QUAD_RTL),scan_out)
+	$(call reference,$(QUAD_MODULE),$@,$(QUAD_RTL),scan_out)
 equiv-quad: $(QUAD)/3_place.odb $(QUAD)/eq/reference.v
-	$(call prove_equal,$(QUAD)/eq/run,lsm_quad,$(QUAD)/eq/reference.v,$(QUAD)/3_place.eq.v,clk_core,scan_en: 0,$(QUAD)/synth/stages)
+	$(call prove_equal,$(QUAD)/eq/run,$(QUAD_MODULE),$(QUAD)/eq/reference.v,$(QUAD)/3_place.eq.v,clk_core,scan_en: 0,$(QUAD)/synth/stages)
 
 # Equivalence of the routed netlist with the RTL, as for the placed one
 equiv-final-quad: $(QUAD)/6_final.eq.v $(QUAD)/eq/reference.v
-	$(call prove_equal,$(QUAD)/eq/final,lsm_quad,$(QUAD)/eq/reference.v,$(QUAD)/6_final.eq.v,clk_core,scan_en: 0,$(QUAD)/synth/stages)
+	$(call prove_equal,$(QUAD)/eq/final,$(QUAD_MODULE),$(QUAD)/eq/reference.v,$(QUAD)/6_final.eq.v,clk_core,scan_en: 0,$(QUAD)/synth/stages)
 
 # Floorplan targets of the placed partition
 check-floorplan: $(QUAD)/3_place.odb
@@ -273,46 +284,59 @@ early-quad: $(QUAD)/3_place.odb $(SRAM_KIT_COPY)
 early-top: $(TOP)/1_synth.v $(SRAM_KIT_COPY)
 	signoff run signoff/$(TOP_CONFIG).toml --early $(TOP)/1_synth.v --out $(TOP)/early
 
-# Flow run by CI on every landing: the S150 partition through global placement, with its floorplan and scan
-# check and the equivalence of its netlist, and the S150 top's synthesis, then the early sign-off of both S150
-# levels. The released partition's flow is left to make signoff, whose GDS check holds its bytes.
+# Flow run by CI on every landing: the D512 partition through global placement, with its floorplan and scan
+# check and the equivalence of its netlist, and the D512 top's synthesis, then the early sign-off of both D512
+# levels. The released and S150 partitions' flows are left to make signoff, whose GDS check holds their bytes.
+D512_MAKE_CI := $(MAKE) --no-print-directory GRADE=d512
 ci-flow:
 	@start=$$(date +%s); \
-	$(S150_MAKE) place-quad synth-top && \
-	$(S150_MAKE) check-floorplan check-floorplan-bad && \
-	$(S150_MAKE) equiv-quad && \
-	$(S150_MAKE) early-quad early-top; status=$$?; \
+	$(D512_MAKE_CI) place-quad synth-top && \
+	$(D512_MAKE_CI) check-floorplan && \
+	$(MAKE) --no-print-directory check-floorplan-bad && \
+	$(D512_MAKE_CI) equiv-quad && \
+	$(D512_MAKE_CI) early-quad early-top; status=$$?; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
-# Early sign-off of the released levels on their synthesized netlists, where CI places nothing
+# Early sign-off of the released and S150 levels on their synthesized netlists, where CI places nothing
 .PHONY: early-released
 early-released: $(QUAD)/1_synth.v $(TOP)/1_synth.v $(ECO1)/1_synth.v $(SRAM_KIT_COPY)
 	signoff run signoff/lsm_quad.toml --early $(QUAD)/1_synth.v --out $(QUAD)/early
 	signoff run signoff/lsm_top.toml --early $(TOP)/1_synth.v --out $(TOP)/early
 	signoff run signoff/lsm_top_eco1.toml --early $(ECO1)/1_synth.v --out $(ECO1)/early
+	$(S150_MAKE) synth-quad synth-top
+	signoff run signoff/lsm_quad_s150.toml --early $(BUILD)/lsm_quad_s150/1_synth.v --out $(BUILD)/lsm_quad_s150/early
+	signoff run signoff/lsm_top_s150.toml --early $(BUILD)/lsm_top_s150/1_synth.v --out $(BUILD)/lsm_top_s150/early
 
 clean-quad:
 	rm -rf $(QUAD)
 
-# Checks of every landing: the flow through placement, then the sign-off command on the sources
+# Checks of every landing: the D512 flow through placement, the early sign-off of every level, the lock of
+# every configuration, and D512's bench, coverage and mutants at both levels, side by side. The released and
+# S150 configurations' RTL and bench are locked, so their bench, coverage and mutants are left to make signoff.
 CI_OUT := $(BUILD)/ci
-ci: $(SRAM_KIT_COPY)
-	@echo "ci: flow of the S150 partition through placement, equivalence and early sign-off of both S150 levels"
-	$(MAKE) --no-print-directory ci-flow
-	@echo "ci: early sign-off of the released levels on their synthesized netlists"
-	$(MAKE) --no-print-directory eco1-sources early-released
-	@echo "ci: four-state reset check on the RTL, and its refusal of a bad copy"
-	$(MAKE) --no-print-directory reset-xcheck-rtl reset-xcheck-bad
-	@echo "ci: bench, coverage and mutants of the partition where it stands"
-	signoff run signoff/lsm_quad.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lsm_quad
-	@echo "ci: bench of the frozen top, whose locked RTL and bench leave its coverage and mutants where make signoff measured them"
-	signoff run signoff/lsm_top.toml --only lock,design,bench --out $(CI_OUT)/lsm_top
-	@echo "ci: revision 02's patched sources, bench, coverage and mutants"
-	$(MAKE) --no-print-directory eco1-sources-bad
-	signoff run signoff/lsm_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lsm_top_eco1
-	@echo "ci: the S150 levels' lock, design and bench, at 6.6667 ns"
-	signoff run signoff/lsm_quad_s150.toml --only lock,design,bench --out $(CI_OUT)/lsm_quad_s150
-	signoff run signoff/lsm_top_s150.toml --only lock,design,bench --out $(CI_OUT)/lsm_top_s150
+ci: $(SRAM_KIT_COPY) $(D512_SRAM_KIT_COPY) d512-sources
+	@echo "ci: D512's bench, coverage and mutants at both levels, beside the flow"
+	@mkdir -p $(CI_OUT)
+	@start=$$(date +%s); \
+	signoff run signoff/lsm_quad_d512.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/lsm_quad_d512 > $(CI_OUT)/lsm_quad_d512.log 2>&1 & quad=$$!; \
+	signoff run signoff/lsm_top_d512.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/lsm_top_d512 > $(CI_OUT)/lsm_top_d512.log 2>&1 & top=$$!; \
+	echo "ci: flow of the D512 partition through placement, equivalence and early sign-off of both D512 levels"; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	echo "ci: early sign-off of the released and S150 levels on their synthesized netlists"; \
+	$(MAKE) --no-print-directory eco1-sources early-released; early=$$?; \
+	echo "ci: four-state reset check on the RTL, and its refusal of a bad copy; the patches' bad cases"; \
+	$(MAKE) --no-print-directory reset-xcheck-rtl reset-xcheck-bad eco1-sources-bad; checks=$$?; \
+	echo "ci: the lock of every configuration"; locks=0; \
+	for config in lsm_quad lsm_top lsm_top_eco1 lsm_quad_s150 lsm_top_s150; do \
+	    signoff run signoff/$$config.toml --only lock --out $(CI_OUT)/$$config || locks=1; done; \
+	wait $$quad; quad_status=$$?; wait $$top; top_status=$$?; \
+	grep -E "^(PASS|FAIL|SIGNOFF|ERROR)" $(CI_OUT)/lsm_quad_d512.log $(CI_OUT)/lsm_top_d512.log; \
+	echo "ci: flow $$flow, early $$early, checks $$checks, locks $$locks, D512 partition $$quad_status," \
+	    "D512 top $$top_status, $$(( $$(date +%s) - start )) s"; \
+	test $$flow -eq 0 && test $$early -eq 0 && test $$checks -eq 0 && test $$locks -eq 0 && \
+	    test $$quad_status -eq 0 && test $$top_status -eq 0
 
 # The flow's timing of the routed stages of each level against its sign-off run of the same layout: the
 # stages after the ECO must agree within 25 ps in every mode at the slow and the fast corner
@@ -332,28 +356,31 @@ flow-timing-bad:
 cell-counts: $(QUAD)/6_final.def $(TOP)/6_final.def
 	python3 scripts/count_cells.py --quad $(QUAD)/6_final.def --top $(TOP)/6_final.def
 
-# The release bars of every level and of revision 02 in both grades, on the layouts that make signoff judged;
-# each top reads its partition's sign-off report copied by signoff-top. The S150 levels run beside the
-# released ones and write their log to build/logs/release_s150.log.
+# The release bars of every level, of revision 02 in both grades and of D512, on the layouts that make signoff
+# judged; each top reads its partition's sign-off report copied by signoff-top. The S150 and D512 levels run
+# beside the released ones and write their logs to build/logs.
 .PHONY: release-released
 release-released: $(SRAM_KIT_COPY) eco1-sources
 	signoff run signoff/lsm_quad.toml --release -j $(THREADS) --out $(QUAD)/release
 	signoff run signoff/lsm_top.toml --release -j $(THREADS) --out $(TOP)/release
 	signoff run signoff/lsm_top_eco1.toml --release -j $(THREADS) --out $(ECO1)/release
 RELEASE_S150_LOG := $(BUILD)/logs/release_s150.log
-release: $(SRAM_KIT_COPY) eco1-sources
+RELEASE_D512_LOG := $(BUILD)/logs/release_d512.log
+release: $(SRAM_KIT_COPY) eco1-sources d512-sources $(D512_SRAM_KIT_COPY)
 	@mkdir -p $(dir $(RELEASE_S150_LOG))
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory release-s150 > $(RELEASE_S150_LOG) 2>&1 & s150=$$!; \
+	$(MAKE) --no-print-directory release-d512 > $(RELEASE_D512_LOG) 2>&1 & d512=$$!; \
 	$(MAKE) --no-print-directory release-released; released=$$?; \
 	wait $$s150; s150_status=$$?; \
-	grep -E "^SIGNOFF " $(RELEASE_S150_LOG); \
-	echo "release: released levels exit $$released, S150 levels exit $$s150_status, $$(( $$(date +%s) - start )) s"; \
-	test $$released -eq 0 && test $$s150_status -eq 0
+	wait $$d512; d512_status=$$?; \
+	grep -E "^SIGNOFF " $(RELEASE_S150_LOG) $(RELEASE_D512_LOG); \
+	echo "release: released levels exit $$released, S150 levels exit $$s150_status, D512 levels exit $$d512_status," \
+	    "$$(( $$(date +%s) - start )) s"; \
+	test $$released -eq 0 && test $$s150_status -eq 0 && test $$d512_status -eq 0
 
 # The released levels from the sources to their sign-off, then the project's own checks on the final layouts,
-# then revision 02: the ECO of the top, its sign-off and the same checks on its layout with the patched bench;
-# last, the released levels' GDS against release 1.3's bytes
+# then revision 02: the ECO of the top, its sign-off and the same checks on its layout with the patched bench
 .PHONY: signoff-released
 signoff-released:
 	$(MAKE) --no-print-directory signoff-quad
@@ -363,21 +390,28 @@ signoff-released:
 	$(MAKE) --no-print-directory signoff-top-eco1
 	$(MAKE) --no-print-directory checks-top-eco1 checks-top-eco1-bad eco1-sources-bad eco1-bench-bad netlist-checks-eco1 sram-fault-runs-eco1 \
 	    flow-timing-eco1
-	$(MAKE) --no-print-directory check-released-gds check-released-gds-bad
 
-# All five configurations: the released levels and the S150 levels side by side, each chain at the pinned
-# thread count; the S150 chain writes its log to build/logs/signoff_s150.log
+# All seven configurations: the released levels, the S150 levels and the D512 levels side by side, each chain
+# at the pinned thread count, with the S150 and D512 chains' logs in build/logs; then the five released GDS
+# against their release's bytes
 SIGNOFF_S150_LOG := $(BUILD)/logs/signoff_s150.log
-signoff: $(SRAM_KIT_COPY) eco1-sources
+SIGNOFF_D512_LOG := $(BUILD)/logs/signoff_d512.log
+signoff: $(SRAM_KIT_COPY) eco1-sources d512-sources $(D512_SRAM_KIT_COPY)
 	@mkdir -p $(dir $(SIGNOFF_S150_LOG))
-	@echo "signoff: the released levels here, the S150 levels beside them (log $(SIGNOFF_S150_LOG))"
+	@echo "signoff: the released levels here, the S150 and D512 levels beside them (logs $(SIGNOFF_S150_LOG), $(SIGNOFF_D512_LOG))"
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-s150 > $(SIGNOFF_S150_LOG) 2>&1 & s150=$$!; \
+	$(MAKE) --no-print-directory signoff-d512 > $(SIGNOFF_D512_LOG) 2>&1 & d512=$$!; \
 	$(MAKE) --no-print-directory signoff-released; released=$$?; \
 	wait $$s150; s150_status=$$?; \
-	grep -E "SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)|FAIL|Error" $(SIGNOFF_S150_LOG) | tail -n 30; \
-	echo "signoff: released levels exit $$released, S150 levels exit $$s150_status, $$(( $$(date +%s) - start )) s"; \
-	test $$released -eq 0 && test $$s150_status -eq 0
+	wait $$d512; d512_status=$$?; \
+	for log in $(SIGNOFF_S150_LOG) $(SIGNOFF_D512_LOG); do \
+	    echo "signoff: $$log"; grep -E "SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)|FAIL|Error" $$log | tail -n 30; done; \
+	$(MAKE) --no-print-directory check-released-gds check-released-gds-bad; gds=$$?; \
+	echo "signoff: released levels exit $$released, S150 levels exit $$s150_status, D512 levels exit $$d512_status," \
+	    "released GDS exit $$gds, $$(( $$(date +%s) - start )) s"; \
+	test $$released -eq 0 && test $$s150_status -eq 0 && test $$d512_status -eq 0 && test $$gds -eq 0
 
-# Hand-off views and reports of both grades: build/handoff (137.5 MHz, revision 02) and build/handoff_s150
-handoff: handoff-grade $(if $(GRADE),,handoff-s150)
+# Hand-off views and reports of both grades and of D512: build/handoff (137.5 MHz, revision 02),
+# build/handoff_s150 and build/handoff_d512
+handoff: handoff-grade $(if $(GRADE),,handoff-s150 handoff-d512)

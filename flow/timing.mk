@@ -33,7 +33,7 @@ $(1)/reports/$(2)_timing.rpt: $(1)/$(2).slow.spef $(1)/$(2).fast.spef $(1)/$(2).
 	@rm -f $(foreach m,$(TIMING_MODES),$(foreach c,$(TIMING_CORNERS),$(1)/reports/$(2).$(m)_$(c).rpt))
 	@pids=""; for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
 	    RESULTS_DIR=$(1) DESIGN_NAME=$(3) REPORT_STAGE=$(2) REPORT_MODE=$$$$mode REPORT_CORNER=$$$$corner \
-	    REPORT_SDC=constraints/$(or $(6),$(3)).$$$$mode.sdc NUM_CORES=2 $(5) $(PNR) -exit -no_splash flow/report_scene.tcl \
+	    REPORT_SDC=constraints/$(or $(6),$(3)).$$$$mode.sdc NUM_CORES=2 $(5) $(if $(TIMING_RUNNER),STAGE_SCRIPT=flow/report_scene.tcl) $(PNR) -exit -no_splash $(or $(TIMING_RUNNER),flow/report_scene.tcl) \
 	    > $(1)/logs/$(2).$$$${mode}_$$$$corner.log 2>&1 & pids="$$$$pids $$$$!"; done; done; \
 	    failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
 	    if [ $$$$failed -ne 0 ]; then tail -n 3 $(1)/logs/$(2).*_*.log; exit 1; fi
@@ -47,5 +47,7 @@ $(1)/reports/$(2)_timing.rpt: $(1)/$(2).slow.spef $(1)/$(2).fast.spef $(1)/$(2).
 endef
 
 ROUTED_STAGES := 5_2_route 5_3_eco 6_final
+# D512's scenes read its own SRAM views, so its timing runs through its stage runner
+TIMING_RUNNER := $(if $(filter d512,$(GRADE)),$(STAGE_RUNNER))
 QUAD_TIMING := $(foreach stage,$(ROUTED_STAGES),$(QUAD)/reports/$(stage)_timing.rpt)
 TOP_TIMING := $(foreach stage,$(ROUTED_STAGES),$(TOP)/reports/$(stage)_timing.rpt)

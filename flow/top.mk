@@ -4,7 +4,7 @@
 TOP_FLOW = flow/top_settings.tcl $(GRADE_TOP_FLOW) $(FLOW_COMMON) $(QUAD_VIEW_FILES)
 TOP_SDC := constraints/$(TOP_CONFIG).func.sdc
 TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 
 .PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top finish-top signoff-top image-top image-route-top clean-top \
         checks-top checks-top-bad check-tm2 check-tm2-bad check-spares-top check-antenna-top check-antenna-top-bad \
@@ -18,60 +18,62 @@ $(QUAD)/stamps/views: $(QUAD)/$(QUAD_VIEW_STAGE).odb FORCE
 	$(call content_stamp,$@,$(QUAD)/$(QUAD_VIEW_STAGE).odb flow/top_abstract.tcl $(FLOW_COMMON) $(QUAD_CONSTRAINTS),$(PNR_VERSION))
 $(QUAD_EARLY_VIEWS)/%: export VIEW_STAGE := $(QUAD_VIEW_STAGE)
 
-$(QUAD_EARLY_VIEWS)/lsm_quad.lef: export VIEW_CORNER := slow
-$(QUAD_EARLY_VIEWS)/lsm_quad.slow.lib: export VIEW_CORNER := slow
-$(QUAD_EARLY_VIEWS)/lsm_quad.lef $(QUAD_EARLY_VIEWS)/lsm_quad.slow.lib &: $(QUAD)/stamps/views
-	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/views_slow.log)
+$(QUAD_EARLY_VIEWS)/$(QUAD_MODULE).lef: export VIEW_CORNER := slow
+$(QUAD_EARLY_VIEWS)/$(QUAD_MODULE).slow.lib: export VIEW_CORNER := slow
+$(QUAD_EARLY_VIEWS)/$(QUAD_MODULE).lef $(QUAD_EARLY_VIEWS)/$(QUAD_MODULE).slow.lib &: $(QUAD)/stamps/views
+	$(call run_stage,flow/top_abstract.tcl,$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/views_slow.log)
 
-$(QUAD_EARLY_VIEWS)/lsm_quad.typ.lib: export VIEW_CORNER := typ
-$(QUAD_EARLY_VIEWS)/lsm_quad.typ.lib: $(QUAD)/stamps/views
-	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/views_typ.log)
+$(QUAD_EARLY_VIEWS)/$(QUAD_MODULE).typ.lib: export VIEW_CORNER := typ
+$(QUAD_EARLY_VIEWS)/$(QUAD_MODULE).typ.lib: $(QUAD)/stamps/views
+	$(call run_stage,flow/top_abstract.tcl,$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/views_typ.log)
 
-$(QUAD_EARLY_VIEWS)/lsm_quad.fast.lib: export VIEW_CORNER := fast
-$(QUAD_EARLY_VIEWS)/lsm_quad.fast.lib: $(QUAD)/stamps/views
-	$(call run_stage,flow/top_abstract.tcl,$(QUAD),lsm_quad,$(QUAD_SDC),$(QUAD)/logs/views_fast.log)
-views-quad: $(addprefix $(QUAD_EARLY_VIEWS)/lsm_quad.,lef slow.lib typ.lib fast.lib)
+$(QUAD_EARLY_VIEWS)/$(QUAD_MODULE).fast.lib: export VIEW_CORNER := fast
+$(QUAD_EARLY_VIEWS)/$(QUAD_MODULE).fast.lib: $(QUAD)/stamps/views
+	$(call run_stage,flow/top_abstract.tcl,$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/views_fast.log)
+views-quad: $(addprefix $(QUAD_EARLY_VIEWS)/$(QUAD_MODULE).,lef slow.lib typ.lib fast.lib)
 
 # Views that the top is built with: the routed partition's own, once they exist, else the early ones
-QUAD_VIEWS ?= $(if $(wildcard $(QUAD)/views/lsm_quad.lef),$(QUAD)/views,$(QUAD_EARLY_VIEWS))
-QUAD_VIEW_FILES := $(addprefix $(QUAD_VIEWS)/lsm_quad.,lef slow.lib typ.lib fast.lib)
-export QUAD_LEF := $(QUAD_VIEWS)/lsm_quad.lef
-export QUAD_LIB_SLOW := $(QUAD_VIEWS)/lsm_quad.slow.lib
-export QUAD_LIB_FAST := $(QUAD_VIEWS)/lsm_quad.fast.lib
+QUAD_VIEWS ?= $(if $(wildcard $(QUAD)/views/$(QUAD_MODULE).lef),$(QUAD)/views,$(QUAD_EARLY_VIEWS))
+QUAD_VIEW_FILES := $(addprefix $(QUAD_VIEWS)/$(QUAD_MODULE).,lef slow.lib typ.lib fast.lib)
+export QUAD_LEF := $(QUAD_VIEWS)/$(QUAD_MODULE).lef
+export QUAD_LIB_SLOW := $(QUAD_VIEWS)/$(QUAD_MODULE).slow.lib
+export QUAD_LIB_FAST := $(QUAD_VIEWS)/$(QUAD_MODULE).fast.lib
 
 # Top floorplan: outline, partitions, pins and regions
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(QUAD_VIEW_FILES) FORCE
 	$(call content_stamp,$@,$(TOP)/1_synth.v $(QUAD_VIEW_FILES) flow/top_floorplan.tcl $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/2_1_floorplan.odb: $(TOP)/stamps/floorplan
-	$(call run_stage,flow/top_floorplan.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/2_1_floorplan.log)
+	$(call run_stage,flow/top_floorplan.tcl,$(TOP),$(TOP_MODULE),$(TOP_SDC),$(TOP)/logs/2_1_floorplan.log)
 
 # Scan flip-flops, swapped as in the partition
 $(TOP)/stamps/scan: $(TOP)/2_1_floorplan.odb FORCE
 	$(call content_stamp,$@,$(TOP)/2_1_floorplan.odb flow/scan_replace.tcl $(TOP_FLOW),$(PNR_VERSION))
 $(TOP)/2_2_scan.odb: $(TOP)/stamps/scan
-	$(call run_stage,flow/scan_replace.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/2_2_scan.log)
+	$(call run_stage,flow/scan_replace.tcl,$(TOP),$(TOP_MODULE),$(TOP_SDC),$(TOP)/logs/2_2_scan.log)
 
 # Power grid: bands, bars, taps, trunks and the top's own rows
 $(TOP)/stamps/pdn: $(TOP)/2_2_scan.odb FORCE
 	$(call content_stamp,$@,$(TOP)/2_2_scan.odb flow/top_pdn.tcl $(TOP_FLOW),$(PNR_VERSION))
 $(TOP)/2_3_pdn.odb: $(TOP)/stamps/pdn
-	$(call run_stage,flow/top_pdn.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/2_3_pdn.log)
+	$(call run_stage,flow/top_pdn.tcl,$(TOP),$(TOP_MODULE),$(TOP_SDC),$(TOP)/logs/2_3_pdn.log)
 floorplan-top: $(TOP)/2_3_pdn.odb
 
 # Placement of the top's own logic
 $(TOP)/stamps/place: $(TOP)/2_3_pdn.odb FORCE
 	$(call content_stamp,$@,$(TOP)/2_3_pdn.odb flow/top_place.tcl $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/3_place.odb: $(TOP)/stamps/place
-	$(call run_stage,flow/top_place.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/3_place.log)
+	$(call run_stage,flow/top_place.tcl,$(TOP),$(TOP_MODULE),$(TOP_SDC),$(TOP)/logs/3_place.log)
 	@grep -E "^place: WNS" $(TOP)/logs/3_place.log
 place-top: $(TOP)/3_place.odb
 
 # Clock trees, spare cells and the repair of setup and hold
 TOP_SCENES := flow/top_scenes.tcl $(TOP_FAST_LIBS)
+# D512's own script delays the partitions' clock pins by the lead of their flip-flop mean over their view
+TOP_CTS_SCRIPT := $(if $(filter d512,$(GRADE)),flow/d512/top_cts.tcl,flow/top_cts.tcl)
 $(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
-	$(call content_stamp,$@,$(TOP)/3_place.odb flow/top_cts.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
+	$(call content_stamp,$@,$(TOP)/3_place.odb $(TOP_CTS_SCRIPT) $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
-	$(call run_stage,flow/top_cts.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/4_cts.log)
+	$(call run_stage,$(TOP_CTS_SCRIPT),$(TOP),$(TOP_MODULE),$(TOP_SDC),$(TOP)/logs/4_cts.log)
 	@grep -E "^cts: " $(TOP)/logs/4_cts.log
 cts-top: $(TOP)/4_cts.odb
 
@@ -79,7 +81,7 @@ cts-top: $(TOP)/4_cts.odb
 $(TOP)/stamps/grt: $(TOP)/4_cts.odb FORCE
 	$(call content_stamp,$@,$(TOP)/4_cts.odb flow/top_grt.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
-	$(call run_stage,flow/top_grt.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/5_1_grt.log)
+	$(call run_stage,flow/top_grt.tcl,$(TOP),$(TOP_MODULE),$(TOP_SDC),$(TOP)/logs/5_1_grt.log)
 	@grep -E "^grt: " $(TOP)/logs/5_1_grt.log
 grt-top: $(TOP)/5_1_grt.odb
 
@@ -87,37 +89,37 @@ grt-top: $(TOP)/5_1_grt.odb
 $(TOP)/stamps/route: $(TOP)/5_1_grt.odb FORCE
 	$(call content_stamp,$@,$(TOP)/5_1_grt.odb flow/top_route.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route
-	$(call run_stage,flow/top_route.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/5_2_route.log)
+	$(call run_stage,flow/top_route.tcl,$(TOP),$(TOP_MODULE),$(TOP_SDC),$(TOP)/logs/5_2_route.log)
 	@grep -E "^route: " $(TOP)/logs/5_2_route.log
 route-top: $(TOP)/5_2_route.odb
 
 # Hold repair on the extracted routed top, as an ECO; S150's own script repairs setup there too
-TOP_ECO_SCRIPT := $(if $(GRADE),flow/$(GRADE)/top_eco.tcl,flow/top_eco.tcl)
+TOP_ECO_SCRIPT := $(if $(GRADE),flow/$(GRADE:d512=s150)/top_eco.tcl,flow/top_eco.tcl)
 $(TOP)/stamps/eco: $(TOP)/5_2_route.odb $(TOP)/5_2_route.slow.spef $(TOP)/5_2_route.fast.spef FORCE
 	$(call content_stamp,$@,$(TOP)/5_2_route.odb $(TOP)/5_2_route.slow.spef $(TOP)/5_2_route.fast.spef $(TOP_ECO_SCRIPT) $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
-	$(call run_stage,$(TOP_ECO_SCRIPT),$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/5_3_eco.log)
+	$(call run_stage,$(TOP_ECO_SCRIPT),$(TOP),$(TOP_MODULE),$(TOP_SDC),$(TOP)/logs/5_3_eco.log)
 	@grep -E "^eco: " $(TOP)/logs/5_3_eco.log
 eco-top: $(TOP)/reports/5_3_eco_timing.rpt
 
 # Parasitics and timing of the routed stages, one session for each mode and corner (flow/timing.mk)
 $(foreach stage,$(ROUTED_STAGES),$(eval $(call extract_stage,$(TOP),$(stage),$(QUAD_LEF))))
-$(foreach stage,$(ROUTED_STAGES),$(eval $(call time_stage,$(TOP),$(stage),lsm_top,$(TOP_CONSTRAINTS) $(QUAD_VIEW_FILES),REPORT_WITH_QUAD=1,$(TOP_CONFIG))))
+$(foreach stage,$(ROUTED_STAGES),$(eval $(call time_stage,$(TOP),$(stage),$(TOP_MODULE),$(TOP_CONSTRAINTS) $(QUAD_VIEW_FILES),REPORT_WITH_QUAD=1,$(TOP_CONFIG))))
 timing-top: $(TOP_TIMING)
 
 # Final database, netlist and parasitics
 $(TOP)/stamps/finish: $(TOP)/5_3_eco.odb FORCE
 	$(call content_stamp,$@,$(TOP)/5_3_eco.odb flow/top_finish.tcl $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/6_final.odb: $(TOP)/stamps/finish
-	$(call run_stage,flow/top_finish.tcl,$(TOP),lsm_top,$(TOP_SDC),$(TOP)/logs/6_final.log)
+	$(call run_stage,flow/top_finish.tcl,$(TOP),$(TOP_MODULE),$(TOP_SDC),$(TOP)/logs/6_final.log)
 	@grep -E "^finish: " $(TOP)/logs/6_final.log
 
 # Merged GDS: the top streamed with the kit's cells, the SRAMs and the partition's own GDS
 QUAD_GDS ?= $(QUAD)/6_final.gds
-TOP_GDS_LIBS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+TOP_GDS_LIBS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM_NAME).gds
 $(TOP)/6_1_merged.gds: $(TOP)/6_final.odb $(QUAD_GDS) flow/top_gds.py
-	DESIGN_NAME=lsm_top PARTITION_NAME=lsm_quad LAYOUT_DEF=$(TOP)/6_final.def LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
-	    LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(QUAD_VIEWS)/lsm_quad.lef" GDS_FILES="$(TOP_GDS_LIBS) $(QUAD_GDS)" \
+	DESIGN_NAME=$(TOP_MODULE) PARTITION_NAME=$(QUAD_MODULE) LAYOUT_DEF=$(TOP)/6_final.def LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	    LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(QUAD_VIEWS)/$(QUAD_MODULE).lef" GDS_FILES="$(TOP_GDS_LIBS) $(QUAD_GDS)" \
 	    LAYOUT_GDS=$@ python3 flow/top_gds.py > $(TOP)/logs/6_1_merged.log 2>&1 || { tail -20 $(TOP)/logs/6_1_merged.log; exit 1; }
 	@grep -E "^gds: " $(TOP)/logs/6_1_merged.log
 
@@ -125,7 +127,7 @@ $(TOP)/6_1_merged.gds: $(TOP)/6_final.odb $(QUAD_GDS) flow/top_gds.py
 # Fill keeps 2 um off the die edge and 0.45 um off drawn metal, and TopMetal2 stays under 66% of the die.
 TOP_FILL_SETTINGS := FILL_EDGE=2.0 FILL_METAL_CLEARANCE=0.45 FILL_TM2_CAP=66
 $(TOP)/6_final.gds: $(TOP)/6_1_merged.gds flow/top_fill.py
-	DESIGN_NAME=lsm_top PARTITION_NAME=lsm_quad LAYOUT_GDS=$< FILLED_GDS=$@ $(TOP_FILL_SETTINGS) \
+	DESIGN_NAME=$(TOP_MODULE) PARTITION_NAME=$(QUAD_MODULE) LAYOUT_GDS=$< FILLED_GDS=$@ $(TOP_FILL_SETTINGS) \
 	    python3 flow/top_fill.py > $(TOP)/logs/6_final_fill.log 2>&1 || { tail -20 $(TOP)/logs/6_final_fill.log; exit 1; }
 	@grep -E "^fill: " $(TOP)/logs/6_final_fill.log
 finish-top: $(TOP)/6_final.gds
@@ -140,9 +142,11 @@ FLAT_LIBS_fast := $(TOP_FAST_LIBS)
 FLAT_LEVEL = $(TOP)
 FLAT_CHECKS = $(TOP_CHECKS)
 flat_inputs = TOP_NETLIST=$(FLAT_LEVEL)/6_final.v TOP_SPEF=$(FLAT_LEVEL)/6_final.$(1).spef \
-    QUAD_NETLIST=$(QUAD)/6_final.v QUAD_SPEF=$(QUAD)/6_final.$(1).spef NUM_CORES=$(THREADS)
+    QUAD_NETLIST=$(QUAD)/6_final.v QUAD_SPEF=$(QUAD)/6_final.$(1).spef NUM_CORES=$(THREADS) $(if $(filter d512,$(GRADE)),TOP_MODULE=$(TOP_MODULE) QUAD_MODULE=$(QUAD_MODULE))
 FLAT_FILES := $(TOP)/6_final.v $(QUAD)/6_final.v $(foreach level,$(TOP) $(QUAD),$(foreach corner,slow fast,$(level)/6_final.$(corner).spef))
 LEVEL_LIMITS := LEVEL_OFFSET_NS=0.15 LEVEL_WINDOW_NS=0.30
+# D512's flat runs also report the paths through the northern partition's scan ports (review H4)
+FLAT_THROUGH_PINS := $(if $(filter d512,$(GRADE)),FLAT_THROUGH="u_quad0/scan_in* u_quad0/scan_out*")
 
 # refuse(name, command): passes only where the command refuses its bad input with exit code 1
 define refuse
@@ -154,13 +158,13 @@ endef
 
 # TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um (TM2.bR)
 check-tm2: $(TOP)/6_final.gds
-	python3 scripts/check_tm2_spacing.py --gds $< --top lsm_top
+	python3 scripts/check_tm2_spacing.py --gds $< --top $(TOP_MODULE)
 check-tm2-bad:
 	$(call refuse,$@,python3 scripts/check_tm2_spacing.py --gds tests/cases/bad_tm2_spacing.txt --top lsm_top)
 
 # Stricter antenna deck on the merged GDS; it can take half an hour
 check-antenna-top: $(TOP)/6_final.gds
-	python3 scripts/check_antenna_strict.py --gds $< --top lsm_top --work $(TOP_CHECKS)/antenna --threads $(THREADS)
+	python3 scripts/check_antenna_strict.py --gds $< --top $(TOP_MODULE) --work $(TOP_CHECKS)/antenna --threads $(THREADS)
 check-antenna-top-bad:
 	$(call refuse,$@,python3 scripts/check_antenna_strict.py --gds tests/cases/bad_antenna.txt --top lsm_top \
 	    --work $(TOP_CHECKS)/antenna_bad --threads $(THREADS))
@@ -192,7 +196,7 @@ check-flat check-flat-eco1:
 	@failed=0; for mode in func shift mbist; do for corner in slow fast; do \
 	    $(call flat_inputs,$$corner) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/$(TOP_CONFIG).$$mode.sdc \
 	    FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(FLAT_LIBS_slow)' || echo '$(FLAT_LIBS_fast)' )" \
-	    FLAT_REPORT=$(FLAT_CHECKS)/flat_$${mode}_$$corner.rpt \
+	    FLAT_REPORT=$(FLAT_CHECKS)/flat_$${mode}_$$corner.rpt $(FLAT_THROUGH_PINS) \
 	    $(PNR) -exit -no_splash scripts/check_flat_timing.tcl > $(FLAT_CHECKS)/flat_$${mode}_$$corner.log 2>&1; \
 	    status=$$?; grep -E "^flat: " $(FLAT_CHECKS)/flat_$${mode}_$$corner.log; \
 	    if [ $$status -ne 0 ]; then tail -2 $(FLAT_CHECKS)/flat_$${mode}_$$corner.log; failed=1; fi; \
@@ -230,7 +234,7 @@ signoff-top: finish-top timing-top $(TOP)/quad_signoff/report.json $(SRAM_KIT_CO
 # Picture of the placed top
 $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top_image.tcl
 	@mkdir -p $(dir $@)
-	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) QUAD_LEF=$(QUAD_VIEWS)/lsm_quad.lef LAYOUT_DEF=$(TOP)/3_place.def \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) QUAD_LEF=$(QUAD_VIEWS)/$(QUAD_MODULE).lef LAYOUT_DEF=$(TOP)/3_place.def \
 	    IMAGE=$@ IMAGE_WIDTH=450 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/top_image.tcl \
 	    > $(TOP)/logs/3_place_image.log 2>&1 || { tail -20 $(TOP)/logs/3_place_image.log; exit 1; }
 	@test -s $@ || { echo "image: $@ was not written"; exit 1; }

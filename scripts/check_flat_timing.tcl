@@ -12,9 +12,12 @@ set_thread_count $::env(NUM_CORES)
 # Read both levels' netlists and join them under the top
 read_verilog $::env(QUAD_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design lsm_top
-set quads [get_cells -filter "ref_name == lsm_quad" *]
-if {[llength $quads] != 4} { error "flat: lsm_top holds [llength $quads] instances of lsm_quad, not 4" }
+# The cell names are revision 02's unless the caller gives a derivative's
+set top_module [expr {[info exists ::env(TOP_MODULE)] ? $::env(TOP_MODULE) : "lsm_top"}]
+set quad_module [expr {[info exists ::env(QUAD_MODULE)] ? $::env(QUAD_MODULE) : "lsm_quad"}]
+link_design $top_module
+set quads [get_cells -filter "ref_name == $quad_module" *]
+if {[llength $quads] != 4} { error "flat: $top_module holds [llength $quads] instances of $quad_module, not 4" }
 
 # Read the top's parasitics and the partition's for each instance
 read_spef $::env(TOP_SPEF)
@@ -61,6 +64,21 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digit
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 >> $report
 report_checks -path_delay max -format end -group_path_count 30 -digits 3 >> $report
 report_checks -path_delay min -format end -group_path_count 30 -digits 3 >> $report
+
+# Report the worst paths through the pins that the caller names, such as one partition's scan ports
+if {[info exists ::env(FLAT_THROUGH)]} {
+    foreach pattern $::env(FLAT_THROUGH) {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} { error "flat: no pin matches $pattern" }
+        foreach {kind delay} {setup max hold min} {
+            set paths [find_timing_paths -through $pins -path_delay $delay]
+            if {![llength $paths]} { error "flat: no $kind path runs through $pattern" }
+            set path [lindex $paths 0]
+            puts [format "flat: %s %s %s through %s %.3f ns, %s to %s" $mode $corner $kind $pattern [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
 set line [format "flat: %s %s setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" $mode $corner $setup $setup_total $hold $hold_total]
 puts $line
 if {$setup < 0 || $hold < 0} {

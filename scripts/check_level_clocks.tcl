@@ -11,9 +11,12 @@ foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
 set_thread_count $::env(NUM_CORES)
 read_verilog $::env(QUAD_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design lsm_top
-set quads [get_cells -filter "ref_name == lsm_quad" *]
-if {[llength $quads] != 4} { error "clocks: lsm_top holds [llength $quads] instances of lsm_quad, not 4" }
+# The cell names are revision 02's unless the caller gives a derivative's
+set top_module [expr {[info exists ::env(TOP_MODULE)] ? $::env(TOP_MODULE) : "lsm_top"}]
+set quad_module [expr {[info exists ::env(QUAD_MODULE)] ? $::env(QUAD_MODULE) : "lsm_quad"}]
+link_design $top_module
+set quads [get_cells -filter "ref_name == $quad_module" *]
+if {[llength $quads] != 4} { error "clocks: $top_module holds [llength $quads] instances of $quad_module, not 4" }
 read_spef $::env(TOP_SPEF)
 foreach quad $quads { read_spef -path [get_full_name $quad] $::env(QUAD_SPEF) }
 set ::clock_tree_built 1

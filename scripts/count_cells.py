@@ -32,7 +32,7 @@ def main():
     options = parser.parse_args()
 
     # Count standard cells only: SRAMs and partitions are macros here
-    macros = {"RM_IHPSG13_1P_256x48_c2_bm_bist", "lsm_quad"}
+    macros = {"RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "lsm_quad", "lsm_quad_d512"}
     quad = count(options.quad, macros)
     top = count(options.top, macros)
     print(f"count_cells: lsm_quad {quad} placed cells, fill, decap and ties left out")
