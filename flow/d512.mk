@@ -20,10 +20,10 @@ layout-d512: d512-sources $(D512_SRAM_KIT_COPY)
 # The project's checks of the D512 layouts: utilization, decap and spares of the partition (and the
 # utilization check's refusal of a D512 partition ten rows taller), TM2.bR, spares and decap of the top,
 # clocks across the levels, flat timing in every mode, the stricter antenna deck, flow timing against
-# sign-off, the cell counts, and the netlist checks
+# sign-off, the cell counts, and the netlist checks (flow/d512_checks.mk), each with its bad cases
 checks-d512:
 	$(D512_MAKE) checks-quad check-utilization-d512-bad checks-top flow-timing cell-counts
-	$(MAKE) --no-print-directory netlist-checks-d512 sram-fault-runs-d512
+	$(MAKE) --no-print-directory netlist-checks-d512 netlist-checks-d512-bad sram-fault-runs-d512 sram-fault-runs-d512-bad
 
 # A D512 partition with ten rows more than its outline, which the utilization check refuses
 check-utilization-d512-bad:

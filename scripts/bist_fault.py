@@ -21,8 +21,8 @@ def say(text):
     print(f"bist_fault: {text}", flush=True)
 
 
-def read_cases(path):
-    """Rows of the fault table; raises ValueError on a row that does not parse."""
+def read_cases(path, words=256, bits=48):
+    """Rows of the fault table for an SRAM of words x bits; raises ValueError on a row that does not parse."""
     cases = []
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle)
@@ -39,8 +39,8 @@ def read_cases(path):
                 raise ValueError(f"{path}:{number}: unknown fault {case['kind']}")
             if case["kind"] != "none" and not 0 <= case["link"] <= 15:
                 raise ValueError(f"{path}:{number}: link {case['link']} is not one of 0 to 15")
-            if not (0 <= case["address"] <= 255 and 0 <= case["aggressor"] <= 255 and 0 <= case["bit"] <= 47):
-                raise ValueError(f"{path}:{number}: a word or bit lies outside the 256 x 48 SRAM")
+            if not (0 <= case["address"] < words and 0 <= case["aggressor"] < words and 0 <= case["bit"] < bits):
+                raise ValueError(f"{path}:{number}: a word or bit lies outside the {words} x {bits} SRAM")
             if case["kind"] in ("coupling", "decoder") and case["address"] == case["aggressor"]:
                 raise ValueError(f"{path}:{number}: the aggressor word must differ from the victim")
             cases.append(case)
@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--cases", required=True, help="fault table")
     parser.add_argument("--only", action="append", help="case of the table by its name")
     parser.add_argument("--fault-model", required=True, help="faulty SRAM model that wraps the kit's")
+    parser.add_argument("--words", type=int, default=256, help="words of each SRAM, which bound the table's addresses")
+    parser.add_argument("--bits", type=int, default=48, help="bits of each SRAM word, which bound the table's bits")
     parser.add_argument("--model", action="append", default=[], help="simulation model of the cells and the kit's SRAM")
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--work", required=True, help="scratch folder")
@@ -83,7 +85,7 @@ def main():
         say(f"FAIL, cannot read the bench of {options.design}: {error}")
         return 2
     try:
-        cases = read_cases(options.cases)
+        cases = read_cases(options.cases, options.words, options.bits)
     except (OSError, ValueError) as error:
         say(f"FAIL, {error}")
         return 2

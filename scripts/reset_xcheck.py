@@ -43,6 +43,7 @@ def main():
                         help="final netlist; repeat for the partition. Without it the RTL of --design is simulated")
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design description naming the RTL")
     parser.add_argument("--patch", help="patch applied to a copy of the RTL before the run")
+    parser.add_argument("--bench", default=BENCH, help="reset benches of both levels, for a derivative's own cell names")
     parser.add_argument("--start", action="append", choices=["both", "core", "ahb"],
                         help="resets of the first pulse from X, top level only (default: both)")
     parser.add_argument("--model", action="append", default=[], help="simulation model of the cells and macros")
@@ -92,7 +93,7 @@ def main():
             say(f"{options.level} level from the RTL with {options.patch} applied")
         else:
             say(f"{options.level} level from the RTL of {options.design}")
-    for path in sources + options.model + [BENCH]:
+    for path in sources + options.model + [options.bench]:
         if not os.path.isfile(path):
             return broken(f"{path} does not exist")
 
@@ -102,7 +103,7 @@ def main():
     with open(file_list, "w") as handle:
         for define in options.define:
             handle.write(f"+define+{define}\n")
-        for path in options.model + sources + [BENCH]:
+        for path in options.model + sources + [options.bench]:
             handle.write(f"{os.path.abspath(path)}\n")
 
     # Simulate from X, once for each reset that starts the run
