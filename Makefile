@@ -215,9 +215,12 @@ handoff-quad: $(QUAD)/6_final.gds $(QUAD)/6_final.v $(QUAD)/6_final.spef \
               $(addprefix $(QUAD_FINAL_VIEWS)/$(QUAD_MODULE).,lef slow.lib typ.lib fast.lib)
 
 # Picture of the routed partition
+# D512's picture reads its own SRAM's LEF, so its script runs through the stage runner
+IMAGE_RUNNER := $(if $(filter d512,$(GRADE)),$(STAGE_RUNNER))
 $(QUAD)/reports/6_final.png: $(QUAD)/6_final.def flow/quad_route_image.tcl
 	@mkdir -p $(dir $@)
-	LAYOUT_DEF=$(QUAD)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/quad_route_image.tcl \
+	LAYOUT_DEF=$(QUAD)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(if $(IMAGE_RUNNER),STAGE_SCRIPT=flow/quad_route_image.tcl) \
+	    openroad -exit -no_splash $(or $(IMAGE_RUNNER),flow/quad_route_image.tcl) \
 	    > $(QUAD)/logs/6_final_image.log 2>&1 || { tail -20 $(QUAD)/logs/6_final_image.log; exit 1; }
 runs/$(QUAD_CONFIG)_route.png: $(QUAD)/reports/6_final.png
 	convert $< -resize 720x -colors 32 -strip PNG8:$@

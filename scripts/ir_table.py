@@ -67,9 +67,10 @@ def main():
                 return 1
             rows.append((name, rail, drop, where, nodes, power, folder))
 
-    lines = [f"{'level':<10} {'rail':<5} {'worst drop':>11} {'of supply':>10} {'power':>9}  nodes   worst node"]
+    width = max([10] + [len(row[0]) for row in rows])
+    lines = [f"{'level':<{width}} {'rail':<5} {'worst drop':>11} {'of supply':>10} {'power':>9}  nodes   worst node"]
     for name, rail, drop, where, nodes, power, folder in rows:
-        lines.append(f"{name:<10} {rail:<5} {1000 * drop:>8.2f} mV {100 * drop / options.supply:>9.3f}% "
+        lines.append(f"{name:<{width}} {rail:<5} {1000 * drop:>8.2f} mV {100 * drop / options.supply:>9.3f}% "
                      f"{'-' if power is None else f'{1000 * power:.1f} mW':>9}  {nodes:<7} {where}")
     lines += [f"from {folder}" for folder in sorted({str(row[6]) for row in rows})]
     Path(options.out).write_text("\n".join(lines) + "\n")

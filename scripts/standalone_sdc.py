@@ -92,6 +92,7 @@ def main():
     expand.add_argument("--sdc", required=True)
     expand.add_argument("--arrivals", required=True, action="append", help="CORNER=FILE, the register arrivals at one corner")
     expand.add_argument("--out", required=True)
+    expand.add_argument("--design", default="lsm_top", help="the constrained cell, named in the header")
     checked = commands.add_parser("check")
     checked.add_argument("sdc")
     slack = commands.add_parser("compare")
@@ -104,7 +105,7 @@ def main():
     if options.command == "compare":
         return compare(options.original, options.standalone)
 
-    lines = [f"# lsm_top, {Path(options.sdc).stem.split('.')[-1]} mode, standalone",
+    lines = [f"# {options.design}, {Path(options.sdc).stem.split('.')[-1]} mode, standalone",
              f"# Written by scripts/standalone_sdc.py from {options.sdc} and the files it sources, with the",
              "# reference pins of the final layout in place of the sign-off procedures.", ""]
     flatten(options.sdc, pick_references(options.arrivals), lines)
