@@ -305,9 +305,85 @@ works from the Liberty, so nothing fails on it.
        limit.
      - minor
      - The project's utilization check (51% to 53%) runs on the S150
-       partition in ``make signoff``, both S150 configurations carry the
-       outline as a goal of their own, and the physical design guide derives
-       both S150 outlines.
+       partition in ``make signoff``, the S150 limits carry both outlines as
+       goals (695,300 and 4,235,000 um2, the outlines that release 1.4
+       derived), and the physical design guide derives both S150 outlines.
      - ``make GRADE=s150 checks-quad`` (51.8%); ``make
        check-utilization-s150-bad`` (the S150 partition ten rows taller,
        46.4%, refused); sign-off goal ``die_area_um2``
+
+
+Derivative D512 review
+----------------------
+
+The plan for derivative D512 (*Physical design*, Derivative D512) and its
+limits were read against the requirements, the released RTL and records and
+the kit's SRAM views, and cases were worked through the deeper buffer before
+the D512 sources were written. Four faults were found, and the plan and limits
+were corrected before work began. Figures that were wrong but harmless were
+corrected too: the 512x64's clock to ``A_DOUT`` is 6.31 to 6.73 ns at the slow
+corner, ``A_MEN``, ``A_WEN`` and ``A_REN`` have positive setup constraints (up
+to +0.97 ns) with more than 3 ns of margin, and ``A_ADDR`` hold reaches
+1.38 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The plan widened ``WINDOW``, the headers and the addresses but not the
+       pre-trigger fill path: ``sp_pre`` stayed 9 bits and ``lsm_capture``'s
+       count stopped at 256. With ``WINDOW`` 300/100 ``FILLED`` never sets and
+       every trigger is refused. With 512/0 ``sp_pre`` carries 0, the link
+       reads filled one cycle after re-arm, and a trigger just after link 15
+       re-arms freezes about 511 words of the previous event. A bench that
+       waits ``pre`` + 20 cycles before each trigger passes both.
+     - serious
+     - The fill count and ``sp_pre`` are 10 bits and count to 512
+       (``d512/rtl.patch``).
+     - bench run ``refused``: ``pre`` 300 with ``post`` 0 accepted exactly at
+       the fill edge plus 2, ``pre`` 512 with ``post`` 0 refused right after
+       link 15's re-arm and accepted first at the fill edge plus 2; run
+       ``windows``: 512/0 and 0/512. Both fail on a copy with a 9-bit count
+       (*Verification*, Derivative D512)
+   * - H2
+     - The read path was put at +0.1 ns with equal clocks and closed by
+       0.4 ns of skew on the capture side. From revision 02's record and the
+       512x64's extra 1.16 ns with OCV it is -0.05 to -0.12 ns, and skew built
+       by delay in front of the 1,024 capture flip-flops puts them 0.31 to
+       0.36 ns after the mean, outside the 0.30 ns clock window.
+     - serious
+     - The skew is split: the SRAMs' clock pins hang on their gate's output
+       and come early, and the read_data flip-flops stay on the gate's branch
+       and come late, each side inside the window
+       (``flow/d512/quad_cts.tcl``). The top's tree allows for the view's
+       insertion delay, which is that of the late flip-flops
+       (``flow/d512/top_cts.tcl``).
+     - the tree stage's report ``4_cts_read_path.rpt``; sign-off setup from
+       ``A_DOUT`` to ``read_data`` at the slow corner; ``make GRADE=d512
+       check-level-clocks`` at both corners (*Physical design*, Derivative
+       D512)
+   * - H3
+     - CI had no coverage or mutants for D512's patched RTL and bench; with
+       every configuration's bench, coverage and mutants kept, CI would take
+       about 3,500 s.
+     - minor
+     - CI runs D512's coverage and mutants at both levels; the bench,
+       coverage and mutants of configurations whose RTL and bench are locked
+       leave CI, and ``make signoff`` keeps them.
+     - CI's time on an idle machine (``runs/ci_checks.rst``)
+   * - H4
+     - The partition's scan and test budgets of 5.6 ns assumed at most about
+       3.3 mm of top wire. In the D512 top ``u_quad0``'s scan pins are about
+       3.8 mm from the south scan pins, which costs 0.39 to 0.52 ns more,
+       against the 0.46 ns that the released top keeps on ``scan_out``.
+     - minor
+     - The D512 partition's scan and test budgets are 6.1 ns, derived from
+       the D512 top's distances (``constraints/d512/quad_test.sdc``).
+     - flat timing across the D512 levels in ``func`` at the slow corner
+       (``make GRADE=d512 check-flat``), on ``u_quad0``'s scan ports

@@ -50,7 +50,16 @@ changes for you:
      - unchanged
 
 The arcs come from ``make handoff-arc-changes
-RELEASE_ARCS=RELEASE/build/handoff/arcs``, which compares these views' port
+RELEASE_a new block, so every arc moves. At the slow corner the latest
+       clock-to-output of ``dec_*`` is up to 1.49 ns longer than revision
+       02's (``dec_data[80]``) and of ``scan_out`` up to 1.38 ns, and the
+       setup requirement of ``rst_core_n`` and ``scan_in`` up to 0.74 ns
+       smaller, since the top's clock reaches its registers 0.35 ns later
+       (2.06 ns against 1.71 ns on average) over a taller die. The views agree
+       with flat timing of the D512 levels within 21, 18 and 12 ps at the
+       slow, typical and fast corners on every port but ``ahb_hreadyout``,
+       whose view gives the earliest clock-to-output 0.144 ns early and the
+       latest 0.076 ns late at the slow corner, each on the safe side=RELEASE/build/handoff/arcs``, which compares these views' port
 arcs at each corner with release 1.2's hand-off (run eco1-02 against the
 clean-checkout build of ``407ec7a``). Release 1.2's views stay buildable from
 its own commit.
@@ -100,9 +109,69 @@ and GDS are not interchangeable, and the S150 top holds the S150 partition.
      - 35.45% (kit minimum 35%)
 
 The arcs come from ``make GRADE=s150 handoff-arc-changes
-RELEASE_ARCS=build/handoff/arcs``, which compares the S150 views' port arcs at
+RELEASE_a new block, so every arc moves. At the slow corner the latest
+       clock-to-output of ``dec_*`` is up to 1.49 ns longer than revision
+       02's (``dec_data[80]``) and of ``scan_out`` up to 1.38 ns, and the
+       setup requirement of ``rst_core_n`` and ``scan_in`` up to 0.74 ns
+       smaller, since the top's clock reaches its registers 0.35 ns later
+       (2.06 ns against 1.71 ns on average) over a taller die. The views agree
+       with flat timing of the D512 levels within 21, 18 and 12 ps at the
+       slow, typical and fast corners on every port but ``ahb_hreadyout``,
+       whose view gives the earliest clock-to-output 0.144 ns early and the
+       latest 0.076 ns late at the slow corner, each on the safe side=build/handoff/arcs``, which compares the S150 views' port arcs at
 each corner with the 137.5 MHz hand-off; the figures here are of runs
 s150-quad-04 and s150-top-02 (``runs/s150.rst``), whose sign-off runs passed.
+
+Derivative D512
+---------------
+
+D512 is revision 02 at 137.5 MHz with a 512-word buffer on every link, so that
+a window can hold up to 512 crossings. It is a different block with its own
+cells, ``lsm_top_d512`` holding four ``lsm_quad_d512``, and ``make handoff``
+builds its views in ``build/handoff_d512/``, named by those cells, with a
+``REVISION`` file that names it and the commit. No view of D512 replaces one of
+revision 02; a library can hold both blocks side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - D512 against revision 02 at 137.5 MHz
+   * - Ports, pins' order and edges, clocks, modes, latencies in cycles
+     - the same
+   * - Outline and supply taps
+     - 1,888.80 x 3,110.94 um (revision 02: 1,512.96 x 2,793.42 um); six
+       taps a rail, three at each of the north and south edges, as in
+       revision 02
+   * - Register map
+     - ``WINDOW`` holds 10-bit ``pre`` and ``post`` (``pre + post`` up to
+       512); ``ID`` reads ``32'h4C53_4D82``; ``DEPTH`` at 0x044 reads 512
+       (ERROR in revision 02) (*Interface*, Derivative D512)
+   * - Event format
+     - beat 3 carries 10-bit ``pre`` and ``post``; link header bits 6 and 5
+       carry the ninth bits of F and S; an event of 512-word windows is
+       12,309 beats, at most 12,350 cycles
+   * - Software
+     - read ``DEPTH`` once to find the window limit; a driver that writes
+       ``pre`` and ``post`` in the 9-bit fields of revision 02 works
+       unchanged for windows up to 256
+   * - Power over the top's power window
+     - 271.3 mW at the typical corner (revision 02: 204.5 mW), 226.1 mA a rail,
+       282.6 mA at 1.25 times that power; about 37.7 mA a tap
+   * - Static drop, VDD and VSS
+     - top 0.520%, 0.543%; partition 0.082%, 0.061% (0.8% a level)
+   * - Port arcs of the Liberty views
+     - a new block, so every arc moves. At the slow corner the latest
+       clock-to-output of ``dec_*`` is up to 1.49 ns longer than revision
+       02's (``dec_data[80]``) and of ``scan_out`` up to 1.38 ns, and the
+       setup requirement of ``rst_core_n`` and ``scan_in`` up to 0.74 ns
+       smaller, since the top's clock reaches its registers 0.35 ns later
+       (2.06 ns against 1.71 ns on average) over a taller die. The views agree
+       with flat timing of the D512 levels within 21, 18 and 12 ps at the
+       slow, typical and fast corners on every port but ``ahb_hreadyout``,
+       whose view gives the earliest clock-to-output 0.144 ns early and the
+       latest 0.076 ns late at the slow corner, each on the safe side
 
 Views
 -----

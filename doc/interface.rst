@@ -37,6 +37,68 @@ latency is given in cycles of ``clk_core``. Only the period differs:
 budgets at each port and the crossing bounds are in *Specification* (Speed
 grades).
 
+Derivative D512
+---------------
+
+D512 is revision 02 at 137.5 MHz with a 512-word buffer on every link, for
+capture windows of up to 512 crossings. Its cells are ``lsm_top_d512`` and
+``lsm_quad_d512``, with the same ports, pins and instances (``u_quad0`` to
+``u_quad3``). Everything on this page holds for D512 except what this table
+gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Revision 02
+     - D512
+   * - Buffer of each link
+     - 256 words of 48 bits
+     - 512 words of 48 bits
+   * - ``WINDOW`` (0x008)
+     - [8:0] ``pre`` (128), [24:16] ``post`` (128); ``pre + post`` from 1
+       to 256
+     - [9:0] ``pre`` (128), [25:16] ``post`` (128); ``pre + post`` from 1
+       to 512. Any other write gets ERROR and changes nothing
+   * - ``FILLED`` (0x018)
+     - set once ``pre`` words have been written since reset or re-arm, up
+       to 256
+     - the same, up to 512
+   * - ``ID`` (0x000)
+     - ``32'h4C53_4D02``
+     - ``32'h4C53_4D82``
+   * - ``DEPTH`` (0x044)
+     - unmapped, ERROR
+     - RO, reads 512, the largest ``pre + post``
+   * - Event beat 3
+     - ``{7'h0, post[8:0], 7'h0, pre[8:0]}``
+     - ``{6'h0, post[9:0], 6'h0, pre[9:0]}``
+   * - Link header
+     - ``{4'hA, link[3:0], F[7:0], S[7:0], locked, 2'h0, offset[4:0]}``
+     - ``{4'hA, link[3:0], F[7:0], S[7:0], locked, F[8], S[8],
+       offset[4:0]}``
+   * - Event length with ``pre + post`` of 512
+     - (256: 6,165 beats, at most 6,200 cycles)
+     - 4 + 16 x (1 + 768) + 1 = 12,309 beats, at most 12,350 cycles from
+       the first ``daq_tvalid`` to the trailer's handshake
+   * - Memory BIST
+     - March C- over 256 x 48
+     - March C- over 512 x 64, every bit of the macro, both backgrounds
+   * - Spine buses ``sp_pre``; ``sp_rd_offset``, ``sp_bist_addr``
+     - 9; 8, 8 bits
+     - 10; 9, 9 bits
+   * - Header read return on ``sp_rd_data``
+     - ``{30'h0, state[1:0], S[7:0], F[7:0]}``
+     - ``{28'h0, state[1:0], S[8:0], F[8:0]}``
+
+F and S keep their bit positions in the link header, and their ninth bits take
+header bits 6 and 5, which revision 02 sends as 0. A read of ``DEPTH`` that
+gets ERROR comes from a 256-word product. A window of 512 words starts at
+S - 512, which is S itself, so the window then holds the whole buffer in
+address order from S. A ``pre`` of 257 to 512 sets ``FILLED`` only after that
+many words; a trigger before then is refused, as in revision 02.
+
 Top-level ports
 ---------------
 

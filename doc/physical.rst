@@ -1286,3 +1286,306 @@ registers is an SRAM's read data into its register, +0.489 ns (run
 s150-quad-04, on the route's extraction at the slow corner). At the top the worst path is the register bank's read, as in the
 release, and the lock-flag path of revision 02, synthesized logic here and no
 chain of spares, no longer limits.
+
+
+Derivative D512
+---------------
+
+Derivative D512 is revision 02 with a 512-word ring buffer on every link, on
+the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um), at
+137.5 MHz. Its function, register map and headers are in *Interface*
+(Derivative D512). Both levels are laid out again from synthesis, with the
+cells named ``lsm_quad_d512`` and ``lsm_top_d512``. Revision 02 in both speed
+grades stays as released and builds to its release's bytes.
+
+Names and files
+~~~~~~~~~~~~~~~
+
+Make builds D512 with its own rules and ``GRADE=d512`` (``flow/d512.mk``),
+into ``build/lsm_quad_d512/`` and ``build/lsm_top_d512/``. With that grade the
+Makefile takes the 512x64's views and the D512 cell names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Role
+   * - ``d512/rtl.patch``, ``d512/sram_model.patch``, ``d512/bench.patch``,
+       ``d512/reset_xcheck.patch``
+     - the changes to revision 02's RTL, SRAM model, bench and reset check
+       bench; make applies them after ECO 1's patches to copies in
+       ``build/d512/`` (``flow/d512_sources.mk``)
+   * - ``designs/lsm_quad_d512.json``, ``designs/lsm_top_d512.json``
+     - the levels' sources, bench and runs, all from ``build/d512/``
+   * - ``constraints/lsm_quad_d512.MODE.sdc``, ``constraints/lsm_top_d512.MODE.sdc``
+     - the three modes of each level; they source the released clock,
+       derate, boundary, link, spine and top files, and the partition's scan
+       budgets from ``constraints/d512/quad_test.sdc``
+   * - ``flow/d512/settings.tcl``, ``flow/d512/top_settings.tcl``
+     - the settings that differ, laid over the released ones
+   * - ``flow/d512/stage.tcl``
+     - the stage runner: it reads each released stage script and settings
+       file with the 256x48 SRAM, ``lsm_quad`` and ``lsm_top`` renamed to
+       D512's cells, and sources D512's settings after the released ones
+   * - ``flow/d512/quad_cts.tcl``, ``flow/d512/top_cts.tcl``
+     - the two clock tree stages that differ (below); the routing ECO of the
+       partition and the timing ECO of the top are S150's
+       (``flow/s150/quad_eco.tcl``, ``flow/s150/top_eco.tcl``)
+   * - ``signoff/lsm_quad_d512.toml``, ``signoff/lsm_top_d512.toml``
+     - sign-off of both levels, including the locked D512 limits
+
+Scan budgets
+~~~~~~~~~~~~
+
+The link, spine and test-pin budgets of the top are the specification's, so
+the partition keeps the released link and spine budgets (Partition budgets).
+The scan and test budgets change, because the D512 top is taller. In the D512
+top ``u_quad0``'s scan pins sit 3.8 mm of wire from the south test pins (about
+2.7 mm down the spine and 1.1 mm west along the strip), against 3.3 mm in
+revision 02. The released top kept 0.46 ns on ``scan_out`` at 3.3 mm, and the
+extra 0.5 mm of buffered wire costs 0.39 to 0.52 ns, so the partition gives
+the top 0.5 ns more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input
+     - Output
+     - Derivation
+   * - ``scan_*``, ``test_mode``
+     - 6.1 ns
+     - 6.1 ns
+     - The top's 3.6 ns for test ports on the south edge, plus 2.5 ns for up
+       to 3.8 mm of buffered wire to ``u_quad0``. The partition keeps 0.95 ns
+       from its pin to the first flip-flop of a chain and from the last to its
+       pin.
+
+Scan shift keeps 18 ns. On the D512 partition the tightest scan path is
++0.111 ns (``scan_in`` to the first flip-flop of a chain, run d512-quad-03),
+and at the top the tightest path through ``u_quad0``'s scan pins is
++0.995 ns into the partition and +1.171 ns out of it (run d512-top-03), in flat timing across the levels in ``func`` at the slow corner.
+
+Settings that differ
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 17 55
+
+   * - Setting
+     - D512 (released)
+     - Reason
+   * - ``ADDITIONAL_LEFS``, ``LIB_FILES``, ``FAST_LIB_FILES``,
+       ``TYP_LIB_FILES``
+     - the 512x64's views
+     - the SRAM; its Liberty comes from the kit's own folder, as released
+   * - ``SHIFT_SDC_FILE``, ``TOP_SHIFT_SDC``, ``TOP_MBIST_SDC``
+     - D512's mode files
+     - the stages from the clock tree on time every mode of D512
+   * - ``QUAD_ROUTED_CELL_AREA``
+     - 215,900 um2 (205,600)
+     - the outline is sized from D512's own routed cells (run d512-quad-01)
+   * - ``SRAM_CLOCK_EARLY``, ``READ_CLOCK_LATE``, ``SRAM_CLOCK_TOLERANCE``
+     - 0.25, 0.12 and 0.06 ns
+     - the read path's clock schedule (below)
+   * - ``QUAD_ECO_HOLD_MARGIN``
+     - 0.05 ns (none)
+     - hold repaired on the route's extraction, by S150's routing ECO
+   * - ``TOP_QUAD_CLOCK_LEAD``, ``TOP_QUAD_CLOCK_TOLERANCE``,
+       ``TOP_QUAD_CLOCK_BUFFER``
+     - 0.20 ns, 0.04 ns, ``sg13g2_buf_2``
+     - the partitions' clock pins delayed after the top's tree (below)
+   * - ``TOP_ECO_SETUP_MARGIN``
+     - 0.05 ns (none)
+     - setup repaired on the route's extraction, by S150's timing ECO
+
+Everything else is as released: the synthesis script and its settings, the
+placement densities, the trees' cluster size and skew bound, the hold margin
+of 0.1 ns, the layer adjustments, the power grid, the spare pitch and cells,
+decap and fill. The spare grids follow the rows, so the partition's grid of
+180 um gives 9 x 2 groups over the wider corridor (252 spares, 1.86%, the
+farthest cell 115.5 um from a group).
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+- Core width: two SRAMs of 784.48 um and the 40 um gap, 1,608.96 um, a whole
+  number of 0.48 um sites.
+- Placeable area: D512's routed cells, fill and decap left out, 215,900 um2
+  (215,930 um2 in run d512-quad-01) at 52%: 415,192 um2.
+- Core height: four SRAM footprints (600,408 um2) and the placeable area over
+  the core width, 631.21 um, rounded up to whole rows of 3.78 um: 167 rows,
+  631.26 um.
+- Die: the core and the released margins of 4.8 um west and east and 3.78 um
+  south and north: 1,618.56 x 638.82 um (1,033,979 um2).
+- Corridor between the SRAMs: 631.26 - 2 x 191.34 = 248.58 um, 208.58 um
+  between their halos (274.32 um in revision 02).
+
+Synthesis gave 9,690 cells (revision 02: 9,431), 64 read_data flip-flops a link
+instead of 48 and a wider address path. The first sizing of 214,000 um2 gave
+the same 167 rows. The routed partition of run d512-quad-03 is at 51.9%
+(215,357 um2). The utilization check holds it to 51% to 53%, and refuses a
+copy ten rows taller (``make check-utilization-d512-bad``).
+
+On the first placement the link path from the raw-link pins on the west edge
+to the decoded-link pins on the east edge crosses the 1,609 um corridor in the
+stages of revision 02: the input register at the west edge, alignment and
+decode in the middle of its lane, and the output register whose wire to the
+east edge takes most of the 3.05 ns that the decoded links' 4.0 ns budget
+leaves. On the placed partition of run d512-quad-03 the slowest raw input reaches its register 1.24 ns after the pin (3.55 ns kept), and the slowest decoded output takes 2.81 ns from its register to the pin, of the 3.05 ns kept (revision 02: 2.23 ns), with no register to spare.
+
+Read path
+~~~~~~~~~
+
+The 512x64's clock to ``A_DOUT`` is 6.31 to 6.73 ns at the slow corner, so
+with the SRAM and its ``read_data`` flip-flops clocked together the read path
+misses by about 0.05 to 0.12 ns. The placed partition read -0.050 ns with ideal
+clocks (run d512-quad-01). ``A_DOUT`` drives nothing but those flip-flops, and
+the clock tree stage (``flow/d512/quad_cts.tcl``) schedules about 0.35 ns of
+skew across it in place of revision 02's balance:
+
+1. The builder makes the tree as released.
+2. Each SRAM's ``A_CLK`` and ``A_BIST_CLK`` move from their leaf to the output
+   of their lane's clock gate, which arrives 0.33 to 0.37 ns before the
+   partition's flip-flop mean. One ``sg13g2_buf_2`` in front of the pins
+   brings them to 0.21 to 0.27 ns before it. A gate whose output comes too
+   late would be fed from higher up the trunk instead.
+3. The read_data flip-flops stay on the gate's own branch, whose leaves
+   arrive 0.05 to 0.14 ns after the mean. A lane below 0.06 ns would get one
+   buffer in front of each of its leaf nets a round.
+
+The read_data flip-flops take the smaller share because they count in the
+levels' clock check, which allows 0.30 ns around the mean of both levels; the
+SRAMs are not flip-flops there. With 0.2 ns on each side (runs d512-quad-02 and d512-top-02)
+the latest of them came 0.32 ns after that mean in the top. The stage writes
+the arrivals and the read path's slack at both corners with the SRAMs' input
+slack (``reports/4_cts_read_path.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - ``A_CLK``, slow (fast)
+     - read_data, slow
+     - Read path at the tree
+     - Read path at sign-off
+     - SRAM input hold at sign-off, slow and fast
+   * - 0
+     - -0.206 ns (-0.085)
+     - +0.117 to +0.143 ns
+     - +0.238 ns
+     - +0.239 ns
+     - +0.312, +0.053 ns
+   * - 1
+     - -0.265 ns (-0.113)
+     - +0.047 to +0.073 ns
+     - +0.238 ns
+     - +0.252 ns
+     - +0.286, +0.069 ns
+   * - 2
+     - -0.209 ns (-0.086)
+     - +0.094 to +0.135 ns
+     - +0.217 ns
+     - +0.221 ns
+     - +0.233, +0.055 ns
+   * - 3
+     - -0.261 ns (-0.110)
+     - +0.055 to +0.090 ns
+     - +0.234 ns
+     - +0.258 ns
+     - +0.281, +0.055 ns
+
+Arrivals are against the partition's flip-flop mean (1.044 ns at the slow
+corner and 0.446 ns at the fast one at the tree stage); the read path is the
+slow corner's setup from ``A_DOUT`` to ``read_data``, and the hold is the
+worst of ``A_DIN`` and ``A_ADDR``. Sign-off is the run of the final layout of
+d512-quad-03.
+
+The SRAMs' inputs give the time: ``A_DIN`` and ``A_ADDR`` keep more than
+2.2 ns of setup and ``A_MEN`` more than 1.8 ns at the slow corner, and their
+hold gains what the SRAM's clock lost.
+
+Power grid
+~~~~~~~~~~
+
+The partition keeps the released grid: Metal1 rails, Metal5 straps of 1.2 um
+at 52.92 um, TopMetal1 straps of 4 um at 60 um, and Metal5 straps crossing the
+SRAMs' Metal4 supply pins. A write of the 512x64 takes 80.0 pJ against the
+256x48's 48.4 pJ, so the window's power rises. The partition's window power is 63.1 mW at the typical corner (revision 02:
+46.5 mW), and its static drop 0.082% on VDD and 0.061% on VSS (revision 02:
+0.225% and 0.065%), well under the 0.8% a level, so the grid needed no
+change. The D512 partition is wider and has 27 straps a rail, and the sign-off
+sources stand on every strap at five heights, as in revision 02.
+
+Top outline
+~~~~~~~~~~~
+
+The D512 top keeps the released west margin of 30.24 um, the spine of 220 um
+after its 20 um gap, the south strip of 380 um planned and the power bands of
+41.58 um. The partitions step by 661.50 um (175 rows), which leaves channels of
+22.68 um, under the 40 um allowed. The die is 30.24 + 1,618.56 + 20 + 220 =
+1,888.80 um wide (rounded to sites) and 3,110.94 um high: two bands and a core
+of 3,027.78 um (801 rows) of four partitions, three channels, the strip and
+its 20 um gap, rounded to whole rows (5,875,958 um2). The spine carries the
+same signals over 2,645 um of stack instead of 2,306 um.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's tree builder balances each partition's clock pin with the insertion
+delay that the partition's view gives, and ``write_timing_model`` gives that
+of the partition's latest flip-flops. In revision 02 those came within about
+0.06 ns of the partition's mean. In D512 they are the read_data flip-flops, so
+the released tree stage put the partitions' flip-flops 0.30 ns ahead of the
+top's mean, over the 0.15 ns that the levels' clock check allows (run
+d512-top-01). D512's tree stage (``flow/d512/top_cts.tcl``) is the released one
+with one step after the builder: each partition's ``clk_core`` pin gets
+``sg13g2_buf_2`` buffers until it arrives ``TOP_QUAD_CLOCK_LEAD`` later than
+built. One buffer gave each partition 0.27 ns at the slow corner with a lead of 0.28 ns (run d512-top-02) and 0.25 to 0.26 ns with 0.20 ns (run d512-top-03). In run d512-top-03 the partitions' flip-flops arrive 0.07 to 0.10 ns after the top's at the slow corner and within 0.03 ns at the fast one, and none of the 10,151 flip-flops lies outside 0.30 ns of the mean (``make GRADE=d512 check-level-clocks``).
+
+Closure
+~~~~~~~
+
+Each run is in ``runs/runs.csv`` and ``runs/d512.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Result
+     - Cause and next step
+   * - d512-quad-01
+     - sized from an estimate of 214,000 um2: 167 rows; placed with ideal
+       clocks, the read path misses by 0.050 ns; routed at 52.0%
+       (215,930 um2), setup +0.094 ns, hold +0.050 ns, with the SRAMs 0.21 to
+       0.28 ns early and the read_data flip-flops up to 0.26 ns late
+     - the routed cells size the outline
+   * - d512-quad-02
+     - sized from 215,900 um2: the same rows and the same layout
+     - the top's clock check found read_data flip-flops outside the window
+       (d512-top-02)
+   * - d512-quad-03
+     - SRAMs 0.25 ns early and read_data 0.12 ns late: 51.9%, setup
+       +0.111 ns, hold +0.053 ns, read path +0.221 to +0.258 ns at sign-off
+     - signed off
+   * - d512-top-01
+     - the released tree stage: setup +0.443 ns, hold +0.106 ns, but the
+       partitions' flip-flops 0.30 ns ahead of the top's
+     - the view's insertion delay is that of the late read_data
+       flip-flops; D512's tree stage delays the partitions' clock pins
+   * - d512-top-02
+     - lead 0.28 ns: the levels within 0.08 ns, but 38 read_data flip-flops
+       up to 0.324 ns after the mean of both levels
+     - a smaller read_data share in the partition (d512-quad-03)
+   * - d512-top-03
+     - lead 0.20 ns on d512-quad-03: setup +0.215 ns, hold +0.098 ns; flat
+       +0.215 ns and +0.053 ns in every mode; the clock check passes at both
+       corners
+     - signed off
+
+The partition's worst setup paths in ``func`` are its scan ports, as in
+revision 02, now with the 6.1 ns budgets. The top's worst path is the register
+bank's read (``resp_rdata``), as in revision 02.

@@ -431,3 +431,64 @@ the latencies in cycles, the partition's outline at 52% utilization, the
 channels, pin edges and order, the layer plan and power taps, the IR limit of
 0.8% per rail and level at the level's power window (S150 measures it at its
 own period), antennas, fill, decap, spares, scan, clock gating and BIST.
+
+
+Derivative D512
+---------------
+
+Derivative D512 serves experiments whose trigger latency needs capture
+windows of up to 512 crossings. It is revision 02 at 137.5 MHz with a 512-word
+ring buffer on every link, built on the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+(784.48 x 191.34 um), since the kit has no 512 x 48 SRAM. Its cells are
+``lsm_quad_d512`` and ``lsm_top_d512``, so that no library holds two different
+cells of one name; the instances stay ``u_quad0`` to ``u_quad3``. Both levels
+are laid out again from synthesis (*Physical design*, Derivative D512).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Revision 02
+     - D512
+   * - Buffer of each link
+     - 256 x 48 in ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 512 words of 48 bits in ``RM_IHPSG13_1P_512x64_c2_bm_bist``; bits 63
+       to 48 masked off (``A_BM`` low) in every functional write, never read
+       by the function
+   * - ``WINDOW``
+     - 9-bit ``pre`` and ``post``, ``pre + post`` from 1 to 256
+     - 10-bit ``pre`` and ``post``, ``pre + post`` from 1 to 512
+   * - Pre-trigger fill count in ``lsm_capture``, ``sp_pre``
+     - 9 bits, counts to 256
+     - 10 bits, counts to 512
+   * - Read and BIST addresses on the spine
+     - 8 bits
+     - 9 bits
+   * - Event header beat 3; link header F and S
+     - 9-bit ``pre`` and ``post``; 8-bit F and S
+     - 10-bit ``pre`` and ``post``; 9-bit F and S in the same beat
+   * - ``ID``; depth
+     - ``32'h4C53_4D02``; none
+     - ``32'h4C53_4D82``; ``DEPTH`` reads 512
+   * - Full drain of 16 windows
+     - 6,165 beats, at most 6,200 cycles
+     - 4 + 16 x (1 + 768) + 1 = 12,309 beats, at most 12,350 cycles
+   * - Memory BIST
+     - March C- over 256 x 48
+     - March C- over 512 x 64, every bit, both backgrounds
+   * - Partition scan and test budgets
+     - 5.6 ns
+     - 6.1 ns (*Physical design*, Derivative D512)
+
+``A_DOUT`` drives nothing but the SRAM's capture flip-flops (``read_data``) in
+every mode, and BIST compares that register a cycle later, so that the
+512x64's longer access time can be met by clock skew on that one path. There
+is no S150 grade of D512: the 512x64's clock to ``A_DOUT`` of 6.31 to 6.73 ns
+at the slow corner leaves no room at 6.6667 ns. Everything else is revision
+02's: the top's ports and pins, the five-cycle link latency and four-cycle
+freeze latency, offsets of 0 to 31, eight trigger units, the clocks, modes and
+port budgets, the crossing bound of 7.0 ns, 52% utilization in the partition,
+channels of at most 40 um, the layer plan and taps, the IR limit, antennas,
+fill, decap, spares, TM2.bR, DRC and LVS, scan, clock gating and BIST on the
+final netlist.

@@ -570,6 +570,123 @@ clock itself: latencies, windows and the drain are counted in cycles.
 
 The figures of each run are in ``runs/s150.rst`` and ``runs/release_1_4.rst``.
 
+Derivative D512
+---------------
+
+D512's bench is revision 02's with ``d512/bench.patch`` and its SRAM model
+``d512/sram_model.patch``, which make applies to copies in ``build/d512/``.
+The reference model follows *Interface* (Derivative D512): 512-word windows,
+the 10-bit ``pre`` and ``post`` in ``WINDOW`` and event beat 3, the ninth bits
+of F and S in header bits 6 and 5, ``ID`` ``32'h4C53_4D82``, ``DEPTH`` at
+0x044 and a drain of at most 12,350 cycles. Both D512 levels run the same
+twelve runs (``designs/lsm_quad_d512.json``, ``designs/lsm_top_d512.json``),
+which the sign-off command's design check caps at twelve, so the new cases
+live in the runs that already test their area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What D512 adds
+   * - ``workload``
+     - windows of 256 + 256 words on every link; ``FIGURE drain_cycles``
+       reads the full 512-word drain of all 16 links (12,309 beats)
+   * - ``windows``
+     - windows of 1 and 512 words, 512/0, 0/512 and 212/300; it counts link
+       headers whose F, S or both exceed 255 and fails if a kind is missing
+   * - ``refused``
+     - after a reset, ``pre`` 300 and ``post`` 0, with the first accepted
+       match required exactly 2 cycles after the fill edge; then ``pre`` 512
+       and ``post`` 0, a trigger right after link 15's re-arm refused, and a
+       trigger in every cycle from 412 to 612 cycles after the trailer, of
+       which the first accepted must be the fill edge plus 2
+   * - ``ahb``
+     - ``ID`` and ``DEPTH``, a write to ``DEPTH`` that changes nothing,
+       ``pre + post`` of 513 and other bad windows refused with ERROR and
+       ``WINDOW`` read back after each, the unmapped address at 0x048
+   * - ``bist_fault``
+     - the 512x64 model faults words up to 511 and bits up to 63; the second
+       run also gives link 12 a stuck bit at word 511, bit 63, and link 14 one
+       at word 300, bit 55, which only a March over every word and bit finds
+
+The fill runs trigger at the exact edge on purpose (review H1). A run that
+waits ``pre`` + 20 cycles before a trigger passes a fill count that is not
+cleared on re-arm, or that sets ``FILLED`` a word early. On scratch copies of
+the RTL the runs were seen to fail as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change to a copy of the D512 RTL
+     - Result
+   * - fill count cut back to 9 bits in ``lsm_capture``
+     - ``windows`` and ``refused`` fail; the other ten pass
+   * - fill count not cleared on re-arm
+     - ``refused`` fails; ``windows`` passes
+   * - ``FILLED`` one word early
+     - ``refused`` fails (1 cycle after the fill edge, 2 expected)
+   * - BIST comparing bits 47 to 0 only
+     - the second ``bist_fault`` run fails (links 12 and 14 not flagged)
+   * - BIST over words 0 to 255 only
+     - the second ``bist_fault`` run fails
+
+The twelve runs take about 10 s of simulation at each level, against 5.6 s in
+revision 02, because BIST covers twice the words and the windows are longer.
+The workload gives ``drain_cycles`` 12,309, ``link_latency_cycles`` 5 and
+``freeze_latency_cycles`` 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Coverage, lines and branches
+     - Mutants (revision 02)
+   * - ``lsm_top_d512``
+     - 99.80%, 97.89%
+     - 26/30, 18/20 (26/30, 18/20)
+   * - ``lsm_quad_d512``
+     - 100%, 98.75%
+     - 28/30, 20/20 (28/30, 19/20)
+
+The mutants that survive at D512 are those of revision 02 (`Mutants`_): the
+spine's ``bist_en`` register and ``u_req_sync.stage1`` without reset, the core
+half of the bridge's reset synchronizer stuck at 1, ``bist_mode`` and
+``read_pending`` held at 1 (only the SRAM clock gate), ``bist_busy`` held at 0
+(two writes of link 9 that no window can reach), and the guard term of the
+SRAM enable (no functional access falls in a guard cycle).
+
+The project's netlist checks run on D512's final netlists too
+(``flow/d512_checks.mk``), each with its bad cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Target
+   * - ``make scan-flush-d512``
+     - the partition's 4 chains of 439 and the top's 20 chains (10,236
+       flip-flops) shift their traced lengths
+   * - ``make reset-xcheck-d512``
+     - the D512 RTL and both final netlists, with the reset check's bench
+       patched for D512 (``d512/reset_xcheck.patch``): every control output
+       known after every reset, from X
+   * - ``make netlist-latency-d512``
+     - 5 and 4 cycles on every link, on the RTL and the final netlists
+   * - ``make bist-fault-d512``
+     - 17 SRAM faults of ``tests/cases/bist_faults_d512.csv`` through the
+       512x64 fault model ``tests/cases/sram_fault_d512.sv``, in words up to
+       511 and bits up to 63, and decoder faults whose addresses differ in bit
+       8 alone; each flags its SRAM alone
+   * - ``make d512-change-netlist``
+     - the ``ahb`` and ``code`` runs on the final netlists; refused on a copy
+       that reads revision 02's ``ID`` and one without the header's lock bit
+   * - ``make sram-fault-runs-d512``
+     - the two failing-SRAM runs on the RTL and the synthesized and final
+       netlists
+
 Not covered
 -----------
 

@@ -97,6 +97,12 @@ Each run that changed the flow has a record here:
    * - ``s150.rst``
      - speed grade S150: synthesis, the partition's and the top's runs with
        their worst paths, and why each S150 stage or setting differs
+   * - ``release_1_4.rst``
+     - release 1.4 (revision 02 in two grades): the clean-checkout runs of
+       all five configurations
+   * - ``d512.rst``
+     - derivative D512: synthesis, the read path's clock schedule, the
+       partitions' clock lead at the top, and each run with its cause
 
 ``lsm_top_route.png`` shows the routed top of run top-21, made by ``make
 image-route-top``: the four partitions, the spine's wires up the east side and
@@ -114,3 +120,8 @@ left out, made by ``make image-route-eco1``.
 S150 partition of run s150-quad-04 and the routed S150 top of run
 s150-top-02, made by ``make GRADE=s150 image-route-quad`` and ``make
 GRADE=s150 image-route-top``.
+
+``lsm_quad_d512_route.png`` and ``lsm_top_d512_route.png`` show the routed
+D512 partition of run d512-quad-03 and the routed D512 top of run
+d512-top-03, made by ``make GRADE=d512 image-route-quad`` and ``make
+GRADE=d512 image-route-top``.

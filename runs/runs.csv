@@ -46,3 +46,9 @@ s150-quad-03,lsm_quad_s150,finish,-0.026,,0.036,0,0,,"as s150-quad-02 with S150'
 s150-quad-04,lsm_quad_s150,finish,0.070,0.000,0.056,0,0,489127,"hold margin back to the released 0.1 ns; S150's routing ECO times the route on its extraction in every mode at both corners and repairs hold within 0.05 ns there (73 nets changed and routed again), then the released antenna and violation rounds; setup +0.070 ns (scan_in[0] in func), hold +0.056 ns; utilization 51.8%"
 s150-top-01,lsm_top_s150,finish,-0.122,-0.164,0.111,0,0,3146523,"S150 top on s150-quad-04's views, synthesized for 6.6667 ns (15,073 cells against revision 02's 15,110); the released top flow with S150's constraints; setup +0.475 ns after the tree and +0.499 ns at global route on the router's estimates, -0.122 ns on the route's extraction: the register bank's read paths (access_addr to resp_rdata), where size-1 gates of the read multiplexer drive about 80 fF of wire"
 s150-top-02,lsm_top_s150,finish,0.088,0.000,0.107,0,0,3146523,"as s150-top-01 with S150's own timing ECO: setup repaired on the route's extraction with a 0.05 ns margin (3 gates sized up), then the released hold step; 39 nets routed again, 0 violations; setup +0.088 ns, hold +0.107 ns; flat across the S150 levels +0.088 ns setup, +0.056 ns hold in every mode"
+d512-quad-01,lsm_quad_d512,finish,0.094,0.000,0.050,0,0,1033979,"derivative D512, 512x64 SRAMs, 7.2727 ns: synthesized 9,690 cells (revision 02: 9,431); outline from an estimate of 214,000 um2 gives 167 rows, 1,618.56 x 638.82 um; placed with ideal clocks the read path A_DOUT to read_data misses by 0.050 ns, every other path met; D512's tree stage hangs the SRAMs on their gates with one buffer (0.21 to 0.28 ns before the flip-flop mean) and delays one lane's read_data to 0.2 ns after it; routed cells 215,930 um2 (52.0%); setup +0.094 ns (scan_in[3] to bx[8] in func, 6.1 ns budget), hold +0.050 ns"
+d512-quad-02,lsm_quad_d512,finish,0.094,0.000,0.050,0,0,1033979,"as d512-quad-01 with the outline sized from its routed 215,900 um2: the same 167 rows and the same layout, and the tree stage's read-path report corrected; the top's clock check then found read_data flip-flops up to 0.324 ns after the mean of both levels (d512-top-02)"
+d512-quad-03,lsm_quad_d512,finish,0.111,0.000,0.053,0,0,1033979,"SRAMs 0.25 ns early and read_data 0.12 ns late: the gates' branches leave every lane's read_data 0.05 to 0.14 ns late with no buffer; read path +0.22 to +0.24 ns at the tree; routed cells 215,357 um2 (51.9%); setup +0.111 ns (scan_in to a read_data flip-flop's scan input in func), hold +0.053 ns"
+d512-top-01,lsm_top_d512,finish,0.443,0.000,0.106,0,0,5875943,"D512 top on d512-quad-02's views, 15,110 cells synthesized; 1,888.80 x 3,110.94 um; placed at -0.216 ns (u_quad0 scan_out[0] across 3.8 mm before repair), +0.642 ns after the tree's repair, +0.395 ns at global route; routed +0.443 ns, hold +0.106 ns; the levels' clock check fails: the partitions' flip-flops 0.30 to 0.31 ns ahead of the top's, because the partition's view gives the builder the insertion delay of the late read_data flip-flops"
+d512-top-02,lsm_top_d512,finish,0.325,0.000,0.097,0,0,5875943,"D512's own tree stage delays each partition's clock pin by the view's lead of 0.28 ns (one buf_2, 0.27 ns): the levels within +0.05 to +0.08 ns, but 38 read_data flip-flops up to 0.324 ns after the mean of both levels, outside the 0.30 ns window"
+d512-top-03,lsm_top_d512,finish,0.215,0.000,0.098,0,0,5875943,"on d512-quad-03's views, lead 0.20 ns (one buf_2 a partition, 0.25 to 0.26 ns); timing ECO on the extraction routes 333 nets again; setup +0.215 ns (register bank read to resp_rdata), hold +0.098 ns; flat across the levels +0.215 ns and +0.053 ns in every mode; the clock check passes at both corners, none of 10,151 flip-flops outside the window; u_quad0's scan ports +0.995 and +1.171 ns in flat func at the slow corner"

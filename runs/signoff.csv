@@ -18,6 +18,25 @@ lsm_quad,setup_slack_ns,0.656093
 lsm_quad,synth_cells,9427
 lsm_quad,timed_endpoints,17172
 lsm_quad,wire_length_um,739625
+lsm_quad_d512,bench_drain_cycles,12309
+lsm_quad_d512,bench_freeze_latency_cycles,4
+lsm_quad_d512,bench_link_latency_cycles,5
+lsm_quad_d512,bench_quad_power_from_ns,25651
+lsm_quad_d512,bench_quad_power_to_ns,31236
+lsm_quad_d512,bench_top_power_from_ns,92757
+lsm_quad_d512,bench_top_power_to_ns,98342
+lsm_quad_d512,cell_area_um2,215357
+lsm_quad_d512,core_area_um2,334503
+lsm_quad_d512,die_area_um2,1.03397e+06
+lsm_quad_d512,excepted_endpoints,0
+lsm_quad_d512,exceptions,6
+lsm_quad_d512,hold_slack_ns,0.053169
+lsm_quad_d512,period_ns,7.2727
+lsm_quad_d512,power_mw,63.0654
+lsm_quad_d512,setup_slack_ns,0.110749
+lsm_quad_d512,synth_cells,9686
+lsm_quad_d512,timed_endpoints,18144
+lsm_quad_d512,wire_length_um,892781
 lsm_quad_s150,bench_drain_cycles,6165
 lsm_quad_s150,bench_freeze_latency_cycles,4
 lsm_quad_s150,bench_link_latency_cycles,5
@@ -59,6 +78,28 @@ lsm_top,setup_slack_ns,0.369623
 lsm_top,synth_cells,15072
 lsm_top,timed_endpoints,30246
 lsm_top,wire_length_um,1.98687e+06
+lsm_top_d512,bench_drain_cycles,12309
+lsm_top_d512,bench_freeze_latency_cycles,4
+lsm_top_d512,bench_link_latency_cycles,5
+lsm_top_d512,bench_quad_power_from_ns,25651
+lsm_top_d512,bench_quad_power_to_ns,31236
+lsm_top_d512,bench_top_power_from_ns,92757
+lsm_top_d512,bench_top_power_to_ns,98342
+lsm_top_d512,cell_area_um2,372589
+lsm_top_d512,core_area_um2,5.71887e+06
+lsm_top_d512,die_area_um2,5.87594e+06
+lsm_top_d512,excepted_endpoints,496
+lsm_top_d512,exceptions,13
+lsm_top_d512,freeze_latency_spread,0
+lsm_top_d512,hold_slack_ns,0.095347
+lsm_top_d512,link_latency_spread,0
+lsm_top_d512,max_delays_ns,7
+lsm_top_d512,period_ns,7.2727
+lsm_top_d512,power_mw,271.325
+lsm_top_d512,setup_slack_ns,0.215861
+lsm_top_d512,synth_cells,15106
+lsm_top_d512,timed_endpoints,30466
+lsm_top_d512,wire_length_um,2.15827e+06
 lsm_top_eco1,bench_drain_cycles,6165
 lsm_top_eco1,bench_freeze_latency_cycles,4
 lsm_top_eco1,bench_link_latency_cycles,5

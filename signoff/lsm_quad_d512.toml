@@ -168,3 +168,9 @@ output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Outline at the specification's 52% utilization, as derived in the physical design guide (Derivative D512):
+# D512's own routed cells (215,930 um2 in run d512-quad-01) over 52%, plus four 512x64 footprints, on the
+# 1,608.96 um core width, give 167 rows and a die of 1,618.56 x 638.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 1034000

@@ -28,6 +28,12 @@ def = "build/lsm_top_d512/6_final.def"
 gds = "build/lsm_top_d512/6_final.gds"
 
 
+# Outline: four D512 partitions stacked in 22.68 um channels, the spine and the south strip, as derived in
+# the physical design guide (Derivative D512): 1,888.80 x 3,110.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 5876000
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lsm_top_d512.func.sdc"]

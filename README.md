@@ -19,6 +19,10 @@ cell of the top stay those of release 1.2. Speed grade S150 (`lsm_quad_s150`,
 `lsm_top_s150`) is revision 02 laid out again at both levels for a 150 MHz core
 clock, the trigger system's 6.0 Gb/s link option, with the same RTL, bench,
 register map and latencies in cycles.
+Derivative D512 (`lsm_quad_d512`, `lsm_top_d512`) is revision 02 at 137.5 MHz
+with a 512-word ring buffer on every link, on the kit's 512x64 SRAM, for
+capture windows of up to 512 crossings; both levels are laid out again from
+synthesis.
 
 <img src="runs/lsm_top_route.png" width="225" alt="Routed top level">
 
@@ -99,7 +103,51 @@ are the same DEF and GDS as the work tree's runs s150-quad-04 and s150-top-02
 | Mutants, main and control draws | sign-off command's bars | partition 28 of 30, 19 of 20; top 26 of 30, 18 of 20 | S150 sign-off |
 | Line and branch coverage | sign-off command's bars | partition 100%, 98.75%; top 99.8%, 97.9% | S150 sign-off |
 
+### Derivative D512
+
+Figures come from the work tree's runs d512-quad-03 and d512-top-03
+(`runs/d512.rst`) on the flow of commit `6a03dd3`, whose sign-off runs
+passed; the clean-checkout release runs of D512 are recorded in
+`runs/release_1_5.rst` as they are made.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock, slow corner, 220 ps setup uncertainty, 5% OCV | 137.5 MHz, setup slack >= 0 | partition +0.111 ns (scan input in `func`); top +0.216 ns over every mode | d512-quad-03, d512-top-03 sign-off |
+| Hold at slow and fast corners | >= 0 | partition +0.053 ns; top +0.095 ns | d512-quad-03, d512-top-03 sign-off |
+| SRAM read path, `A_DOUT` to `read_data` (review H2) | setup >= 0 with the skew inside the 0.30 ns clock window | +0.221 to +0.258 ns; SRAMs 0.21 to 0.27 ns before the flip-flop mean, read_data 0.05 to 0.14 ns after it | d512-quad-03 sign-off, tree report |
+| Flat timing across both D512 levels, every mode | setup and hold >= 0 | setup +0.215 ns, hold +0.053 ns; `u_quad0`'s scan ports +0.995 ns and +1.171 ns | `make GRADE=d512 check-flat` |
+| Clocks across the levels | levels within 0.15 ns, flip-flops within 0.30 ns of the mean | +0.07 to +0.10 ns (slow), -0.01 to +0.03 ns (fast); none outside | `make GRADE=d512 check-level-clocks` |
+| Link and freeze latency | 5 and 4 cycles, equal on all links | 5 and 4, spread 0, RTL and final netlists | bench; `make netlist-latency-d512` |
+| Full drain of 16 windows of 512 words | <= 12,350 cycles | 12,309 cycles | bench `workload` |
+| Fill count at `pre` of 257 to 512 (review H1) | `FILLED` after exactly `pre` words | `pre` 300 and 512 accepted first at the fill edge + 2; refused before | bench `refused`, `windows` |
+| Placed cells, fill, decap and ties left out | about 72,000 in all | 12,859 a partition, 22,003 of the top's own, 73,439 in all (revision 02: 12,285, 21,843, 70,983) | `make GRADE=d512 cell-counts` |
+| Partition outline | 52% utilization | 51.9% routed; 1,618.56 x 638.82 um (1,033,979 um2) | d512-quad-03 |
+| Top outline | channels <= 40 um | 1,888.80 x 3,110.94 um, channels 22.68 um | d512-top-03 |
+| Static IR drop per rail, per level | 0.8% at the power window | partition 0.082% VDD, 0.061% VSS (63.1 mW); top 0.520% VDD, 0.543% VSS (271.3 mW) | D512 sign-off |
+| Antenna violations | 0 | 0 at both levels; the stricter deck on the merged top GDS finds no marker | D512 sign-off, `check-antenna-top` |
+| Decap share of filler area | >= 60% | partition 88.1%; top 97.4% | D512 checks |
+| Spare cells | 1.5%, <= 150 um | partition 1.86%, 115.5 um; top 1.95%, 146.0 um | D512 checks |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | narrowest gap 6.00 um | `make GRADE=d512 check-tm2` |
+| DRC and LVS, final filled GDS | clean | clean at both levels | D512 sign-off |
+| BIST on the final netlists, 512 x 64 | passes, fails on a faulty SRAM | passes; 17 fault runs (words up to 511, bits up to 63) and the two failing-SRAM runs flag exactly their SRAMs | `make netlist-checks-d512`, `make sram-fault-runs-d512` |
+| Mutants, main and control draws | sign-off command's bars | partition 28 of 30, 20 of 20; top 26 of 30, 18 of 20 | D512 sign-off |
+| Line and branch coverage | sign-off command's bars | partition 100%, 98.75%; top 99.8%, 97.9% | D512 sign-off |
+
 ## Status
+
+**Derivative D512** is signed off in the work tree at both levels (SIGNOFF
+PASS at `lsm_quad_d512` and `lsm_top_d512`, runs d512-quad-03 and d512-top-03,
+`runs/d512.rst`), with every project check passing on its layouts. Release
+1.5 (revision 02 in two grades, and D512) is recorded in
+`runs/release_1_5.rst` as its clean-checkout runs are made; until that record
+names a passing `make signoff`, `make release` and `make handoff` at one
+commit, release 1.4 below is the latest release. Open for D512: the release
+bars and the clean-checkout runs of all seven configurations. Known for D512:
+the hand-off view of `ahb_hreadyout` reads 0.144 ns early and 0.076 ns late
+against flat timing at the slow corner, on the safe side, where every other
+port agrees within 21 ps (`doc/integration.rst`); the read path keeps
++0.221 ns with 0.33 to 0.37 ns of scheduled skew, and the SRAMs' input hold at
+the fast corner +0.053 ns.
 
 **Release 1.4** is revision 02 in two speed grades, 137.5 MHz and S150
 (150 MHz), and the commit whose README first names it. Its sources, flow and
@@ -165,7 +213,7 @@ check its commit out in a clone of its own with an empty `build/`, then run
 `make signoff`, `make release` and `make handoff`.
 
 Closed: the specification, the review tables (R1 to R14, S1 to S5, E1 to E4,
-G1 to G4), speed grade S150 at both levels with its constraints, settings and
+G1 to G4, H1 to H4), derivative D512 at both levels with its patched sources, constraints, settings and two clock tree stages (`d512/`, `flow/d512/`), speed grade S150 at both levels with its constraints, settings and
 own ECO stages (`flow/s150/`), the RTL (eight trigger units) and its self-checking bench with twelve runs,
 two of them with failing SRAMs, constraints for the `func`, `shift` and
 `mbist` modes, the flow of both levels from synthesis to routed, filled GDS
@@ -185,26 +233,28 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It takes the S150 partition through synthesis and placement with its
-floorplan and scan check, proves the placed netlist equal to the RTL, runs the
-early sign-off of both S150 levels and of the three released configurations
-(on their synthesized netlists), the four-state reset check, applies revision
-02's patches to copies (and refuses a patch that needs fuzz or an offset), and
-runs the sign-off command's bench, coverage and mutants on the partition and
-on revision 02, with lock, design and bench alone on the frozen top and on
-both S150 levels. The released partition's flow is left to `make signoff`,
-whose GDS check holds its bytes. `.ci/run` with an empty `HOME` on a clean
-checkout of commit `5d730e1` took 995 s here before S150 was added.
+It takes the D512 partition through synthesis and placement with its floorplan
+and scan check, proves the placed netlist equal to the RTL, runs the early
+sign-off of both D512 levels and, on their synthesized netlists, of the three
+released and both S150 configurations, the four-state reset check, the
+patches' bad cases and the lock of every configuration, and, beside the flow,
+the sign-off command's bench, coverage and mutants at both D512 levels. The
+bench, coverage and mutants of the configurations whose RTL and bench are
+locked are left to `make signoff`. CI_TIME
 
 `make` builds both levels to their routed and filled GDS, and revision 02's
-ECO of the top. `make signoff` builds and judges all five configurations: the
+ECO of the top. `make signoff` builds and judges all seven configurations: the
 released chain (`lsm_quad`, `lsm_top`, then the ECO and `lsm_top_eco1`, the
 project's checks on both top layouts, and the check that the three released
 GDS keep release 1.3's sha256, `make check-released-gds`) and, beside it, the
 S150 chain (`make signoff-s150`: both S150 levels, their sign-off runs and
-every project check on their layouts, log in `build/logs/signoff_s150.log`).
-Each chain runs at the pinned thread count of 4. `make release` runs the
-release bars on all five, and `make handoff` builds both grades' hand-off.
+every project check on their layouts, log in `build/logs/signoff_s150.log`)
+and the D512 chain (`make signoff-d512`, log in `build/logs/signoff_d512.log`);
+then the check that the five released GDS keep their release's sha256. Each
+chain runs at the pinned thread count of 4. `make release` runs the release
+bars on all seven, and `make handoff` builds the hand-off of both grades and of
+D512 (`build/handoff_d512/`). Any layout target builds the D512 level with
+`GRADE=d512` (*Physical design*, Derivative D512).
 Any layout target builds the S150 level instead with `GRADE=s150`, such as
 `make GRADE=s150 finish-top` (*Physical design*, Speed grade S150). `make
 timing-quad` and `make timing-top` time each routed stage on OpenROAD's
