@@ -25,7 +25,9 @@ checks-d512:
 	$(D512_MAKE) checks-quad check-utilization-d512-bad checks-top flow-timing cell-counts
 	$(MAKE) --no-print-directory netlist-checks-d512 netlist-checks-d512-bad sram-fault-runs-d512 sram-fault-runs-d512-bad
 
-# A D512 partition with ten rows more than its outline, which the utilization check refuses
+# A D512 partition with ten rows more than its outline, which the utilization check refuses; its log stays
+# in D512's own folder, since the released chain's bad cases run beside it
+check-utilization-d512-bad: VERIF := $(BUILD)/verif_d512
 check-utilization-d512-bad:
 	@mkdir -p $(BUILD)/verif_d512
 	python3 tests/cases/extra_rows.py --def $(D512_QUAD)/6_final.def --rows 10 --out $(BUILD)/verif_d512/extra_rows.def
