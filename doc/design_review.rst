@@ -376,7 +376,7 @@ to +0.97 ns) with more than 3 ns of margin, and ``A_ADDR`` hold reaches
      - CI runs D512's coverage and mutants at both levels; the bench,
        coverage and mutants of configurations whose RTL and bench are locked
        leave CI, and ``make signoff`` keeps them.
-     - CI's time on an idle machine (``runs/ci_checks.rst``)
+     - CI's time on an idle machine, 959 s (``runs/ci_checks.rst``)
    * - H4
      - The partition's scan and test budgets of 5.6 ns assumed at most about
        3.3 mm of top wire. In the D512 top ``u_quad0``'s scan pins are about

@@ -635,7 +635,9 @@ the RTL the runs were seen to fail as follows:
 The twelve runs take about 10 s of simulation at each level, against 5.6 s in
 revision 02, because BIST covers twice the words and the windows are longer.
 The workload gives ``drain_cycles`` 12,309, ``link_latency_cycles`` 5 and
-``freeze_latency_cycles`` 4.
+``freeze_latency_cycles`` 4. Coverage and mutants below are those of the
+sign-off runs of d512-quad-03 and d512-top-03 (``runs/d512.rst``), which the
+first runs of the bench checks alone gave too.
 
 .. list-table::
    :header-rows: 1

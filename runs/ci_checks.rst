@@ -68,3 +68,26 @@ lines. A probe copy of ``constraints/s150/crossings.sdc`` with the bound at
 7.0 ns, not kept, was refused by ``--early`` on the synthesized S150 top:
 ``fail limits/func: set_max_delay: 7 (at most 6.5)``, and the same in
 ``shift`` and ``mbist``.
+
+CI with derivative D512
+-----------------------
+
+From commit ``daaeea6`` on, ``make ci-flow`` runs the D512 partition (review H3):
+synthesis of both D512 levels, the D512 partition through placement with the
+floorplan and scan check, the released bad floorplan refused, the equivalence
+proof of its placed netlist, and ``--early`` on the placed D512 partition and
+the synthesized D512 top. ``make early-released`` runs ``--early`` on the
+synthesized netlists of the three released and both S150 configurations.
+Beside the flow, the sign-off command runs the lock, design, bench, coverage
+and mutants of both D512 configurations at four threads each. The lock of
+every other configuration follows, and the bench, coverage and mutants of the
+locked configurations are left to ``make signoff``.
+
+``.ci/run`` with an empty ``HOME`` on a clean checkout of ``daaeea6``, on an
+otherwise idle machine, passed in 959 s. The D512 top's mutants were the
+longest part (958 s, beside everything else); the partition's bench, coverage
+and mutants took 361 s and ``ci-flow`` 63 s.
+
+.. code-block:: text
+
+   ci: flow 0, early 0, checks 0, locks 0, D512 partition 0, D512 top 0, 958 s

@@ -240,7 +240,8 @@ released and both S150 configurations, the four-state reset check, the
 patches' bad cases and the lock of every configuration, and, beside the flow,
 the sign-off command's bench, coverage and mutants at both D512 levels. The
 bench, coverage and mutants of the configurations whose RTL and bench are
-locked are left to `make signoff`. CI_TIME
+locked are left to `make signoff`. `.ci/run` with an empty `HOME` on a clean
+checkout of commit `daaeea6`, on an idle machine, took 959 s (`runs/ci_checks.rst`).
 
 `make` builds both levels to their routed and filled GDS, and revision 02's
 ECO of the top. `make signoff` builds and judges all seven configurations: the
