@@ -1443,7 +1443,7 @@ The 512x64's clock to ``A_DOUT`` is 6.31 to 6.73 ns at the slow corner, so
 with the SRAM and its ``read_data`` flip-flops clocked together the read path
 misses by about 0.05 to 0.12 ns. The placed partition read -0.050 ns with ideal
 clocks (run d512-quad-01). ``A_DOUT`` drives nothing but those flip-flops, and
-the clock tree stage (``flow/d512/quad_cts.tcl``) schedules about 0.35 ns of
+the clock tree stage (``flow/d512/quad_cts.tcl``) schedules about 0.33 ns of
 skew across it in place of revision 02's balance:
 
 1. The builder makes the tree as released.

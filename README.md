@@ -146,7 +146,7 @@ bars and the clean-checkout runs of all seven configurations. Known for D512:
 the hand-off view of `ahb_hreadyout` reads 0.144 ns early and 0.076 ns late
 against flat timing at the slow corner, on the safe side, where every other
 port agrees within 21 ps (`doc/integration.rst`); the read path keeps
-+0.221 ns with 0.33 to 0.37 ns of scheduled skew, and the SRAMs' input hold at
++0.221 ns with about 0.33 ns of scheduled skew, and the SRAMs' input hold at
 the fast corner +0.053 ns.
 
 **Release 1.4** is revision 02 in two speed grades, 137.5 MHz and S150
