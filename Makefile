@@ -360,8 +360,8 @@ cell-counts: $(QUAD)/6_final.def $(TOP)/6_final.def
 	python3 scripts/count_cells.py --quad $(QUAD)/6_final.def --top $(TOP)/6_final.def
 
 # The release bars of every level, of revision 02 in both grades and of D512, on the layouts that make signoff
-# judged; each top reads its partition's sign-off report copied by signoff-top. The S150 and D512 levels run
-# beside the released ones and write their logs to build/logs.
+# judged; each top reads its partition's sign-off report copied by signoff-top. The S150 and then the D512
+# levels run beside the released ones, in one chain as in make signoff, and write their logs to build/logs.
 .PHONY: release-released
 release-released: $(SRAM_KIT_COPY) eco1-sources
 	signoff run signoff/lsm_quad.toml --release -j $(THREADS) --out $(QUAD)/release
@@ -372,15 +372,14 @@ RELEASE_D512_LOG := $(BUILD)/logs/release_d512.log
 release: $(SRAM_KIT_COPY) eco1-sources d512-sources $(D512_SRAM_KIT_COPY)
 	@mkdir -p $(dir $(RELEASE_S150_LOG))
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory release-s150 > $(RELEASE_S150_LOG) 2>&1 & s150=$$!; \
-	$(MAKE) --no-print-directory release-d512 > $(RELEASE_D512_LOG) 2>&1 & d512=$$!; \
+	{ $(MAKE) --no-print-directory release-s150 > $(RELEASE_S150_LOG) 2>&1; echo $$? > $(RELEASE_S150_LOG).status; \
+	  $(MAKE) --no-print-directory release-d512 > $(RELEASE_D512_LOG) 2>&1; echo $$? > $(RELEASE_D512_LOG).status; } & grades=$$!; \
 	$(MAKE) --no-print-directory release-released; released=$$?; \
-	wait $$s150; s150_status=$$?; \
-	wait $$d512; d512_status=$$?; \
+	wait $$grades; s150_status=$$(cat $(RELEASE_S150_LOG).status); d512_status=$$(cat $(RELEASE_D512_LOG).status); \
 	grep -E "^SIGNOFF " $(RELEASE_S150_LOG) $(RELEASE_D512_LOG); \
 	echo "release: released levels exit $$released, S150 levels exit $$s150_status, D512 levels exit $$d512_status," \
 	    "$$(( $$(date +%s) - start )) s"; \
-	test $$released -eq 0 && test $$s150_status -eq 0 && test $$d512_status -eq 0
+	test $$released -eq 0 && test "$$s150_status" = 0 && test "$$d512_status" = 0
 
 # The released levels from the sources to their sign-off, then the project's own checks on the final layouts,
 # then revision 02: the ECO of the top, its sign-off and the same checks on its layout with the patched bench
@@ -394,26 +393,26 @@ signoff-released:
 	$(MAKE) --no-print-directory checks-top-eco1 checks-top-eco1-bad eco1-sources-bad eco1-bench-bad netlist-checks-eco1 sram-fault-runs-eco1 \
 	    flow-timing-eco1
 
-# All seven configurations: the released levels, the S150 levels and the D512 levels side by side, each chain
-# at the pinned thread count, with the S150 and D512 chains' logs in build/logs; then the five released GDS
-# against their release's bytes
+# All seven configurations in two chains at the pinned thread count: the released levels, and beside them the
+# S150 levels followed by the D512 levels, with their logs in build/logs; then the five released GDS against
+# their release's bytes. With three chains side by side a top's sign-off run was killed for lack of memory
+# (the release 1.5 record), so the two grades share one chain.
 SIGNOFF_S150_LOG := $(BUILD)/logs/signoff_s150.log
 SIGNOFF_D512_LOG := $(BUILD)/logs/signoff_d512.log
 signoff: $(SRAM_KIT_COPY) eco1-sources d512-sources $(D512_SRAM_KIT_COPY)
 	@mkdir -p $(dir $(SIGNOFF_S150_LOG))
-	@echo "signoff: the released levels here, the S150 and D512 levels beside them (logs $(SIGNOFF_S150_LOG), $(SIGNOFF_D512_LOG))"
+	@echo "signoff: the released levels here, the S150 and then the D512 levels beside them (logs $(SIGNOFF_S150_LOG), $(SIGNOFF_D512_LOG))"
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff-s150 > $(SIGNOFF_S150_LOG) 2>&1 & s150=$$!; \
-	$(MAKE) --no-print-directory signoff-d512 > $(SIGNOFF_D512_LOG) 2>&1 & d512=$$!; \
+	{ $(MAKE) --no-print-directory signoff-s150 > $(SIGNOFF_S150_LOG) 2>&1; echo $$? > $(SIGNOFF_S150_LOG).status; \
+	  $(MAKE) --no-print-directory signoff-d512 > $(SIGNOFF_D512_LOG) 2>&1; echo $$? > $(SIGNOFF_D512_LOG).status; } & grades=$$!; \
 	$(MAKE) --no-print-directory signoff-released; released=$$?; \
-	wait $$s150; s150_status=$$?; \
-	wait $$d512; d512_status=$$?; \
+	wait $$grades; s150_status=$$(cat $(SIGNOFF_S150_LOG).status); d512_status=$$(cat $(SIGNOFF_D512_LOG).status); \
 	for log in $(SIGNOFF_S150_LOG) $(SIGNOFF_D512_LOG); do \
 	    echo "signoff: $$log"; grep -E "SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)|FAIL|Error" $$log | tail -n 30; done; \
 	$(MAKE) --no-print-directory check-released-gds check-released-gds-bad; gds=$$?; \
 	echo "signoff: released levels exit $$released, S150 levels exit $$s150_status, D512 levels exit $$d512_status," \
 	    "released GDS exit $$gds, $$(( $$(date +%s) - start )) s"; \
-	test $$released -eq 0 && test $$s150_status -eq 0 && test $$d512_status -eq 0 && test $$gds -eq 0
+	test $$released -eq 0 && test "$$s150_status" = 0 && test "$$d512_status" = 0 && test $$gds -eq 0
 
 # Hand-off views and reports of both grades and of D512: build/handoff (137.5 MHz, revision 02),
 # build/handoff_s150 and build/handoff_d512

@@ -250,9 +250,10 @@ project's checks on both top layouts, and the check that the three released
 GDS keep release 1.3's sha256, `make check-released-gds`) and, beside it, the
 S150 chain (`make signoff-s150`: both S150 levels, their sign-off runs and
 every project check on their layouts, log in `build/logs/signoff_s150.log`)
-and the D512 chain (`make signoff-d512`, log in `build/logs/signoff_d512.log`);
-then the check that the five released GDS keep their release's sha256. Each
-chain runs at the pinned thread count of 4. `make release` runs the release
+followed in the same chain by D512 (`make signoff-d512`, log in
+`build/logs/signoff_d512.log`); then the check that the five released GDS keep
+their release's sha256. Each chain runs at the pinned thread count of 4; with a
+third chain beside them, a top's sign-off run was once killed for lack of memory. `make release` runs the release
 bars on all seven, and `make handoff` builds the hand-off of both grades and of
 D512 (`build/handoff_d512/`). Any layout target builds the D512 level with
 `GRADE=d512` (*Physical design*, Derivative D512).
