@@ -100,6 +100,9 @@ Each run that changed the flow has a record here:
    * - ``release_1_4.rst``
      - release 1.4 (revision 02 in two grades): the clean-checkout runs of
        all five configurations
+   * - ``release_1_5.rst``
+     - release 1.5: the first clean-checkout ``make signoff`` of all seven
+       configurations, and what is left to run
    * - ``d512.rst``
      - derivative D512: synthesis, the read path's clock schedule, the
        partitions' clock lead at the top, and each run with its cause

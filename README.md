@@ -135,14 +135,18 @@ passed; the clean-checkout release runs of D512 are recorded in
 
 ## Status
 
-**Derivative D512** is signed off in the work tree at both levels (SIGNOFF
-PASS at `lsm_quad_d512` and `lsm_top_d512`, runs d512-quad-03 and d512-top-03,
-`runs/d512.rst`), with every project check passing on its layouts. Release
-1.5 (revision 02 in two grades, and D512) is recorded in
-`runs/release_1_5.rst` as its clean-checkout runs are made; until that record
-names a passing `make signoff`, `make release` and `make handoff` at one
-commit, release 1.4 below is the latest release. Open for D512: the release
-bars and the clean-checkout runs of all seven configurations. Known for D512:
+**Derivative D512** is signed off at both levels (SIGNOFF PASS at
+`lsm_quad_d512` and `lsm_top_d512`, runs d512-quad-03 and d512-top-03,
+`runs/d512.rst`), with every project check passing on its layouts, in the work
+tree and in a clean checkout of commit `5c8a42f`, which rebuilt the same D512
+GDS (`runs/release_1_5.rst`). That checkout's `make signoff` gave SIGNOFF PASS
+at the five configurations of release 1.4 and the D512 partition, kept the five
+released GDS, and lost the D512 top's run, which was killed for lack of memory
+with a fourth sign-off run beside it; its D512 chain then passed when run again
+(`make signoff-d512`). Release 1.5 (revision 02 in two grades, and D512) is not
+yet made, so release 1.4 below is the latest release. Open: `make signoff` of
+the two-chain Makefile (commit `bd5072e` on), `make release` (the release bars,
+including D512's) and `make handoff` from one clean checkout. Known for D512:
 the hand-off view of `ahb_hreadyout` reads 0.144 ns early and 0.076 ns late
 against flat timing at the slow corner, on the safe side, where every other
 port agrees within 21 ps (`doc/integration.rst`); the read path keeps
