@@ -50,16 +50,7 @@ changes for you:
      - unchanged
 
 The arcs come from ``make handoff-arc-changes
-RELEASE_a new block, so every arc moves. At the slow corner the latest
-       clock-to-output of ``dec_*`` is up to 1.49 ns longer than revision
-       02's (``dec_data[80]``) and of ``scan_out`` up to 1.38 ns, and the
-       setup requirement of ``rst_core_n`` and ``scan_in`` up to 0.74 ns
-       smaller, since the top's clock reaches its registers 0.35 ns later
-       (2.06 ns against 1.71 ns on average) over a taller die. The views agree
-       with flat timing of the D512 levels within 21, 18 and 12 ps at the
-       slow, typical and fast corners on every port but ``ahb_hreadyout``,
-       whose view gives the earliest clock-to-output 0.144 ns early and the
-       latest 0.076 ns late at the slow corner, each on the safe side=RELEASE/build/handoff/arcs``, which compares these views' port
+RELEASE_ARCS=RELEASE/build/handoff/arcs``, which compares these views' port
 arcs at each corner with release 1.2's hand-off (run eco1-02 against the
 clean-checkout build of ``407ec7a``). Release 1.2's views stay buildable from
 its own commit.
@@ -109,16 +100,7 @@ and GDS are not interchangeable, and the S150 top holds the S150 partition.
      - 35.45% (kit minimum 35%)
 
 The arcs come from ``make GRADE=s150 handoff-arc-changes
-RELEASE_a new block, so every arc moves. At the slow corner the latest
-       clock-to-output of ``dec_*`` is up to 1.49 ns longer than revision
-       02's (``dec_data[80]``) and of ``scan_out`` up to 1.38 ns, and the
-       setup requirement of ``rst_core_n`` and ``scan_in`` up to 0.74 ns
-       smaller, since the top's clock reaches its registers 0.35 ns later
-       (2.06 ns against 1.71 ns on average) over a taller die. The views agree
-       with flat timing of the D512 levels within 21, 18 and 12 ps at the
-       slow, typical and fast corners on every port but ``ahb_hreadyout``,
-       whose view gives the earliest clock-to-output 0.144 ns early and the
-       latest 0.076 ns late at the slow corner, each on the safe side=build/handoff/arcs``, which compares the S150 views' port arcs at
+RELEASE_ARCS=build/handoff/arcs``, which compares the S150 views' port arcs at
 each corner with the 137.5 MHz hand-off; the figures here are of runs
 s150-quad-04 and s150-top-02 (``runs/s150.rst``), whose sign-off runs passed.
 
