@@ -62,8 +62,8 @@ gives.
      - [9:0] ``pre`` (128), [25:16] ``post`` (128); ``pre + post`` from 1
        to 512. Any other write gets ERROR and changes nothing
    * - ``FILLED`` (0x018)
-     - set once ``pre`` words have been written since reset or re-arm, up
-       to 256
+     - set while the words written since reset or re-arm number at least
+       the ``pre`` now in ``WINDOW``, up to 256
      - the same, up to 512
    * - ``ID`` (0x000)
      - ``32'h4C53_4D02``
@@ -96,8 +96,8 @@ F and S keep their bit positions in the link header, and their ninth bits take
 header bits 6 and 5, which revision 02 sends as 0. A read of ``DEPTH`` that
 gets ERROR comes from a 256-word product. A window of 512 words starts at
 S - 512, which is S itself, so the window then holds the whole buffer in
-address order from S. A ``pre`` of 257 to 512 sets ``FILLED`` only after that
-many words; a trigger before then is refused, as in revision 02.
+address order from S. With a ``pre`` of 257 to 512, ``FILLED`` is set only
+after that many words, and a trigger before then is refused, as in revision 02.
 
 Top-level ports
 ---------------
@@ -211,7 +211,7 @@ Top-level ports
    * - ``mbist_en``
      - in
      - 1
-     - Starts a memory BIST run while high (see `Memory BIST`_).
+     - A rising level starts a memory BIST run (see `Memory BIST`_).
    * - ``mbist_done``
      - out
      - 1
@@ -264,8 +264,10 @@ previous word was not received.
 4. A locked link that delivers four words in a row with ``dec_err`` set drops
    lock. It locks again at the next comma, as in rule 1.
 
-A single bit error that turns a data symbol into K28.5, or a K28.5 sent in
-symbols 1 to 3, therefore never moves a locked link. The testbench may check
+A window in which a single bit error has turned a data symbol into K28.5, or
+in which K28.5 was sent in symbols 1 to 3, counts under rule 3 if it has no
+comma at the locked offset. One such window, or fewer than three in a row,
+therefore never moves a locked link. The testbench may check
 the moment of a lock change to within two words, and must check every word
 delivered with ``dec_valid`` high.
 
@@ -282,9 +284,9 @@ Running disparity is tracked through the four symbols of each word and from
 word to word. After a symbol with more ones than zeros it is RD+, after one
 with fewer it is RD-, and after a balanced symbol it is unchanged. A valid
 symbol whose encoding is not the one for the current running disparity sets
-``dec_err``. After reset and after every offset change the running disparity
-is unknown. While it is unknown no disparity error is flagged, and the first
-unbalanced symbol sets it.
+``dec_err``. After reset, whenever a link locks, and after every offset change,
+the running disparity is unknown. While it is unknown no disparity error is
+flagged, and the first unbalanced symbol sets it.
 
 ``dec_valid`` is high for every word aligned while the link is locked, and low
 during core reset. ``dec_data``, ``dec_k`` and ``dec_err`` are not specified
@@ -341,14 +343,19 @@ Each link has three capture states, reported in the ``CAPSTATE`` register:
      - no
      - stop strobe, or freeze and stop strobes in the same cycle
 
-The write pointer counts up by one for each word written and is never reset
-except by the core reset. The freeze point F is the address written in the
-cycle of the freeze strobe, and the word there is the trigger word. The stop
-pointer S is the address that would have been written in the cycle of the stop
-strobe, which is not written. When both strobes come in the same cycle, F equals
-S and the link goes straight from capturing to stopped. A link is "filled"
-when it has written at least ``pre`` words since the last core reset or
-re-arm. A re-arm restarts this count.
+The core reset sets the write pointer to 0, and each link writes address 0 at
+the first edge after it leaves reset. From there the pointer counts up by one
+for each word written, and only the core reset sets it back. The freeze point
+F is the address written in the cycle of the freeze strobe, and the word there
+is the trigger word. The stop pointer S is the address that would have been
+written in the cycle of the stop strobe, which is not written. When both
+strobes come in the same cycle, F equals S and the link goes straight from
+capturing to stopped.
+
+A link is "filled" while the words that it has written since the last core
+reset or re-arm number at least the ``pre`` now in ``WINDOW``. Raising ``pre``
+therefore clears ``FILLED``, and triggers are refused, until that many words
+have been written. A re-arm restarts the count.
 
 Bunch-crossing and orbit counters
 ---------------------------------
@@ -400,7 +407,10 @@ when all of these hold:
 
 * ``CTRL.TRIG_EN`` is set;
 * ``CTRL.ARM_REQ`` is clear, or an arming unit has passed a match since the
-  last accepted trigger (or since ``ARM_REQ`` was set);
+  last accepted trigger or since ``ARM_REQ`` was set. Only a write that takes
+  ``ARM_REQ`` from 0 to 1 clears the arming. A pass arms requests from the
+  next cycle on, so it does not arm a request of its own cycle, and a pass in
+  the cycle of an accepted trigger arms the next trigger;
 * no event is in progress, that is, no accepted trigger is waiting for its
   drain to end;
 * no memory BIST run is requested or running;
@@ -521,10 +531,10 @@ Memory BIST
 A BIST run starts at a rising level of ``mbist_en`` (sampled on ``clk_core``,
 also the first cycle after reset when ``mbist_en`` is already high) or at a
 write of 1 to ``CTRL.BIST_START``. A start request while a run is in progress
-is ignored. The run:
+is ignored, and a run goes on to its end if ``mbist_en`` falls. The run:
 
-1. refuses new triggers from the request on, and waits until any event in
-   progress has been drained completely;
+1. refuses new triggers as `Where requests meet`_ gives, and waits until any
+   accepted event has been drained completely;
 2. stops every link (freeze and stop strobes in the same cycle), so that no
    capture write meets the BIST;
 3. runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0)
@@ -573,7 +583,12 @@ Writes to read-only registers are ignored with OKAY.
      - ``STATUS``
      - RO
      - [0] event in progress, [1] armed, [2] BIST requested or running,
-       [3] ``BIST_DONE``, [4] ``BIST_FAIL``, [5] stream sending
+       [3] ``BIST_DONE``, [4] ``BIST_FAIL``, [5] stream sending. Armed is
+       set when an arming unit has passed a match since the last accepted
+       trigger or since ``ARM_REQ`` was set, and reads so whatever
+       ``ARM_REQ`` holds. Stream sending is set from the start of an event's
+       drain to its trailer's handshake, and the reset marker alone does not
+       set it
    * - 0x010
      - ``LOCKED``
      - RO
@@ -585,7 +600,9 @@ Writes to read-only registers are ignored with OKAY.
    * - 0x018
      - ``FILLED``
      - RO
-     - [15:0] filled flag of each link
+     - [15:0] filled flag of each link, set while the words written since
+       the last core reset or re-arm number at least the ``pre`` now in
+       ``WINDOW``
    * - 0x01C
      - ``SWTRIG``
      - WO
@@ -597,11 +614,11 @@ Writes to read-only registers are ignored with OKAY.
    * - 0x030
      - ``REFUSED``
      - RO
-     - refused trigger requests; any write clears it
+     - [31:0] refused trigger requests, wrapping; any write clears it
    * - 0x034
      - ``ACCEPTED``
      - RO
-     - accepted triggers; any write clears it
+     - [31:0] accepted triggers, wrapping; any write clears it
    * - 0x038
      - ``BX``
      - RO
@@ -609,7 +626,7 @@ Writes to read-only registers are ignored with OKAY.
    * - 0x03C
      - ``ORBIT``
      - RO
-     - orbit counter
+     - [31:0] orbit counter, wrapping
    * - 0x040
      - ``BIST_FAIL``
      - RO
@@ -650,7 +667,8 @@ Writes to read-only registers are ignored with OKAY.
 
 Unit registers exist for u from 0 to ``TRIG_UNITS`` - 1, and the addresses of
 the other units are unmapped. A write to ``PRESCALE`` also restarts the unit's
-prescale count. Register fields that are not listed read 0.
+prescale count, and every other write, ``TCTRL`` included, keeps the count.
+Register fields that are not listed read 0.
 
 AHB transfers
 ~~~~~~~~~~~~~
@@ -671,8 +689,10 @@ Where requests meet
    * - Requests
      - Outcome
    * - register write against the core reset
-     - A transfer in its data phase when ``rst_core_n`` falls, and every
-       transfer started while the core domain is in reset, ends in ERROR.
+     - When ``rst_core_n`` falls, a transfer whose OKAY is already on
+       ``ahb_hreadyout`` in the last cycle of its data phase completes, and
+       every other transfer in its data phase ends in ERROR. So does every
+       transfer started while the core domain is in reset.
        Whether an outstanding write reached the register before the reset is
        free, and a reset clears it anyway.
    * - register write against the AHB reset
@@ -681,8 +701,11 @@ Where requests meet
    * - trigger against an event in progress
      - The trigger is refused and counted.
    * - trigger against BIST
-     - From the BIST request on, triggers are refused and counted. An event
-       accepted before the request is drained first.
+     - The outcome is free for a trigger whose acceptance cycle falls within
+       the two cycles after the edge that first samples ``mbist_en`` high or
+       performs the ``CTRL.BIST_START`` write. Later triggers are refused and
+       counted until the run ends. The event of an accepted trigger is
+       drained first.
    * - BIST start against capture
      - Capture stops on every link before the first March operation.
    * - re-arm against trigger
@@ -705,8 +728,10 @@ Resets
    * - ``rst_core_n``
      - Clears every ``clk_core`` register and both halves of the AHB bridge.
        All 16 links leave reset in the same cycle and start capturing. The
-       register bank returns to its reset values. The AHB side answers ERROR
-       to core registers until two ``clk_ahb`` cycles after the release.
+       register bank returns to its reset values. A transfer whose address
+       phase ends at or before the second rising edge of ``clk_ahb`` after
+       ``rst_core_n`` rises gets ERROR, and the slave takes the one that
+       ends at the third.
    * - ``rst_ahb_n``
      - Clears the AHB slave and both halves of the bridge. Capture, triggers
        and readout go on, and the registers keep their values.

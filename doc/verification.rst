@@ -527,9 +527,11 @@ copies are not kept.
 Two weaknesses stay. The window accepts either value for any change in its
 two windows, so a design whose gained locks also showed two cycles late would
 pass there; the edges on both sides of the window are checked exactly. The
-model keeps its running disparity when a link locks again at the same offset,
-and the decoder does not, so the new phase slips the relocking links by one
-bit.
+model makes its running disparity unknown only at an offset change, so it
+keeps the disparity when a link locks again at its old offset. This differs
+from *Interface* (Decoding), where the disparity is unknown whenever a link
+locks, so the new phase of the ``code`` run slips the relocking links by one
+bit and each of them locks at a new offset.
 
 Speed grade S150
 ----------------
