@@ -91,6 +91,8 @@ ALL_TARGETS := place-quad synth-top
 -include flow/eco1_sources.mk
 -include flow/eco1.mk
 -include flow/eco1_checks.mk
+# Reset-domain crossings of the synthesized tops
+-include flow/rdc.mk
 # Speed grade S150: both levels laid out again for 150 MHz
 -include flow/s150.mk
 # Derivative D512: 512-word buffers on the 512x64 SRAM, both levels laid out from synthesis

@@ -691,6 +691,67 @@ The project's netlist checks run on D512's final netlists too
      - the two failing-SRAM runs on the RTL and the synthesized and final
        netlists
 
+Reset-domain crossings
+----------------------
+
+``scripts/check_reset_crossings.py`` follows every data, scan and enable pin
+of the top's flops and clock gates back through the logic of a synthesized
+netlist, to the flops and reset nets that drive it. Each source carries the
+reset pins whose assertion can change it at once: a reset net those behind
+it, a flop those of its own reset, and a reset synchronizer's output those of
+its synchronizer's reset. A source that carries a reset which does not also
+clear the flop it feeds is a crossing, since that reset alone can change the
+flop's input at any time against its clock. A clock gate's enable is judged
+with the resets common to every flop behind the gate. The partitions are
+black boxes: their inputs are not judged and their outputs count as cleared
+by no reset.
+
+The check holds ``scan_en`` and ``test_mode`` low and follows only the inputs
+on which each cell's Liberty function still depends. Scan shift paths and the
+test-mode leg of the reset multiplexers thus drop out. Without that, the
+release top's placed netlist, whose flops are scan flops, showed 11 crossing
+groups more, all through scan inputs, and the synthesized tops five more
+through the ``rst_core_n`` leg of ``u_core_reset_ahb_sync``'s multiplexer.
+The first stage of an ``lsm_sync`` (``*u_*sync.stage1*``) may take any input.
+A waiver file holds lines of a sink pattern, a source pattern and a reason,
+matched against the registers that the report names. A waiver that matches
+nothing fails the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Target
+   * - ``make check-rdc-eco1``
+     - revision 02's synthesized top, ``build/lsm_top_eco1/1_synth.v``: no
+       crossing; report in ``build/lsm_top_eco1/reports``
+   * - ``make check-rdc-top``
+     - the release top's synthesized netlist, the same
+   * - ``make check-rdc-cases``
+     - ``tests/cases/rdc_bad.v`` refused, ``tests/cases/rdc_good.v`` passed,
+       the bad case passed with ``tests/cases/rdc_bad.waivers``; a missing
+       netlist, an undefined cell and a missing reset port end with exit
+       code 2
+
+Both tops fail today with the same 507 crossing groups, into 1,572 register
+bits from nine sources, all in ``lsm_ahb_regs``:
+
+* ``access``, ``access_write``, ``access_addr`` and ``access_wdata``, which
+  either reset clears, feed the register bank, the counters and arming of
+  ``u_freeze_coord`` and the settings, counters and clock-gate enables of all
+  eight trigger units, which the core reset alone clears. An AHB reset can
+  tear a register write.
+* ``core_rst_ahb_n`` (``u_core_reset_ahb_sync.stage2``) drives the next state
+  of ``ahb_state``, ``ahb_hrdata`` and the ``held_*`` registers, which the AHB
+  reset alone clears. The core reset also clears ``req_toggle`` and
+  ``u_ack_sync``, which feed ``ahb_state`` and ``ahb_hrdata``, and
+  ``resp_error`` and ``resp_rdata``, which the AHB half takes as the response.
+
+The trigger units' gate enables also take ``~rst_n``, the core reset's
+synchronizer output, on purpose. The flops behind those gates are cleared by
+the same reset, so that is no crossing.
+
 Not covered
 -----------
 
