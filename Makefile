@@ -91,6 +91,8 @@ ALL_TARGETS := place-quad synth-top
 -include flow/eco1_sources.mk
 -include flow/eco1.mk
 -include flow/eco1_checks.mk
+# Revision 03: patched sources of the fill and reset-crossing mends, their bench and reference netlist
+-include flow/eco2_sources.mk
 # Reset-domain crossings of the synthesized tops
 -include flow/rdc.mk
 # Speed grade S150: both levels laid out again for 150 MHz

@@ -707,15 +707,12 @@ black boxes: their inputs are not judged and their outputs count as cleared
 by no reset.
 
 The check holds ``scan_en`` and ``test_mode`` low and follows only the inputs
-on which each cell's Liberty function still depends. Scan shift paths and the
-test-mode leg of the reset multiplexers thus drop out. Without that, the
-release top's placed netlist, whose flops are scan flops, showed 11 crossing
-groups more, all through scan inputs, and the synthesized tops five more
-through the ``rst_core_n`` leg of ``u_core_reset_ahb_sync``'s multiplexer.
-The first stage of an ``lsm_sync`` (``*u_*sync.stage1*``) may take any input.
-A waiver file holds lines of a sink pattern, a source pattern and a reason,
-matched against the registers that the report names. A waiver that matches
-nothing fails the check.
+on which each cell's Liberty function still depends, so scan shift paths and
+the test-mode leg of the reset multiplexers drop out. The first stage of an
+``lsm_sync`` (``*u_*sync.stage1*``) may take any input. A waiver file holds
+lines of a sink pattern, a source pattern and a reason, matched against the
+registers that the report names. A waiver that matches nothing fails the
+check.
 
 .. list-table::
    :header-rows: 1
@@ -723,19 +720,23 @@ nothing fails the check.
 
    * - Check
      - Target
-   * - ``make check-rdc-eco1``
-     - revision 02's synthesized top, ``build/lsm_top_eco1/1_synth.v``: no
-       crossing; report in ``build/lsm_top_eco1/reports``
-   * - ``make check-rdc-top``
-     - the release top's synthesized netlist, the same
+   * - ``make check-rdc-eco2``
+     - revision 03's synthesized top, ``build/lsm_top_eco2/1_synth.v``, with
+       ``eco/eco2/rdc.waivers``: no crossing left; report in
+       ``build/lsm_top_eco2/reports``
+   * - ``make check-rdc-d512``
+     - derivative D512's synthesized top, with the same waivers
+   * - ``make check-rdc-bad``
+     - revision 02's synthesized top, ``build/lsm_top_eco1/1_synth.v``,
+       refused
    * - ``make check-rdc-cases``
      - ``tests/cases/rdc_bad.v`` refused, ``tests/cases/rdc_good.v`` passed,
        the bad case passed with ``tests/cases/rdc_bad.waivers``; a missing
        netlist, an undefined cell and a missing reset port end with exit
        code 2
 
-Both tops fail today with the same 507 crossing groups, into 1,572 register
-bits from nine sources, all in ``lsm_ahb_regs``:
+Revision 02's top and the release top give the same 507 crossing groups, into
+1,572 register bits from nine sources, all in ``lsm_ahb_regs``:
 
 * ``access``, ``access_write``, ``access_addr`` and ``access_wdata``, which
   either reset clears, feed the register bank, the counters and arming of
@@ -747,6 +748,16 @@ bits from nine sources, all in ``lsm_ahb_regs``:
   reset alone clears. The core reset also clears ``req_toggle`` and
   ``u_ack_sync``, which feed ``ahb_state`` and ``ahb_hrdata``, and
   ``resp_error`` and ``resp_rdata``, which the AHB half takes as the response.
+
+In revision 03 each reset clears only its own half of the bridge, and each
+half learns of the other's reset through a synchronizer (*Specification*,
+Revision 03). Two groups of crossings stay, each waived with its reason in
+``eco/eco2/rdc.waivers``. The held request (``held_*``), which the core reset
+clears, is loaded under the AHB state machine, and the response (``resp_*``),
+which the AHB reset clears, is loaded from the core's registers. Neither
+value is taken by the other half unless its toggle has been seen after the
+other reset's flag, which the check cannot see. ``make check-rdc-eco2`` reports
+145 groups, all of them in these two waivers.
 
 The trigger units' gate enables also take ``~rst_n``, the core reset's
 synchronizer output, on purpose. The flops behind those gates are cleared by

@@ -2,7 +2,7 @@
 
 # The netlists and expect_exit come from the Makefile and flow/checks.mk, which must be included first
 
-.PHONY: check-rdc-eco1 check-rdc-top check-rdc-cases
+.PHONY: check-rdc-cases check-rdc-d512
 
 # Function mode holds the scan enable and test mode low. The pattern takes the first stage of each
 # lsm_sync, such as u_ahb_regs.u_ack_sync.stage1, and of each lsm_reset_sync, whose input is tied high.
@@ -11,14 +11,6 @@ RDC_CHECK := python3 scripts/check_reset_crossings.py --liberty $(CELL_LIB_SLOW)
 RDC_TOP := --top $(TOP_MODULE) --reset rst_core_n --reset rst_ahb_n
 RDC_CASE := $(RDC_CHECK) --top rdc_case --reset rst_a_n --reset rst_b_n
 RDC_VERIF := $(VERIF)/rdc
-
-# Revision 02's top and the release top, each with its report beside the netlist
-check-rdc-eco1: $(ECO1)/1_synth.v
-	@mkdir -p $(ECO1)/reports
-	$(RDC_CHECK) $(RDC_TOP) --netlist $< | tee $(ECO1)/reports/reset_crossings.txt
-check-rdc-top: $(TOP)/1_synth.v
-	@mkdir -p $(TOP)/reports
-	$(RDC_CHECK) $(RDC_TOP) --netlist $< | tee $(TOP)/reports/reset_crossings.txt
 
 # A crossing between two reset domains, the same mended, the crossing waived, and three inputs that
 # the check must refuse to judge: a missing netlist, a cell that nothing defines and a missing reset port
@@ -33,3 +25,11 @@ check-rdc-cases:
 	$(call expect_exit,check-rdc-cases unknown cell,2,$(RDC_CASE) --netlist $(RDC_VERIF)/unknown_cell.v,sg13g2_mux2_9)
 	$(call expect_exit,check-rdc-cases no reset port,2,$(RDC_CHECK) --top rdc_case --reset rst_a_n --reset rst_c_n \
 	    --netlist tests/cases/rdc_good.v,no input port rst_c_n)
+
+# Derivative D512's top, whose bridge is revision 03's
+check-rdc-d512: $(BUILD)/lsm_top_d512/1_synth.v
+	@mkdir -p $(BUILD)/lsm_top_d512/reports
+	python3 scripts/check_reset_crossings.py --liberty $(CELL_LIB_SLOW) --black-box lsm_quad_d512 \
+	    --static scan_en=0 --static test_mode=0 --sync-first-stage '*u_*sync.stage1*' --top lsm_top_d512 \
+	    --reset rst_core_n --reset rst_ahb_n --waivers eco/eco2/rdc.waivers --netlist $< \
+	    | tee $(BUILD)/lsm_top_d512/reports/reset_crossings.txt
