@@ -1,12 +1,12 @@
-# Derivative D512 sources: revision 02's RTL, SRAM model and bench with the D512 patches applied
+# Derivative D512 sources: revision 03's RTL, SRAM model and bench with the D512 patches applied
 
 .PHONY: d512-sources d512-sram-model
 
 D512_SOURCES := $(BUILD)/d512
-D512_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch d512/rtl.patch d512/sram_model.patch d512/bench.patch d512/reset_xcheck.patch
+D512_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch eco/eco2/rtl.patch eco/eco2/bench.patch d512/rtl.patch d512/sram_model.patch d512/bench.patch d512/reset_xcheck.patch
 D512_PATCHED := $(addprefix $(D512_SOURCES)/,$(wildcard rtl/*.sv tb/*.sv))
 
-# Copy rtl/ and tb/ and apply ECO 1's patches and D512's; a hunk that needs fuzz, lands at an offset or is rejected fails
+# Copy rtl/ and tb/ and apply the patches of revisions 02 and 03 and D512's; a hunk that needs fuzz, lands at an offset or is rejected fails
 $(D512_PATCHED) &: $(wildcard rtl/*.sv tb/*.sv) $(D512_PATCHES) scripts/apply_patches.py
 	python3 scripts/apply_patches.py --copy rtl --copy tb $(foreach patch,$(D512_PATCHES),--patch $(patch)) \
 	    --out $(D512_SOURCES)
