@@ -93,7 +93,7 @@
 +      held_wdata <= 32'h0;
 +    end else if (ahb_state == AhbData && !core_down) begin
 +      held_wdata <= ahb_hwdata;
-+    end else if (ahb_hreadyout && transfer && !bad_transfer) begin
++    end else if (ahb_state != AhbData && ahb_state != AhbWait && ahb_state != AhbError1 && transfer && !bad_transfer) begin
 +      held_addr <= ahb_haddr[11:2];
 +      held_write <= ahb_hwrite;
 +    end
