@@ -151,8 +151,9 @@ proc capture_data_pins {sram} {
     get_pins -quiet "[regsub {\.u_memory$} $sram {}].read_data*/D"
 }
 
-# Walk from a clock pin up through the tree's buffers to its clock gate
+# Walk from a clock pin up through the tree's buffers and inverter pairs to its clock gate
 proc driving_gate {iterm} {
+    set inverters 0
     for {set depth 0} {$depth < 12} {incr depth} {
         set net [$iterm getNet]
         set driver ""
@@ -162,8 +163,15 @@ proc driving_gate {iterm} {
         if {$driver eq ""} { error "cts: [$net getName] has no driver" }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_slgcp* $master]} { return $inst }
-        if {![regexp {^sg13g2_(buf|clkbuf)_} $master]} { error "cts: [$inst getName] ($master) drives a clock pin" }
+        if {[string match sg13g2_slgcp* $master]} {
+            if {$inverters % 2} { error "cts: an odd number of inverters below [$inst getName]" }
+            return $inst
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            incr inverters
+        } elseif {![regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+            error "cts: [$inst getName] ($master) drives a clock pin"
+        }
         set iterm [$inst findITerm A]
     }
     error "cts: no clock gate above [[$iterm getInst] getName]"
@@ -186,7 +194,7 @@ proc prune_idle {net} {
         }
         if {$loads || $driver eq ""} break
         set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|clkbuf)_} [[$inst getMaster] getName]]} break
+        if {![regexp {^sg13g2_(buf|clkbuf|inv)_} [[$inst getMaster] getName]]} break
         set upper [input_net $inst A]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
