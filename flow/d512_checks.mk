@@ -149,7 +149,7 @@ d512-change-bad: $(D512_PATCHED) $(D512_SRAM_KIT_COPY)
 	python3 scripts/apply_patches.py --copy $(D512_SOURCES)/rtl --patch tests/cases/d512_change_identity.patch \
 	    --out $(D512_CHANGE_BAD)/identity
 	$(call expect_exit,d512-change-bad identity,1,$(D512_CHANGE_RUN) --run ahb $(call d512_patched_rtl,identity) \
-	    --work $(D512_CHANGE_BAD)/identity_run,register 000 reads 4c534d02$(comma) expected 4c534d82)
+	    --work $(D512_CHANGE_BAD)/identity_run,register 000 reads 4c534d02$(comma) expected 4c534d83)
 	python3 scripts/apply_patches.py --copy $(D512_SOURCES)/rtl --patch tests/cases/d512_change_header_lock.patch \
 	    --out $(D512_CHANGE_BAD)/header_lock
 	$(call expect_exit,d512-change-bad header lock,1,$(D512_CHANGE_RUN) --run code $(call d512_patched_rtl,header_lock) \

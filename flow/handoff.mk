@@ -6,8 +6,8 @@
 # and every file is named by its cells, lsm_top_d512 and lsm_quad_d512.
 HANDOFF := $(BUILD)/handoff$(if $(GRADE),_$(GRADE))
 HANDOFF_TOP := $(if $(GRADE),$(TOP),$(ECO1))
-HANDOFF_REVISION := $(if $(filter d512,$(GRADE)),derivative D512 (137.5 MHz): revision 02 with 512-word capture buffers \
-    (ID 32'h4C53_4D82)$(comma) laid out at both levels,$(if $(GRADE),speed grade S150 (150 MHz): revision 02 (ID 32'h4C53_4D02) \
+HANDOFF_REVISION := $(if $(filter d512,$(GRADE)),derivative D512 (137.5 MHz): revision 03 with 512-word capture buffers \
+    (ID 32'h4C53_4D83)$(comma) laid out at both levels,$(if $(GRADE),speed grade S150 (150 MHz): revision 02 (ID 32'h4C53_4D02) \
     laid out again at both levels,\
     speed grade 137.5 MHz: revision 02 (ECO 1$(comma) ID 32'h4C53_4D02)$(comma) the metal-only ECO of release 1.2's lsm_top))
 HANDOFF_CORNERS := slow typ fast
