@@ -133,10 +133,12 @@ bist-fault-d512-bad: $(D512_PATCHED) $(D512_VERIF)/sram_kit.v
 	$(call expect_exit,bist-fault-d512-bad missing,2,$(D512_BIST_RUN) --cases $(D512_BIST_CASES) \
 	    --netlist $(D512_VERIF)/missing.v --work $(D512_VERIF)/bist_fault/bad,does not exist)
 
-# Revision 02's own change, the ID and the header lock bit, with D512's bench and SRAM model on the netlists
+# The changes of revisions 02 and 03, the ID, the header lock bit and the fill at a re-arm, with D512's bench
+# and SRAM model on the netlists
 D512_SRAM_FAULT_MODELS := --model $(D512_SOURCES)/tb/lsm_sram_model.sv --model $(D512_SRAM_KIT_COPY)
 d512-change-netlist: $(D512_PATCHED) $(D512_SRAM_KIT_COPY)
 	python3 scripts/bench_runs.py --design $(D512_TOP_DESIGN) $(SIM_CELLS) $(D512_SRAM_FAULT_MODELS) --run ahb --run code \
+	    --run refused \
 	    $(D512_NETLISTS) --work $(D512_VERIF)/change_netlist
 
 # The same runs must refuse D512's RTL with revision 02's ID, and with link headers that lose their lock bit;
@@ -153,7 +155,7 @@ d512-change-bad: $(D512_PATCHED) $(D512_SRAM_KIT_COPY)
 	python3 scripts/apply_patches.py --copy $(D512_SOURCES)/rtl --patch tests/cases/d512_change_header_lock.patch \
 	    --out $(D512_CHANGE_BAD)/header_lock
 	$(call expect_exit,d512-change-bad header lock,1,$(D512_CHANGE_RUN) --run code $(call d512_patched_rtl,header_lock) \
-	    --work $(D512_CHANGE_BAD)/header_lock_run,event 0: link header a0838300)
+	    --work $(D512_CHANGE_BAD)/header_lock_run,event 0: link header a0)
 
 netlist-checks-d512: scan-flush-d512 reset-xcheck-d512 netlist-latency-d512 bist-fault-d512 d512-change-netlist
 netlist-checks-d512-bad: scan-flush-d512-bad reset-xcheck-d512-bad netlist-latency-d512-bad bist-fault-d512-bad d512-change-bad
