@@ -37,10 +37,58 @@ latency is given in cycles of ``clk_core``. Only the period differs:
 budgets at each port and the crossing bounds are in *Specification* (Speed
 grades).
 
+Revision 03
+-----------
+
+Revision 03 mends the fill flag at a re-arm and the way each reset reaches the
+other domain's half of the AHB bridge. Derivative D512 is built on it. The
+137.5 MHz and S150 products are revision 02, to which the rest of this page
+applies. Everything holds for revision 03 except what this table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Revision 02
+     - Revision 03
+   * - ``FILLED`` in the cycle after a re-arm
+     - can read 1, from the count before the re-arm, so a trigger can be
+       accepted with fewer than ``pre`` words written on that link (a fault)
+     - 0 unless ``pre`` is 0, as the count that the re-arm cleared gives
+   * - Bridge against a reset
+     - either reset clears both halves of the bridge at once
+     - each reset clears its own half, and the other half sees it through a
+       two-stage synchronizer
+   * - Wait states of a register write
+     - 5
+     - 6
+   * - First address phase taken after ``rst_core_n`` rises
+     - the one that ends at the third rising edge of ``clk_ahb``; those
+       that end earlier get ERROR
+     - the one that ends at the fifth; those that end earlier get ERROR
+   * - First address phase taken after ``rst_ahb_n`` rises
+     - the one that ends at the third rising edge of ``clk_ahb``
+     - the one that ends at the fifth; those that end at the third and
+       fourth get ERROR
+   * - Transfer in its data phase when ``rst_core_n`` falls
+     - completes if its OKAY is already on ``ahb_hreadyout``, else ERROR
+     - completes with OKAY if ``rst_core_n`` falls in the last two cycles of
+       the data phase, else a two-cycle ERROR
+   * - ``ID`` (0x000)
+     - ``32'h4C53_4D02``
+     - ``32'h4C53_4D03``; D512 ``32'h4C53_4D83``
+
+The AHB half sees a fall of ``rst_core_n`` at the second or third rising edge
+of ``clk_ahb`` after it, and a transfer whose acknowledge came back before then
+completes. Whether its write reached the register before the reset is free,
+and the reset clears it anyway. A write against the AHB reset is performed in
+full or not at all in every bit.
+
 Derivative D512
 ---------------
 
-D512 is revision 02 at 137.5 MHz with a 512-word buffer on every link, for
+D512 is revision 03 at 137.5 MHz with a 512-word buffer on every link, for
 capture windows of up to 512 crossings. Its cells are ``lsm_top_d512`` and
 ``lsm_quad_d512``, with the same ports, pins and instances (``u_quad0`` to
 ``u_quad3``). Everything on this page holds for D512 except what this table
@@ -51,7 +99,7 @@ gives.
    :widths: 22 39 39
 
    * - Item
-     - Revision 02
+     - Revision 03
      - D512
    * - Buffer of each link
      - 256 words of 48 bits
@@ -66,8 +114,8 @@ gives.
        the ``pre`` now in ``WINDOW``, up to 256
      - the same, up to 512
    * - ``ID`` (0x000)
-     - ``32'h4C53_4D02``
-     - ``32'h4C53_4D82``
+     - ``32'h4C53_4D03``
+     - ``32'h4C53_4D83``
    * - ``DEPTH`` (0x044)
      - unmapped, ERROR
      - RO, reads 512, the largest ``pre + post``
@@ -93,11 +141,11 @@ gives.
      - ``{28'h0, state[1:0], S[8:0], F[8:0]}``
 
 F and S keep their bit positions in the link header, and their ninth bits take
-header bits 6 and 5, which revision 02 sends as 0. A read of ``DEPTH`` that
+header bits 6 and 5, which revisions 02 and 03 send as 0. A read of ``DEPTH`` that
 gets ERROR comes from a 256-word product. A window of 512 words starts at
 S - 512, which is S itself, so the window then holds the whole buffer in
 address order from S. With a ``pre`` of 257 to 512, ``FILLED`` is set only
-after that many words, and a trigger before then is refused, as in revision 02.
+after that many words, and a trigger before then is refused, as in revision 03.
 
 Top-level ports
 ---------------
@@ -262,7 +310,10 @@ previous word was not received.
    a row (windows without any comma are not counted and do not break the
    row) name the same q, the offset becomes q.
 4. A locked link that delivers four words in a row with ``dec_err`` set drops
-   lock. It locks again at the next comma, as in rule 1.
+   lock. The drop takes the place of rules 2 and 3 in the second window after
+   the one that held the fourth word, so the two windows after it are still
+   aligned and delivered as locked. The link locks again at the next comma
+   from the third window on, as in rule 1.
 
 A window in which a single bit error has turned a data symbol into K28.5, or
 in which K28.5 was sent in symbols 1 to 3, counts under rule 3 if it has no
@@ -568,7 +619,7 @@ Writes to read-only registers are ignored with OKAY.
    * - 0x000
      - ``ID``
      - RO
-     - ``32'h4C53_4D02`` (revision 02); ``32'h4C53_4D01`` in revision 01
+     - ``32'h4C53_4D02`` (revision 02); ``32'h4C53_4D03`` in revision 03, ``32'h4C53_4D01`` in revision 01
    * - 0x004
      - ``CTRL``
      - RW

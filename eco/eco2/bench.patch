@@ -1,6 +1,60 @@
 --- a/tb/lsm_ref_pkg.sv
 +++ b/tb/lsm_ref_pkg.sv
-@@ -498,7 +498,7 @@
+@@ -253,6 +253,7 @@
+     logic [5:0] candidate;
+     logic [1:0] candidate_count;
+     logic [2:0] error_run;
++    logic [1:0] drop_delay;
+   } lock_state_t;
+ 
+   localparam lock_state_t LOCK_RESET = '0;
+@@ -266,6 +267,7 @@
+     next = state;
+     q = lowest_position(commas);
+     if (!state.locked) begin
++      next.drop_delay = 0;
+       if (q >= 0) begin
+         next.locked = 1'b1;
+         next.offset = q[5:0];
+@@ -275,6 +277,21 @@
+       return next;
+     end
+ 
++    // Count errored words in a row, in two bits as the decoder does
++    if (word_err) next.error_run = (state.error_run + 3'd1) % 3'd4;
++    else next.error_run = 0;
++
++    // The fourth errored word in a row drops lock two windows later, since the decoder sees the word after
++    // the comma search has moved on; the drop takes the place of the rules in its window
++    if (state.drop_delay == 2'd1) begin
++      next.locked = 1'b0;
++      next.drop_delay = 0;
++      next.candidate_count = 0;
++      return next;
++    end
++    if (state.drop_delay != 0) next.drop_delay = state.drop_delay - 2'd1;
++    if (word_err && state.error_run == 3'd3) next.drop_delay = 2'd2;
++
+     // Confirm or count towards a relock
+     if (commas[state.offset]) begin
+       next.candidate_count = 0;
+@@ -290,15 +307,6 @@
+         next.candidate_count = 0;
+       end
+     end
+-
+-    // Drop lock after four errored words in a row
+-    if (word_err) next.error_run = (state.error_run == 7) ? 3'd7 : state.error_run + 1;
+-    else next.error_run = 0;
+-    if (next.error_run >= 4) begin
+-      next.locked = 1'b0;
+-      next.error_run = 0;
+-      next.candidate_count = 0;
+-    end
+     return next;
+   endfunction
+ 
+@@ -498,7 +506,7 @@
    localparam int U_TPRES = 24;
    localparam int U_TCOUNT = 28;
  
