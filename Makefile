@@ -318,10 +318,11 @@ clean-quad:
 	rm -rf $(QUAD)
 
 # Checks of every landing: the D512 flow through placement, the early sign-off of every level, the lock of
-# every configuration, and D512's bench, coverage and mutants at both levels, side by side. The released and
+# every configuration, revision 03's bench and reset-crossing checks, and D512's bench, coverage and mutants
+# at both levels, side by side. The released and
 # S150 configurations' RTL and bench are locked, so their bench, coverage and mutants are left to make signoff.
 CI_OUT := $(BUILD)/ci
-ci: $(SRAM_KIT_COPY) $(D512_SRAM_KIT_COPY) d512-sources
+ci: $(SRAM_KIT_COPY) $(D512_SRAM_KIT_COPY) d512-sources eco2-sources
 	@echo "ci: D512's bench, coverage and mutants at both levels, beside the flow"
 	@mkdir -p $(CI_OUT)
 	@start=$$(date +%s); \
@@ -335,6 +336,9 @@ ci: $(SRAM_KIT_COPY) $(D512_SRAM_KIT_COPY) d512-sources
 	$(MAKE) --no-print-directory eco1-sources early-released; early=$$?; \
 	echo "ci: four-state reset check on the RTL, and its refusal of a bad copy; the patches' bad cases"; \
 	$(MAKE) --no-print-directory reset-xcheck-rtl reset-xcheck-bad eco1-sources-bad; checks=$$?; \
+	echo "ci: revision 03's bench and its refusal of revision 02, and the reset-crossing check with its bad cases"; \
+	$(MAKE) --no-print-directory eco2-bench eco2-bench-bad check-rdc-cases check-rdc-eco2 check-rdc-bad \
+	    check-rdc-d512 || checks=1; \
 	echo "ci: the lock of every configuration"; locks=0; \
 	for config in lsm_quad lsm_top lsm_top_eco1 lsm_quad_s150 lsm_top_s150; do \
 	    signoff run signoff/$$config.toml --only lock --out $(CI_OUT)/$$config || locks=1; done; \
