@@ -387,3 +387,58 @@ to +0.97 ns) with more than 3 ns of margin, and ``A_ADDR`` hold reaches
        the D512 top's distances (``constraints/d512/quad_test.sdc``).
      - flat timing across the D512 levels in ``func`` at the slow corner
        (``make GRADE=d512 check-flat``), on ``u_quad0``'s scan ports
+
+Revision 03 faults
+------------------
+
+Three faults were found in the RTL that every product of revision 02 shares,
+after derivative D512 had been laid out. Revision 03 mends them (*Specification*,
+Revision 03).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - ``filled`` was registered on the free-running clock from the count
+       that a re-arm clears at the same edge, so a re-armed link reported
+       capturing and filled for one cycle with no word written. With
+       ``WINDOW`` 2/0, a unit that requests in every cycle and ``daq_tready``
+       high in 80% of the cycles, a trigger was accepted after one word on
+       link 15 within the first 400 events, at both depths.
+     - major
+     - At a re-arm ``filled`` takes ``pre == 0``, the cleared count's result.
+     - the ``refused`` run's 400 events with a request in every cycle,
+       judged from F and S; ``make eco2-bench-bad`` (revision 02 refused)
+   * - J2
+     - The AHB reset cleared the core half of the bridge asynchronously, and
+       ``access``, ``access_addr`` and ``access_wdata`` feed the data and
+       enable pins of bank, coordinator and trigger-unit registers that only
+       the core reset clears. A reset in the cycle of a write could leave a
+       register with some bits new and some old, or metastable.
+     - major
+     - Each reset clears only its own half of the bridge. The core half sees
+       the AHB reset through the synchronizer ``ahb_up`` and withdraws its
+       access at its clock edge. The request takes one stage more than the
+       flag, and the held request is not cleared by the AHB reset.
+     - ``make check-rdc-eco2`` and ``make check-rdc-d512``; ``make
+       check-rdc-bad`` (revision 02 refused); the ``ahb`` and ``reset`` runs
+   * - J3
+     - ``core_rst_ahb_n``, a reset synchronizer's output, drove the AHB state
+       machine's next state, ``bad_transfer`` and ``held_wdata``'s enable,
+       and cleared ``req_toggle`` and the acknowledge synchronizer that feed
+       the state machine. A core reset just before a ``clk_ahb`` edge could
+       end a waiting transfer with OKAY and stale data, a one-cycle ERROR or
+       an unused state.
+     - major
+     - The AHB half sees the core reset through the synchronizer ``core_up``,
+       withdraws its request synchronously and answers the two-cycle ERROR.
+       The acknowledge takes one stage more than the flag, and the response
+       is not cleared by the core reset.
+     - the same checks; the ``ahb`` run's core reset in every cycle of a
+       write

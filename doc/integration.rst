@@ -107,7 +107,7 @@ s150-quad-04 and s150-top-02 (``runs/s150.rst``), whose sign-off runs passed.
 Derivative D512
 ---------------
 
-D512 is revision 02 at 137.5 MHz with a 512-word buffer on every link, so that
+D512 is revision 03 at 137.5 MHz with a 512-word buffer on every link, so that
 a window can hold up to 512 crossings. It is a different block with its own
 cells, ``lsm_top_d512`` holding four ``lsm_quad_d512``, and ``make handoff``
 builds its views in ``build/handoff_d512/``, named by those cells, with a
@@ -128,8 +128,13 @@ revision 02; a library can hold both blocks side by side.
        revision 02
    * - Register map
      - ``WINDOW`` holds 10-bit ``pre`` and ``post`` (``pre + post`` up to
-       512); ``ID`` reads ``32'h4C53_4D82``; ``DEPTH`` at 0x044 reads 512
+       512); ``ID`` reads ``32'h4C53_4D83``; ``DEPTH`` at 0x044 reads 512
        (ERROR in revision 02) (*Interface*, Derivative D512)
+   * - AHB bridge and resets (revision 03)
+     - one wait state more on every transfer; after either reset rises, the
+       first address phase taken is the one that ends at the fifth rising
+       edge of ``clk_ahb``, and earlier ones get ERROR (*Interface*,
+       Revision 03)
    * - Event format
      - beat 3 carries 10-bit ``pre`` and ``post``; link header bits 6 and 5
        carry the ninth bits of F and S; an event of 512-word windows is

@@ -1291,7 +1291,7 @@ chain of spares, no longer limits.
 Derivative D512
 ---------------
 
-Derivative D512 is revision 02 with a 512-word ring buffer on every link, on
+Derivative D512 is revision 03 with a 512-word ring buffer on every link, on
 the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um), at
 137.5 MHz. Its function, register map and headers are in *Interface*
 (Derivative D512). Both levels are laid out again from synthesis, with the
@@ -1570,6 +1570,12 @@ Each run is in ``runs/runs.csv`` and ``runs/d512.rst``.
    * - d512-quad-03
      - SRAMs 0.25 ns early and read_data 0.12 ns late: 51.9%, setup
        +0.111 ns, hold +0.053 ns, read path +0.221 to +0.258 ns at sign-off
+     - signed off (revision 02)
+   * - d512-quad-04
+     - revision 03, the same settings: 9,714 cells synthesized, the same
+       167 rows, 51.9%; the tree builder put an inverter pair above an
+       SRAM's clock pins, which the tree stage now walks through; setup
+       +0.119 ns, hold +0.052 ns, read path +0.298 to +0.377 ns
      - signed off
    * - d512-top-01
      - the released tree stage: setup +0.443 ns, hold +0.106 ns, but the
@@ -1584,6 +1590,12 @@ Each run is in ``runs/runs.csv`` and ``runs/d512.rst``.
      - lead 0.20 ns on d512-quad-03: setup +0.215 ns, hold +0.098 ns; flat
        +0.215 ns and +0.053 ns in every mode; the clock check passes at both
        corners
+     - signed off (revision 02)
+   * - d512-top-04
+     - revision 03 on d512-quad-04's views, the same settings: setup
+       +0.334 ns, hold +0.113 ns; flat +0.297 ns and +0.052 ns in every mode;
+       the partitions' flip-flops 0.09 ns ahead of the top's at the slow
+       corner, inside the 0.15 ns window
      - signed off
 
 The partition's worst setup paths in ``func`` are its scan ports, as in

@@ -374,6 +374,37 @@ as ``lsm_top``, a table of what the ECO must keep, and its own targets: no
 cell added, removed, moved or resized.
 
 
+Revision 03
+-----------
+
+Revision 03 mends two faults of revision 02's RTL, which every product of
+revision 02 carries.
+
+* A link re-armed at edge r registered ``filled`` at r from the count that the
+  re-arm clears at the same edge, so for one cycle it reported capturing and
+  filled with no word written. With a request in every cycle and a window of
+  2 words, the coordinator accepted a trigger after one word on the last
+  re-armed link. ``lsm_capture`` now registers ``filled`` at a re-arm from
+  ``pre`` = 0, which is the cleared count's result.
+* Either reset cleared both halves of the AHB bridge at once, and the output
+  of each reset synchronizer drove logic of the other domain. An AHB reset
+  could tear a register write in the bank, and a core reset could end a
+  waiting transfer with OKAY and stale data or with a one-cycle ERROR. Each
+  reset now clears only its own half. The other half sees it through a
+  two-stage synchronizer (``core_up`` in the AHB domain, ``ahb_up`` in the
+  core domain) and withdraws its request or acknowledge at its clock edge.
+  The request and the acknowledge take one stage more than those flags, so a
+  reset is always seen before a toggle that it caused. The held request is
+  cleared by the core reset and the response by the AHB reset, so that no
+  reset changes a value that the other half may be copying.
+
+The change is a patch of the RTL and the bench in ``eco/eco2/``, applied over
+revision 02's. *Interface* (Revision 03) gives what changes at the ports,
+which is a few cycles of the reset windows, one wait state and the ``ID``
+(``32'h4C53_4D03``). Derivative D512 is built on revision 03. The 137.5 MHz
+and S150 products are still revision 02, since their layouts are frozen and
+take revision 03 only by an ECO of each level.
+
 Speed grades
 ------------
 
@@ -437,7 +468,7 @@ Derivative D512
 ---------------
 
 Derivative D512 serves experiments whose trigger latency needs capture
-windows of up to 512 crossings. It is revision 02 at 137.5 MHz with a 512-word
+windows of up to 512 crossings. It is revision 03 at 137.5 MHz with a 512-word
 ring buffer on every link, built on the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist``
 (784.48 x 191.34 um), since the kit has no 512 x 48 SRAM. Its cells are
 ``lsm_quad_d512`` and ``lsm_top_d512``, so that no library holds two different
@@ -449,7 +480,7 @@ are laid out again from synthesis (*Physical design*, Derivative D512).
    :widths: 34 33 33
 
    * - Item
-     - Revision 02
+     - Revision 03
      - D512
    * - Buffer of each link
      - 256 x 48 in ``RM_IHPSG13_1P_256x48_c2_bm_bist``
@@ -469,8 +500,8 @@ are laid out again from synthesis (*Physical design*, Derivative D512).
      - 9-bit ``pre`` and ``post``; 8-bit F and S
      - 10-bit ``pre`` and ``post``; 9-bit F and S in the same beat
    * - ``ID``; depth
-     - ``32'h4C53_4D02``; none
-     - ``32'h4C53_4D82``; ``DEPTH`` reads 512
+     - ``32'h4C53_4D03``; none
+     - ``32'h4C53_4D83``; ``DEPTH`` reads 512
    * - Full drain of 16 windows
      - 6,165 beats, at most 6,200 cycles
      - 4 + 16 x (1 + 768) + 1 = 12,309 beats, at most 12,350 cycles

@@ -533,6 +533,71 @@ from *Interface* (Decoding), where the disparity is unknown whenever a link
 locks, so the new phase of the ``code`` run slips the relocking links by one
 bit and each of them locks at a new offset.
 
+Revision 03
+-----------
+
+Revision 03's bench is revision 02's with ``eco/eco2/bench.patch`` applied, and
+its RTL revision 02's with ``eco/eco2/rtl.patch``. Make applies all four
+patches to copies under ``build/eco2/``, and ``designs/lsm_top_eco2.json``
+names them. The run list stays the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - What changed
+   * - ``refused`` run
+     - A new last phase sets ``WINDOW`` to 2/0 and every offset to 0, enables
+       unit 0 with every mask 0, so that it requests in every cycle, and holds
+       ``daq_tready`` high in 80% of the cycles at random, for 400 events. The
+       monitor takes each event as it comes. For every link of every event
+       after the first, the words that the link had written since its re-arm
+       before the accepting cycle are F - S - 3, where S is the link's stop
+       pointer in the event before, since a re-armed link writes from S on and
+       the trigger word is written four edges after the match edge. Each
+       must be at least ``pre``.
+   * - First access after a reset
+     - is made in the address phase that ends at the fifth rising edge of
+       ``clk_ahb`` after the later reset pin rose, and must get OKAY.
+   * - Core reset in a write
+     - A reset in the last two cycles of the write's data phase may complete
+       it with OKAY. An earlier one must give ERROR.
+   * - Model
+     - ``ID_VALUE`` is ``32'h4C53_4D03``. The fourth errored word in a row
+       drops lock in the second window after it, in place of rules 2 and 3
+       there (*Interface*, Lock), as the design does. Revision 02's model
+       drops it at once, and then relocks up to four words early where
+       commas follow the drop. Revision 03's timing met that case in the
+       ``reset`` run's first-window phase, with seed 5 in the simulator and
+       seed 1 in Verilator's coverage build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run or check
+     - Result
+   * - twelve runs on the patched RTL (``make eco2-bench``)
+     - all pass; the new phase of ``refused`` takes 401 events, and the
+       fewest words written before an accepting cycle is 4
+   * - the twelve runs with seeds 1 to 16
+     - all 192 pass
+   * - the patched bench on revision 02's RTL (``make eco2-bench-bad``)
+     - refused by the ``ahb`` run (``ID``) and by the ``refused`` run, where
+       link 15 had written one word when the trigger was accepted, first in
+       event 11
+   * - reset crossings (``make check-rdc-eco2``, ``make check-rdc-bad``)
+     - no crossing left in revision 03's top; 507 groups in revision 02's
+       (`Reset-domain crossings`_)
+
+The timing of a reset against a transfer is a few picoseconds in the bench,
+so it shows the mended bridge only through the cycle counts. The torn
+write and the mixed state of revision 02 need the reset inside a flop's
+setup window, which zero-delay simulation does not model, and only the
+reset-crossing check judges them. Revision 02's bench is locked with its
+release and keeps the early drop of lock. Its runs pass with their seeds, and a
+payload with commas right after a drop would fail it as a miss of the bench.
+
 Speed grade S150
 ----------------
 
@@ -575,11 +640,11 @@ The figures of each run are in ``runs/s150.rst`` and ``runs/release_1_4.rst``.
 Derivative D512
 ---------------
 
-D512's bench is revision 02's with ``d512/bench.patch`` and its SRAM model
+D512's bench is revision 03's with ``d512/bench.patch`` and its SRAM model
 ``d512/sram_model.patch``, which make applies to copies in ``build/d512/``.
 The reference model follows *Interface* (Derivative D512): 512-word windows,
 the 10-bit ``pre`` and ``post`` in ``WINDOW`` and event beat 3, the ninth bits
-of F and S in header bits 6 and 5, ``ID`` ``32'h4C53_4D82``, ``DEPTH`` at
+of F and S in header bits 6 and 5, ``ID`` ``32'h4C53_4D83``, ``DEPTH`` at
 0x044 and a drain of at most 12,350 cycles. Both D512 levels run the same
 twelve runs (``designs/lsm_quad_d512.json``, ``designs/lsm_top_d512.json``),
 which the sign-off command's design check caps at twelve, so the new cases
