@@ -1,0 +1,4 @@
+# lsm_quad, revision 03, functional mode
+
+# Revision 03 keeps the partition's ports, clocks and budgets, so the mode is the released one
+source constraints/lsm_quad.func.sdc
