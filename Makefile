@@ -33,6 +33,7 @@ BUILD := build
 # Speed grade: empty for the released 137.5 MHz levels; GRADE=s150 builds and judges the S150 levels
 # (flow/s150.mk), whose constraints, description and sign-off configuration carry the grade in their name and
 # whose settings in flow/s150/ lie over the released ones. make signoff calls make again with GRADE=s150.
+# GRADE=r03 and GRADE=s150_r03 build revision 03 at 137.5 MHz and at S150 (flow/r03.mk).
 GRADE ?=
 QUAD_CONFIG := lsm_quad$(if $(GRADE),_$(GRADE))
 TOP_CONFIG := lsm_top$(if $(GRADE),_$(GRADE))
@@ -42,10 +43,16 @@ QUAD_DESIGN := designs/$(QUAD_CONFIG).json
 TOP_DESIGN := $(if $(GRADE),designs/$(TOP_CONFIG).json,design.json)
 QUAD_SDC := constraints/$(QUAD_CONFIG).func.sdc
 # A grade's settings files and its stage runner, which runs the released stage scripts with those settings
-GRADE_FLOW := $(if $(GRADE),flow/$(GRADE)/settings.tcl flow/$(GRADE)/stage.tcl)
-GRADE_TOP_FLOW := $(if $(GRADE),flow/$(GRADE)/top_settings.tcl)
+# Revision 03 at S150 lays its settings over S150's, through revision 03's runner.
+GRADE_BASE := $(if $(filter s150_r03,$(GRADE)),s150)
+GRADE_FLOW := $(if $(GRADE),$(if $(GRADE_BASE),flow/$(GRADE_BASE)/settings.tcl flow/r03/stage.tcl) \
+    flow/$(GRADE)/settings.tcl flow/$(GRADE)/stage.tcl)
+GRADE_TOP_FLOW := $(if $(GRADE),$(if $(GRADE_BASE),flow/$(GRADE_BASE)/top_settings.tcl) flow/$(GRADE)/top_settings.tcl)
 STAGE_RUNNER := $(if $(GRADE),flow/$(GRADE)/stage.tcl)
-QUAD_SETTINGS := --settings flow/settings.tcl $(if $(GRADE),--settings flow/$(GRADE)/settings.tcl)
+QUAD_SETTINGS := --settings flow/settings.tcl $(if $(GRADE_BASE),--settings flow/$(GRADE_BASE)/settings.tcl) \
+    $(if $(GRADE),--settings flow/$(GRADE)/settings.tcl)
+# D512 and both grades of revision 03 take S150's ECO stages
+ECO_GRADE := $(if $(filter d512 r03 s150_r03,$(GRADE)),s150,$(GRADE))
 # Revision 02 of the top (ECO 1): its patched sources, and its layout made from release 1.2's
 ECO1_SOURCES := $(BUILD)/eco1
 ECO1 := $(BUILD)/lsm_top_eco1
@@ -101,6 +108,8 @@ ALL_TARGETS := place-quad synth-top
 -include flow/d512_sources.mk
 -include flow/d512.mk
 -include flow/d512_checks.mk
+# Revision 03 at 137.5 MHz and at S150: both levels laid out again from synthesis with the released outlines
+-include flow/r03.mk
 all: $(ALL_TARGETS)
 
 # Partition synthesis
@@ -163,8 +172,8 @@ route-quad: $(QUAD)/5_2_route.odb
 
 # Routing ECO: the routing and antenna violations that the route left, on the routed database; S150's own
 # script also repairs hold on the route's extraction and spreads the cells at a violation that rerouting leaves
-# D512 takes S150's script, with its own hold margin
-QUAD_ECO_SCRIPT := $(if $(GRADE),flow/$(GRADE:d512=s150)/quad_eco.tcl,flow/quad_eco.tcl)
+# D512 and revision 03 take S150's script, with their own hold margin
+QUAD_ECO_SCRIPT := $(if $(GRADE),flow/$(ECO_GRADE)/quad_eco.tcl,flow/quad_eco.tcl)
 QUAD_ECO_INPUTS := $(QUAD)/5_2_route.odb $(if $(GRADE),$(QUAD)/5_2_route.slow.spef $(QUAD)/5_2_route.fast.spef)
 $(QUAD)/stamps/eco: $(QUAD_ECO_INPUTS) FORCE
 	$(call content_stamp,$@,$(QUAD_ECO_INPUTS) $(QUAD_ECO_SCRIPT) $(FLOW_COMMON) $(FLOW_SCENES) $(QUAD_CONSTRAINTS),$(PNR_VERSION))

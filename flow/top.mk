@@ -93,8 +93,9 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route
 	@grep -E "^route: " $(TOP)/logs/5_2_route.log
 route-top: $(TOP)/5_2_route.odb
 
-# Hold repair on the extracted routed top, as an ECO; S150's own script repairs setup there too
-TOP_ECO_SCRIPT := $(if $(GRADE),flow/$(GRADE:d512=s150)/top_eco.tcl,flow/top_eco.tcl)
+# Hold repair on the extracted routed top, as an ECO; S150's own script repairs setup there too, and D512 and
+# revision 03 take it
+TOP_ECO_SCRIPT := $(if $(GRADE),flow/$(ECO_GRADE)/top_eco.tcl,flow/top_eco.tcl)
 $(TOP)/stamps/eco: $(TOP)/5_2_route.odb $(TOP)/5_2_route.slow.spef $(TOP)/5_2_route.fast.spef FORCE
 	$(call content_stamp,$@,$(TOP)/5_2_route.odb $(TOP)/5_2_route.slow.spef $(TOP)/5_2_route.fast.spef $(TOP_ECO_SCRIPT) $(TOP_SCENES) $(TOP_FLOW) $(TOP_CONSTRAINTS),$(PNR_VERSION))
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
