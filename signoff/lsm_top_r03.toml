@@ -1,0 +1,83 @@
+# Revision 03 of the top at 137.5 MHz, laid out again from synthesis on four revision 03 partitions
+include = "signoff/lsm_top.limits.toml"
+design = "designs/lsm_top_r03.json"
+patience = 2
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+# The kit's model under a new name, wrapped by one that can fail on request, for the BIST runs of the bench
+model = ["tb/lsm_sram_model.sv", "build/sram_model/RM_IHPSG13_1P_256x48_c2_bm_bist_kit.v"]
+
+# Revision 03's partition, from its own routed build, with a copy of the report of its sign-off run on that GDS
+[[macro]]
+name = "lsm_quad"
+lef = "build/lsm_quad_r03/views/lsm_quad.lef"
+gds = "build/lsm_quad_r03/6_final.gds"
+lib = { slow = "build/lsm_quad_r03/views/lsm_quad.slow.lib", typical = "build/lsm_quad_r03/views/lsm_quad.typ.lib", fast = "build/lsm_quad_r03/views/lsm_quad.fast.lib" }
+report = "build/lsm_top_r03/quad_signoff/report.json"
+
+# Power and drop at the specified condition: full capture with random payload while readout streams,
+# here the drain of link 15, the last, while links 0 to 14 have re-armed and capture
+[power]
+from_ns = "top_power_from_ns"
+to_ns = "top_power_to_ns"
+
+[files]
+synth = "build/lsm_top_r03/1_synth.v"
+def = "build/lsm_top_r03/6_final.def"
+gds = "build/lsm_top_r03/6_final.gds"
+
+# Drop-in replacement: the top keeps revision 02's ports, pin shapes, pin order and outline
+[frozen]
+start = "build/lsm_top_eco1/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "revision 03 is laid out again from synthesis in place of revision 02's top, so chip integration takes it with the same abstract"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsm_top_r03.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsm_top_r03.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lsm_top_r03.mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The main rules run on the whole die; the extra rules are left to a release, as for every die of this size
+[decks]
+extra_rules = false
+
+# The slave tells transfers from IDLE and BUSY by ahb_htrans[1] alone
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "IDLE and BUSY both get a zero-wait OKAY, as the interface specification states, so only bit 1 is read"
+
+# Crossings between clk_core and clk_ahb, all in the AHB bridge and the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ahb_n"]
+reason = "each reset is asserted at once and released through a two-stage synchronizer in the other clock's domain too"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.req_toggle", "u_ahb_regs.ack_toggle"]
+reason = "the bridge's request and acknowledge toggles, each through a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.held_addr", "u_ahb_regs.held_write", "u_ahb_regs.held_wdata"]
+reason = "held from the request toggle until the acknowledge returns; the core side takes them when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.resp_rdata", "u_ahb_regs.resp_error"]
+reason = "held by the core side from its acknowledge toggle on; the AHB side takes them when the synchronized acknowledge meets its request toggle"
