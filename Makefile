@@ -313,15 +313,21 @@ ci-flow:
 	$(D512_MAKE_CI) early-quad early-top; status=$$?; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
-# Early sign-off of the released and S150 levels on their synthesized netlists, where CI places nothing
+# Early sign-off of the released, S150 and revision 03 levels on their synthesized netlists, where CI places nothing
 .PHONY: early-released
-early-released: $(QUAD)/1_synth.v $(TOP)/1_synth.v $(ECO1)/1_synth.v $(SRAM_KIT_COPY)
+early-released: $(QUAD)/1_synth.v $(TOP)/1_synth.v $(ECO1)/1_synth.v $(SRAM_KIT_COPY) eco2-sources
 	signoff run signoff/lsm_quad.toml --early $(QUAD)/1_synth.v --out $(QUAD)/early
 	signoff run signoff/lsm_top.toml --early $(TOP)/1_synth.v --out $(TOP)/early
 	signoff run signoff/lsm_top_eco1.toml --early $(ECO1)/1_synth.v --out $(ECO1)/early
 	$(S150_MAKE) synth-quad synth-top
 	signoff run signoff/lsm_quad_s150.toml --early $(BUILD)/lsm_quad_s150/1_synth.v --out $(BUILD)/lsm_quad_s150/early
 	signoff run signoff/lsm_top_s150.toml --early $(BUILD)/lsm_top_s150/1_synth.v --out $(BUILD)/lsm_top_s150/early
+	$(MAKE) --no-print-directory GRADE=r03 synth-quad synth-top
+	signoff run signoff/lsm_quad_r03.toml --early $(BUILD)/lsm_quad_r03/1_synth.v --out $(BUILD)/lsm_quad_r03/early
+	signoff run signoff/lsm_top_r03.toml --early $(BUILD)/lsm_top_r03/1_synth.v --out $(BUILD)/lsm_top_r03/early
+	$(MAKE) --no-print-directory GRADE=s150_r03 synth-quad synth-top
+	signoff run signoff/lsm_quad_s150_r03.toml --early $(BUILD)/lsm_quad_s150_r03/1_synth.v --out $(BUILD)/lsm_quad_s150_r03/early
+	signoff run signoff/lsm_top_s150_r03.toml --early $(BUILD)/lsm_top_s150_r03/1_synth.v --out $(BUILD)/lsm_top_s150_r03/early
 
 clean-quad:
 	rm -rf $(QUAD)
@@ -341,7 +347,7 @@ ci: $(SRAM_KIT_COPY) $(D512_SRAM_KIT_COPY) d512-sources eco2-sources
 	    --out $(CI_OUT)/lsm_top_d512 > $(CI_OUT)/lsm_top_d512.log 2>&1 & top=$$!; \
 	echo "ci: flow of the D512 partition through placement, equivalence and early sign-off of both D512 levels"; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
-	echo "ci: early sign-off of the released and S150 levels on their synthesized netlists"; \
+	echo "ci: early sign-off of the released, S150 and revision 03 levels on their synthesized netlists"; \
 	$(MAKE) --no-print-directory eco1-sources early-released; early=$$?; \
 	echo "ci: four-state reset check on the RTL, and its refusal of a bad copy; the patches' bad cases"; \
 	$(MAKE) --no-print-directory reset-xcheck-rtl reset-xcheck-bad eco1-sources-bad; checks=$$?; \
@@ -349,7 +355,8 @@ ci: $(SRAM_KIT_COPY) $(D512_SRAM_KIT_COPY) d512-sources eco2-sources
 	$(MAKE) --no-print-directory eco2-bench eco2-bench-bad check-rdc-cases check-rdc-eco2 check-rdc-bad \
 	    check-rdc-d512 || checks=1; \
 	echo "ci: the lock of every configuration"; locks=0; \
-	for config in lsm_quad lsm_top lsm_top_eco1 lsm_quad_s150 lsm_top_s150; do \
+	for config in lsm_quad lsm_top lsm_top_eco1 lsm_quad_s150 lsm_top_s150 lsm_quad_r03 lsm_top_r03 lsm_quad_s150_r03 \
+	    lsm_top_s150_r03; do \
 	    signoff run signoff/$$config.toml --only lock --out $(CI_OUT)/$$config || locks=1; done; \
 	wait $$quad; quad_status=$$?; wait $$top; top_status=$$?; \
 	grep -E "^(PASS|FAIL|SIGNOFF|ERROR)" $(CI_OUT)/lsm_quad_d512.log $(CI_OUT)/lsm_top_d512.log; \
@@ -376,9 +383,10 @@ flow-timing-bad:
 cell-counts: $(QUAD)/6_final.def $(TOP)/6_final.def
 	python3 scripts/count_cells.py --quad $(QUAD)/6_final.def --top $(TOP)/6_final.def
 
-# The release bars of every level, of revision 02 in both grades and of D512, on the layouts that make signoff
-# judged; each top reads its partition's sign-off report copied by signoff-top. The S150 and then the D512
-# levels run beside the released ones, in one chain as in make signoff, and write their logs to build/logs.
+# The release bars of every level, of revision 02 in both grades, of D512 and of revision 03 in both grades,
+# on the layouts that make signoff judged; each top reads its partition's sign-off report copied by
+# signoff-top. The S150 and D512 levels, and the revision 03 levels, run beside the released ones in the
+# chains of make signoff, and write their logs to build/logs.
 .PHONY: release-released
 release-released: $(SRAM_KIT_COPY) eco1-sources
 	signoff run signoff/lsm_quad.toml --release -j $(THREADS) --out $(QUAD)/release
@@ -386,17 +394,23 @@ release-released: $(SRAM_KIT_COPY) eco1-sources
 	signoff run signoff/lsm_top_eco1.toml --release -j $(THREADS) --out $(ECO1)/release
 RELEASE_S150_LOG := $(BUILD)/logs/release_s150.log
 RELEASE_D512_LOG := $(BUILD)/logs/release_d512.log
-release: $(SRAM_KIT_COPY) eco1-sources d512-sources $(D512_SRAM_KIT_COPY)
+RELEASE_R03_LOG := $(BUILD)/logs/release_r03.log
+release: $(SRAM_KIT_COPY) eco1-sources eco2-sources d512-sources $(D512_SRAM_KIT_COPY)
 	@mkdir -p $(dir $(RELEASE_S150_LOG))
 	@start=$$(date +%s); \
 	{ $(MAKE) --no-print-directory release-s150 > $(RELEASE_S150_LOG) 2>&1; echo $$? > $(RELEASE_S150_LOG).status; \
 	  $(MAKE) --no-print-directory release-d512 > $(RELEASE_D512_LOG) 2>&1; echo $$? > $(RELEASE_D512_LOG).status; } & grades=$$!; \
+	{ $(MAKE) --no-print-directory release-r03 release-s150_r03 > $(RELEASE_R03_LOG) 2>&1; \
+	  echo $$? > $(RELEASE_R03_LOG).status; } & revision=$$!; \
 	$(MAKE) --no-print-directory release-released; released=$$?; \
-	wait $$grades; s150_status=$$(cat $(RELEASE_S150_LOG).status); d512_status=$$(cat $(RELEASE_D512_LOG).status); \
-	grep -E "^SIGNOFF " $(RELEASE_S150_LOG) $(RELEASE_D512_LOG); \
-	echo "release: released levels exit $$released, S150 levels exit $$s150_status, D512 levels exit $$d512_status," \
+	wait $$grades; wait $$revision; \
+	status() { cat $$1.status 2>/dev/null || echo missing; }; \
+	grep -E "^SIGNOFF " $(RELEASE_S150_LOG) $(RELEASE_D512_LOG) $(RELEASE_R03_LOG); \
+	echo "release: released levels exit $$released, S150 levels exit $$(status $(RELEASE_S150_LOG))," \
+	    "D512 levels exit $$(status $(RELEASE_D512_LOG)), revision 03 exit $$(status $(RELEASE_R03_LOG))," \
 	    "$$(( $$(date +%s) - start )) s"; \
-	test $$released -eq 0 && test "$$s150_status" = 0 && test "$$d512_status" = 0
+	test $$released -eq 0 && test "$$(status $(RELEASE_S150_LOG))" = 0 && test "$$(status $(RELEASE_D512_LOG))" = 0 && \
+	    test "$$(status $(RELEASE_R03_LOG))" = 0
 
 # The released levels from the sources to their sign-off, then the project's own checks on the final layouts,
 # then revision 02: the ECO of the top, its sign-off and the same checks on its layout with the patched bench
@@ -410,27 +424,46 @@ signoff-released:
 	$(MAKE) --no-print-directory checks-top-eco1 checks-top-eco1-bad eco1-sources-bad eco1-bench-bad netlist-checks-eco1 sram-fault-runs-eco1 \
 	    flow-timing-eco1
 
-# All seven configurations in two chains at the pinned thread count: the released levels, and beside them the
-# S150 levels followed by the D512 levels, with their logs in build/logs; then the five released GDS against
-# their release's bytes. With three chains side by side a top's sign-off run was killed for lack of memory
-# (the release 1.5 record), so the two grades share one chain.
+# All eleven configurations in three chains at the pinned thread count: the released levels; beside them the
+# S150 levels followed by D512; and revision 03 at 137.5 MHz followed by revision 03 at S150, whose sign-off
+# runs hold them to the released layouts. Those released layouts are built first, so that no two chains build
+# one file. Then the five released GDS are checked against their release's bytes. Every chain's log is in
+# build/logs; a fourth sign-off run beside three chains was once killed for lack of memory (the release 1.5
+# record).
+SIGNOFF_LAYOUT_LOG := $(BUILD)/logs/signoff_layouts.log
 SIGNOFF_S150_LOG := $(BUILD)/logs/signoff_s150.log
 SIGNOFF_D512_LOG := $(BUILD)/logs/signoff_d512.log
-signoff: $(SRAM_KIT_COPY) eco1-sources d512-sources $(D512_SRAM_KIT_COPY)
+SIGNOFF_R03_LOG := $(BUILD)/logs/signoff_r03.log
+SIGNOFF_S150_R03_LOG := $(BUILD)/logs/signoff_s150_r03.log
+signoff: $(SRAM_KIT_COPY) eco1-sources eco2-sources d512-sources $(D512_SRAM_KIT_COPY)
 	@mkdir -p $(dir $(SIGNOFF_S150_LOG))
-	@echo "signoff: the released levels here, the S150 and then the D512 levels beside them (logs $(SIGNOFF_S150_LOG), $(SIGNOFF_D512_LOG))"
+	@echo "signoff: the released and S150 layouts first (log $(SIGNOFF_LAYOUT_LOG)), then the released levels here," \
+	    "the S150 and D512 levels and the revision 03 levels beside them (logs in $(dir $(SIGNOFF_S150_LOG)))"
 	@start=$$(date +%s); \
+	$(S150_MAKE) handoff-quad finish-top > $(SIGNOFF_LAYOUT_LOG) 2>&1 & s150_layouts=$$!; \
+	$(MAKE) --no-print-directory eco1 > $(SIGNOFF_LAYOUT_LOG).released 2>&1; released_layouts=$$?; \
+	wait $$s150_layouts; s150_layouts=$$?; \
+	if [ $$released_layouts -ne 0 ] || [ $$s150_layouts -ne 0 ]; then \
+	    tail -n 30 $(SIGNOFF_LAYOUT_LOG).released $(SIGNOFF_LAYOUT_LOG); \
+	    echo "signoff: released layouts exit $$released_layouts, S150 layouts exit $$s150_layouts"; exit 1; fi; \
 	{ $(MAKE) --no-print-directory signoff-s150 > $(SIGNOFF_S150_LOG) 2>&1; echo $$? > $(SIGNOFF_S150_LOG).status; \
 	  $(MAKE) --no-print-directory signoff-d512 > $(SIGNOFF_D512_LOG) 2>&1; echo $$? > $(SIGNOFF_D512_LOG).status; } & grades=$$!; \
+	{ $(MAKE) --no-print-directory signoff-r03 > $(SIGNOFF_R03_LOG) 2>&1; echo $$? > $(SIGNOFF_R03_LOG).status; \
+	  $(MAKE) --no-print-directory signoff-s150_r03 > $(SIGNOFF_S150_R03_LOG) 2>&1; echo $$? > $(SIGNOFF_S150_R03_LOG).status; } & \
+	    revision=$$!; \
 	$(MAKE) --no-print-directory signoff-released; released=$$?; \
-	wait $$grades; s150_status=$$(cat $(SIGNOFF_S150_LOG).status); d512_status=$$(cat $(SIGNOFF_D512_LOG).status); \
-	for log in $(SIGNOFF_S150_LOG) $(SIGNOFF_D512_LOG); do \
+	wait $$grades; wait $$revision; \
+	status() { cat $$1.status 2>/dev/null || echo missing; }; \
+	for log in $(SIGNOFF_S150_LOG) $(SIGNOFF_D512_LOG) $(SIGNOFF_R03_LOG) $(SIGNOFF_S150_R03_LOG); do \
 	    echo "signoff: $$log"; grep -E "SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)|FAIL|Error" $$log | tail -n 30; done; \
 	$(MAKE) --no-print-directory check-released-gds check-released-gds-bad; gds=$$?; \
-	echo "signoff: released levels exit $$released, S150 levels exit $$s150_status, D512 levels exit $$d512_status," \
-	    "released GDS exit $$gds, $$(( $$(date +%s) - start )) s"; \
-	test $$released -eq 0 && test "$$s150_status" = 0 && test "$$d512_status" = 0 && test $$gds -eq 0
+	echo "signoff: released levels exit $$released, S150 levels exit $$(status $(SIGNOFF_S150_LOG))," \
+	    "D512 levels exit $$(status $(SIGNOFF_D512_LOG)), revision 03 exit $$(status $(SIGNOFF_R03_LOG))," \
+	    "revision 03 at S150 exit $$(status $(SIGNOFF_S150_R03_LOG)), released GDS exit $$gds, $$(( $$(date +%s) - start )) s"; \
+	test $$released -eq 0 && test "$$(status $(SIGNOFF_S150_LOG))" = 0 && test "$$(status $(SIGNOFF_D512_LOG))" = 0 && \
+	    test "$$(status $(SIGNOFF_R03_LOG))" = 0 && test "$$(status $(SIGNOFF_S150_R03_LOG))" = 0 && test $$gds -eq 0
 
-# Hand-off views and reports of both grades and of D512: build/handoff (137.5 MHz, revision 02),
-# build/handoff_s150 and build/handoff_d512
-handoff: handoff-grade $(if $(GRADE),,handoff-s150 handoff-d512)
+# Hand-off views and reports of both grades of revision 02, of D512 and of both grades of revision 03:
+# build/handoff (137.5 MHz, revision 02), build/handoff_s150, build/handoff_d512, build/handoff_r03 and
+# build/handoff_s150_r03
+handoff: handoff-grade $(if $(GRADE),,handoff-s150 handoff-d512 handoff-r03 handoff-s150_r03)
