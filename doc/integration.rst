@@ -104,6 +104,41 @@ RELEASE_ARCS=build/handoff/arcs``, which compares the S150 views' port arcs at
 each corner with the 137.5 MHz hand-off; the figures here are of runs
 s150-quad-04 and s150-top-02 (``runs/s150.rst``), whose sign-off runs passed.
 
+Revision 03
+-----------
+
+Revision 03 mends the fill flag at a re-arm and the reset crossings of the AHB
+bridge (*Specification*, Revision 03). It comes in both speed grades, each laid
+out again from synthesis on the released outlines: ``make handoff-r03`` builds
+the 137.5 MHz views in ``build/handoff_r03/`` and ``make handoff-s150_r03`` the
+S150 views in ``build/handoff_s150_r03/``, with the cells named ``lsm_top`` and
+``lsm_quad`` as in revision 02. Each sign-off run holds the level to its
+released twin's ports, pin shapes, pin order and outline, so the abstract is
+the same and the block drops into revision 02's place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision 03 against revision 02
+   * - Ports, pins, outline, supply taps, modes, latencies in cycles
+     - the same
+   * - Register access
+     - one wait state more on every transfer, about seven ``clk_ahb``
+       cycles in all
+   * - After ``rst_core_n`` or ``rst_ahb_n`` rises
+     - the first address phase taken is the one that ends at the fifth
+       rising edge of ``clk_ahb``; earlier ones get ERROR
+   * - ``rst_core_n`` during a transfer
+     - a fall in the last two cycles of the data phase may complete the
+       transfer with OKAY; an earlier one gives the two-cycle ERROR
+   * - ``ID``
+     - ``32'h4C53_4D03``
+   * - Cells, timing, power
+     - a new layout of every cell, so every port arc moves; the figures
+       are in the run record of revision 03
+
 Derivative D512
 ---------------
 

@@ -41,9 +41,10 @@ Revision 03
 -----------
 
 Revision 03 mends the fill flag at a re-arm and the way each reset reaches the
-other domain's half of the AHB bridge. Derivative D512 is built on it. The
-137.5 MHz and S150 products are revision 02, to which the rest of this page
-applies. Everything holds for revision 03 except what this table gives.
+other domain's half of the AHB bridge. It comes in both speed grades, and
+derivative D512 is built on it. The rest of this page describes revision 02,
+the released products, and everything on it holds for revision 03 except what
+this table gives.
 
 .. list-table::
    :header-rows: 1

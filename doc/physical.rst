@@ -1288,6 +1288,39 @@ release, and the lock-flag path of revision 02, synthesized logic here and no
 chain of spares, no longer limits.
 
 
+Revision 03
+-----------
+
+Revision 03 (*Specification*, Revision 03) is laid out again from synthesis
+in both speed grades with ``GRADE=r03`` (137.5 MHz) and ``GRADE=s150_r03``
+(S150). Each runs the released stage scripts unchanged through a stage runner
+(``flow/r03/stage.tcl``), with its settings laid over the released ones, and at
+S150 over S150's. The constraints of each mode read the released twin's mode
+file, so the clocks, budgets and crossing bound are the released ones. The
+settings that differ are few:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Setting
+     - Value and reason
+   * - ``SHIFT_SDC_FILE``, ``TOP_SHIFT_SDC``, ``TOP_MBIST_SDC``
+     - the grade's own mode files, which read the released ones
+   * - Routing ECO of the partition
+     - S150's stage, as D512 takes it, with ``QUAD_ECO_HOLD_MARGIN`` 0.05 ns
+       on the route's extraction, since the SRAMs' data inputs lose up to
+       0.1 ns of hold between global route and the extraction
+   * - Timing ECO of the top
+     - S150's stage with ``TOP_ECO_SETUP_MARGIN`` 0.05 ns, since the
+       router's estimates at global route read the register bank's read
+       paths better than the extraction does
+
+The outlines come out as released, since both partitions route at 51.8% of
+the sizing area (revision 02: 52.0% at 137.5 MHz and 51.8% at S150), and the
+sign-off runs hold every level to its released twin's ports, pin shapes, pin
+order and outline. The runs are in the run record of revision 03.
+
 Derivative D512
 ---------------
 

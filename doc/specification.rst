@@ -401,9 +401,12 @@ revision 02 carries.
 The change is a patch of the RTL and the bench in ``eco/eco2/``, applied over
 revision 02's. *Interface* (Revision 03) gives what changes at the ports,
 which is a few cycles of the reset windows, one wait state and the ``ID``
-(``32'h4C53_4D03``). Derivative D512 is built on revision 03. The 137.5 MHz
-and S150 products are still revision 02, since their layouts are frozen and
-take revision 03 only by an ECO of each level.
+(``32'h4C53_4D03``). Revision 03 is laid out again from synthesis in both
+speed grades (``lsm_quad_r03`` and ``lsm_top_r03`` at 137.5 MHz,
+``lsm_quad_s150_r03`` and ``lsm_top_s150_r03`` at S150), on the released
+outlines, pins and settings, and each level's sign-off run holds it to its
+released twin's ports, pin shapes, pin order and outline. Derivative D512 is
+built on revision 03. The released layouts of revision 02 stay as released.
 
 Speed grades
 ------------
