@@ -590,6 +590,25 @@ names them. The run list stays the twelve runs.
      - no crossing left in revision 03's top; 507 groups in revision 02's
        (`Reset-domain crossings`_)
 
+The sign-off runs of revision 03's levels draw their mutants from revision
+03's RTL, so the draws differ from revision 02's. Two survivors are new and
+each needs a better test, which the bench does not have yet:
+
+* A capture write pointer that also steps in the stop cycle
+  (``write_enable`` held at 1 as the increment's condition in
+  ``lsm_capture``), in the control draw of both revision 03 partitions. A
+  re-armed link then writes from S + 1 on, one address later than
+  *Interface* (Capture) gives, and the skipped address is never in a window
+  that the coordinator can accept. The fill judge of the ``refused`` run
+  takes F - S - 3 as a lower bound, so it reads one word more and passes. A
+  test needs the cycle of the re-arm, which the ports do not show.
+* The comma search blind to K28.5 with negative disparity
+  (``COMMA_MINUS`` compared as 0 in ``lsm_comma_detect``), in the S150
+  partition's main draw. The links then lock only at a K28.5 with positive
+  disparity. Why no run sees the later lock was not traced; the two words of
+  lock timing that the bench allows are the likely cause. A test needs a
+  stream whose commas are all sent with negative disparity.
+
 The timing of a reset against a transfer is a few picoseconds in the bench,
 so it shows the mended bridge only through the cycle counts. The torn
 write and the mixed state of revision 02 need the reset inside a flop's
@@ -699,12 +718,12 @@ the RTL the runs were seen to fail as follows:
    * - BIST over words 0 to 255 only
      - the second ``bist_fault`` run fails
 
-The twelve runs take about 10 s of simulation at each level, against 5.6 s in
-revision 02, because BIST covers twice the words and the windows are longer.
+The twelve runs take 22 to 26 s of simulation at each level (sign-off
+``rtl_simulation_s``), against 14 to 16 s for revision 03 at 256 words, because
+BIST covers twice the words and the windows are longer.
 The workload gives ``drain_cycles`` 12,309, ``link_latency_cycles`` 5 and
 ``freeze_latency_cycles`` 4. Coverage and mutants below are those of the
-sign-off runs of d512-quad-03 and d512-top-03 (``runs/d512.rst``), which the
-first runs of the bench checks alone gave too.
+sign-off runs of d512-quad-04 and d512-top-04 (``runs/d512.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -713,10 +732,10 @@ first runs of the bench checks alone gave too.
      - Coverage, lines and branches
      - Mutants (revision 02)
    * - ``lsm_top_d512``
-     - 99.80%, 97.89%
+     - 99.80%, 97.71%
      - 26/30, 18/20 (26/30, 18/20)
    * - ``lsm_quad_d512``
-     - 100%, 98.75%
+     - 100%, 98.77%
      - 28/30, 20/20 (28/30, 19/20)
 
 The mutants that survive at D512 are those of revision 02 (`Mutants`_): the

@@ -105,7 +105,14 @@ Each run that changed the flow has a record here:
        configurations, and what is left to run
    * - ``d512.rst``
      - derivative D512: synthesis, the read path's clock schedule, the
-       partitions' clock lead at the top, and each run with its cause
+       partitions' clock lead at the top, and each run with its cause,
+       revision 03's runs among them
+   * - ``r03.rst``
+     - revision 03 in both speed grades: synthesis, floorplan, closure and
+       the sign-off runs of the four levels
+   * - ``bench_lock_drop.rst``
+     - revision 03's bench: the reset run that met the model's early drop
+       of lock, and the model mended
 
 ``lsm_top_route.png`` shows the routed top of run top-21, made by ``make
 image-route-top``: the four partitions, the spine's wires up the east side and
@@ -125,6 +132,10 @@ s150-top-02, made by ``make GRADE=s150 image-route-quad`` and ``make
 GRADE=s150 image-route-top``.
 
 ``lsm_quad_d512_route.png`` and ``lsm_top_d512_route.png`` show the routed
-D512 partition of run d512-quad-03 and the routed D512 top of run
-d512-top-03, made by ``make GRADE=d512 image-route-quad`` and ``make
-GRADE=d512 image-route-top``.
+D512 partition of run d512-quad-04 and the routed D512 top of run
+d512-top-04, made by ``make GRADE=d512 image-route-quad`` and ``make
+GRADE=d512 image-route-top``. ``lsm_quad_r03_route.png``,
+``lsm_top_r03_route.png``, ``lsm_quad_s150_r03_route.png`` and
+``lsm_top_s150_r03_route.png`` show revision 03's routed levels of runs
+r03-quad-01, r03-top-01, s150-r03-quad-01 and s150-r03-top-01, made the same
+way with ``GRADE=r03`` and ``GRADE=s150_r03``.

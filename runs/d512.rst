@@ -1,10 +1,12 @@
 Derivative D512: layout of both levels with 512-word buffers
 ============================================================
 
-Derivative D512 is revision 02 with a 512-word buffer on every link, on the
-512x64 SRAM, at 137.5 MHz (*Physical design*, Derivative D512). The runs below
-were made in the work tree with ``GRADE=d512``; make builds them again from the
-committed files (``make signoff-d512``). Rows are in ``runs.csv``.
+Derivative D512 is revision 03 with a 512-word buffer on every link, on the
+512x64 SRAM, at 137.5 MHz (*Physical design*, Derivative D512). Runs 01 to 03
+of each level were made on revision 02's sources and run 04 on revision 03's
+(`Revision 03`_). The runs were made in the work tree with ``GRADE=d512``;
+make builds the last of them again from the committed files (``make
+signoff-d512``). Rows are in ``runs.csv``.
 
 .. image:: lsm_quad_d512_route.png
    :width: 720
@@ -211,3 +213,56 @@ the stricter antenna deck (no marker), clocks across the levels, flat timing,
 and the netlist checks of ``flow/d512_checks.mk`` with their 22 bad cases.
 
 The release bars are left to a release (``release_1_5.rst``).
+
+Revision 03
+-----------
+
+Runs d512-quad-04 and d512-top-04 are D512 on revision 03's sources (the D512
+patches taken again over revision 03's), with the settings of runs 03. The
+partition synthesized to 9,714 cells (run 03: 9,690) on the same 167 rows. In
+its tree stage the builder put an inverter pair above an SRAM's clock pins,
+and the stage stopped at the inverter (``clkbuf_leaf_6__00261_ (sg13g2_inv_2)
+drives a clock pin``). The stage now walks through inverters, refuses an odd
+count and prunes idle inverters too, and the schedule came out as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lsm_quad_d512`` (run 03)
+     - ``lsm_top_d512`` (run 03)
+   * - Setup, hold (worst mode and corner)
+     - +0.119 ns, +0.052 ns (+0.111, +0.053)
+     - +0.334 ns, +0.113 ns (+0.216, +0.095)
+   * - Read path, final extraction, slow corner
+     - +0.298 to +0.377 ns (+0.221 to +0.258)
+     -
+   * - Power over the window, typical corner
+     - 63.0 mW (63.1)
+     - 271.0 mW (271.3)
+   * - Static drop, VDD and VSS
+     - 0.060%, 0.067% (0.082%, 0.061%)
+     - 0.516%, 0.546% (0.520%, 0.543%)
+   * - Mutants, main and control draws
+     - 28 of 30, 20 of 20
+     - 26 of 30, 18 of 20
+   * - Lines, branches
+     - 100%, 98.77%
+     - 99.80%, 97.71%
+
+.. code-block:: text
+
+   SIGNOFF PASS lsm_quad_d512: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lsm_top_d512: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's worst path is still the register bank's read into ``resp_rdata``. In
+flat timing across the levels setup is +0.297 ns and hold +0.052 ns in every
+mode, and the partitions' flip-flops now arrive 0.09 ns before the top's at
+the slow corner, inside the 0.15 ns window. The project's checks passed on both
+layouts (utilization 51.9% and its bad case at 45.3%, decap 88.2% and 97.5%,
+spares 1.87% and 1.94%, TM2.bR 6.00 um, the stricter antenna deck, the
+netlist checks with their bad cases, and the change runs ``ahb``, ``code`` and
+``refused`` on the final netlists). Run 04's partition was first signed off with
+revision 03's first bench, whose model dropped lock too early, and passed; the
+top's run on that bench was stopped. Both were made again with the mended
+bench, and the figures are those of the second runs.
