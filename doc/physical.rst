@@ -1316,8 +1316,9 @@ settings that differ are few:
        router's estimates at global route read the register bank's read
        paths better than the extraction does
 
-The outlines come out as released, since both partitions route at 51.8% of
-the sizing area (revision 02: 52.0% at 137.5 MHz and 51.8% at S150), and the
+The outlines come out as released, since the partitions route at 52.1%
+(137.5 MHz) and 51.9% (S150) of the core less the SRAMs (revision 02: 52.0% and
+51.8%), inside the band of 51% to 53%, and the
 sign-off runs hold every level to its released twin's ports, pin shapes, pin
 order and outline. The runs are in the run record of revision 03.
 

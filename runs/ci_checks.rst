@@ -91,3 +91,21 @@ and mutants took 361 s and ``ci-flow`` 63 s.
 .. code-block:: text
 
    ci: flow 0, early 0, checks 0, locks 0, D512 partition 0, D512 top 0, 958 s
+
+CI with revision 03
+-------------------
+
+From commit ``40b31cb`` on, CI also runs revision 03's bench (``make
+eco2-bench``) and its refusal of revision 02's RTL (``make eco2-bench-bad``),
+the reset-crossing check of revision 03's and D512's synthesized tops with its
+bad cases (``make check-rdc-eco2``, ``check-rdc-d512``, ``check-rdc-bad``,
+``check-rdc-cases``), and, from ``94d6a22`` on, the lock and the early
+sign-off of the four revision 03 configurations on their synthesized netlists.
+
+``.ci/run`` with an empty ``HOME`` on a clean checkout of ``96f9468`` passed in
+1,788 s. It ran beside four sign-off runs of the work tree, so the time is not
+that of an idle machine.
+
+.. code-block:: text
+
+   ci: flow 0, early 0, checks 0, locks 0, D512 partition 0, D512 top 0, 1788 s

@@ -46,8 +46,9 @@ Synthesis and floorplan
      - 15,073
      - 1,512.96 x 2,793.42 um
 
-Both partitions route at 51.8% of the sizing area, inside the 51% to 53% band,
-so the released rows hold and the ``frozen`` outline item passes.
+The partitions route at 52.1% (137.5 MHz) and 51.9% (S150) of the core less
+the SRAMs (``check_utilization``), inside the band of 51% to 53%, so the
+released rows hold and the ``frozen`` outline item passes.
 
 Closure
 -------
@@ -81,3 +82,94 @@ The 137.5 MHz top's worst path is the register bank's read, as in revision 02's
 release 1.2 layout (+0.370 ns there). The S150 partition keeps little room on a
 scan input in ``func``, where the scan enable is held low, as S150's revision
 02 did (+0.070 ns).
+
+Sign-off
+--------
+
+The first sign-off run of ``lsm_quad_r03`` passed every check but ``record``,
+since ``runs/signoff.csv`` held no row for a new configuration, after its
+coverage check had first failed on revision 03's first bench
+(``bench_lock_drop.rst``). Both partitions were then signed off with the
+mended bench and ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS lsm_quad_r03: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lsm_quad_s150_r03: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lsm_quad_r03`` (release 1.2)
+     - ``lsm_quad_s150_r03`` (release 1.4)
+   * - Setup, hold (worst mode and corner)
+     - +0.655 ns, +0.061 ns (+0.656, +0.038)
+     - +0.018 ns, +0.053 ns (+0.070, +0.056)
+   * - Power over the window, typical corner
+     - 46.6 mW (46.5)
+     - 50.8 mW (50.4)
+   * - Static drop, VDD and VSS
+     - 0.225%, 0.050%
+     - 0.245%, 0.062%
+   * - Mutants, main and control draws
+     - 28 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - Lines, branches
+     - 100%, 98.77%
+     - 100%, 98.77%
+   * - Frozen: ports, pins, pin order, outline
+     - kept
+     - kept
+
+The main draws' survivors are revision 02's two (``read_pending`` held at 1
+and the SRAM guard term), and at S150 the K28.5- comparison of the comma
+search. Both control draws leave the capture write pointer stepping in the
+stop cycle. The two new ones need better tests (*Verification*, Revision 03).
+
+The tops' first sign-off runs, on the partitions' reports and with
+``--record``, had passed lock, design, structure, crossings, placement,
+equiv, frozen, antenna, grid, macros and lvs when this record was written, and
+had not finished. Their layouts close at the flow's final timing (above).
+
+The project's checks of the four layouts (``make GRADE=r03`` and ``make
+GRADE=s150_r03`` of ``checks-quad``, ``r03-check-utilization-bad``,
+``checks-top`` and ``cell-counts``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 137.5 MHz
+     - S150
+   * - Partition utilization, and ten rows more refused
+     - 52.1%; 46.6% refused
+     - 51.9%; refused
+   * - Decap share, partition and top
+     - 90.2%, 96.8%
+     - 90.2%, 96.7%
+   * - Spares, partition and top
+     - 1.54% (122.8 um), 1.70% (146.0 um)
+     - 1.55% (122.7 um), 1.69% (146.0 um)
+   * - TM2.bR
+     - 6.00 um
+     - 6.00 um
+   * - Clocks across the levels, slow and fast
+     - 9,795 flip-flops, skew 0.221 and 0.118 ns, none outside the window
+     - skew 0.254 and 0.127 ns, none outside
+   * - Flat timing, every mode
+     - setup +0.084 ns, hold +0.061 ns
+     - setup +0.334 ns, hold +0.053 ns
+   * - Stricter antenna deck, merged top GDS
+     - no marker
+     - no marker
+   * - Placed cells, fill, decap and ties left out
+     - 12,304 a partition, 21,520 of the top's own, 70,736 in all
+     - 12,233, 21,645, 70,577 in all
+
+The netlist checks with revision 03's bench (``make netlist-checks-r03``,
+``make sram-fault-runs-r03`` and the same at S150) passed at both grades: the scan flush of all 24
+chains, the four-state reset check on the RTL and the netlists, the latencies,
+BIST with a faulty SRAM in 17 cases, the ``ahb`` and ``refused`` runs on the
+final netlists, and the failing-SRAM runs on the RTL and both netlists. Flow
+timing against sign-off waits for the tops' runs and was not judged.

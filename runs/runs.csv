@@ -52,3 +52,9 @@ d512-quad-03,lsm_quad_d512,finish,0.111,0.000,0.053,0,0,1033979,"SRAMs 0.25 ns e
 d512-top-01,lsm_top_d512,finish,0.443,0.000,0.106,0,0,5875943,"D512 top on d512-quad-02's views, 15,110 cells synthesized; 1,888.80 x 3,110.94 um; placed at -0.216 ns (u_quad0 scan_out[0] across 3.8 mm before repair), +0.642 ns after the tree's repair, +0.395 ns at global route; routed +0.443 ns, hold +0.106 ns; the levels' clock check fails: the partitions' flip-flops 0.30 to 0.31 ns ahead of the top's, because the partition's view gives the builder the insertion delay of the late read_data flip-flops"
 d512-top-02,lsm_top_d512,finish,0.325,0.000,0.097,0,0,5875943,"D512's own tree stage delays each partition's clock pin by the view's lead of 0.28 ns (one buf_2, 0.27 ns): the levels within +0.05 to +0.08 ns, but 38 read_data flip-flops up to 0.324 ns after the mean of both levels, outside the 0.30 ns window"
 d512-top-03,lsm_top_d512,finish,0.215,0.000,0.098,0,0,5875943,"on d512-quad-03's views, lead 0.20 ns (one buf_2 a partition, 0.25 to 0.26 ns); timing ECO on the extraction routes 333 nets again; setup +0.215 ns (register bank read to resp_rdata), hold +0.098 ns; flat across the levels +0.215 ns and +0.053 ns in every mode; the clock check passes at both corners, none of 10,151 flip-flops outside the window; u_quad0's scan ports +0.995 and +1.171 ns in flat func at the slow corner"
+d512-quad-04,lsm_quad_d512,finish,0.119,0.000,0.052,0,0,1033968,"revision 03 with the settings of d512-quad-03: 9,714 cells synthesized, the same 167 rows, 51.9% routed; the tree stage walks through an inverter pair above an SRAM clock gate; SRAMs 0.24 to 0.32 ns early, read_data 0.12 to 0.22 ns late, read path +0.298 to +0.377 ns; setup +0.119 ns (scan input in func), hold +0.052 ns"
+d512-top-04,lsm_top_d512,finish,0.334,0.000,0.113,0,0,5875943,"revision 03 on d512-quad-04's views, the settings of d512-top-03: 15,117 cells synthesized; setup +0.334 ns (register bank read to resp_rdata), hold +0.113 ns; flat +0.297 ns and +0.052 ns in every mode; partitions 0.09 ns ahead of the top at the slow corner"
+r03-quad-01,lsm_quad_r03,finish,0.655,0.000,0.061,0,0,695227,"revision 03 at 137.5 MHz with the released settings and S150's routing ECO stage (hold margin 0.05 ns): 9,445 cells synthesized, the released 146 rows, 52.1% routed; setup +0.655 ns (filled scan input in func), hold +0.061 ns; held to release 1.2's ports, pins, pin order and outline"
+r03-top-01,lsm_top_r03,finish,0.084,0.000,0.113,0,0,4226333,"revision 03 at 137.5 MHz on r03-quad-01's views, the released settings and S150's timing ECO (setup margin 0.05 ns): 15,098 cells synthesized; setup +0.084 ns (register bank read to resp_rdata), hold +0.113 ns; held to revision 02's ports, pins, pin order and outline"
+s150-r03-quad-01,lsm_quad_s150_r03,finish,0.018,0.000,0.053,0,0,695227,"revision 03 at S150 with S150's settings: 9,425 cells synthesized, the released 146 rows, 51.9% routed; setup +0.018 ns (a read_data scan input in func), hold +0.053 ns; held to release 1.4's S150 partition"
+s150-r03-top-01,lsm_top_s150_r03,finish,0.334,0.000,0.122,0,0,4226333,"revision 03 at S150 on s150-r03-quad-01's views with S150's settings: 15,064 cells synthesized; setup +0.334 ns (register bank read), hold +0.122 ns; held to release 1.4's S150 top"

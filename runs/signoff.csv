@@ -37,6 +37,25 @@ lsm_quad_d512,setup_slack_ns,0.110749
 lsm_quad_d512,synth_cells,9686
 lsm_quad_d512,timed_endpoints,18144
 lsm_quad_d512,wire_length_um,892781
+lsm_quad_r03,bench_drain_cycles,6165
+lsm_quad_r03,bench_freeze_latency_cycles,4
+lsm_quad_r03,bench_link_latency_cycles,5
+lsm_quad_r03,bench_quad_power_from_ns,14322
+lsm_quad_r03,bench_quad_power_to_ns,17114
+lsm_quad_r03,bench_top_power_from_ns,47918
+lsm_quad_r03,bench_top_power_to_ns,50711
+lsm_quad_r03,cell_area_um2,206736
+lsm_quad_r03,core_area_um2,335606
+lsm_quad_r03,die_area_um2,695227
+lsm_quad_r03,excepted_endpoints,0
+lsm_quad_r03,exceptions,6
+lsm_quad_r03,hold_slack_ns,0.061216
+lsm_quad_r03,period_ns,7.2727
+lsm_quad_r03,power_mw,46.6059
+lsm_quad_r03,setup_slack_ns,0.655112
+lsm_quad_r03,synth_cells,9441
+lsm_quad_r03,timed_endpoints,17172
+lsm_quad_r03,wire_length_um,738187
 lsm_quad_s150,bench_drain_cycles,6165
 lsm_quad_s150,bench_freeze_latency_cycles,4
 lsm_quad_s150,bench_link_latency_cycles,5
@@ -56,6 +75,25 @@ lsm_quad_s150,setup_slack_ns,0.070327
 lsm_quad_s150,synth_cells,9409
 lsm_quad_s150,timed_endpoints,17172
 lsm_quad_s150,wire_length_um,738931
+lsm_quad_s150_r03,bench_drain_cycles,6165
+lsm_quad_s150_r03,bench_freeze_latency_cycles,4
+lsm_quad_s150_r03,bench_link_latency_cycles,5
+lsm_quad_s150_r03,bench_quad_power_from_ns,13275
+lsm_quad_s150_r03,bench_quad_power_to_ns,15835
+lsm_quad_s150_r03,bench_top_power_from_ns,44072
+lsm_quad_s150_r03,bench_top_power_to_ns,46632
+lsm_quad_s150_r03,cell_area_um2,205942
+lsm_quad_s150_r03,core_area_um2,335606
+lsm_quad_s150_r03,die_area_um2,695227
+lsm_quad_s150_r03,excepted_endpoints,0
+lsm_quad_s150_r03,exceptions,6
+lsm_quad_s150_r03,hold_slack_ns,0.053402
+lsm_quad_s150_r03,period_ns,6.6667
+lsm_quad_s150_r03,power_mw,50.7724
+lsm_quad_s150_r03,setup_slack_ns,0.018442
+lsm_quad_s150_r03,synth_cells,9421
+lsm_quad_s150_r03,timed_endpoints,17172
+lsm_quad_s150_r03,wire_length_um,735080
 lsm_top,bench_drain_cycles,6165
 lsm_top,bench_freeze_latency_cycles,4
 lsm_top,bench_link_latency_cycles,5
