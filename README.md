@@ -19,10 +19,14 @@ cell of the top stay those of release 1.2. Speed grade S150 (`lsm_quad_s150`,
 `lsm_top_s150`) is revision 02 laid out again at both levels for a 150 MHz core
 clock, the trigger system's 6.0 Gb/s link option, with the same RTL, bench,
 register map and latencies in cycles.
-Derivative D512 (`lsm_quad_d512`, `lsm_top_d512`) is revision 02 at 137.5 MHz
-with a 512-word ring buffer on every link, on the kit's 512x64 SRAM, for
-capture windows of up to 512 crossings; both levels are laid out again from
-synthesis.
+Revision 03 mends three faults of revision 02's RTL: a re-armed link could
+report filled for one cycle with no word written, and each reset reached logic
+of the other clock domain through the AHB bridge (`doc/design_review.rst`,
+J1 to J3). Derivative D512 (`lsm_quad_d512`, `lsm_top_d512`) is revision 03
+at 137.5 MHz with a 512-word ring buffer on every link, on the kit's 512x64
+SRAM, for capture windows of up to 512 crossings; both levels are laid out
+again from synthesis. The 137.5 MHz and S150 products are still revision 02,
+with those faults.
 
 <img src="runs/lsm_top_route.png" width="225" alt="Routed top level">
 
@@ -103,55 +107,97 @@ are the same DEF and GDS as the work tree's runs s150-quad-04 and s150-top-02
 | Mutants, main and control draws | sign-off command's bars | partition 28 of 30, 19 of 20; top 26 of 30, 18 of 20 | S150 sign-off |
 | Line and branch coverage | sign-off command's bars | partition 100%, 98.75%; top 99.8%, 97.9% | S150 sign-off |
 
+### Revision 03
+
+Revision 03 is laid out again from synthesis in both speed grades on the
+released outlines, pins and settings (`lsm_quad_r03`, `lsm_top_r03` at
+137.5 MHz; `lsm_quad_s150_r03`, `lsm_top_s150_r03` at S150). Figures come from
+the work tree's runs r03-quad-01, r03-top-01, s150-r03-quad-01 and
+s150-r03-top-01 (`runs/r03.rst`) on the flow of commit `94d6a22`. The
+partitions' sign-off runs passed; the tops' sign-off runs had passed every check
+up to LVS when this README was written and had not finished, so the tops'
+figures are the flow's, which agree with sign-off within a few picoseconds on
+the other levels. The targets not listed are as for revision 02 in each
+grade.
+
+| Target | Specification | 137.5 MHz | S150 | Run |
+| --- | --- | --- | --- | --- |
+| Setup slack, slow corner, every mode | >= 0 | partition +0.655 ns; top +0.084 ns at the flow's final timing (sign-off run not finished) | partition +0.018 ns (scan input in `func`); top +0.334 ns at the flow's final timing (sign-off run not finished) | sign-off |
+| Hold slack, slow and fast corners | >= 0 | partition +0.061 ns; top +0.113 ns (flow) | partition +0.053 ns; top +0.122 ns (flow) | sign-off |
+| Drop-in for revision 02 | ports, pin shapes, pin order and outline of the released twin | kept at both levels | kept at both levels | sign-off `frozen` |
+| Fill after a re-arm (review J1) | a trigger only after `pre` words on every link | 401 events with a request in every cycle, none early | the same | bench `refused` |
+| Reset crossings (review J2, J3) | each reset reaches the other domain through a synchronizer | no crossing left, two held registers waived with reasons | the same RTL | `make check-rdc-eco2` |
+| Partition outline | 52% utilization, released rows | 52.1% routed; 1,242.72 x 559.44 um | 51.9%; the same | `check-utilization`, sign-off |
+| Static IR drop per rail, per level | 0.8% at the power window | partition 0.225% VDD, 0.050% VSS (46.6 mW); top not yet judged | partition 0.245% VDD, 0.062% VSS (50.8 mW); top not yet judged | sign-off |
+| Mutants, main and control draws | sign-off command's bars | partition 28 of 30, 19 of 20; top not yet judged | partition 27 of 30, 19 of 20; top not yet judged | sign-off |
+| Line and branch coverage | sign-off command's bars | partition 100%, 98.8%; top not yet judged | partition 100%, 98.8%; top not yet judged | sign-off |
+| DRC and LVS, final filled GDS | clean | clean at both levels | clean at both levels | sign-off |
+
 ### Derivative D512
 
-Figures come from the work tree's runs d512-quad-03 and d512-top-03
-(`runs/d512.rst`) on the flow of commit `6a03dd3`, whose sign-off runs
-passed; the clean-checkout release runs of D512 are recorded in
-`runs/release_1_5.rst` as they are made.
+Figures come from the work tree's runs d512-quad-04 and d512-top-04 on
+revision 03 (`runs/d512.rst`), on the flow of commit `94d6a22`, whose
+sign-off runs passed.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner, 220 ps setup uncertainty, 5% OCV | 137.5 MHz, setup slack >= 0 | partition +0.111 ns (scan input in `func`); top +0.216 ns over every mode | d512-quad-03, d512-top-03 sign-off |
-| Hold at slow and fast corners | >= 0 | partition +0.053 ns; top +0.095 ns | d512-quad-03, d512-top-03 sign-off |
-| SRAM read path, `A_DOUT` to `read_data` (review H2) | setup >= 0 with the skew inside the 0.30 ns clock window | +0.221 to +0.258 ns; SRAMs 0.21 to 0.27 ns before the flip-flop mean, read_data 0.05 to 0.14 ns after it | d512-quad-03 sign-off, tree report |
-| Flat timing across both D512 levels, every mode | setup and hold >= 0 | setup +0.215 ns, hold +0.053 ns; `u_quad0`'s scan ports +0.995 ns and +1.171 ns | `make GRADE=d512 check-flat` |
-| Clocks across the levels | levels within 0.15 ns, flip-flops within 0.30 ns of the mean | +0.07 to +0.10 ns (slow), -0.01 to +0.03 ns (fast); none outside | `make GRADE=d512 check-level-clocks` |
+| Core clock, slow corner, 220 ps setup uncertainty, 5% OCV | 137.5 MHz, setup slack >= 0 | partition +0.119 ns (scan input in `func`); top +0.334 ns over every mode | d512-quad-04, d512-top-04 sign-off |
+| Hold at slow and fast corners | >= 0 | partition +0.052 ns; top +0.113 ns | d512-quad-04, d512-top-04 sign-off |
+| SRAM read path, `A_DOUT` to `read_data` (review H2) | setup >= 0 with the skew inside the 0.30 ns clock window | +0.298 to +0.377 ns on the final extraction; SRAMs 0.24 to 0.32 ns before the flip-flop mean, read_data 0.12 to 0.22 ns after it | d512-quad-04, tree report |
+| Flat timing across both D512 levels, every mode | setup and hold >= 0 | setup +0.297 ns, hold +0.052 ns; `u_quad0`'s scan ports +1.090 ns and +1.329 ns | `make GRADE=d512 check-flat` |
+| Clocks across the levels | levels within 0.15 ns, flip-flops within 0.30 ns of the mean | partitions -0.089 to -0.097 ns against the top (slow), -0.016 to -0.035 ns (fast); none outside | `make GRADE=d512 check-level-clocks` |
 | Link and freeze latency | 5 and 4 cycles, equal on all links | 5 and 4, spread 0, RTL and final netlists | bench; `make netlist-latency-d512` |
 | Full drain of 16 windows of 512 words | <= 12,350 cycles | 12,309 cycles | bench `workload` |
 | Fill count at `pre` of 257 to 512 (review H1) | `FILLED` after exactly `pre` words | `pre` 300 and 512 accepted first at the fill edge + 2; refused before | bench `refused`, `windows` |
-| Placed cells, fill, decap and ties left out | about 72,000 in all | 12,859 a partition, 22,003 of the top's own, 73,439 in all (revision 02: 12,285, 21,843, 70,983) | `make GRADE=d512 cell-counts` |
-| Partition outline | 52% utilization | 51.9% routed; 1,618.56 x 638.82 um (1,033,979 um2) | d512-quad-03 |
-| Top outline | channels <= 40 um | 1,888.80 x 3,110.94 um, channels 22.68 um | d512-top-03 |
-| Static IR drop per rail, per level | 0.8% at the power window | partition 0.082% VDD, 0.061% VSS (63.1 mW); top 0.520% VDD, 0.543% VSS (271.3 mW) | D512 sign-off |
+| Fill after a re-arm (review J1) | a trigger only after `pre` words on every link | 400 events with a request in every cycle, none early, RTL and final netlists | bench `refused`; `make d512-change-netlist` |
+| Placed cells, fill, decap and ties left out | about 72,000 in all | 12,836 a partition, 22,114 of the top's own, 73,458 in all | `make GRADE=d512 cell-counts` |
+| Partition outline | 52% utilization | 51.9% routed; 1,618.56 x 638.82 um (1,033,968 um2) | d512-quad-04 |
+| Top outline | channels <= 40 um | 1,888.80 x 3,110.94 um, channels 22.68 um | d512-top-04 |
+| Static IR drop per rail, per level | 0.8% at the power window | partition 0.060% VDD, 0.067% VSS (63.0 mW); top 0.516% VDD, 0.546% VSS (271.0 mW) | D512 sign-off |
 | Antenna violations | 0 | 0 at both levels; the stricter deck on the merged top GDS finds no marker | D512 sign-off, `check-antenna-top` |
-| Decap share of filler area | >= 60% | partition 88.1%; top 97.4% | D512 checks |
-| Spare cells | 1.5%, <= 150 um | partition 1.86%, 115.5 um; top 1.95%, 146.0 um | D512 checks |
+| Decap share of filler area | >= 60% | partition 88.2%; top 97.5% | D512 checks |
+| Spare cells | 1.5%, <= 150 um | partition 1.87%, 116.4 um; top 1.94%, 146.0 um | D512 checks |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | narrowest gap 6.00 um | `make GRADE=d512 check-tm2` |
 | DRC and LVS, final filled GDS | clean | clean at both levels | D512 sign-off |
 | BIST on the final netlists, 512 x 64 | passes, fails on a faulty SRAM | passes; 17 fault runs (words up to 511, bits up to 63) and the two failing-SRAM runs flag exactly their SRAMs | `make netlist-checks-d512`, `make sram-fault-runs-d512` |
 | Mutants, main and control draws | sign-off command's bars | partition 28 of 30, 20 of 20; top 26 of 30, 18 of 20 | D512 sign-off |
-| Line and branch coverage | sign-off command's bars | partition 100%, 98.75%; top 99.8%, 97.9% | D512 sign-off |
+| Line and branch coverage | sign-off command's bars | partition 100%, 98.8%; top 99.8%, 97.7% | D512 sign-off |
 
 ## Status
 
-**Derivative D512** is signed off at both levels (SIGNOFF PASS at
-`lsm_quad_d512` and `lsm_top_d512`, runs d512-quad-03 and d512-top-03,
-`runs/d512.rst`), with every project check passing on its layouts, in the work
-tree and in a clean checkout of commit `5c8a42f`, which rebuilt the same D512
-GDS (`runs/release_1_5.rst`). That checkout's `make signoff` gave SIGNOFF PASS
-at the five configurations of release 1.4 and the D512 partition, kept the five
-released GDS, and lost the D512 top's run, which was killed for lack of memory
-with a fourth sign-off run beside it; its D512 chain then passed when run again
-(`make signoff-d512`). Release 1.5 (revision 02 in two grades, and D512) is not
-yet made, so release 1.4 below is the latest release. Open: `make signoff` of
-the two-chain Makefile (commit `bd5072e` on), `make release` (the release bars,
-including D512's) and `make handoff` from one clean checkout. Known for D512:
-the hand-off view of `ahb_hreadyout` reads 0.144 ns early and 0.076 ns late
-against flat timing at the slow corner, on the safe side, where every other
-port agrees within 21 ps (`doc/integration.rst`); the read path keeps
-+0.221 ns with about 0.33 ns of scheduled skew, and the SRAMs' input hold at
-the fast corner +0.053 ns.
+**Revision 03** mends the three faults of revision 02's RTL (review J1 to J3):
+`lsm_capture` takes the cleared count's result for `filled` at a re-arm, and
+each reset now clears only its own half of the AHB bridge, the other half
+seeing it through a synchronizer (`eco/eco2/`, *Specification*, Revision 03).
+The bench's `refused` run judges every link's fill at 400 events with a
+request in every cycle and fails on revision 02's RTL; the reset-crossing
+check (`make check-rdc-eco2`) fails on revision 02's synthesized top with 507
+crossing groups and passes on revision 03's. In the work tree revision 03 has
+SIGNOFF PASS at four of its six levels: `lsm_quad_r03`, `lsm_quad_s150_r03`
+(each held to its released twin's ports, pins, pin order and outline),
+`lsm_quad_d512` and `lsm_top_d512`, and every project check of `make
+signoff-d512` passed on D512's layouts (`runs/r03.rst`, `runs/d512.rst`). The
+first sign-off runs of `lsm_top_r03` and `lsm_top_s150_r03` had passed every
+check up to LVS, and were still running, when this README was written; both
+tops close at the flow's final timing. Every project check of both revision
+03 grades' layouts passed but flow timing against sign-off, which needs the
+tops' runs. The figures above are of commit
+`94d6a22`.
+
+Open: the two revision 03 tops' sign-off runs and the project checks of the
+revision 03 layouts to be finished, then `make signoff` (now eleven
+configurations in three chains), `make release` and `make handoff` from one
+clean checkout, which would make release 1.5; until then release 1.4 below is the latest release, and its products
+are revision 02 with the three faults. Known for revision 03, each listed in
+its record: three mutants survive that the released draws did not hold (a
+capture write pointer that steps in the stop cycle, in both partitions'
+control draws, and the K28.5- comparison of the comma search, in the S150
+partition's main draw), and the bench needs a better test for each; the S150
+partition's worst setup path keeps +0.018 ns (a scan input in `func`); a
+core reset in the last two cycles of a transfer's data phase completes it with
+OKAY, as the interface guide now states; revision 02's bench, locked with its
+release, keeps its early drop of lock after four errored words, which
+revision 03's bench mends (`doc/verification.rst`).
 
 **Release 1.4** is revision 02 in two speed grades, 137.5 MHz and S150
 (150 MHz), and the commit whose README first names it. Its sources, flow and
@@ -181,11 +227,12 @@ from a clean checkout of `a5bec76` into an empty build folder
   arcs within 10, 5 and 3 ps (137.5 MHz) and 11, 10 and 8 ps (S150) at the
   slow, typical and fast corners.
 
-Nothing is open. The frozen releases are locked: release 1.2's RTL, bench,
-constraints, flow scripts and design descriptions, and ECO 1's patches and
-scripts. S150 adds its own constraints, settings and two stage scripts
-(`flow/s150/`), and runs the released stage scripts unchanged through its
-stage runner.
+The frozen releases are locked: release 1.2's RTL, bench, constraints, flow
+scripts and design descriptions, ECO 1's patches and scripts, and release
+1.4's S150 layouts, which `make check-released-gds` holds to their bytes.
+S150 adds its own constraints, settings and two stage scripts (`flow/s150/`),
+and runs the released stage scripts unchanged through its stage runner, as
+revision 03 does with `flow/r03/` and `flow/s150_r03/`.
 
 Known weaknesses of S150, each listed in its record: its worst setup paths
 have little room (partition +0.070 ns on a scan input in `func`, where the
@@ -217,7 +264,10 @@ check its commit out in a clone of its own with an empty `build/`, then run
 `make signoff`, `make release` and `make handoff`.
 
 Closed: the specification, the review tables (R1 to R14, S1 to S5, E1 to E4,
-G1 to G4, H1 to H4), derivative D512 at both levels with its patched sources, constraints, settings and two clock tree stages (`d512/`, `flow/d512/`), speed grade S150 at both levels with its constraints, settings and
+G1 to G4, H1 to H4, J1 to J3), revision 03 in both speed grades with its
+patches of the RTL and bench (`eco/eco2/`) and its stage runner and settings
+(`flow/r03/`, `flow/s150_r03/`), the reset-domain crossing check of the
+synthesized tops, derivative D512 at both levels with its patched sources, constraints, settings and two clock tree stages (`d512/`, `flow/d512/`), speed grade S150 at both levels with its constraints, settings and
 own ECO stages (`flow/s150/`), the RTL (eight trigger units) and its self-checking bench with twelve runs,
 two of them with failing SRAMs, constraints for the `func`, `shift` and
 `mbist` modes, the flow of both levels from synthesis to routed, filled GDS
@@ -240,26 +290,33 @@ The test command, which CI runs on every landing, is:
 It takes the D512 partition through synthesis and placement with its floorplan
 and scan check, proves the placed netlist equal to the RTL, runs the early
 sign-off of both D512 levels and, on their synthesized netlists, of the three
-released and both S150 configurations, the four-state reset check, the
-patches' bad cases and the lock of every configuration, and, beside the flow,
-the sign-off command's bench, coverage and mutants at both D512 levels. The
-bench, coverage and mutants of the configurations whose RTL and bench are
-locked are left to `make signoff`. `.ci/run` with an empty `HOME` on a clean
-checkout of commit `daaeea6`, on an idle machine, took 959 s (`runs/ci_checks.rst`).
+released, both S150 and the four revision 03 configurations, the four-state
+reset check, the patches' bad cases, revision 03's bench and its refusal of
+revision 02, the reset-crossing check of revision 03's and D512's tops with its
+bad cases, and the lock of every configuration, and, beside the flow, the
+sign-off command's bench, coverage and mutants at both D512 levels. The
+bench, coverage and mutants of the other configurations are left to `make
+signoff`. `.ci/run` with an empty `HOME` on a clean checkout of commit
+`96f9468` took 1,788 s with four sign-off runs beside it (`runs/ci_checks.rst`).
 
 `make` builds both levels to their routed and filled GDS, and revision 02's
-ECO of the top. `make signoff` builds and judges all seven configurations: the
-released chain (`lsm_quad`, `lsm_top`, then the ECO and `lsm_top_eco1`, the
-project's checks on both top layouts, and the check that the three released
-GDS keep release 1.3's sha256, `make check-released-gds`) and, beside it, the
-S150 chain (`make signoff-s150`: both S150 levels, their sign-off runs and
-every project check on their layouts, log in `build/logs/signoff_s150.log`)
-followed in the same chain by D512 (`make signoff-d512`, log in
-`build/logs/signoff_d512.log`); then the check that the five released GDS keep
-their release's sha256. Each chain runs at the pinned thread count of 4; with a
-third chain beside them, a top's sign-off run was once killed for lack of memory. `make release` runs the release
-bars on all seven, and `make handoff` builds the hand-off of both grades and of
-D512 (`build/handoff_d512/`). Any layout target builds the D512 level with
+ECO of the top. `make signoff` builds and judges all eleven configurations. It
+builds the released and S150 layouts first, which revision 03's sign-off runs
+compare with, and then runs three chains: the released chain (`lsm_quad`,
+`lsm_top`, then the ECO and `lsm_top_eco1`, and the project's checks on both
+top layouts), the S150 chain (`make signoff-s150`) followed by D512 (`make
+signoff-d512`), and revision 03 at 137.5 MHz (`make signoff-r03`) followed by
+revision 03 at S150 (`make signoff-s150_r03`), each with its sign-off runs and
+every project check on its layouts, logs in `build/logs/`. Then it checks that
+the five released GDS keep their release's sha256 (`make check-released-gds`).
+Each chain runs at the pinned thread count of 4; a fourth sign-off run beside
+three chains was once killed for lack of memory. `make release` runs the
+release bars on all eleven, and `make handoff` builds the hand-off of both
+grades of revisions 02 and 03 and of D512 (`build/handoff_r03/`,
+`build/handoff_s150_r03/`, `build/handoff_d512/`). Any layout target builds
+the revision 03 level with `GRADE=r03` or `GRADE=s150_r03` (*Physical design*,
+Revision 03).
+Any layout target builds the D512 level with
 `GRADE=d512` (*Physical design*, Derivative D512).
 Any layout target builds the S150 level instead with `GRADE=s150`, such as
 `make GRADE=s150 finish-top` (*Physical design*, Speed grade S150). `make
