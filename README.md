@@ -25,8 +25,10 @@ of the other clock domain through the AHB bridge (`doc/design_review.rst`,
 J1 to J3). Derivative D512 (`lsm_quad_d512`, `lsm_top_d512`) is revision 03
 at 137.5 MHz with a 512-word ring buffer on every link, on the kit's 512x64
 SRAM, for capture windows of up to 512 crossings; both levels are laid out
-again from synthesis. The 137.5 MHz and S150 products are still revision 02,
-with those faults.
+again from synthesis. Revision 03 is also laid out again in both speed grades
+(`lsm_quad_r03`, `lsm_top_r03`, `lsm_quad_s150_r03`, `lsm_top_s150_r03`) as a
+drop-in for the released revision 02 levels, which stay as released, with
+those faults.
 
 <img src="runs/lsm_top_route.png" width="225" alt="Routed top level">
 
@@ -114,9 +116,11 @@ released outlines, pins and settings (`lsm_quad_r03`, `lsm_top_r03` at
 137.5 MHz; `lsm_quad_s150_r03`, `lsm_top_s150_r03` at S150). Figures come from
 the work tree's runs r03-quad-01, r03-top-01, s150-r03-quad-01 and
 s150-r03-top-01 (`runs/r03.rst`) on the flow of commit `94d6a22`. The
-partitions' sign-off runs passed; the tops' sign-off runs had passed every check
-up to LVS when this README was written and had not finished, so the tops'
-figures are the flow's, which agree with sign-off within a few picoseconds on
+partitions' sign-off runs passed. The tops' sign-off runs had not finished
+when this README was written: both had passed lock, design, structure,
+placement, frozen, equiv, grid, antenna, crossings, macros and LVS, and the S150
+top its slack, corners and electrical checks too. The tops' figures are
+therefore the flow's, which agree with sign-off within a few picoseconds on
 the other levels. The targets not listed are as for revision 02 in each
 grade.
 
@@ -124,14 +128,14 @@ grade.
 | --- | --- | --- | --- | --- |
 | Setup slack, slow corner, every mode | >= 0 | partition +0.655 ns; top +0.084 ns at the flow's final timing (sign-off run not finished) | partition +0.018 ns (scan input in `func`); top +0.334 ns at the flow's final timing (sign-off run not finished) | sign-off |
 | Hold slack, slow and fast corners | >= 0 | partition +0.061 ns; top +0.113 ns (flow) | partition +0.053 ns; top +0.122 ns (flow) | sign-off |
-| Drop-in for revision 02 | ports, pin shapes, pin order and outline of the released twin | kept at both levels | kept at both levels | sign-off `frozen` |
+| Drop-in for revision 02 | ports, pin shapes, pin order and outline of the released twin | kept at both levels | kept at both levels | sign-off `frozen` (tops too) |
 | Fill after a re-arm (review J1) | a trigger only after `pre` words on every link | 401 events with a request in every cycle, none early | the same | bench `refused` |
 | Reset crossings (review J2, J3) | each reset reaches the other domain through a synchronizer | no crossing left, two held registers waived with reasons | the same RTL | `make check-rdc-eco2` |
 | Partition outline | 52% utilization, released rows | 52.1% routed; 1,242.72 x 559.44 um | 51.9%; the same | `check-utilization`, sign-off |
 | Static IR drop per rail, per level | 0.8% at the power window | partition 0.225% VDD, 0.050% VSS (46.6 mW); top not yet judged | partition 0.245% VDD, 0.062% VSS (50.8 mW); top not yet judged | sign-off |
 | Mutants, main and control draws | sign-off command's bars | partition 28 of 30, 19 of 20; top not yet judged | partition 27 of 30, 19 of 20; top not yet judged | sign-off |
 | Line and branch coverage | sign-off command's bars | partition 100%, 98.8%; top not yet judged | partition 100%, 98.8%; top not yet judged | sign-off |
-| DRC and LVS, final filled GDS | clean | clean at both levels | clean at both levels | sign-off |
+| DRC and LVS, final filled GDS | clean | partition clean; top LVS clean, DRC not yet judged | the same | sign-off |
 
 ### Derivative D512
 
@@ -181,14 +185,14 @@ first sign-off runs of `lsm_top_r03` and `lsm_top_s150_r03` had passed every
 check up to LVS, and were still running, when this README was written; both
 tops close at the flow's final timing. Every project check of both revision
 03 grades' layouts passed but flow timing against sign-off, which needs the
-tops' runs. The figures above are of commit
-`94d6a22`.
+tops' runs. The figures above are of commit `94d6a22`.
 
-Open: the two revision 03 tops' sign-off runs and the project checks of the
-revision 03 layouts to be finished, then `make signoff` (now eleven
-configurations in three chains), `make release` and `make handoff` from one
-clean checkout, which would make release 1.5; until then release 1.4 below is the latest release, and its products
-are revision 02 with the three faults. Known for revision 03, each listed in
+Open: the two revision 03 tops' sign-off runs (their first, with `--record`,
+so that `runs/signoff.csv` gains their rows) and the flow timing of both
+grades against sign-off, then `make signoff` (now eleven configurations in
+three chains), `make release` and `make handoff` from one clean checkout,
+which would make release 1.5. Until then release 1.4 below is the latest
+release, and its products are revision 02 with the three faults. Known for revision 03, each listed in
 its record: three mutants survive that the released draws did not hold (a
 capture write pointer that steps in the stop cycle, in both partitions'
 control draws, and the K28.5- comparison of the comma search, in the S150
