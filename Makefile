@@ -351,8 +351,8 @@ ci: $(SRAM_KIT_COPY) $(D512_SRAM_KIT_COPY) d512-sources eco2-sources
 	$(MAKE) --no-print-directory eco1-sources early-released; early=$$?; \
 	echo "ci: four-state reset check on the RTL, and its refusal of a bad copy; the patches' bad cases"; \
 	$(MAKE) --no-print-directory reset-xcheck-rtl reset-xcheck-bad eco1-sources-bad; checks=$$?; \
-	echo "ci: revision 03's bench and its refusal of revision 02, and the reset-crossing check with its bad cases"; \
-	$(MAKE) --no-print-directory eco2-bench eco2-bench-bad check-rdc-cases check-rdc-eco2 check-rdc-bad \
+	echo "ci: revision 03's bench, its refusal of revision 02 and of a comma search blind to one K28.5 form at one position, and the reset-crossing check with its bad cases"; \
+	$(MAKE) --no-print-directory eco2-bench eco2-bench-bad eco2-comma-bad check-rdc-cases check-rdc-eco2 check-rdc-bad \
 	    check-rdc-d512 || checks=1; \
 	echo "ci: the lock of every configuration"; locks=0; \
 	for config in lsm_quad lsm_top lsm_top_eco1 lsm_quad_s150 lsm_top_s150 lsm_quad_r03 lsm_top_r03 lsm_quad_s150_r03 \

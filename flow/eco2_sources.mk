@@ -2,7 +2,7 @@
 
 # The models, netlists and expect_exit come from flow/checks.mk and flow/bist.mk, which must be included first
 
-.PHONY: eco2-sources synth-eco2 eco2-bench eco2-bench-bad check-rdc-eco2 check-rdc-bad
+.PHONY: eco2-sources synth-eco2 eco2-bench eco2-bench-bad eco2-comma-bad check-rdc-eco2 check-rdc-bad
 
 ECO2_SOURCES := $(BUILD)/eco2
 ECO2 := $(BUILD)/lsm_top_eco2
@@ -41,6 +41,25 @@ eco2-bench-bad: $(ECO2_PATCHED) $(ECO1_PATCHED) $(SRAM_KIT_COPY)
 	    --work $(ECO2_VERIF)/bench_bad,register 000 reads 4c534d02$(comma) expected 4c534d03)
 	$(call expect_exit,eco2-bench-bad fill,1,$(ECO2_BENCH_RUN) --rtl-design $(ECO1_DESIGN) --run refused \
 	    --work $(ECO2_VERIF)/bench_bad,had written 1 words since its re-arm)
+
+# The comma run must refuse link 2 of each partition blind to either K28.5 form at one window position:
+# the RTL of revision 03 with the files of each bad case in place of the project's
+ECO2_COMMA_BAD := $(ECO2_VERIF)/comma_bad
+ECO2_COMMA_FILES := rtl/lsm_comma_detect.sv rtl/lsm_lane.sv rtl/lsm_quad.sv
+eco2_comma_rtl = $(foreach file,$(ECO2_RTL),--netlist $(if $(filter $(ECO2_COMMA_FILES),$(file)),$(ECO2_COMMA_BAD)/$(1)/$(file),$(file)))
+eco2-comma-bad: $(ECO2_PATCHED) $(SRAM_KIT_COPY)
+	@for form in minus plus; do \
+	    python3 scripts/apply_patches.py --copy rtl --patch tests/cases/r03_comma_$${form}_blind.patch \
+	        --out $(ECO2_COMMA_BAD)/$$form || exit 1; done
+	$(call expect_exit,eco2-comma-bad negative,1,$(ECO2_BENCH_RUN) --run comma $(call eco2_comma_rtl,minus) \
+	    --work $(ECO2_COMMA_BAD)/minus_run)
+	$(call expect_exit,eco2-comma-bad positive,1,$(ECO2_BENCH_RUN) --run comma $(call eco2_comma_rtl,plus) \
+	    --work $(ECO2_COMMA_BAD)/plus_run)
+	@for form in minus plus; do \
+	    log="$(ECO2_COMMA_BAD)/$${form}_run/test=comma,seed=1.log"; \
+	    grep -F 'single-form commas: links 4444 not locked at 1 of 80' "$$log" || \
+	        { echo "eco2-comma-bad $$form: FAIL, the single-form phase did not miss links 2, 6, 10 and 14 in $$log"; exit 1; }; \
+	    echo "eco2-comma-bad $$form: PASS, the single-form phase refused it"; done
 
 # Reset crossings of the patched top, with the two held registers of the bridge waived for their reasons
 check-rdc-eco2: $(ECO2)/1_synth.v

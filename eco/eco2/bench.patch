@@ -84,7 +84,58 @@
    end
  
    // ---------------------------------------------------------------
-@@ -733,6 +738,14 @@
+@@ -384,6 +389,7 @@
+   lock_state_t lock_now [LINKS];
+   rd_t model_rd [LINKS];
+   logic [5:0] model_rd_offset [LINKS];
++  bit model_rd_locked [LINKS];
+   logic [79:0] window_ring [LINKS][8];
+   bit quiet_ring [LINKS][8];
+   lock_state_t state_ring [LINKS][8];
+@@ -391,6 +397,7 @@
+   longint window_count [LINKS];
+   rd_t shift_rd [LINKS][SHIFTS];
+   logic [5:0] shift_offset [LINKS][SHIFTS];
++  bit shift_locked [LINKS][SHIFTS];
+   link_expect_t expect_ring [LINKS][8][SHIFTS];
+   longint expect_edge [LINKS][8];
+   int stable_windows [LINKS];
+@@ -422,9 +429,11 @@
+     lock_now[l] = LOCK_RESET;
+     model_rd[l] = RD_UNKNOWN;
+     model_rd_offset[l] = '0;
++    model_rd_locked[l] = 1'b0;
+     for (int k = 0; k < SHIFTS; k++) begin
+       shift_rd[l][k] = RD_UNKNOWN;
+       shift_offset[l][k] = '0;
++      shift_locked[l][k] = 1'b0;
+     end
+     stable_windows[l] = 0;
+     tx_records[l].delete();
+@@ -459,8 +468,10 @@
+         word = decoded_ring[l][r];
+       end else begin
+         state = state_ring[l][int'((j + k - CENTRE) % 8)];
+-        if (state.offset != shift_offset[l][k]) shift_rd[l][k] = RD_UNKNOWN;
++        // The disparity is unknown after an offset change and whenever the link locks
++        if (state.offset != shift_offset[l][k] || (state.locked && !shift_locked[l][k])) shift_rd[l][k] = RD_UNKNOWN;
+         shift_offset[l][k] = state.offset;
++        shift_locked[l][k] = state.locked;
+         rd = shift_rd[l][k];
+         word = decode_word(align_word(window_ring[l][r], state.offset), rd);
+         shift_rd[l][k] = rd;
+@@ -489,8 +500,9 @@
+     state_ring[l][r] = lock_now[l];
+ 
+     if (!quiet) begin
+-      if (lock_now[l].offset != model_rd_offset[l]) model_rd[l] = RD_UNKNOWN;
++      if (lock_now[l].offset != model_rd_offset[l] || (lock_now[l].locked && !model_rd_locked[l])) model_rd[l] = RD_UNKNOWN;
+       model_rd_offset[l] = lock_now[l].offset;
++      model_rd_locked[l] = lock_now[l].locked;
+       rd = model_rd[l];
+       word = decode_word(align_word(window, lock_now[l].offset), rd);
+       if (lock_now[l].locked) for (int i = 0; i < 4; i++) symbol_seen[align_word(window, lock_now[l].offset)[10*i +: 10]] = 1'b1;
+@@ -733,6 +745,14 @@
    longint last_t = -1;
    logic [7:0] last_freeze [LINKS];
    logic [7:0] last_stop [LINKS];
@@ -99,7 +150,7 @@
    longint last_trigger_edge [LINKS];
    longint last_trailer_edge = -1;
    longint last_start_edge = -1;
-@@ -911,6 +924,9 @@
+@@ -911,6 +931,9 @@
          end
          mon_number = d[23:0];
          mon_start_edge = valid_since;
@@ -109,7 +160,7 @@
          if (events_expected.size() == 0) begin
            report_error($sformatf("event %0d sent without an accepted trigger", d[23:0]));
            mon_known = 1'b0;
-@@ -960,6 +976,19 @@
+@@ -960,6 +983,19 @@
          offset_expected = mon_known ? int'(mon_event.offsets[5*mon_link +: 5]) : int'(d[4:0]);
          last_freeze[mon_link] = d[23:16];
          last_stop[mon_link] = d[15:8];
@@ -129,7 +180,84 @@
          locked_expected = mon_lock_bit(d[7], entered_from, valid_since);
          if (d !== link_header(mon_link, d[23:16], stop_pointer(d[23:16], mon_post), offset_expected, locked_expected)) begin
            report_error($sformatf("event %0d: link header %h, expected %h", mon_number, d,
-@@ -2361,6 +2390,7 @@
+@@ -1620,6 +1656,7 @@
+     reg_expect(A_LOCKED, 32'h0000_FFFF, 32'hFFFF_FFFF, "every link locked");
+     test_near_misses();
+     test_relock_candidates();
++    test_single_form_commas();
+   endtask
+ 
+   // One window with a comma at q1, then three at q2, where q1 and q2 differ in one bit, bit l % 6 on
+@@ -1723,6 +1760,68 @@
+     reg_expect(A_LOCKED, 32'h0000_FFFF, 32'hFFFF_FFFF, "every link locked after the near-miss commas");
+   endtask
+ 
++  // Each K28.5 form alone locks an unlocked link, at every position of the search window. For each
++  // form and position, six zero words drop lock on every link, then one window holds a comma of that
++  // form at that position, with filler words behind it, which are valid at every offset. Each link
++  // must be locked at that position in the model, and in LOCKED while the filler words run.
++  task automatic test_single_form_commas();
++    int commas;
++    logic [9:0] form;
++    string name;
++    logic [31:0] locked;
++    logic [15:0] missed_links;
++    int missed_pairs;
++    string summary;
++
++    missed_links = '0;
++    missed_pairs = 0;
++    comma_percent = 0;
++    wait_cycles(4);
++    for (int n = loop_zero; n < 2 * OFFSETS; n++) begin
++      int position;
++      position = n % OFFSETS;
++      form = (n < OFFSETS) ? K28_5_NEG : K28_5_POS;
++      name = (n < OFFSETS) ? "negative" : "positive";
++      if (position == 0) note($sformatf("K28.5 with %s disparity alone locks every link at each of the %0d positions", name, OFFSETS));
++      commas = 0;
++      for (int l = loop_zero; l < LINKS; l++) begin
++        repeat (6) raw_queue[l].push_back('0);
++        commas += queue_pattern(l, form, position);
++        repeat (36) raw_queue[l].push_back(FILLER);
++      end
++      if (commas != LINKS) report_error($sformatf("the windows of one comma each hold %0d commas, not %0d", commas, LINKS));
++      while (raw_queue[0].size() > 30) wait_cycles(1);
++      for (int l = loop_zero; l < LINKS; l++) begin
++        if (!lock_now[l].locked || lock_now[l].offset != position) begin
++          report_error($sformatf("link %0d: the model is not locked at %0d after one comma", l, position));
++        end
++      end
++      reg_read(A_LOCKED, locked);
++      if (locked !== 32'h0000_FFFF) begin
++        report_error($sformatf("every link locked at position %0d by a K28.5 with %s disparity alone: LOCKED reads %h",
++                               position, name, locked));
++        missed_links |= ~locked[15:0];
++        missed_pairs++;
++      end
++      if (raw_queue[0].size() == 0) report_error($sformatf("the filler words ran out before LOCKED was read at position %0d", position));
++    end
++    // The summary is printed even past the limit of printed errors
++    if (missed_pairs > 0) begin
++      summary = $sformatf("single-form commas: links %h not locked at %0d of %0d form and position pairs",
++                          missed_links, missed_pairs, 2 * OFFSETS);
++      report_error(summary);
++      if (errors > max_prints) $display("ERROR cycle %0d: %s", cyc, summary);
++    end
++    // Drop the last lock, whose position may be off the symbol grid, and lock on the payload again
++    for (int l = loop_zero; l < LINKS; l++) repeat (6) raw_queue[l].push_back('0);
++    while (raw_queue[0].size() > 0) wait_cycles(1);
++    wait_cycles(4);
++    comma_percent = 30;
++    wait_locked(200);
++    wait_cycles(24);
++    reg_expect(A_LOCKED, 32'h0000_FFFF, 32'hFFFF_FFFF, "every link locked after the single-form commas");
++  endtask
++
+   // ---------------------------------------------------------------
+   // Run: code table, errors and lock
+   // ---------------------------------------------------------------
+@@ -2361,6 +2460,7 @@
  
    task automatic test_refused();
      localparam int PRE = 200;
@@ -137,7 +265,7 @@
      longint t;
      longint e0;
      longint fill;
-@@ -2449,6 +2479,30 @@
+@@ -2449,6 +2549,30 @@
      expect_event(t, t, 16'h0001);
      wait_events(done + 1, 4000);
      check_counts("after BIST");
@@ -168,7 +296,7 @@
    endtask
  
    // ---------------------------------------------------------------
-@@ -2535,21 +2589,21 @@
+@@ -2535,21 +2659,21 @@
      return value & reg_rw_mask(unit_addr(0, U_TBX));
    endfunction
  
@@ -195,7 +323,7 @@
        report_error($sformatf("%s: first access after the release ended with response %0d", what, resp));
      end
      reg_expect(addr, (resp == RESP_OKAY) ? value : old, reg_rw_mask(addr),
-@@ -2719,8 +2773,11 @@
+@@ -2719,8 +2843,11 @@
          join
  
          // Response against the cycle of the reset
