@@ -133,12 +133,12 @@ bist-fault-d512-bad: $(D512_PATCHED) $(D512_VERIF)/sram_kit.v
 	$(call expect_exit,bist-fault-d512-bad missing,2,$(D512_BIST_RUN) --cases $(D512_BIST_CASES) \
 	    --netlist $(D512_VERIF)/missing.v --work $(D512_VERIF)/bist_fault/bad,does not exist)
 
-# The changes of revisions 02 and 03, the ID, the header lock bit and the fill at a re-arm, with D512's bench
-# and SRAM model on the netlists
+# The changes of revisions 02 and 03, the ID, the header lock bit and the fill at a re-arm, and the comma run
+# with each K28.5 form alone, with D512's bench and SRAM model on the netlists
 D512_SRAM_FAULT_MODELS := --model $(D512_SOURCES)/tb/lsm_sram_model.sv --model $(D512_SRAM_KIT_COPY)
 d512-change-netlist: $(D512_PATCHED) $(D512_SRAM_KIT_COPY)
 	python3 scripts/bench_runs.py --design $(D512_TOP_DESIGN) $(SIM_CELLS) $(D512_SRAM_FAULT_MODELS) --run ahb --run code \
-	    --run refused \
+	    --run refused --run comma \
 	    $(D512_NETLISTS) --work $(D512_VERIF)/change_netlist
 
 # The same runs must refuse D512's RTL with revision 02's ID, and with link headers that lose their lock bit;

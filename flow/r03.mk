@@ -96,9 +96,10 @@ r03-bist-fault: eco2-sources $(R03_VERIF)/sram_kit.v
 	python3 scripts/bist_fault.py --fault-model tests/cases/sram_fault.sv $(SIM_CELLS) --model $(R03_VERIF)/sram_kit.v \
 	    --design $(TOP_DESIGN) --cases $(BIST_CASES) $(R03_NETLISTS) --work $(R03_VERIF)/bist_fault
 
-# Revision 03's own runs on the netlists: the ID, and the fill count at a re-arm under a request in every cycle
+# Revision 03's own runs on the netlists: the ID, the fill count at a re-arm under a request in every cycle,
+# and the comma run with each K28.5 form alone
 r03-change-netlist: eco2-sources $(SRAM_KIT_COPY)
-	python3 scripts/bench_runs.py --design $(TOP_DESIGN) $(SIM_CELLS) $(SRAM_FAULT_MODELS) --run ahb --run refused \
+	python3 scripts/bench_runs.py --design $(TOP_DESIGN) $(SIM_CELLS) $(SRAM_FAULT_MODELS) --run ahb --run refused --run comma \
 	    $(R03_NETLISTS) --work $(R03_VERIF)/change_netlist
 
 r03-netlist-checks: r03-scan-flush r03-reset-xcheck r03-netlist-latency r03-bist-fault r03-change-netlist
