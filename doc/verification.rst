@@ -531,7 +531,8 @@ model makes its running disparity unknown only at an offset change, so it
 keeps the disparity when a link locks again at its old offset. This differs
 from *Interface* (Decoding), where the disparity is unknown whenever a link
 locks, so the new phase of the ``code`` run slips the relocking links by one
-bit and each of them locks at a new offset.
+bit and each of them locks at a new offset. Revision 03's model forgets the
+disparity at every lock (`Revision 03`_).
 
 Revision 03
 -----------
@@ -557,6 +558,14 @@ names them. The run list stays the twelve runs.
        pointer in the event before, since a re-armed link writes from S on and
        the trigger word is written four edges after the match edge. Each
        must be at least ``pre``.
+   * - ``comma`` run
+     - A new last phase sends each K28.5 form alone. For each form and each of
+       the 40 window positions, six zero words drop lock on every link, then
+       one window holds a comma of that form at that position, and 36 filler
+       words follow, which are valid at every offset. Each link must be
+       locked at that position in the model, and ``LOCKED`` must read
+       ``0000FFFF`` while the filler words run. A summary line names the
+       links and the number of form and position pairs that missed.
    * - First access after a reset
      - is made in the address phase that ends at the fifth rising edge of
        ``clk_ahb`` after the later reset pin rose, and must get OKAY.
@@ -570,7 +579,11 @@ names them. The run list stays the twelve runs.
        drops it at once, and then relocks up to four words early where
        commas follow the drop. Revision 03's timing met that case in the
        ``reset`` run's first-window phase, with seed 5 in the simulator and
-       seed 1 in Verilator's coverage build.
+       seed 1 in Verilator's coverage build. The running disparity is
+       unknown after an offset change and whenever a link locks, in the
+       model and in its shifted copies; revision 02's model forgets it only
+       at an offset change, which the ``comma`` run's new phase met when
+       every link locked again at its old offset.
 
 .. list-table::
    :header-rows: 1
@@ -581,33 +594,44 @@ names them. The run list stays the twelve runs.
      - all pass; the new phase of ``refused`` takes 401 events, and the
        fewest words written before an accepting cycle is 4
    * - the twelve runs with seeds 1 to 16
-     - all 192 pass
+     - all 192 pass, and all 192 of D512
    * - the patched bench on revision 02's RTL (``make eco2-bench-bad``)
      - refused by the ``ahb`` run (``ID``) and by the ``refused`` run, where
        link 15 had written one word when the trigger was accepted, first in
        event 11
+   * - revision 03's RTL with link 2 of each partition blind to one K28.5
+       form at window position 0, each form (``make eco2-comma-bad``,
+       ``tests/cases/r03_comma_*_blind.patch``)
+     - both refused by the ``comma`` run's new phase, at 1 of 80 form and
+       position pairs on links 2, 6, 10 and 14; the ``comma`` run without that
+       phase caught the negative form with one error and passed the positive
+       form
    * - reset crossings (``make check-rdc-eco2``, ``make check-rdc-bad``)
      - no crossing left in revision 03's top; 507 groups in revision 02's
        (`Reset-domain crossings`_)
 
 The sign-off runs of revision 03's levels draw their mutants from revision
-03's RTL, so the draws differ from revision 02's. Two survivors are new and
-each needs a better test, which the bench does not have yet:
+03's RTL, so the draws differ from revision 02's. Two kinds of survivor
+were new:
 
-* A capture write pointer that also steps in the stop cycle
+* A capture write pointer that also steps in the stop and re-arm cycles
   (``write_enable`` held at 1 as the increment's condition in
   ``lsm_capture``), in the control draw of both revision 03 partitions. A
-  re-armed link then writes from S + 1 on, one address later than
-  *Interface* (Capture) gives, and the skipped address is never in a window
-  that the coordinator can accept. The fill judge of the ``refused`` run
-  takes F - S - 3 as a lower bound, so it reads one word more and passes. A
-  test needs the cycle of the re-arm, which the ports do not show.
-* The comma search blind to K28.5 with negative disparity
-  (``COMMA_MINUS`` compared as 0 in ``lsm_comma_detect``), in the S150
-  partition's main draw. The links then lock only at a K28.5 with positive
-  disparity. Why no run sees the later lock was not traced; the two words of
-  lock timing that the bench allows are the likely cause. A test needs a
-  stream whose commas are all sent with negative disparity.
+  re-armed link then writes from S + 2 on, two addresses later than
+  *Interface* (Capture) gives, and the skipped addresses are never in a
+  window that the coordinator can accept. The fill judge of the ``refused``
+  run takes F - S - 3 as a lower bound, so it reads two words more and
+  passes. A test needs the cycle of the re-arm, which the ports do not show,
+  and the bench has none; the survivor stays listed.
+* One window position's compare of one K28.5 form stuck at 0 in
+  ``lsm_comma_detect``: K28.5 with negative disparity in the S150
+  partition's main draw, K28.5 with positive disparity at position 0 of
+  link 10 in the S150 top's, which took that draw to 25 of 30, under the
+  bar of 85%. The random payload carries commas of both forms, and a link
+  that misses one comma locks at the next, within the lock timing that the
+  bench allows. The ``comma`` run's new phase sends each form alone at each
+  position and catches both kinds (``make eco2-comma-bad``;
+  ``runs/bench_single_form_commas.rst``).
 
 The timing of a reset against a transfer is a few picoseconds in the bench,
 so it shows the mended bridge only through the cycle counts. The torn

@@ -113,6 +113,9 @@ Each run that changed the flow has a record here:
    * - ``bench_lock_drop.rst``
      - revision 03's bench: the reset run that met the model's early drop
        of lock, and the model mended
+   * - ``bench_single_form_commas.rst``
+     - revision 03's bench: the comma run's phase of each K28.5 form alone at
+       each window position, the model's disparity at a relock, the bad cases
 
 ``lsm_top_route.png`` shows the routed top of run top-21, made by ``make
 image-route-top``: the four partitions, the spine's wires up the east side and
