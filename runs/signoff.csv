@@ -161,6 +161,28 @@ lsm_top_eco1,setup_slack_ns,0.282332
 lsm_top_eco1,synth_cells,15106
 lsm_top_eco1,timed_endpoints,30246
 lsm_top_eco1,wire_length_um,2.00152e+06
+lsm_top_r03,bench_drain_cycles,6165
+lsm_top_r03,bench_freeze_latency_cycles,4
+lsm_top_r03,bench_link_latency_cycles,5
+lsm_top_r03,bench_quad_power_from_ns,14322
+lsm_top_r03,bench_quad_power_to_ns,17114
+lsm_top_r03,bench_top_power_from_ns,47918
+lsm_top_r03,bench_top_power_to_ns,50711
+lsm_top_r03,cell_area_um2,363344
+lsm_top_r03,core_area_um2,4.10051e+06
+lsm_top_r03,die_area_um2,4.22633e+06
+lsm_top_r03,excepted_endpoints,496
+lsm_top_r03,exceptions,13
+lsm_top_r03,freeze_latency_spread,0
+lsm_top_r03,hold_slack_ns,0.112935
+lsm_top_r03,link_latency_spread,0
+lsm_top_r03,max_delays_ns,7
+lsm_top_r03,period_ns,7.2727
+lsm_top_r03,power_mw,204.837
+lsm_top_r03,setup_slack_ns,0.085726
+lsm_top_r03,synth_cells,15094
+lsm_top_r03,timed_endpoints,30292
+lsm_top_r03,wire_length_um,1.9888e+06
 lsm_top_s150,bench_drain_cycles,6165
 lsm_top_s150,bench_freeze_latency_cycles,4
 lsm_top_s150,bench_link_latency_cycles,5
@@ -183,3 +205,25 @@ lsm_top_s150,setup_slack_ns,0.089267
 lsm_top_s150,synth_cells,15069
 lsm_top_s150,timed_endpoints,30246
 lsm_top_s150,wire_length_um,1.98631e+06
+lsm_top_s150_r03,bench_drain_cycles,6165
+lsm_top_s150_r03,bench_freeze_latency_cycles,4
+lsm_top_s150_r03,bench_link_latency_cycles,5
+lsm_top_s150_r03,bench_quad_power_from_ns,13275
+lsm_top_s150_r03,bench_quad_power_to_ns,15835
+lsm_top_s150_r03,bench_top_power_from_ns,44072
+lsm_top_s150_r03,bench_top_power_to_ns,46632
+lsm_top_s150_r03,cell_area_um2,369648
+lsm_top_s150_r03,core_area_um2,4.10051e+06
+lsm_top_s150_r03,die_area_um2,4.22633e+06
+lsm_top_s150_r03,excepted_endpoints,496
+lsm_top_s150_r03,exceptions,13
+lsm_top_s150_r03,freeze_latency_spread,0
+lsm_top_s150_r03,hold_slack_ns,0.122044
+lsm_top_s150_r03,link_latency_spread,0
+lsm_top_s150_r03,max_delays_ns,6.5
+lsm_top_s150_r03,period_ns,6.6667
+lsm_top_s150_r03,power_mw,224.248
+lsm_top_s150_r03,setup_slack_ns,0.334281
+lsm_top_s150_r03,synth_cells,15060
+lsm_top_s150_r03,timed_endpoints,30292
+lsm_top_s150_r03,wire_length_um,1.96919e+06
