@@ -265,4 +265,9 @@ netlist checks with their bad cases, and the change runs ``ahb``, ``code`` and
 ``refused`` on the final netlists). Run 04's partition was first signed off with
 revision 03's first bench, whose model dropped lock too early, and passed; the
 top's run on that bench was stopped. Both were made again with the mended
-bench, and the figures are those of the second runs.
+bench. Both were then signed off a third time, on the same layouts, with the
+bench whose ``comma`` run sends each K28.5 form alone at each window position
+(``bench_single_form_commas.rst``): SIGNOFF PASS at both levels, every figure
+above unchanged, and flow timing within 1 ps of sign-off (``make GRADE=d512
+flow-timing``). The ``comma`` run passes on the final netlists too (``make
+GRADE=d512 d512-change-netlist``).

@@ -90,12 +90,22 @@ The first sign-off run of ``lsm_quad_r03`` passed every check but ``record``,
 since ``runs/signoff.csv`` held no row for a new configuration, after its
 coverage check had first failed on revision 03's first bench
 (``bench_lock_drop.rst``). Both partitions were then signed off with the
-mended bench and ``--record``:
+mended bench and ``--record``, and both tops with ``--record``. The S150 top's
+run failed its mutants check alone: 25 of 30 in the main draw, under the bar
+of 85%, with one window position's compare of K28.5 with positive disparity
+stuck at 0 on link 10 among the survivors; the S150 partition's draw had left
+the same kind of survivor with the negative form. The bench's ``comma`` run
+then gained its phase of each K28.5 form alone at each window position
+(``bench_single_form_commas.rst``), and all four levels were signed off again
+on the same layouts, the S150 top with ``--record`` and the others against
+their recorded rows:
 
 .. code-block:: text
 
-   SIGNOFF PASS lsm_quad_r03: 30 passed; not applicable: rebuilt, levels, faults, record
-   SIGNOFF PASS lsm_quad_s150_r03: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lsm_quad_r03: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lsm_quad_s150_r03: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lsm_top_r03: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS lsm_top_s150_r03: 31 passed; not applicable: rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -103,34 +113,69 @@ mended bench and ``--record``:
    * - Figure
      - ``lsm_quad_r03`` (release 1.2)
      - ``lsm_quad_s150_r03`` (release 1.4)
+     - ``lsm_top_r03`` (revision 02, ECO 1)
+     - ``lsm_top_s150_r03`` (release 1.4)
    * - Setup, hold (worst mode and corner)
      - +0.655 ns, +0.061 ns (+0.656, +0.038)
      - +0.018 ns, +0.053 ns (+0.070, +0.056)
+     - +0.086 ns, +0.113 ns (+0.282)
+     - +0.334 ns, +0.122 ns (+0.089)
    * - Power over the window, typical corner
      - 46.6 mW (46.5)
      - 50.8 mW (50.4)
+     - 204.8 mW
+     - 224.2 mW (222.1)
    * - Static drop, VDD and VSS
      - 0.225%, 0.050%
      - 0.245%, 0.062%
+     - 0.444%, 0.483%
+     - 0.472%, 0.530%
    * - Mutants, main and control draws
      - 28 of 30, 19 of 20
-     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
    * - Lines, branches
      - 100%, 98.77%
      - 100%, 98.77%
+     - 99.80%, 97.70%
+     - 99.80%, 97.70%
+   * - DRC, LVS
+     - clean
+     - clean
+     - clean (97,428 instances compared)
+     - clean (97,207 instances compared)
    * - Frozen: ports, pins, pin order, outline
      - kept
      - kept
+     - kept
+     - kept
 
-The main draws' survivors are revision 02's two (``read_pending`` held at 1
-and the SRAM guard term), and at S150 the K28.5- comparison of the comma
-search. Both control draws leave the capture write pointer stepping in the
-stop cycle. The two new ones need better tests (*Verification*, Revision 03).
+The partitions' main draws leave revision 02's two survivors (``read_pending``
+held at 1 and the SRAM guard term), and both control draws the capture write
+pointer stepping in the stop and re-arm cycles, which needs a test that the
+bench does not have (*Verification*, Revision 03). The tops' draws leave
+revision 02's top survivors, each listed with its reason in the verification
+guide (Mutants): the spine's BIST enable and the request synchronizer's first
+stage without reset, the AHB reset synchronizer's first stage stuck high, and
+the SRAM wrapper's ``bist_mode``, ``bist_busy`` and guard terms.
 
-The tops' first sign-off runs, on the partitions' reports and with
-``--record``, had passed lock, design, structure, crossings, placement,
-equiv, frozen, antenna, grid, macros and lvs when this record was written, and
-had not finished. Their layouts close at the flow's final timing (above).
+Flow timing against sign-off (``make GRADE=r03 flow-timing``, ``make
+GRADE=s150_r03 flow-timing``) agrees within 1 ps at the 137.5 MHz partition
+and within 3 ps at the S150 levels. At the 137.5 MHz top it fails the
+project's 25 ps bar by 17 ps: the flow's slow-corner hold is +0.355 ns at the
+output ``daq_tdata[14]``, where sign-off finds every output's hold at
++0.448 ns or more and the worst hold of that corner at +0.397 ns, inside the
+register bank; every other mode, corner and check agrees within 2 ps. The
+cause is the timers' known difference on output ports (``flow_timing.rst``):
+the router's timer takes the clock arrival at the register that the output
+budget counts from late for a hold check (1.848 ns at
+``u_ahb_regs.u_req_sync.stage1``) and credits only the clock path that it
+shares with the launching register (0.078 ns), where sign-off's timer takes
+it early with no credit. In the other tops, whose flow timing passed, the
+ports' difference did not reach the compared figures; in this layout the
+readout port is the flow's worst hold at the slow corner. The flow is the pessimistic side. The check stays failing and is listed
+in the README.
 
 The project's checks of the four layouts (``make GRADE=r03`` and ``make
 GRADE=s150_r03`` of ``checks-quad``, ``r03-check-utilization-bad``,
@@ -170,6 +215,6 @@ GRADE=s150_r03`` of ``checks-quad``, ``r03-check-utilization-bad``,
 The netlist checks with revision 03's bench (``make netlist-checks-r03``,
 ``make sram-fault-runs-r03`` and the same at S150) passed at both grades: the scan flush of all 24
 chains, the four-state reset check on the RTL and the netlists, the latencies,
-BIST with a faulty SRAM in 17 cases, the ``ahb`` and ``refused`` runs on the
-final netlists, and the failing-SRAM runs on the RTL and both netlists. Flow
-timing against sign-off waits for the tops' runs and was not judged.
+BIST with a faulty SRAM in 17 cases, the ``ahb``, ``refused`` and ``comma``
+runs on the final netlists, and the failing-SRAM runs on the RTL and both
+netlists.

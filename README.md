@@ -115,27 +115,23 @@ Revision 03 is laid out again from synthesis in both speed grades on the
 released outlines, pins and settings (`lsm_quad_r03`, `lsm_top_r03` at
 137.5 MHz; `lsm_quad_s150_r03`, `lsm_top_s150_r03` at S150). Figures come from
 the work tree's runs r03-quad-01, r03-top-01, s150-r03-quad-01 and
-s150-r03-top-01 (`runs/r03.rst`) on the flow of commit `94d6a22`. The
-partitions' sign-off runs passed. The tops' sign-off runs had not finished
-when this README was written: both had passed lock, design, structure,
-placement, frozen, equiv, grid, antenna, crossings, macros and LVS, and the S150
-top its slack, corners and electrical checks too. The tops' figures are
-therefore the flow's, which agree with sign-off within a few picoseconds on
-the other levels. The targets not listed are as for revision 02 in each
-grade.
+s150-r03-top-01 (`runs/r03.rst`) on the flow of commit `94d6a22`, and from
+their sign-off runs with the bench of commit `1b16e2e`, all four SIGNOFF PASS.
+The targets not listed are as for revision 02 in each grade.
 
 | Target | Specification | 137.5 MHz | S150 | Run |
 | --- | --- | --- | --- | --- |
-| Setup slack, slow corner, every mode | >= 0 | partition +0.655 ns; top +0.084 ns at the flow's final timing (sign-off run not finished) | partition +0.018 ns (scan input in `func`); top +0.334 ns at the flow's final timing (sign-off run not finished) | sign-off |
-| Hold slack, slow and fast corners | >= 0 | partition +0.061 ns; top +0.113 ns (flow) | partition +0.053 ns; top +0.122 ns (flow) | sign-off |
-| Drop-in for revision 02 | ports, pin shapes, pin order and outline of the released twin | kept at both levels | kept at both levels | sign-off `frozen` (tops too) |
+| Setup slack, slow corner, every mode | >= 0 | partition +0.655 ns; top +0.086 ns | partition +0.018 ns (scan input in `func`); top +0.334 ns | sign-off |
+| Hold slack, slow and fast corners | >= 0 | partition +0.061 ns; top +0.113 ns | partition +0.053 ns; top +0.122 ns | sign-off |
+| Drop-in for revision 02 | ports, pin shapes, pin order and outline of the released twin | kept at both levels | kept at both levels | sign-off `frozen` |
 | Fill after a re-arm (review J1) | a trigger only after `pre` words on every link | 401 events with a request in every cycle, none early | the same | bench `refused` |
 | Reset crossings (review J2, J3) | each reset reaches the other domain through a synchronizer | no crossing left, two held registers waived with reasons | the same RTL | `make check-rdc-eco2` |
 | Partition outline | 52% utilization, released rows | 52.1% routed; 1,242.72 x 559.44 um | 51.9%; the same | `check-utilization`, sign-off |
-| Static IR drop per rail, per level | 0.8% at the power window | partition 0.225% VDD, 0.050% VSS (46.6 mW); top not yet judged | partition 0.245% VDD, 0.062% VSS (50.8 mW); top not yet judged | sign-off |
-| Mutants, main and control draws | sign-off command's bars | partition 28 of 30, 19 of 20; top not yet judged | partition 27 of 30, 19 of 20; top not yet judged | sign-off |
-| Line and branch coverage | sign-off command's bars | partition 100%, 98.8%; top not yet judged | partition 100%, 98.8%; top not yet judged | sign-off |
-| DRC and LVS, final filled GDS | clean | partition clean; top LVS clean, DRC not yet judged | the same | sign-off |
+| Static IR drop per rail, per level | 0.8% at the power window | partition 0.225% VDD, 0.050% VSS (46.6 mW); top 0.444% VDD, 0.483% VSS (204.8 mW) | partition 0.245% VDD, 0.062% VSS (50.8 mW); top 0.472% VDD, 0.530% VSS (224.2 mW) | sign-off |
+| Mutants, main and control draws | sign-off command's bars | partition 28 of 30, 19 of 20; top 26 of 30, 18 of 20 | the same | sign-off |
+| Line and branch coverage | sign-off command's bars | partition 100%, 98.8%; top 99.8%, 97.7% | the same | sign-off |
+| DRC and LVS, final filled GDS | clean | clean at both levels | clean at both levels | sign-off |
+| Flow timing after routing against sign-off | within 25 ps, every mode at both corners | partition within 1 ps; top 42 ps at the slow corner's hold (output port, flow pessimistic), the rest within 2 ps: **fails** | within 3 ps at both levels | `make GRADE=r03 flow-timing`, `GRADE=s150_r03` |
 
 ### Derivative D512
 
@@ -176,32 +172,40 @@ seeing it through a synchronizer (`eco/eco2/`, *Specification*, Revision 03).
 The bench's `refused` run judges every link's fill at 400 events with a
 request in every cycle and fails on revision 02's RTL; the reset-crossing
 check (`make check-rdc-eco2`) fails on revision 02's synthesized top with 507
-crossing groups and passes on revision 03's. In the work tree revision 03 has
-SIGNOFF PASS at four of its six levels: `lsm_quad_r03`, `lsm_quad_s150_r03`
-(each held to its released twin's ports, pins, pin order and outline),
-`lsm_quad_d512` and `lsm_top_d512`, and every project check of `make
-signoff-d512` passed on D512's layouts (`runs/r03.rst`, `runs/d512.rst`). The
-first sign-off runs of `lsm_top_r03` and `lsm_top_s150_r03` had passed every
-check up to LVS, and were still running, when this README was written; both
-tops close at the flow's final timing. Every project check of both revision
-03 grades' layouts passed but flow timing against sign-off, which needs the
-tops' runs. The figures above are of commit `94d6a22`.
+crossing groups and passes on revision 03's. The bench's `comma` run sends
+each K28.5 form alone at each of the 40 window positions and refuses a link
+blind to either form at one position (`make eco2-comma-bad`), which the S150
+levels' mutant draws had shown missing (`runs/bench_single_form_commas.rst`).
+In the work tree revision 03 has SIGNOFF PASS at all six of its levels, with
+that bench: `lsm_quad_r03`, `lsm_top_r03`, `lsm_quad_s150_r03` and
+`lsm_top_s150_r03` (each held to its released twin's ports, pins, pin order
+and outline), `lsm_quad_d512` and `lsm_top_d512` (`runs/r03.rst`,
+`runs/d512.rst`). Every project check of D512's and the S150 revision 03
+layouts passed, and every one of the 137.5 MHz revision 03 layouts but flow
+timing at the top (below). The layouts are of the flow of commit `94d6a22`,
+the sign-off runs of the bench of commit `1b16e2e`; the released
+configurations did not change.
 
-Open: the two revision 03 tops' sign-off runs (their first, with `--record`,
-so that `runs/signoff.csv` gains their rows) and the flow timing of both
-grades against sign-off, then `make signoff` (now eleven configurations in
-three chains), `make release` and `make handoff` from one clean checkout,
-which would make release 1.5. Until then release 1.4 below is the latest
-release, and its products are revision 02 with the three faults. Known for revision 03, each listed in
-its record: three mutants survive that the released draws did not hold (a
-capture write pointer that steps in the stop cycle, in both partitions'
-control draws, and the K28.5- comparison of the comma search, in the S150
-partition's main draw), and the bench needs a better test for each; the S150
-partition's worst setup path keeps +0.018 ns (a scan input in `func`); a
-core reset in the last two cycles of a transfer's data phase completes it with
-OKAY, as the interface guide now states; revision 02's bench, locked with its
-release, keeps its early drop of lock after four errored words, which
-revision 03's bench mends (`doc/verification.rst`).
+Open: `make signoff` (eleven configurations in three chains), `make release`
+and `make handoff` from one clean checkout, which would make release 1.5, were
+not run for revision 03; the work tree's layouts were built by make from the
+committed files, but not yet again from a clean checkout. Until then release
+1.4 below is the latest release, and its products are revision 02 with the
+three faults. A project check fails: flow timing against sign-off at
+`lsm_top_r03` is 42 ps apart, over the 25 ps bar, at the slow corner's hold,
+where the flow reads the readout output `daq_tdata[14]` at +0.355 ns and
+sign-off every output at +0.448 ns or more. It is the timers' known
+difference on output ports (below), on the safe side, and the flow's timing
+step is unchanged; `make checks-r03` and so `make signoff` stop there. Known
+for revision 03, each listed in its record: the capture write pointer that
+steps in the stop and re-arm cycles survives in both partitions' control
+draws, and the bench has no test for it, since the ports do not show a
+link's re-arm cycle; the S150 partition's worst setup path keeps +0.018 ns (a
+scan input in `func`); a core reset in the last two cycles of a transfer's
+data phase completes it with OKAY, as the interface guide now states;
+revision 02's bench, locked with its release, keeps its early drop of lock
+after four errored words and its disparity kept over a relock at the same
+offset, which revision 03's bench mends (`doc/verification.rst`).
 
 **Release 1.4** is revision 02 in two speed grades, 137.5 MHz and S150
 (150 MHz), and the commit whose README first names it. Its sources, flow and
@@ -254,7 +258,9 @@ readout ports (`daq_tdata[15]` at the slow corner: 0.641 ns against
 0.676 ns), because it takes the reference register's clock arrival late for
 hold, where sign-off's timer takes it early (`runs/flow_timing.rst`,
 `tools/README.rst`). The flow therefore repairs these ports with margin to
-spare, and the worst paths of every mode still agree within 2 ps.
+spare. On the released layouts the worst paths of every mode still agree
+within 2 ps; on revision 03's 137.5 MHz top the readout port is the flow's
+worst hold at the slow corner, and flow timing fails there (`runs/r03.rst`).
 
 Release 1.3 is commit `15d5d53` (built from `2f215a5`): revision 02 at 137.5
 MHz alone, which passed the sign-off runs and the release bars at all three
