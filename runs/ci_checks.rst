@@ -109,3 +109,15 @@ that of an idle machine.
 .. code-block:: text
 
    ci: flow 0, early 0, checks 0, locks 0, D512 partition 0, D512 top 0, 1788 s
+
+From commit ``1b16e2e`` on, CI also runs the refusal of a comma search blind to
+one K28.5 form at one window position (``make eco2-comma-bad``, two bad cases,
+``bench_single_form_commas.rst``). ``.ci/run`` with an empty ``HOME`` and only
+``PATH`` in its environment, on a clean checkout of ``5df5233``, passed in
+1,556 s on an otherwise idle machine:
+
+.. code-block:: text
+
+   eco2-comma-bad minus: PASS, the single-form phase refused it
+   eco2-comma-bad plus: PASS, the single-form phase refused it
+   ci: flow 0, early 0, checks 0, locks 0, D512 partition 0, D512 top 0, 1554 s

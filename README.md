@@ -302,12 +302,12 @@ and scan check, proves the placed netlist equal to the RTL, runs the early
 sign-off of both D512 levels and, on their synthesized netlists, of the three
 released, both S150 and the four revision 03 configurations, the four-state
 reset check, the patches' bad cases, revision 03's bench and its refusal of
-revision 02, the reset-crossing check of revision 03's and D512's tops with its
+revision 02 and of a comma search blind to one K28.5 form, the reset-crossing check of revision 03's and D512's tops with its
 bad cases, and the lock of every configuration, and, beside the flow, the
 sign-off command's bench, coverage and mutants at both D512 levels. The
 bench, coverage and mutants of the other configurations are left to `make
 signoff`. `.ci/run` with an empty `HOME` on a clean checkout of commit
-`96f9468` took 1,788 s with four sign-off runs beside it (`runs/ci_checks.rst`).
+`5df5233` took 1,556 s on an otherwise idle machine (`runs/ci_checks.rst`).
 
 `make` builds both levels to their routed and filled GDS, and revision 02's
 ECO of the top. `make signoff` builds and judges all eleven configurations. It
