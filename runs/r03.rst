@@ -177,6 +177,62 @@ ports' difference did not reach the compared figures; in this layout the
 readout port is the flow's worst hold at the slow corner. The flow is the pessimistic side. The check stays failing and is listed
 in the README.
 
+Rebuilt from a clean checkout
+-----------------------------
+
+Commit ``2096484`` was cloned into an empty build folder, and make rebuilt
+each level of revision 03 in both grades and of D512: the partition to its GDS
+and views (``make GRADE=... handoff-quad``), then the top to its GDS. All
+twelve layouts came out with the same bytes as the work tree's, which the
+sign-off runs above judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``6_final.def``
+     - ``6_final.gds``
+     - ``6_final.v``
+   * - ``lsm_quad_r03``
+     - ``c3442207``
+     - ``5b1114ca``
+     - ``9a1f36dc``
+   * - ``lsm_top_r03``
+     - ``46cb4e6c``
+     - ``2000b287``
+     - ``25f6b973``
+   * - ``lsm_quad_s150_r03``
+     - ``279f108a``
+     - ``c1353551``
+     - ``7597e984``
+   * - ``lsm_top_s150_r03``
+     - ``da7fe9b6``
+     - ``1f9b5bb0``
+     - ``16f3ea8c``
+   * - ``lsm_quad_d512``
+     - ``750ff608``
+     - ``1ba0026b``
+     - ``e424d2aa``
+   * - ``lsm_top_d512``
+     - ``6c416ad2``
+     - ``bd5951ab``
+     - ``8e681a03``
+
+The first eight characters of each sha256 are given. A first try made only
+each partition's GDS before its top. The top then read the partition's early
+views, which make takes from the partition's clock tree when the routed
+partition's own views do not yet exist as make starts, and all three tops
+came out different from their power grid on: the Metal5 straps of the top's
+own grid stop where the abstract shows Metal5, and the early abstract shows
+it in other places. D512's top failed at global route on that abstract
+(``GRT-0232``, 845 nets across a 36 um edge beside ``u_quad2`` and
+``u_quad3``). The top must therefore be made after ``handoff-quad`` of its
+grade, as ``make signoff``, ``make signoff-r03`` and the other chains do with a
+make of their own for each level. A single make from an empty build folder
+that builds a top builds it on the early views, since make picks the views
+when it starts; a later make then builds the top again on the partition's
+own views.
+
 The project's checks of the four layouts (``make GRADE=r03`` and ``make
 GRADE=s150_r03`` of ``checks-quad``, ``r03-check-utilization-bad``,
 ``checks-top`` and ``cell-counts``):

@@ -186,11 +186,13 @@ timing at the top (below). The layouts are of the flow of commit `94d6a22`,
 the sign-off runs of the bench of commit `1b16e2e`; the released
 configurations did not change.
 
+A clean checkout of commit `2096484` rebuilt all six layouts of revision 03
+and D512 with the same DEF, GDS and netlist bytes as the signed-off ones
+(`runs/r03.rst`).
+
 Open: `make signoff` (eleven configurations in three chains), `make release`
 and `make handoff` from one clean checkout, which would make release 1.5, were
-not run for revision 03; the work tree's layouts were built by make from the
-committed files, but not yet again from a clean checkout. Until then release
-1.4 below is the latest release, and its products are revision 02 with the
+not run for revision 03. Until then release 1.4 below is the latest release, and its products are revision 02 with the
 three faults. A project check fails: flow timing against sign-off at
 `lsm_top_r03` is 42 ps apart, over the 25 ps bar, at the slow corner's hold,
 where the flow reads the readout output `daq_tdata[14]` at +0.355 ns and
@@ -329,7 +331,11 @@ Revision 03).
 Any layout target builds the D512 level with
 `GRADE=d512` (*Physical design*, Derivative D512).
 Any layout target builds the S150 level instead with `GRADE=s150`, such as
-`make GRADE=s150 finish-top` (*Physical design*, Speed grade S150). `make
+`make GRADE=s150 finish-top` (*Physical design*, Speed grade S150). Make a
+grade's `handoff-quad` before its top in a make of its own, as the sign-off
+chains do: make picks the partition views when it starts, and a top made
+while the routed partition's views do not exist yet is built on the early
+views from the partition's clock tree, and comes out different. `make
 timing-quad` and `make timing-top` time each routed stage on OpenROAD's
 extraction, one mode and corner a session, and `make flow-timing` and `make
 flow-timing-eco1` hold them to the sign-off runs. `make sram-fault-runs` runs
