@@ -495,7 +495,12 @@ Before that, ``make views-quad`` writes early views under
 ``build/lsm_quad/abstract/``, one corner a session, from the partition's clock
 tree stage (or its placement, if it has no tree yet), from its constraints
 without the port driving cells. The early abstract blocks every layer that the
-partition uses over its whole die.
+partition uses over its whole die. Make picks one set or the other when it
+starts, so a top made in the same make as its partition's routed views, from
+an empty build folder, is built on the early views and differs from the
+signed-off top from its grid on. Make ``handoff-quad`` first, in a make of its
+own, as the sign-off chains do; a later make builds such a top again on the
+routed partition's views.
 
 .. list-table::
    :header-rows: 1
