@@ -312,7 +312,8 @@ signoff`. `.ci/run` with an empty `HOME` on a clean checkout of commit
 `5df5233` took 1,556 s on an otherwise idle machine (`runs/ci_checks.rst`).
 
 `make` builds both levels to their routed and filled GDS, and revision 02's
-ECO of the top. `make signoff` builds and judges all eleven configurations. It
+ECO of the top; from an empty build folder, run `make handoff-quad` first, so
+that the top reads the routed partition's views (below). `make signoff` builds and judges all eleven configurations. It
 builds the released and S150 layouts first, which revision 03's sign-off runs
 compare with, and then runs three chains: the released chain (`lsm_quad`,
 `lsm_top`, then the ECO and `lsm_top_eco1`, and the project's checks on both
