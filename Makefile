@@ -440,8 +440,9 @@ signoff: $(SRAM_KIT_COPY) eco1-sources eco2-sources d512-sources $(D512_SRAM_KIT
 	@echo "signoff: the released and S150 layouts first (log $(SIGNOFF_LAYOUT_LOG)), then the released levels here," \
 	    "the S150 and D512 levels and the revision 03 levels beside them (logs in $(dir $(SIGNOFF_S150_LOG)))"
 	@start=$$(date +%s); \
-	$(S150_MAKE) handoff-quad finish-top > $(SIGNOFF_LAYOUT_LOG) 2>&1 & s150_layouts=$$!; \
-	$(MAKE) --no-print-directory eco1 > $(SIGNOFF_LAYOUT_LOG).released 2>&1; released_layouts=$$?; \
+	{ $(S150_MAKE) handoff-quad && $(S150_MAKE) finish-top; } > $(SIGNOFF_LAYOUT_LOG) 2>&1 & s150_layouts=$$!; \
+	{ $(MAKE) --no-print-directory handoff-quad && $(MAKE) --no-print-directory eco1; } \
+	    > $(SIGNOFF_LAYOUT_LOG).released 2>&1; released_layouts=$$?; \
 	wait $$s150_layouts; s150_layouts=$$?; \
 	if [ $$released_layouts -ne 0 ] || [ $$s150_layouts -ne 0 ]; then \
 	    tail -n 30 $(SIGNOFF_LAYOUT_LOG).released $(SIGNOFF_LAYOUT_LOG); \

@@ -314,8 +314,8 @@ signoff`. `.ci/run` with an empty `HOME` on a clean checkout of commit
 `make` builds both levels to their routed and filled GDS, and revision 02's
 ECO of the top; from an empty build folder, run `make handoff-quad` first, so
 that the top reads the routed partition's views (below). `make signoff` builds and judges all eleven configurations. It
-builds the released and S150 layouts first, which revision 03's sign-off runs
-compare with, and then runs three chains: the released chain (`lsm_quad`,
+builds the released and S150 layouts first, each partition's views in a make
+before its top's, which revision 03's sign-off runs compare with, and then runs three chains: the released chain (`lsm_quad`,
 `lsm_top`, then the ECO and `lsm_top_eco1`, and the project's checks on both
 top layouts), the S150 chain (`make signoff-s150`) followed by D512 (`make
 signoff-d512`), and revision 03 at 137.5 MHz (`make signoff-r03`) followed by
