@@ -177,6 +177,17 @@ ports' difference did not reach the compared figures; in this layout the
 readout port is the flow's worst hold at the slow corner. The flow is the pessimistic side. The check stays failing and is listed
 in the README.
 
+The release bars (``signoff run ... --release``, as ``make release-r03`` and
+``make release-s150_r03`` run them) passed at all four levels on the same
+layouts and bench, in the work tree:
+
+.. code-block:: text
+
+   SIGNOFF PASS lsm_quad_r03: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lsm_top_r03: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS lsm_quad_s150_r03: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS lsm_top_s150_r03: 32 passed; not applicable: rebuilt, faults
+
 Rebuilt from a clean checkout
 -----------------------------
 

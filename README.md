@@ -187,7 +187,8 @@ the sign-off runs of the bench of commit `1b16e2e`; the released
 configurations did not change.
 
 A clean checkout of commit `2096484` rebuilt all six layouts of revision 03
-and D512 with the same DEF, GDS and netlist bytes as the signed-off ones
+and D512 with the same DEF, GDS and netlist bytes as the signed-off ones, and
+the release bars passed at the four revision 03 levels in the work tree
 (`runs/r03.rst`).
 
 Open: `make signoff` (eleven configurations in three chains), `make release`
