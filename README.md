@@ -199,7 +199,9 @@ three faults. A project check fails: flow timing against sign-off at
 where the flow reads the readout output `daq_tdata[14]` at +0.355 ns and
 sign-off every output at +0.448 ns or more. It is the timers' known
 difference on output ports (below), on the safe side, and the flow's timing
-step is unchanged; `make checks-r03` and so `make signoff` stop there. Known
+step is unchanged. `make checks-r03` stops there, before its cell counts and
+netlist checks (which passed when run by themselves), so `make signoff-r03`
+and `make signoff` end failing. Known
 for revision 03, each listed in its record: the capture write pointer that
 steps in the stop and re-arm cycles survives in both partitions' control
 draws, and the bench has no test for it, since the ports do not show a
