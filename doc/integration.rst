@@ -129,10 +129,13 @@ the same and the block drops into revision 02's place.
        cycles in all
    * - After ``rst_core_n`` or ``rst_ahb_n`` rises
      - the first address phase taken is the one that ends at the fifth
-       rising edge of ``clk_ahb``; earlier ones get ERROR
+       rising edge of ``clk_ahb``. After ``rst_core_n`` rises, earlier ones
+       get ERROR; after ``rst_ahb_n`` rises, those that end at the third and
+       fourth get ERROR, and the master must not start one before the third
    * - ``rst_core_n`` during a transfer
-     - a fall in the last two cycles of the data phase may complete the
-       transfer with OKAY; an earlier one gives the two-cycle ERROR
+     - the transfer completes with OKAY if ``rst_core_n`` falls in the last
+       three cycles of the data phase; either outcome is possible if it falls
+       in the fourth-to-last; an earlier fall gives the two-cycle ERROR
    * - ``ID``
      - ``32'h4C53_4D03``
    * - Cells, timing, power
@@ -168,8 +171,10 @@ revision 02; a library can hold both blocks side by side.
    * - AHB bridge and resets (revision 03)
      - one wait state more on every transfer; after either reset rises, the
        first address phase taken is the one that ends at the fifth rising
-       edge of ``clk_ahb``, and earlier ones get ERROR (*Interface*,
-       Revision 03)
+       edge of ``clk_ahb``. After ``rst_core_n`` rises, earlier ones get
+       ERROR; after ``rst_ahb_n`` rises, those that end at the third and
+       fourth get ERROR, and the master must not start one before the third
+       (*Interface*, Revision 03)
    * - Event format
      - beat 3 carries 10-bit ``pre`` and ``post``; link header bits 6 and 5
        carry the ninth bits of F and S; an event of 512-word windows is

@@ -74,8 +74,9 @@ this table gives.
        fourth get ERROR
    * - Transfer in its data phase when ``rst_core_n`` falls
      - completes if its OKAY is already on ``ahb_hreadyout``, else ERROR
-     - completes with OKAY if ``rst_core_n`` falls in the last two cycles of
-       the data phase, else a two-cycle ERROR
+     - completes with OKAY if ``rst_core_n`` falls in the last three cycles
+       of the data phase; either outcome is possible if it falls in the
+       fourth-to-last; an earlier fall gives the two-cycle ERROR
    * - ``ID`` (0x000)
      - ``32'h4C53_4D02``
      - ``32'h4C53_4D03``; D512 ``32'h4C53_4D83``

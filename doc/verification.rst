@@ -570,8 +570,16 @@ names them. The run list stays the twelve runs.
      - is made in the address phase that ends at the fifth rising edge of
        ``clk_ahb`` after the later reset pin rose, and must get OKAY.
    * - Core reset in a write
-     - A reset in the last two cycles of the write's data phase may complete
-       it with OKAY. An earlier one must give ERROR.
+     - The reset falls 1 ns after the falling edge of ``clk_ahb`` in each
+       cycle from the write's address phase to the one after its data phase.
+       OKAY is accepted for a fall in the last three cycles of the data
+       phase or later, and ERROR for a fall before the cycle in which the
+       ERROR ends. A fall in the fourth-to-last cycle or earlier must
+       therefore give ERROR, which *Interface* leaves open for the
+       fourth-to-last: the simulator's synchronizer never resolves late.
+       ``make eco2-bench`` at commit ``2ca5405`` (``ahb`` run, seed 1) gave
+       OKAY for falls in cycles 5 to 7 of the seven-cycle data phase and
+       after it, and ERROR for earlier ones.
    * - Model
      - ``ID_VALUE`` is ``32'h4C53_4D03``. The fourth errored word in a row
        drops lock in the second window after it, in place of rules 2 and 3

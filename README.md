@@ -206,8 +206,10 @@ for revision 03, each listed in its record: the capture write pointer that
 steps in the stop and re-arm cycles survives in both partitions' control
 draws, and the bench has no test for it, since the ports do not show a
 link's re-arm cycle; the S150 partition's worst setup path keeps +0.018 ns (a
-scan input in `func`); a core reset in the last two cycles of a transfer's
-data phase completes it with OKAY, as the interface guide now states;
+scan input in `func`); a transfer completes with OKAY if `rst_core_n` falls in
+the last three cycles of its data phase, either outcome is possible if it falls
+in the fourth-to-last, and an earlier fall gives the two-cycle ERROR (interface
+guide, Revision 03);
 revision 02's bench, locked with its release, keeps its early drop of lock
 after four errored words and its disparity kept over a relock at the same
 offset, which revision 03's bench mends (`doc/verification.rst`).
