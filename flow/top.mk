@@ -32,8 +32,9 @@ $(QUAD_EARLY_VIEWS)/$(QUAD_MODULE).fast.lib: $(QUAD)/stamps/views
 	$(call run_stage,flow/top_abstract.tcl,$(QUAD),$(QUAD_MODULE),$(QUAD_SDC),$(QUAD)/logs/views_fast.log)
 views-quad: $(addprefix $(QUAD_EARLY_VIEWS)/$(QUAD_MODULE).,lef slow.lib typ.lib fast.lib)
 
-# Views that the top is built with: the routed partition's own, once they exist, else the early ones
-QUAD_VIEWS ?= $(if $(wildcard $(QUAD)/views/$(QUAD_MODULE).lef),$(QUAD)/views,$(QUAD_EARLY_VIEWS))
+# Views that the top is built with: the routed partition's own, which make builds first; EARLY_VIEWS=1
+# builds the top on the early views, to work on it before the partition is routed
+QUAD_VIEWS ?= $(if $(EARLY_VIEWS),$(QUAD_EARLY_VIEWS),$(QUAD)/views)
 QUAD_VIEW_FILES := $(addprefix $(QUAD_VIEWS)/$(QUAD_MODULE).,lef slow.lib typ.lib fast.lib)
 export QUAD_LEF := $(QUAD_VIEWS)/$(QUAD_MODULE).lef
 export QUAD_LIB_SLOW := $(QUAD_VIEWS)/$(QUAD_MODULE).slow.lib
