@@ -489,18 +489,15 @@ Building the top
 
 The top's stages are in ``flow/top.mk`` and its settings in
 ``flow/top_settings.tcl``. They read the top's synthesized netlist and the
-partition's views. Once the partition is routed, these are its own views under
-``build/lsm_quad/views/``, the same ones that the sign-off command reads.
-Before that, ``make views-quad`` writes early views under
-``build/lsm_quad/abstract/``, one corner a session, from the partition's clock
-tree stage (or its placement, if it has no tree yet), from its constraints
-without the port driving cells. The early abstract blocks every layer that the
-partition uses over its whole die. Make picks one set or the other when it
-starts, so a top made in the same make as its partition's routed views, from
-an empty build folder, is built on the early views and differs from the
-signed-off top from its grid on. Make ``handoff-quad`` first, in a make of its
-own, as the sign-off chains do; a later make builds such a top again on the
-routed partition's views.
+partition's own views under ``build/lsm_quad/views/``, the same ones that the
+sign-off command reads, so make routes the partition and writes its views
+before it starts the top. To work on the top before the partition is routed,
+``make views-quad`` writes early views under ``build/lsm_quad/abstract/``, one
+corner a session, from the partition's clock tree stage (or its placement, if
+it has no tree yet), from its constraints without the port driving cells, and
+``EARLY_VIEWS=1`` builds the top on them. The early abstract blocks every layer
+that the partition uses over its whole die, so such a top differs from the
+signed-off one from its grid on.
 
 .. list-table::
    :header-rows: 1

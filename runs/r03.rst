@@ -231,18 +231,25 @@ sign-off runs above judged:
 
 The first eight characters of each sha256 are given. A first try made only
 each partition's GDS before its top. The top then read the partition's early
-views, which make takes from the partition's clock tree when the routed
-partition's own views do not yet exist as make starts, and all three tops
+views, which make took from the partition's clock tree when the routed
+partition's own views did not yet exist as make started, and all three tops
 came out different from their power grid on: the Metal5 straps of the top's
 own grid stop where the abstract shows Metal5, and the early abstract shows
 it in other places. D512's top failed at global route on that abstract
 (``GRT-0232``, 845 nets across a 36 um edge beside ``u_quad2`` and
-``u_quad3``). The top must therefore be made after ``handoff-quad`` of its
-grade, as ``make signoff``, ``make signoff-r03`` and the other chains do with a
-make of their own for each level. A single make from an empty build folder
-that builds a top builds it on the early views, since make picks the views
-when it starts; a later make then builds the top again on the partition's
-own views.
+``u_quad3``).
+
+Since commit ``76dda6b`` the top stages read the routed partition's views
+unless ``EARLY_VIEWS=1`` is given, so make writes those views before it starts
+the top. A clone of ``76dda6b`` into another empty build folder ran, side by
+side, ``make GRADE=r03 finish-top``, ``make GRADE=d512 finish-top`` and a plain
+``make``, one make each. Each routed its partition, wrote the partition's views
+and only then floorplanned its top. ``lsm_quad_r03``, ``lsm_top_r03``,
+``lsm_quad_d512`` and ``lsm_top_d512`` came out with the DEF, GDS and netlist
+bytes in the table above, and ``lsm_quad``, ``lsm_top`` and ``lsm_top_eco1``
+with the GDS bytes of release 1.4 (``sha256sum -c
+flow/released_gds.sha256``: OK for those three; the S150 levels were not
+built there). The three makes took 25 minutes side by side.
 
 The project's checks of the four layouts (``make GRADE=r03`` and ``make
 GRADE=s150_r03`` of ``checks-quad``, ``r03-check-utilization-bad``,

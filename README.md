@@ -189,7 +189,12 @@ configurations did not change.
 A clean checkout of commit `2096484` rebuilt all six layouts of revision 03
 and D512 with the same DEF, GDS and netlist bytes as the signed-off ones, and
 the release bars passed at the four revision 03 levels in the work tree
-(`runs/r03.rst`).
+(`runs/r03.rst`). Since commit `76dda6b` make writes the routed partition's
+views before it starts a top, so a single make from an empty build folder
+builds the signed-off layouts: in a clone of `76dda6b`, `make GRADE=r03
+finish-top`, `make GRADE=d512 finish-top` and a plain `make` gave the same
+bytes for revision 03's and D512's layouts and release 1.4's GDS for the
+released levels (`runs/r03.rst`).
 
 Open: `make signoff` (eleven configurations in three chains), `make release`
 and `make handoff` from one clean checkout, which would make release 1.5, were
@@ -317,8 +322,8 @@ signoff`. `.ci/run` with an empty `HOME` on a clean checkout of commit
 `5df5233` took 1,556 s on an otherwise idle machine (`runs/ci_checks.rst`).
 
 `make` builds both levels to their routed and filled GDS, and revision 02's
-ECO of the top; from an empty build folder, run `make handoff-quad` first, so
-that the top reads the routed partition's views (below). `make signoff` builds and judges all eleven configurations. It
+ECO of the top, each top on its routed partition's views, which make writes
+before it starts the top. `make signoff` builds and judges all eleven configurations. It
 builds the released and S150 layouts first, each partition's views in a make
 before its top's, which revision 03's sign-off runs compare with, and then runs three chains: the released chain (`lsm_quad`,
 `lsm_top`, then the ECO and `lsm_top_eco1`, and the project's checks on both
@@ -337,11 +342,10 @@ Revision 03).
 Any layout target builds the D512 level with
 `GRADE=d512` (*Physical design*, Derivative D512).
 Any layout target builds the S150 level instead with `GRADE=s150`, such as
-`make GRADE=s150 finish-top` (*Physical design*, Speed grade S150). Make a
-grade's `handoff-quad` before its top in a make of its own, as the sign-off
-chains do: make picks the partition views when it starts, and a top made
-while the routed partition's views do not exist yet is built on the early
-views from the partition's clock tree, and comes out different. `make
+`make GRADE=s150 finish-top` (*Physical design*, Speed grade S150).
+`EARLY_VIEWS=1` builds a top on the early views from the partition's clock
+tree instead, to work on it before the partition is routed; such a top comes
+out different from the signed-off one (*Physical design*, Building the top). `make
 timing-quad` and `make timing-top` time each routed stage on OpenROAD's
 extraction, one mode and corner a session, and `make flow-timing` and `make
 flow-timing-eco1` hold them to the sign-off runs. `make sram-fault-runs` runs
