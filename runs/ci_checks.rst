@@ -121,3 +121,12 @@ one K28.5 form at one window position (``make eco2-comma-bad``, two bad cases,
    eco2-comma-bad minus: PASS, the single-form phase refused it
    eco2-comma-bad plus: PASS, the single-form phase refused it
    ci: flow 0, early 0, checks 0, locks 0, D512 partition 0, D512 top 0, 1554 s
+
+On a clean checkout of ``b1a4fb0``, whose top stages read the routed
+partition's views by default, ``.ci/run`` with an empty ``HOME`` and only
+``PATH`` in its environment passed in 1,537 s on an otherwise idle machine
+(CI builds no top layout, so the change does not reach it):
+
+.. code-block:: text
+
+   ci: flow 0, early 0, checks 0, locks 0, D512 partition 0, D512 top 0, 1536 s

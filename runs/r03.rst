@@ -251,6 +251,16 @@ with the GDS bytes of release 1.4 (``sha256sum -c
 flow/released_gds.sha256``: OK for those three; the S150 levels were not
 built there). The three makes took 25 minutes side by side.
 
+The same fault had reached the work tree: its ``lsm_top``, ``lsm_top_eco1``
+and ``lsm_top_s150`` had been built again on the early views in an earlier
+make, and their GDS no longer matched release 1.4. The revision 03 tops'
+sign-off runs above held them to that ``lsm_top_eco1``. Its DEF's ``DIEAREA``
+line and ``PINS`` section are the same bytes as those of the clone's, whose
+GDS is release 1.4's, so the ports, pins, pin order and outline that those runs
+compared are the released ones. A make in the work tree at ``76dda6b`` then
+built the three tops again on the routed views, and all five released GDS
+match ``flow/released_gds.sha256``.
+
 The project's checks of the four layouts (``make GRADE=r03`` and ``make
 GRADE=s150_r03`` of ``checks-quad``, ``r03-check-utilization-bad``,
 ``checks-top`` and ``cell-counts``):
