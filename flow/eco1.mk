@@ -62,10 +62,16 @@ $(ECO1)/6_2_filled.gds: $(ECO1)/6_1_merged.gds flow/top_fill.py
 	    python3 flow/top_fill.py > $(ECO1)/logs/6_final_fill.log 2>&1 || { tail -20 $(ECO1)/logs/6_final_fill.log; exit 1; }
 	@grep -E "^fill: " $(ECO1)/logs/6_final_fill.log
 
+# Metal1 to Metal5 filled again by the kit's filler rules, and slits cut into TopMetal2 over 30 um wide
+$(ECO1)/6_3_filled.gds: $(ECO1)/6_2_filled.gds flow/top_fill_rules.py
+	DESIGN_NAME=lsm_top PARTITION_NAME=lsm_quad LAYOUT_GDS=$< FILLED_GDS=$@ $(TOP_FILL_SETTINGS) \
+	    python3 flow/top_fill_rules.py > $(ECO1)/logs/6_3_fill_rules.log 2>&1 || { tail -20 $(ECO1)/logs/6_3_fill_rules.log; exit 1; }
+	@grep -E "^fill_rules: " $(ECO1)/logs/6_3_fill_rules.log
+
 # Release 1.2's Activ and GatPoly fill in place of the new one
 # The fill script keeps front-end fill off every instance's outline, via instances of the DEF among them,
 # so new wiring moves a few Activ and GatPoly fill squares; a metal-only change keeps the release's.
-$(ECO1)/6_final.gds: $(ECO1)/6_2_filled.gds $(TOP)/6_final.gds eco/eco1/keep_base_fill.py
+$(ECO1)/6_final.gds: $(ECO1)/6_3_filled.gds $(TOP)/6_final.gds eco/eco1/keep_base_fill.py
 	RELEASE_GDS=$(TOP)/6_final.gds FILLED_GDS=$< LAYOUT_GDS=$@.new python3 eco/eco1/keep_base_fill.py \
 	    > $(ECO1)/logs/6_final_base_fill.log 2>&1 || { tail -20 $(ECO1)/logs/6_final_base_fill.log; exit 1; }
 	@cat $(ECO1)/logs/6_final_base_fill.log

@@ -7,7 +7,7 @@ TOP_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 
 .PHONY: views-quad floorplan-top place-top cts-top grt-top route-top eco-top finish-top signoff-top image-top image-route-top clean-top \
-        checks-top checks-top-bad check-tm2 check-tm2-bad check-spares-top check-antenna-top check-antenna-top-bad \
+        checks-top checks-top-bad check-fill-slits-bad check-tm2 check-tm2-bad check-spares-top check-antenna-top check-antenna-top-bad \
         check-level-clocks check-level-clocks-bad check-flat check-flat-bad timing-top
 ALL_TARGETS += finish-top
 
@@ -128,10 +128,16 @@ $(TOP)/6_1_merged.gds: $(TOP)/6_final.odb $(QUAD_GDS) flow/top_gds.py
 # Metal fill of the top's own area on every layer the kit fills, and TopMetal2 over the whole die
 # Fill keeps 2 um off the die edge and 0.45 um off drawn metal, and TopMetal2 stays under 66% of the die.
 TOP_FILL_SETTINGS := FILL_EDGE=2.0 FILL_METAL_CLEARANCE=0.45 FILL_TM2_CAP=66
-$(TOP)/6_final.gds: $(TOP)/6_1_merged.gds flow/top_fill.py
+$(TOP)/6_2_filled.gds: $(TOP)/6_1_merged.gds flow/top_fill.py
 	DESIGN_NAME=$(TOP_MODULE) PARTITION_NAME=$(QUAD_MODULE) LAYOUT_GDS=$< FILLED_GDS=$@ $(TOP_FILL_SETTINGS) \
-	    python3 flow/top_fill.py > $(TOP)/logs/6_final_fill.log 2>&1 || { tail -20 $(TOP)/logs/6_final_fill.log; exit 1; }
-	@grep -E "^fill: " $(TOP)/logs/6_final_fill.log
+	    python3 flow/top_fill.py > $(TOP)/logs/6_2_fill.log 2>&1 || { tail -20 $(TOP)/logs/6_2_fill.log; exit 1; }
+	@grep -E "^fill: " $(TOP)/logs/6_2_fill.log
+
+# Metal1 to Metal5 filled again by the kit's filler rules, and slits cut into TopMetal2 over 30 um wide
+$(TOP)/6_final.gds: $(TOP)/6_2_filled.gds flow/top_fill_rules.py
+	DESIGN_NAME=$(TOP_MODULE) PARTITION_NAME=$(QUAD_MODULE) LAYOUT_GDS=$< FILLED_GDS=$@ $(TOP_FILL_SETTINGS) \
+	    python3 flow/top_fill_rules.py > $(TOP)/logs/6_final_fill_rules.log 2>&1 || { tail -20 $(TOP)/logs/6_final_fill_rules.log; exit 1; }
+	@grep -E "^fill_rules: " $(TOP)/logs/6_final_fill_rules.log
 finish-top: $(TOP)/6_final.gds
 
 # Own checks of the finished top
@@ -217,7 +223,14 @@ check-spares-top: $(TOP)/6_final.odb
 	python3 scripts/check_decap.py --def $(TOP)/6_final.def $(TOP_LEFS)
 
 checks-top: check-tm2 check-spares-top check-level-clocks check-flat check-antenna-top
-checks-top-bad: check-tm2-bad check-antenna-top-bad check-level-clocks-bad check-flat-bad
+# The filler-rule step refuses TopMetal2 wider than 30 um that it cannot slit: here TopVia2 covers every such plate
+check-fill-slits-bad: $(TOP)/6_2_filled.gds
+	@mkdir -p $(BUILD)/fill_slits_bad
+	python3 tests/cases/tm2_no_slit_room.py $(TOP_MODULE) $< $(BUILD)/fill_slits_bad/$(TOP_MODULE).gds
+	$(call refuse,$@,DESIGN_NAME=$(TOP_MODULE) PARTITION_NAME=$(QUAD_MODULE) LAYOUT_GDS=$(BUILD)/fill_slits_bad/$(TOP_MODULE).gds \
+	    FILLED_GDS=$(BUILD)/fill_slits_bad/filled.gds $(TOP_FILL_SETTINGS) python3 flow/top_fill_rules.py)
+
+checks-top-bad: check-tm2-bad check-antenna-top-bad check-level-clocks-bad check-flat-bad check-fill-slits-bad
 
 # The partition's sign-off report, copied for the top's run only if it judged the GDS that the top merged
 QUAD_SIGNOFF ?= $(QUAD)/signoff
