@@ -51,10 +51,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
 
-# The main rules run on the whole die; the extra rules are left to a release, as for every die of this size
-[decks]
-extra_rules = false
-
 # The slave tells transfers from IDLE and BUSY by ahb_htrans[1] alone
 [[allow]]
 what = "unread_input"
