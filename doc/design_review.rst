@@ -282,7 +282,11 @@ works from the Liberty, so nothing fails on it.
        and, where a stage differs, stage scripts (``flow/s150/``), which run
        the released stage scripts with S150's settings laid over the
        released ones. The released levels build at their pinned thread
-       count, and their final GDS is compared with release 1.3's sha256.
+       count, and their final GDS is compared with the recorded sha256:
+       the partitions' are release 1.3's and 1.4's bytes, and the tops'
+       those of the filler-rule fill step, whose GDS differ from release
+       1.4's on the metal fill and TopMetal2 slit layers alone
+       (``runs/fill_rules.rst``).
      - the lock check in CI and in every sign-off run; ``make
        check-released-gds`` in ``make signoff``, and ``make
        check-released-gds-bad`` (one byte changed, refused)

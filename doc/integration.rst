@@ -375,6 +375,13 @@ bars and trunks must not be touched from outside.
    * - Current of a rail
      - 170.4 mA, 213.0 mA at 1.25 times that power
 
+Each VDD tap carries four slits (TopMetal2 slit, 134/24) in the GDS, 3 um
+wide and 9.51 um long, from 1 um to 22 um in from the die edge, since
+the kit allows TopMetal2 no wider than 30 um without a slit; the VSS taps are
+too shallow to need them. The LEF pins show each tap whole. Where your own
+TopMetal2 joins a tap and forms a plate over 30 um wide, that plate needs its
+own slits.
+
 The current column assumes that the six taps of a rail share the current
 equally, which the drop analysis does not report tap by tap. At 1.25 times the
 window's power each tap carries about 35.5 mA.

@@ -695,7 +695,9 @@ taps stand near the middle of each third of the edge, VDD one rail pitch west
 of it and VSS one pitch east, so that no two taps are neighbours and each can
 widen to 5 um from the next trunk. The taps are the only supply pins of the
 top, and the partitions join the trunks through a macro grid that holds
-nothing but the TopMetal1 to TopMetal2 connection.
+nothing but the TopMetal1 to TopMetal2 connection. Widened, each tap is 32 um
+wide, over the kit's 30 um of TopMetal2 without a slit, so the VDD taps, which
+are 38.58 um deep, carry slits in the GDS (*Top fill and GDS*).
 
 The grid generator cuts the Metal5 straps only where a partition's abstract
 shows Metal5 at their height. Elsewhere they crossed the partition and passed
@@ -874,10 +876,14 @@ Top fill and GDS
 ``flow/top_gds.py`` streams the final DEF with KLayout, with the kit's layer
 map and every LEF named by its full path, and puts the standard cells', the
 SRAMs' and the partition's own layouts in place of their LEF views. It refuses
-a partition that is still its abstract. ``flow/top_fill.py`` then fills the
-top's own area, the die less the four partitions, on every layer that the kit
-fills, and TopMetal2 over the whole die. It also draws the die outline on the
-boundary layer (189/0), over which the kit's density rules are judged.
+a partition that is still its abstract. ``flow/top_fill.py``, the released
+fill step, then fills the top's own area, the die less the four partitions, on
+every layer that the kit fills, and TopMetal2 over the whole die. It also draws
+the die outline on the boundary layer (189/0), over which the kit's density
+rules are judged. ``flow/top_fill_rules.py`` then takes out the released step's
+Metal1 to Metal5 fill, fills those layers again by the kit's filler rules, and
+cuts slits into the TopMetal2 supply taps. Its output is ``6_final.gds``; the
+released step's is ``6_2_filled.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -889,7 +895,8 @@ boundary layer (189/0), over which the kit's density rules are judged.
      - 3.4 um squares, 5.0 x 1.4 um bars
      - every cell outline by 1.5 um
    * - Metal1 to Metal5
-     - 5, 2, 1, 0.6 and 0.45 um squares, 0.45 um apart
+     - 5 um tiles 0.45 um apart, each cut to the free room, nothing under
+       1 um wide (``flow/top_fill_rules.py``)
      - drawn metal by 0.45 um, the partitions by 1 um
    * - TopMetal1
      - 5 x 10 um bars
@@ -898,13 +905,37 @@ boundary layer (189/0), over which the kit's density rules are judged.
      - 5 x 10 um bars, thinned to 66% of the die
      - the trunks and taps by 3.1 um
 
-Each fill pass moves the pattern's origin until no more squares fit, so the
-narrow channels between wires take fill too. The fill's keep-out holds only the
-top's own shapes, which keeps it quick, so the fill stays clear of the
-partitions' edges, where their pins and edge wires stand. Metal2 is the layer
-that sets the fill: the partitions reach about 30% on it, and the kit asks for
-35% over the die, so the top's own area needs about 47%. The top's own area
-reads 47.8% on Metal2 (run top-20).
+The released step's Metal1 to Metal5 fill ended in 0.6 and 0.45 um squares,
+under the kit's least filler width of 1 um (MxFil.a1), and its passes, which
+move the pattern's origin, set some squares closer than the 0.42 um filler
+spacing (MxFil.b). The filler-rule step cuts the free room (the top's own area
+2 um inside the die edge and 1 um clear of the partitions, less drawn metal
+grown by 0.45 um) by a grid of 5 um tiles 0.45 um apart, 5 um being the kit's
+largest filler, and opens each piece with a 1 um square, which leaves no part
+narrower than 1 um. A piece that still breaks the width or spacing rule, where
+the opening split a neck of the free room, is left out whole (642 to 742 pieces
+on Metal2 of each top). The step refuses its output if any fault is left. The
+fill's keep-out holds only the top's own shapes, which keeps it quick, so the
+fill stays clear of the partitions' edges, where their pins and edge wires
+stand.
+
+Metal2 is the layer that sets the fill: the partitions reach about 30% on it,
+and the kit asks for 35% over the die, so the top's own area needs about 47%.
+The tiles reach 52.2% of the top's own area on Metal2 and 37.0% of the die at
+``lsm_top`` (``runs/fill_rules.rst``), against 48.1% and 35.5% with the released
+squares.
+
+The supply taps at the die edge are TopMetal2 plates 32 um wide
+(*Top floorplan and power grid*, Power grid), over the 30 um that the kit allows without a slit
+(Slt.c.TM2). The VDD taps are 38.58 um deep, so a 30 um square fits in them;
+the VSS taps are 18.50 um deep and need none. The step cuts four slits (134/24)
+into each VDD tap, two columns of two, each 3 um wide and 9.51 um long, along
+the tap, 1 um inside the metal and 1 um off TopVia2, with at most 8 um of metal
+between them, in the tap's part between the die edge and the VDD bar's vias.
+It refuses its output if TopMetal2 anywhere still holds a 30 um square without
+a slit, and ``make check-fill-slits-bad`` shows it refusing a layout whose taps
+TopVia2 covers. The slits are in the GDS alone: the DEF, the pins and the
+abstract show each tap whole.
 
 Checks of the top
 ~~~~~~~~~~~~~~~~~
@@ -1025,8 +1056,9 @@ writing to ``build/lsm_top_eco1/``:
        writes ``6_final.odb``, ``.def`` and ``.v``
    * - ``flow/extract.tcl``, ``flow/report_scene.tcl``
      - parasitics and timing of the ECO's layout, as for the release's stages
-   * - ``flow/top_gds.py``, ``flow/top_fill.py``
-     - merged and filled GDS, with the release's settings
+   * - ``flow/top_gds.py``, ``flow/top_fill.py``, ``flow/top_fill_rules.py``
+     - merged and filled GDS, with the release's settings, then the metal fill
+       by the filler rules and the TopMetal2 slits
    * - ``eco/eco1/endpoints.tcl``
      - setup and hold of the changed endpoints on both layouts
 

@@ -87,7 +87,7 @@ handoff-s150:
 
 # The released levels' final GDS against their recorded bytes (review G2: the frozen designs are rebuilt to
 # the same GDS); the list holds the sha256 of each: the partitions' are release 1.3's and 1.4's, the tops'
-# those of the filler-rule fill and TopMetal2 slits of flow/top_fill.py (runs/fill_rules.rst)
+# those of the filler-rule fill and TopMetal2 slits of flow/top_fill_rules.py (runs/fill_rules.rst)
 .PHONY: check-released-gds check-released-gds-bad
 RELEASED_GDS := flow/released_gds.sha256
 check-released-gds:

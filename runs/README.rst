@@ -116,6 +116,10 @@ Each run that changed the flow has a record here:
    * - ``bench_single_form_commas.rst``
      - revision 03's bench: the comma run's phase of each K28.5 form alone at
        each window position, the model's disparity at a relock, the bad cases
+   * - ``fill_rules.rst``
+     - the tops' metal fill by the kit's filler rules and the TopMetal2
+       slits in the supply taps: the faults found, the mend, the sign-off
+       decks on the new GDS
 
 ``lsm_top_route.png`` shows the routed top of run top-21, made by ``make
 image-route-top``: the four partitions, the spine's wires up the east side and

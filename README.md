@@ -67,7 +67,7 @@ timing and power rest on the kit's Liberty views of the SRAM.
 | Decap share of filler area | >= 60% | partition 89.9%; top 96.8% | quad-16, eco1-02 |
 | Spare cells | 1.5% of instances unused, <= 150 um from a group with an unused one | partition 1.54%, 122.7 um; top 20 of 369 used by ECO 1, 349 unused (1.59%), 146.0 um | quad-16, eco1-02 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | narrowest gap 6.00 um | eco1-02 checks |
-| DRC and LVS, final filled GDS | clean, no waiver | clean at both levels, density rules included at the top | quad-16, eco1-02 sign-off |
+| DRC and LVS, final filled GDS | clean, no waiver | partition clean with the kit's main and extra rules (quad-16 sign-off); both tops clean with the main, extra and density rules on the GDS with the filler-rule fill and slits | quad-16 sign-off; sign-off `drc` and `lvs` at commit `645bbef` (`runs/fill_rules.rst`) |
 | Memory BIST on the final netlist | passes, and fails on a faulty SRAM | passes; flags exactly the faulty SRAMs in each of 17 fault runs and in the bench's two failing-SRAM runs on both levels' netlists | netlist checks, `make bist-fault-eco1`, `make sram-fault-runs-eco1`, gate-level runs |
 | Mutants caught, main and control draws | sign-off command's bars, release bars | partition 28 of 30, 19 of 20; top 26 of 30, 18 of 20 (revision 02, as release 1.2) | quad-16, eco1-02 sign-off and release |
 | Line and branch coverage | sign-off command's bars | partition 100%, 98.8%; top 99.8%, 97.9% | quad-16, eco1-02 sign-off |
@@ -104,7 +104,7 @@ are the same DEF and GDS as the work tree's runs s150-quad-04 and s150-top-02
 | Decap share of filler area | >= 60% | partition 90.0%; top 96.7% | S150 checks |
 | Spare cells | 1.5%, <= 150 um | partition 1.55%, 122.4 um; top 1.70%, 146.0 um | S150 checks |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | narrowest gap 6.00 um | `make GRADE=s150 check-tm2` |
-| DRC and LVS, final filled GDS | clean | clean at both levels | S150 sign-off |
+| DRC and LVS, final filled GDS | clean | partition clean (S150 sign-off); top clean with the main, extra and density rules on the GDS with the filler-rule fill and slits | S150 sign-off; sign-off `drc` and `lvs` at commit `645bbef` |
 | BIST on the final netlists | passes, fails on a faulty SRAM | passes; 17 fault runs and the two failing-SRAM runs flag exactly their SRAMs | `make netlist-checks-s150`, `make sram-fault-runs-s150` |
 | Mutants, main and control draws | sign-off command's bars | partition 28 of 30, 19 of 20; top 26 of 30, 18 of 20 | S150 sign-off |
 | Line and branch coverage | sign-off command's bars | partition 100%, 98.75%; top 99.8%, 97.9% | S150 sign-off |
@@ -130,7 +130,7 @@ The targets not listed are as for revision 02 in each grade.
 | Static IR drop per rail, per level | 0.8% at the power window | partition 0.225% VDD, 0.050% VSS (46.6 mW); top 0.444% VDD, 0.483% VSS (204.8 mW) | partition 0.245% VDD, 0.062% VSS (50.8 mW); top 0.472% VDD, 0.530% VSS (224.2 mW) | sign-off |
 | Mutants, main and control draws | sign-off command's bars | partition 28 of 30, 19 of 20; top 26 of 30, 18 of 20 | the same | sign-off |
 | Line and branch coverage | sign-off command's bars | partition 100%, 98.8%; top 99.8%, 97.7% | the same | sign-off |
-| DRC and LVS, final filled GDS | clean | clean at both levels | clean at both levels | sign-off |
+| DRC and LVS, final filled GDS | clean | partition clean; top clean with the main, extra and density rules on the GDS with the filler-rule fill and slits | the same | sign-off; the tops' `drc` and `lvs` at commit `645bbef` |
 | Flow timing after routing against sign-off | within 25 ps, every mode at both corners | partition within 1 ps; top 42 ps at the slow corner's hold (output port, flow pessimistic), the rest within 2 ps: **fails** | within 3 ps at both levels | `make GRADE=r03 flow-timing`, `GRADE=s150_r03` |
 
 ### Derivative D512
@@ -158,12 +158,32 @@ sign-off runs passed.
 | Decap share of filler area | >= 60% | partition 88.2%; top 97.5% | D512 checks |
 | Spare cells | 1.5%, <= 150 um | partition 1.87%, 116.4 um; top 1.94%, 146.0 um | D512 checks |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um | narrowest gap 6.00 um | `make GRADE=d512 check-tm2` |
-| DRC and LVS, final filled GDS | clean | clean at both levels | D512 sign-off |
+| DRC and LVS, final filled GDS | clean | partition clean; top clean with the main, extra and density rules on the GDS with the filler-rule fill and slits | D512 sign-off; the top's `drc` and `lvs` at commit `645bbef` |
 | BIST on the final netlists, 512 x 64 | passes, fails on a faulty SRAM | passes; 17 fault runs (words up to 511, bits up to 63) and the two failing-SRAM runs flag exactly their SRAMs | `make netlist-checks-d512`, `make sram-fault-runs-d512` |
 | Mutants, main and control draws | sign-off command's bars | partition 28 of 30, 20 of 20; top 26 of 30, 18 of 20 | D512 sign-off |
 | Line and branch coverage | sign-off command's bars | partition 100%, 98.8%; top 99.8%, 97.7% | D512 sign-off |
 
 ## Status
+
+**Top fill and slits.** The six tops' GDS up to commit `9c83d1a` break the
+kit's filler rules on Metal1 to Metal5 (fill squares under the least width of
+1 um, MxFil.a1, and closer than the spacing of 0.42 um, MxFil.b) and its slit
+rule on TopMetal2 (the VDD supply taps are 32 um wide, over the 30 um allowed
+without a slit, Slt.c.TM2). Their sign-off runs did not show it, since the top
+configurations left the kit's extra rules out. From commit `d2afdbe` a step
+after the released fill (`flow/top_fill_rules.py`) fills Metal1 to Metal5
+again with tiles cut to the free room, none under 1 um wide, and cuts four
+slits into each VDD tap; the new GDS differ from the earlier ones on those
+fill layers and the slit layer alone (`runs/fill_rules.rst`). From commit
+`645bbef` the top configurations run the extra rules. On the new GDS the six
+tops pass sign-off's `drc` check (the main and extra rules and density) and
+its `lvs` check, and the five partitions, whose GDS did not change, pass both
+with the extra rules (`signoff run --only drc,lvs`, at commit `645bbef`).
+`make check-fill-slits-bad` shows the step refusing taps that it cannot slit.
+Not run on the new GDS: the tops' whole sign-off runs (their other checks read
+the DEF, netlists, parasitics and benches, which did not change), the release
+bars and `make signoff`; the SIGNOFF PASS rows of the tops in
+`runs/signoff.csv` are of the GDS before.
 
 **Revision 03** mends the three faults of revision 02's RTL (review J1 to J3):
 `lsm_capture` takes the cleared count's result for `filled` at a re-arm, and
@@ -176,8 +196,8 @@ crossing groups and passes on revision 03's. The bench's `comma` run sends
 each K28.5 form alone at each of the 40 window positions and refuses a link
 blind to either form at one position (`make eco2-comma-bad`), which the S150
 levels' mutant draws had shown missing (`runs/bench_single_form_commas.rst`).
-In the work tree revision 03 has SIGNOFF PASS at all six of its levels, with
-that bench: `lsm_quad_r03`, `lsm_top_r03`, `lsm_quad_s150_r03` and
+In the work tree revision 03 had SIGNOFF PASS at all six of its levels, with
+that bench, on the GDS before the filler-rule fill: `lsm_quad_r03`, `lsm_top_r03`, `lsm_quad_s150_r03` and
 `lsm_top_s150_r03` (each held to its released twin's ports, pins, pin order
 and outline), `lsm_quad_d512` and `lsm_top_d512` (`runs/r03.rst`,
 `runs/d512.rst`). Every project check of D512's and the S150 revision 03
@@ -198,8 +218,8 @@ released levels (`runs/r03.rst`).
 
 Open: `make signoff` (eleven configurations in three chains), `make release`
 and `make handoff` from one clean checkout, which would make release 1.5, were
-not run for revision 03. Until then release 1.4 below is the latest release, and its products are revision 02 with the
-three faults. A project check fails: flow timing against sign-off at
+not run for revision 03, nor for the tops' new fill and slits. Until then release 1.4 below is the latest release, and its products are revision 02 with the
+three faults and with top GDS that break the kit's filler and slit rules. A project check fails: flow timing against sign-off at
 `lsm_top_r03` is 42 ps apart, over the 25 ps bar, at the slow corner's hold,
 where the flow reads the readout output `daq_tdata[14]` at +0.355 ns and
 sign-off every output at +0.448 ns or more. It is the timers' known
@@ -233,9 +253,12 @@ from a clean checkout of `a5bec76` into an empty build folder
   on the S150 layouts and on both 137.5 MHz top layouts.
 * Release bars (`make release`, same checkout, 4,934 s): SIGNOFF PASS at all
   five configurations.
-* The released levels keep release 1.3's bytes: `make check-released-gds`
-  finds partition `80ccf9c6`, release 1.2's top `2ff46864` and revision 02's
-  top `0d3cfe85` (sha256), and refuses a copy with one byte changed.
+* The released levels kept release 1.3's bytes: `make check-released-gds`
+  found partition `80ccf9c6`, release 1.2's top `2ff46864` and revision 02's
+  top `0d3cfe85` (sha256), and refused a copy with one byte changed. Those
+  top GDS break the kit's filler and slit rules (below); the flow now writes
+  the tops with the filler-rule fill, and the check holds them to those
+  bytes.
 * S150 closes at both levels with the released outlines: the partition at
   51.8% on its released 146 rows, setup +0.070 ns and hold +0.056 ns, the top
   +0.089 ns and +0.111 ns, flat across the levels +0.088 ns and +0.056 ns.
@@ -331,7 +354,7 @@ top layouts), the S150 chain (`make signoff-s150`) followed by D512 (`make
 signoff-d512`), and revision 03 at 137.5 MHz (`make signoff-r03`) followed by
 revision 03 at S150 (`make signoff-s150_r03`), each with its sign-off runs and
 every project check on its layouts, logs in `build/logs/`. Then it checks that
-the five released GDS keep their release's sha256 (`make check-released-gds`).
+the five released GDS keep their recorded sha256 (`make check-released-gds`): the partitions' release bytes and the tops' bytes with the filler-rule fill.
 Each chain runs at the pinned thread count of 4; a fourth sign-off run beside
 three chains was once killed for lack of memory. `make release` runs the
 release bars on all eleven, and `make handoff` builds the hand-off of both
