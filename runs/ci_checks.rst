@@ -130,3 +130,14 @@ partition's views by default, ``.ci/run`` with an empty ``HOME`` and only
 .. code-block:: text
 
    ci: flow 0, early 0, checks 0, locks 0, D512 partition 0, D512 top 0, 1536 s
+
+On a clean checkout of ``7e49f7a``, with the tops' filler-rule fill step and
+the top configurations running the kit's extra rules (``fill_rules.rst``),
+``.ci/run`` with an empty ``HOME`` and only ``PATH`` in its environment passed
+in 1,183 s on a fresh machine, with two sign-off deck runs (four threads each)
+beside it for its first 17 minutes. CI builds no top layout and runs no deck,
+so neither change reaches it beyond the lock and early runs:
+
+.. code-block:: text
+
+   ci: flow 0, early 0, checks 0, locks 0, D512 partition 0, D512 top 0, 1181 s

@@ -342,7 +342,8 @@ bad cases, and the lock of every configuration, and, beside the flow, the
 sign-off command's bench, coverage and mutants at both D512 levels. The
 bench, coverage and mutants of the other configurations are left to `make
 signoff`. `.ci/run` with an empty `HOME` on a clean checkout of commit
-`b1a4fb0` took 1,537 s on an otherwise idle machine (`runs/ci_checks.rst`).
+`7e49f7a` took 1,183 s, with two sign-off runs beside it for its first 17
+minutes (`runs/ci_checks.rst`).
 
 `make` builds both levels to their routed and filled GDS, and revision 02's
 ECO of the top, each top on its routed partition's views, which make writes
