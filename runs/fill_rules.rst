@@ -199,6 +199,16 @@ no cell differing). Its report ends, for example:
     PASS  drc          3 of 3 items passed, 1939 s
     SIGNOFF PARTIAL lsm_top_r03 (not signed off): 2 passed; not run: lock, design, ...
 
+Revision 02's metal-only comparison against release 1.2's top
+(``make check-metal-only-eco1``), both with the new fill and slits, still
+lists 14 metal and via layers and nothing else, and finds the slit layer the
+same on both (169 s):
+
+::
+
+    metal_only: same     134/24 TopMetal2.slit, 1 s
+    metal_only: 14 of 49 layers differ, 0 of them outside the metal and via layers, 169 s
+
 What was not run
 ----------------
 
